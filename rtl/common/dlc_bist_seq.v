@@ -1,0 +1,119 @@
+// BIST sequencer in the core domain.
+// The TAP's start request is synchronized here. A start is accepted only on
+// a rising request that follows a low request seen since the last core
+// reset, while the cache has accepted no request since that reset. An
+// accepted start raises bist_run to the four slices and the top's own
+// controller until every one of them reports done, and the results stay
+// static from then on. Any other start is refused and flagged until the next
+// accepted start or core reset.
+
+module dlc_bist_seq (
+    input          clk,
+    input          rst_n,
+    input          start_request,
+    input          quiet,
+    input  [4:0]   unit_done,
+    // Only the fail bit of each result is used here.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  [431:0] bist_result,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg     bist_run,
+    output reg     bist_done,
+    output reg     bist_fail,
+    output reg     bist_refused
+);
+
+    localparam MACROS = 48;
+
+    // Start request
+    wire request_seen;
+
+    dlc_sync u_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (start_request),
+        .q     (request_seen)
+    );
+
+    // The synchronizer reads low for two cycles after reset whatever the
+    // request is, so its output counts only from the third cycle. A rise is
+    // taken only between two valid samples, and a request that was high
+    // through the reset is refused at its first valid sample.
+    reg [1:0] sync_settle;
+    reg       request_valid;
+    reg       request_last;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sync_settle   <= 2'b00;
+            request_valid <= 1'b0;
+            request_last  <= 1'b0;
+        end else begin
+            sync_settle   <= {sync_settle[0], 1'b1};
+            request_valid <= sync_settle[1];
+            request_last  <= request_seen;
+        end
+    end
+
+    wire request_first = sync_settle[1] && !request_valid;
+    wire request_rise  = request_valid && request_seen && !request_last;
+    wire start_ok      = request_rise && quiet && !bist_run;
+    wire start_bad     = (request_rise && !start_ok) || (request_first && request_seen);
+
+    // Completion
+    // A new start can follow the end of a run by a few cycles, before the
+    // units have dropped their done, so done counts only after every unit
+    // has shown it low in this run.
+    reg [4:0]        done_q;
+    reg              done_armed;
+    reg [MACROS-1:0] fail_flags;
+
+    genvar k;
+    generate
+        for (k = 0; k < MACROS; k = k + 1) begin : g_fail
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    fail_flags[k] <= 1'b0;
+                end else begin
+                    fail_flags[k] <= bist_result[9 * k + 8];
+                end
+            end
+        end
+    endgenerate
+
+    wire all_done = &done_q;
+    wire none_done = ~|done_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            done_q       <= 5'd0;
+            done_armed   <= 1'b0;
+            bist_run     <= 1'b0;
+            bist_done    <= 1'b0;
+            bist_fail    <= 1'b0;
+            bist_refused <= 1'b0;
+        end else begin
+            done_q <= unit_done;
+            if (start_ok) begin
+                bist_run     <= 1'b1;
+                done_armed   <= 1'b0;
+                bist_done    <= 1'b0;
+                bist_fail    <= 1'b0;
+                bist_refused <= 1'b0;
+            end else begin
+                if (start_bad) begin
+                    bist_refused <= 1'b1;
+                end
+                if (bist_run && none_done) begin
+                    done_armed <= 1'b1;
+                end
+                if (bist_run && done_armed && all_done) begin
+                    bist_run  <= 1'b0;
+                    bist_done <= 1'b1;
+                    bist_fail <= |fail_flags;
+                end
+            end
+        end
+    end
+
+endmodule
