@@ -1,0 +1,73 @@
+# dlc_slice drivers, loads, margins and port budgets, shared by every mode
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# uncertainty
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The data and tag macros have a typical view only, so they take twice the design's derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Every slice input is captured by a flip-flop at the pin and every output leaves one, and the top registers
+# each signal to or from a slice in the spine. A port path is therefore a spine flip-flop, up to about 350 um of
+# spine and channel route, and the slice's own port stage. The route is the long part, so the top gets 60% of the
+# period (600 ps at 1 GHz) and the slice keeps 40% for its pin buffer and flip-flop, on inputs and outputs alike.
+# The top is held to the same split when it is timed against the slice's views.
+set outside [expr {0.6 * $core_period}]
+
+# lookup requests
+set lookup_inputs [get_ports {lk_valid lk_write lk_id* lk_tag* lk_set* lk_line* lk_data* lk_mask* lk_last}]
+set_input_delay {*}$core -max $outside $lookup_inputs
+set_input_delay {*}$core -min 0 $lookup_inputs
+set_output_delay {*}$core -max $outside [get_ports lk_ready]
+set_output_delay {*}$core -min 0 [get_ports lk_ready]
+
+# hit responses
+set response_outputs [get_ports {rsp_valid rsp_id* rsp_write rsp_last rsp_data*}]
+set_output_delay {*}$core -max $outside $response_outputs
+set_output_delay {*}$core -min 0 $response_outputs
+set_input_delay {*}$core -max $outside [get_ports rsp_ready]
+set_input_delay {*}$core -min 0 [get_ports rsp_ready]
+
+# messages to the top
+set message_outputs [get_ports {up_valid up_kind* up_tag* up_set* up_line* up_id* up_entry* up_data* up_mask* up_last}]
+set_output_delay {*}$core -max $outside $message_outputs
+set_output_delay {*}$core -min 0 $message_outputs
+set_input_delay {*}$core -max $outside [get_ports up_ready]
+set_input_delay {*}$core -min 0 [get_ports up_ready]
+
+# answers, offers and installs from the top
+set top_inputs [get_ports {ans_valid ans_retry off_valid off_entry* off_tag* off_set* off_dirty ins_valid ins_data* ins_commit cfg_retry_wait*}]
+set_input_delay {*}$core -max $outside $top_inputs
+set_input_delay {*}$core -min 0 $top_inputs
+
+# BIST
+set_input_delay {*}$core -max $outside [get_ports bist_run]
+set_input_delay {*}$core -min 0 [get_ports bist_run]
+set_output_delay {*}$core -max $outside [get_ports {bist_done bist_result*}]
+set_output_delay {*}$core -min 0 [get_ports {bist_done bist_result*}]
+
+# reset, synchronized in the top
+set_input_delay {*}$core -max $outside [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# scan
+# Outside shift scan_out is cut (see the mode files). In shift the lockup latch ahead of each scan_out opens on the
+# falling edge, so the slice needs half the period and a little more for its output. The top's own scan_out
+# budget is 40% of the shift period, which leaves it about 5% for the spine, so the slice's output keeps 55%.
+set_input_delay {*}$core -max $outside [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
