@@ -1,0 +1,91 @@
+# gatesyn, poppy and eqcheck steps of the build
+
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLICE_RTL := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v))
+TOP_RTL := $(sort $(wildcard rtl/*/*.v))
+BENCH_FILES := tb/dlc_tb_pkg.sv $(filter-out tb/dlc_tb_pkg.sv tb/dlc_tb.sv,$(sort $(wildcard tb/*.sv))) tb/dlc_tb.sv \
+    $(sort $(wildcard tb/models/*.v))
+
+# Standard cells at SS in three thresholds, as synthesis reads them
+STD_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+    $(wildcard $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
+SLICE_MACRO_LIBS := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_128x64.lib
+
+# The slice's timing view for the top's synthesis, once the slice has been laid out
+TOP_SYNTH_SLICE_LIB ?=
+
+# synthesis
+
+build/dlc_slice/synth/dlc_slice.v: tools/synth.tcl $(wildcard constraints/dlc_slice_*.sdc) $(SLICE_RTL)
+	@mkdir -p $(@D)
+	gatesyn tools/synth.tcl dlc_slice $(@D) constraints/dlc_slice_func.sdc $(SLICE_RTL) > $(@D)/synth.log 2>&1 \
+	    || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+
+build/dlc_top/synth/dlc_top.v: tools/synth.tcl $(wildcard constraints/dlc_top_*.sdc) $(TOP_RTL)
+	@mkdir -p $(@D)
+	DLC_SLICE_LIB=$(TOP_SYNTH_SLICE_LIB) gatesyn tools/synth.tcl dlc_top $(@D) constraints/dlc_top_func.sdc $(TOP_RTL) > $(@D)/synth.log 2>&1 \
+	    || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+
+synth: build/dlc_slice/synth/dlc_slice.v build/dlc_top/synth/dlc_top.v
+	@for level in dlc_slice dlc_top; do \
+	    printf '%-10s %s\n' $$level "$$(grep -h '^cells\|^registers\|^area' build/$$level/synth/results.txt | tr '\n' ' ')"; \
+	done
+
+# simulation: every run of the bench on the RTL, with the kit's models of the cells that the RTL instantiates
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+sim: $(TOP_RTL) $(BENCH_FILES)
+	@mkdir -p build/sim
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > build/sim/runs.txt
+	@status=0; while read -r run; do \
+	    name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); \
+	    poppy sim -v $(KIT_CELL_MODELS) $(TOP_RTL) $(BENCH_FILES) --top dlc_tb $$run +period_ns=1.0 > build/sim/$$name.log 2>&1; \
+	    if [ $$? -eq 0 ] && tail -1 build/sim/$$name.log | grep -q "BENCH PASS"; then echo "PASS $$run"; \
+	    else echo "FAIL $$run (build/sim/$$name.log)"; status=1; fi; \
+	done < build/sim/runs.txt; exit $$status
+
+# equivalence of the slice's netlists with its RTL
+# eqcheck refuses paths through links (build is one) and inputs in its own folder, so each job runs in the real
+# folder with its inputs one level below. Scan is held off, and once stitched the scan outputs leave both sides.
+# An x of the RTL (a read past the end of an array) may match either value, as in sign-off's check.
+
+empty :=
+comma := ,
+EQUIV_LIBS := $(subst $(empty) $(empty)',$(comma) ',$(foreach lib,$(STD_LIBS) $(SLICE_MACRO_LIBS),'$(lib)'))
+
+define equiv_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top dlc_slice $(foreach lib,$(STD_LIBS) $(SLICE_MACRO_LIBS),--lib $(lib)) $(3) \
+	    -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(SLICE_RTL) > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
+	cp $(2) $(1)/in/netlist.v
+	cp -r build/dlc_slice/synth/stages $(1)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'dlc_slice'"; \
+	  echo "verilog_design2_top: 'dlc_slice'"; \
+	  echo "liberty_files: [$(EQUIV_LIBS)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: 8"; } > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h "Verdict" eqcheck.log || tail -5 run.log; exit $$status
+endef
+
+equiv: build/dlc_slice/synth/dlc_slice.v
+	$(call equiv_job,build/dlc_slice/equiv/synth,build/dlc_slice/synth/dlc_slice.v,)
+
+equiv-placed: build/dlc_slice/equiv/placed.v build/dlc_slice/synth/dlc_slice.v
+	$(call equiv_job,build/dlc_slice/equiv/placed,build/dlc_slice/equiv/placed.v,--remove-port scan_out)
+
+.PHONY: synth sim equiv equiv-placed
