@@ -1,0 +1,272 @@
+# Checks that stop a stage
+
+# Input ports that a set_max_delay starts from (asynchronous resets, and scan
+# inputs outside shift) are bounded in place of a port delay.  check_setup
+# takes their endpoints for unconstrained, as sign-off does not, so an
+# endpoint that only such ports reach is let pass; every other finding stops
+# the stage.  Port delays themselves are judged by their endpoints: an input
+# without any bound leaves its endpoints unconstrained, and an output without
+# one is itself one.
+proc bounded_inputs {} {
+    global results
+
+    write_sdc $results/bounds.sdc
+    set file [open $results/bounds.sdc]
+    set text [string map [list "\\\n" " "] [read $file]]
+    close $file
+    set ports {}
+    foreach line [split $text \n] {
+        if {![string match set_max_delay* $line] || ![regexp -- {-from (.*)} $line -> from]} {
+            continue
+        }
+        regexp {^(.*?) -to } $from -> from
+        foreach {whole name} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
+            lappend ports $name
+        }
+    }
+    return $ports
+}
+
+proc check_timing_setup {} {
+    tee -variable findings [list check_setup -verbose -unconstrained_endpoints -no_clock \
+        -multiple_clock -loops -generated_clocks -clock_gating]
+    set bounded [bounded_inputs]
+    set faults {}
+    set excused 0
+    set kind ""
+    foreach line [split $findings \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {![string match " *" $line]} {
+            set kind $line
+            continue
+        }
+        set name [string trim $line]
+        if {[string match "*unconstrained endpoints*" $kind]} {
+            set pins [get_pins [string map {[ \\[ ] \\]} $name]]
+            set starts [get_fanin -to $pins -startpoints_only]
+            set free 0
+            foreach start $starts {
+                if {![get_property $start is_port]
+                    || [lsearch -exact $bounded [get_property $start name]] < 0} {
+                    incr free
+                }
+            }
+            if {[llength $starts] > 0 && $free == 0} {
+                incr excused
+                continue
+            }
+        }
+        lappend faults "$kind $name"
+    }
+    if {[llength $faults] > 0} {
+        fail_check setup "check_setup found [llength $faults] unconstrained or unclocked items" $faults
+    }
+    pass_check setup "every endpoint constrained and every register clocked\
+        ($excused reached only from inputs under set_max_delay)"
+}
+
+# Each block instance must be fixed, inside the core, on the manufacturing
+# grid, clear of every other macro and turned one of the allowed ways.
+proc check_macros {allowed_orients} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set faults {}
+    set boxes {}
+
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set cell [$master getName]
+        set box [$inst getBBox]
+        set lx [$box xMin]
+        set ly [$box yMin]
+        set ux [$box xMax]
+        set uy [$box yMax]
+
+        if {[lsearch -exact {FIRM LOCKED FIXED} [$inst getPlacementStatus]] < 0} {
+            lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        if {$lx < [$core xMin] || $ly < [$core yMin] || $ux > [$core xMax] || $uy > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {$lx % $grid != 0 || $ly % $grid != 0} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        if {[dict exists $allowed_orients $cell]} {
+            set orient [$inst getOrient]
+            if {[lsearch -exact [dict get $allowed_orients $cell] $orient] < 0} {
+                lappend faults "$name ($cell) is turned $orient"
+            }
+        }
+        foreach {other olx oly oux ouy} $boxes {
+            if {$lx < $oux && $olx < $ux && $ly < $ouy && $oly < $uy} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $lx $ly $ux $uy
+    }
+
+    if {[llength $boxes] == 0} {
+        fail_check macros "no macro found"
+    }
+    if {[llength $faults] > 0} {
+        fail_check macros "[llength $faults] macro placement faults" $faults
+    }
+    pass_check macros "[expr {[llength $boxes] / 5}] macros legal"
+}
+
+# Every supply pin of every instance must sit on a net of its own kind, and
+# each supply net's grid must be one connected piece.
+proc check_supplies {nets args} {
+    set block [ord::get_db_block]
+    set faults {}
+
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ne "POWER" && $kind ne "GROUND"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            } elseif {[$net getSigType] ne $kind} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]"
+            }
+        }
+    }
+    if {[llength $faults] > 0} {
+        fail_check supplies "[llength $faults] supply pins unconnected" $faults
+    }
+
+    foreach net $nets {
+        if {[catch {check_power_grid -net $net {*}$args} message]} {
+            fail_check supplies "the $net grid is not connected" [list $message]
+        }
+    }
+    pass_check supplies "every supply pin connected, grids of [join $nets {, }] whole"
+}
+
+# Chains must be within the given share of the longest, and none may end on
+# a synchronizer's first stage.  A chain's length counts a block's segment
+# that it runs through.
+proc check_scan_chains {definitions tolerance {segments {}}} {
+    set lengths {}
+    set faults {}
+    foreach definition $definitions {
+        lassign $definition index source sink length elements
+        if {[dict exists $segments $index]} {
+            incr length [lindex [dict get $segments $index] 2]
+        }
+        lappend lengths $length
+        set last ""
+        foreach element $elements {
+            if {[lindex $element 0] eq "flop"} {
+                set last [lindex $element 1]
+            }
+        }
+        if {[string match *sync_stage1* $last]} {
+            lappend faults "chain $index ends on $last"
+        }
+    }
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$longest - $shortest > $tolerance * $longest} {
+        lappend faults "chains run from $shortest to $longest flops"
+    }
+    if {[llength $faults] > 0} {
+        fail_check scan "[llength $faults] chain faults" $faults
+    }
+    pass_check scan "[llength $lengths] chains of $shortest to $longest flops"
+}
+
+# Gaps between two blocks of one column, as {lx ly ux uy} in database units
+proc block_channels {cell} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $cell} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set channels {}
+    foreach lower $boxes {
+        foreach upper $boxes {
+            lassign $lower lx ly ux uy
+            lassign $upper olx oly oux ouy
+            if {$lx == $olx && $ux == $oux && $oly > $uy} {
+                lappend channels [list $lx $uy $ux $oly]
+            }
+        }
+    }
+    return $channels
+}
+
+# Cells, taps and end caps aside, that stand in a channel
+proc channel_cells {channels} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        lassign [inst_center $inst] x y
+        foreach channel $channels {
+            lassign $channel lx ly ux uy
+            if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+                lappend found [list $inst $channel]
+            }
+        }
+    }
+    return $found
+}
+
+# Repairs put buffers where their nets run, and the channels' soft blockage
+# does not keep the legalizer out, so such cells are moved a little into the
+# spine beside their channel and legalized again, until none is left.
+proc clear_channels {cell} {
+    set channels [block_channels $cell]
+    set die [[ord::get_db_block] getDieArea]
+    set moved 0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set found [channel_cells $channels]
+        if {[llength $found] == 0} {
+            break
+        }
+        set step [expr {2000 * $pass}]
+        foreach item $found {
+            lassign $item inst channel
+            lassign $channel lx ly ux uy
+            lassign [$inst getLocation] x y
+            if {$lx == [$die xMin]} {
+                set x [expr {$ux + $step}]
+            } else {
+                set x [expr {$lx - $step - [[$inst getMaster] getWidth]}]
+            }
+            $inst setLocation $x $y
+            incr moved
+        }
+        detailed_placement
+    }
+    return $moved
+}
+
+proc check_plain_channels {cell} {
+    set channels [block_channels $cell]
+    set faults {}
+    foreach item [channel_cells $channels] {
+        lassign [inst_center [lindex $item 0]] x y
+        lappend faults [format "%s stands in a channel at (%.2f, %.2f)" [[lindex $item 0] getName] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    if {[llength $faults] > 0} {
+        fail_check channels "[llength $faults] cells in the channels between blocks" $faults
+    }
+    pass_check channels "[llength $channels] channels between blocks hold no cells"
+}

@@ -1,0 +1,139 @@
+# Reading and saving a level's design between stages
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results $::env(PNR_OUT)
+file mkdir $results
+file delete -force $results/checks.rpt
+
+# the platform's barred sizes, and flops without a scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+proc read_platform {} {
+    global platform macro_cells extra_lefs extra_libs
+
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach cell $macro_cells {
+        read_lef $platform/lef/$cell.lef
+    }
+    foreach lef $extra_lefs {
+        read_lef $lef
+    }
+
+    # slow corner only: every stage up to the clock tree is judged at SS
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+        }
+    }
+    foreach cell $macro_cells {
+        read_liberty $platform/lib/NLDM/$cell.lib
+    }
+    foreach lib $extra_libs {
+        read_liberty $lib
+    }
+}
+
+# Reads the constraints and stops on any command that matched no object.
+proc read_constraints {} {
+    tee -variable sdc_messages [list read_sdc $::env(PNR_SDC)]
+    set misses {}
+    foreach line [split $sdc_messages \n] {
+        if {[regexp {not found|does nothing} $line]} {
+            lappend misses $line
+        }
+    }
+    if {[llength $misses] > 0} {
+        fail_check constraints "constraints match nothing" $misses
+    }
+
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+proc load_netlist {} {
+    global design
+
+    read_platform
+    read_verilog $::env(PNR_NETLIST)
+    link_design $design
+    read_constraints
+}
+
+proc load_stage {stage} {
+    global design
+
+    read_platform
+    read_db $::env(PNR_BUILD)/$stage/$design.odb
+    read_constraints
+}
+
+proc save_stage {} {
+    global design results
+
+    write_db $results/$design.odb
+    write_def $results/$design.def
+}
+
+# A failed check is written to the stage's checks report, and the run stops
+# with a non-zero exit so that make and CI stop with it.
+proc fail_check {name summary {details {}}} {
+    global results
+
+    set report [open $results/checks.rpt a]
+    puts $report "FAIL $name: $summary"
+    foreach line [lrange $details 0 49] {
+        puts $report "    $line"
+    }
+    close $report
+    puts " [string toupper $name] CHECK FAILED: $summary"
+    foreach line [lrange $details 0 19] {
+        puts "    $line"
+    }
+    exit 1
+}
+
+proc pass_check {name summary} {
+    global results
+
+    set report [open $results/checks.rpt a]
+    puts $report "PASS $name: $summary"
+    close $report
+    puts "$name check passed: $summary"
+}
+
+proc macro_instances {cell} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $cell} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+proc block_macro_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set area [expr {$area + [master_area $master]}]
+        }
+    }
+    return $area
+}
+
+proc master_area {master} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}

@@ -1,0 +1,126 @@
+# dlc_slice floorplan: outline, memories, pins and taps
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_netlist
+
+# Outline
+# The side follows from the netlist at the target utilization, counting the
+# flops as the scan flops that replace them before placement.  The width is a
+# whole multiple of the step at which every vertical track and the sites
+# repeat (1.728 um), so the block's tracks meet the top's in either
+# orientation, and the height a whole number of rows.  The core reaches the
+# die's west edge.  A strip of one step on the east keeps the ends of the M6
+# straps clear of the pins, and one row on the north and south keeps the
+# outermost rails inside the die.
+set target_utilization 0.53
+set grid_x 1.728
+set row_height 0.27
+set tap_area [expr {0.108 * $row_height}]
+set cell_area [scan_ready_cell_area]
+set macro_area [block_macro_area]
+set data_height 84.0
+
+set side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
+foreach pass {1 2} {
+    set taps [expr {($side / $row_height) * ($side / 25.0 + 8)}]
+    set side [expr {sqrt(($cell_area + $macro_area + $taps * $tap_area) / $target_utilization)}]
+}
+set width [expr {ceil($side / $grid_x) * $grid_x + $grid_x}]
+set height [expr {ceil(max($side, 2 * ($data_height + $row_height) + 0.1) / $row_height) * $row_height}]
+set core_width [expr {$width - $grid_x}]
+set core_top [expr {$height - $row_height}]
+
+initialize_floorplan -die_area "0 0 $width $height" \
+    -core_area "0 $row_height $core_width $core_top" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Data memories
+# Two rows of four along the west edge, south row for ways 0 and 1, north row
+# for ways 2 and 3.  In each row the lower halves of the two ways face each
+# other across a channel, and so do the upper halves, so the channel holds
+# both wrappers and the first way-mux stage of its 128 bits.  The west memory
+# of a pair is mirrored (MY) to bring its pins to its east edge.  The memories
+# are taken in name order, which is the order of way and half (2 * way + half).
+set site_width 0.054
+set data_width 16.72
+set macro_channel 12.0
+
+set column_x [list 0.0]
+foreach step [list [expr {$data_width + $macro_channel}] $data_width [expr {$data_width + $macro_channel}]] {
+    lappend column_x [snap_up [expr {[lindex $column_x end] + $step}] $site_width]
+}
+set column_orient {MY R0 MY R0}
+set m4_pitch 0.048
+set row_y [list [snap_up $row_height $m4_pitch] \
+    [expr {floor(($core_top - $data_height) / $m4_pitch) * $m4_pitch}]]
+
+set index 0
+foreach name [lsort -dictionary [macro_instances fakeram_256x128]] {
+    set way [expr {$index / 2}]
+    set half [expr {$index % 2}]
+    set column [expr {$way % 2 + 2 * $half}]
+    place_macro -macro_name $name -exact \
+        -location [list [lindex $column_x $column] [lindex $row_y [expr {$way / 2}]]] \
+        -orientation [lindex $column_orient $column]
+    incr index
+}
+set data_east [expr {[lindex $column_x 3] + $data_width}]
+
+# Tag memories
+# Stacked at mid-height halfway between the data memories and the port edge,
+# pins to the east where the lookup registers are.
+set tag_width 16.72
+set tag_height 21.6
+set tag_x [snap [expr {($data_east + $core_width - $tag_width) / 2}] $site_width]
+set tag_y [snap [expr {$height / 2 - $tag_height}] $m4_pitch]
+foreach name [lsort -dictionary [macro_instances fakeram7_128x64]] offset {0 1} {
+    place_macro -macro_name $name -exact -orientation MY \
+        -location [list $tag_x [expr {$tag_y + $offset * $tag_height}]]
+}
+
+check_macros $allowed_orients
+
+# Pins
+# Every port on the east edge, grouped by interface from south to north:
+# lookups in, hit responses out, test and control, install beats in, and the
+# message channel up to the top.  Each group gets a stretch of the edge in
+# proportion to its pin count.
+set pin_groups {
+    {lk_*}
+    {rsp_*}
+    {clk rst_n test_mode scan_* bist_* cfg_* ans_* off_*}
+    {ins_*}
+    {up_*}
+}
+set edge_margin 2.0
+set total 0
+foreach group $pin_groups {
+    set ports [get_ports $group]
+    lappend group_ports $ports
+    incr total [llength $ports]
+}
+set usable [expr {$height - 2 * $edge_margin}]
+set begin $edge_margin
+foreach ports $group_ports {
+    set end [expr {$begin + $usable * [llength $ports] / $total}]
+    set_io_pin_constraint -pin_names $ports -region [format "right:%.3f-%.3f" $begin $end]
+    set begin $end
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 3 -min_distance_in_tracks \
+    -exclude left:* -exclude top:* -exclude bottom:*
+
+# Keep-outs and taps
+# Rows stop a little short of every memory so the router can reach the
+# memories' pins on M4 and the cells around them, and each row ends in a tap
+# cell used as end cap.  The channels stay open: the placer fills them with
+# the wrappers and the write and read muxes of their memories, which took a
+# quarter off the wire length against channels held to 60% density.
+set halo_x 1.08
+set halo_y 0.54
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+report_floorplan $target_utilization
+save_stage
