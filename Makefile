@@ -1,0 +1,70 @@
+# latten-dlc build: synthesis, layout, checks and sign-off of dlc_slice and dlc_top
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+
+all: synth
+
+include $(sort $(wildcard tools/*.mk))
+-include model/model.mk
+
+# the slice's last stage in CI, written by the layout flow
+SLICE_GLOBAL_DEF := build/dlc_slice/pnr/3_global/dlc_slice.def
+
+# CI: sign-off's source checks on both levels, the slice through global placement with its equivalence,
+# early sign-off on both levels, and the project's own checks
+
+test: ci
+
+ci: bench-check synth slvt pnr-ci equiv-placed early check-layout check-scripts
+
+bench-check:
+	signoff run signoff/dlc_slice.toml --only lock,design,bench --out build/signoff_ci_slice
+	signoff run signoff/dlc_top.toml --only lock,design,bench --out build/signoff_ci_top
+
+early: pnr-ci build/dlc_top/synth/dlc_top.v
+	signoff run signoff/dlc_slice.toml --early $(SLICE_GLOBAL_DEF)
+	signoff run signoff/dlc_top.toml --early build/dlc_top/synth/dlc_top.v
+
+# netlist of the slice's last placement stage for the equivalence check, without the scan outputs
+build/dlc_slice/equiv/placed.v: $(dlc_slice_3_global_DB) scripts/placed_netlist.tcl scripts/read_views.tcl
+	@mkdir -p $(@D)
+	LEVEL=dlc_slice DEF=$(SLICE_GLOBAL_DEF) NETLIST=$@ DROP_PORTS=scan_out \
+	    openroad -exit -no_init -no_splash scripts/placed_netlist.tcl > $(@D)/placed_netlist.log 2>&1 \
+	    || { tail -20 $(@D)/placed_netlist.log; exit 1; }
+
+# own checks
+
+slvt: build/dlc_slice/synth/dlc_slice.v build/dlc_top/synth/dlc_top.v
+	tclsh scripts/slvt_share.tcl 25 build/dlc_slice/synth/dlc_slice.v
+	tclsh scripts/slvt_share.tcl 25 build/dlc_top/synth/dlc_top.v
+
+check-layout: pnr-ci
+	tclsh scripts/slvt_share.tcl 25 $(SLICE_GLOBAL_DEF)
+	LEVEL=dlc_slice DEF=$(SLICE_GLOBAL_DEF) openroad -exit -no_init -no_splash scripts/check_layout.tcl
+
+# Each own check must fail on a bad input, with its verdict and not by a crash.
+check-scripts:
+	@result=$$(tclsh scripts/slvt_share.tcl 25 tests/cases/slvt_heavy.v 2>&1); echo "$$result"; \
+	    grep -q "^SLVT share FAIL" <<< "$$result"
+	@result=$$(LEVEL=dlc_slice DEF=tests/cases/slice_bad_floorplan.def \
+	    openroad -exit -no_init -no_splash scripts/check_layout.tcl 2>&1); grep "^[A-Z]* " <<< "$$result"; \
+	    grep -q "^layout check FAIL" <<< "$$result"
+
+# layout and sign-off
+
+place: pnr-placed
+
+signoff: synth pnr-placed
+	signoff run signoff/dlc_slice.toml
+	signoff run signoff/dlc_top.toml
+	tclsh scripts/slvt_share.tcl 25 build/dlc_slice/final.def
+	tclsh scripts/slvt_share.tcl 25 build/dlc_top/final.def
+	LEVEL=dlc_slice DEF=build/dlc_slice/final.def openroad -exit -no_init -no_splash scripts/check_layout.tcl
+	LEVEL=dlc_top DEF=build/dlc_top/final.def SLICE_LEF=$(SLICE_LEF) SLICE_CHAINS=$(SLICE_CHAINS) \
+	    openroad -exit -no_init -no_splash scripts/check_layout.tcl
+
+clean:
+	rm -rf build/dlc_slice build/dlc_top build/signoff build/signoff_ci_slice build/signoff_ci_top build/sim
+
+.PHONY: all test ci bench-check early slvt check-layout check-scripts place signoff clean model

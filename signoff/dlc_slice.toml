@@ -1,0 +1,76 @@
+include = "signoff/dlc_slice.limits.toml"
+design = "designs/dlc_slice.json"
+
+[files]
+synth = "build/dlc_slice/synth/dlc_slice.v"
+def = "build/dlc_slice/final.def"
+gds = "build/dlc_slice/final.gds"
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dlc_slice_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dlc_slice_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dlc_slice_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dlc_slice_capture.sdc"]
+
+# port budgets, derived from the top in the slice's port constraints
+
+# The lockup latch ahead of each scan output opens at half the period.
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# macros
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops, lockup latches and chains are put in by placement, after synthesis"
+
+# crossings
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set by the tester before a test and held for all of it"
+
+# power
+
+[power]
+# The kit's Liberty gives each macro 1.345 pJ on every clock edge and 128.9 uW of leakage. With its clock running
+# at 1 GHz a single-port macro draws 2 x 1.345 pJ x 1 GHz + 0.129 mW = 2.82 mW before any pin toggles. Each
+# macro must carry at least the specification's figure for IR analysis, so we add that figure less 2.82 mW:
+#   fakeram_256x128  3.0 - 2.82 = 0.18, rounded up to 0.2 mW
+#   fakeram7_128x64  1.2 - 2.82 < 0, so 0
+macro_mw.fakeram_256x128 = 0.2
+macro_mw.fakeram7_128x64 = 0.0
