@@ -1,0 +1,315 @@
+// The response merge feeds the response pins from six sources: the four slices' hit responses,
+// the acknowledges of writes merged into staging, and attached-read lines copied from the
+// install stream. One source is granted a cycle ahead through a registered ready, holds the
+// grant until its last beat, and a two-entry output stage (the pin register and a skid) absorbs
+// the beat in flight when rsp_ready drops. Write acknowledges and copied lines go ahead of the
+// slices, so a hit that follows an install can never overtake an answer owed from before it.
+module dlc_response_merge (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          scan_en,
+    input  wire [3:0]    slice_rsp_valid,
+    output wire [3:0]    slice_rsp_ready,
+    input  wire [31:0]   slice_rsp_id,
+    input  wire [3:0]    slice_rsp_write,
+    input  wire [3:0]    slice_rsp_last,
+    input  wire [1023:0] slice_rsp_data,
+    input  wire [3:0]    lookup_sent,
+    input  wire          ack_push,
+    input  wire [7:0]    ack_id,
+    output wire          ack_full,
+    input  wire          copy_push,
+    input  wire [255:0]  copy_data,
+    input  wire [7:0]    copy_id,
+    input  wire          copy_last,
+    output wire [2:0]    copy_count,
+    output reg           rsp_valid,
+    input  wire          rsp_ready,
+    output reg  [7:0]    rsp_id,
+    output reg           rsp_write,
+    output reg           rsp_last,
+    output reg  [255:0]  rsp_data,
+    output wire          hit_counted
+);
+
+    localparam BEAT = 266;
+    localparam ACK = 4;
+    localparam COPY = 5;
+
+    integer i;
+
+    // write acknowledge queue
+    reg  [7:0]      ack_ids [0:3];
+    reg  [1:0]      ack_read_ptr;
+    reg  [1:0]      ack_write_ptr;
+    reg  [2:0]      ack_count;
+    wire            ack_pop;
+    wire [2:0]      ack_count_next;
+
+    // copied line buffer
+    wire [4*BEAT-1:0] copy_beats;
+    reg  [1:0]      copy_read_ptr;
+    reg  [1:0]      copy_write_ptr;
+    reg  [2:0]      copy_used;
+    wire            copy_pop;
+    wire [2:0]      copy_count_next;
+    wire [BEAT-1:0] copy_head;
+
+    // grant and lock
+    reg  [5:0]      grant;
+    reg  [5:0]      lock_source;
+    reg             lock_valid;
+    reg  [1:0]      round_robin;
+    reg  [3:0]      hint_stage1;
+    reg  [3:0]      hint_stage2;
+    reg  [3:0]      hint_stage3;
+    reg  [3:0]      hint_stage4;
+    wire [5:0]      source_valid;
+    wire [5:0]      source_push;
+    wire            push;
+    reg  [BEAT-1:0] push_beat;
+    wire            push_last;
+    wire [1:0]      pushed_slice;
+    wire            lock_next;
+    wire [5:0]      lock_source_next;
+    wire [3:0]      slice_waiting;
+    wire [3:0]      slice_candidate;
+    reg  [3:0]      rotated;
+    reg  [3:0]      rotated_pick;
+    reg  [3:0]      slice_pick;
+    reg  [5:0]      grant_next;
+
+    // output stage
+    reg  [BEAT-1:0] skid_beat;
+    reg             skid_valid;
+    wire            pop;
+    wire            out_free;
+    wire [1:0]      stage_count;
+    wire [1:0]      stage_count_next;
+    wire            out_load;
+    wire            skid_load;
+    wire            out_clk;
+    wire            skid_clk;
+
+    // acknowledge queue
+    assign ack_pop = source_push[ACK];
+    assign ack_full = (ack_count == 3'd4);
+    assign ack_count_next = ack_count + {2'b0, ack_push} - {2'b0, ack_pop};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ack_read_ptr <= 2'd0;
+            ack_write_ptr <= 2'd0;
+            ack_count <= 3'd0;
+        end else begin
+            if (ack_push) begin
+                ack_write_ptr <= ack_write_ptr + 2'd1;
+            end
+            if (ack_pop) begin
+                ack_read_ptr <= ack_read_ptr + 2'd1;
+            end
+            ack_count <= ack_count_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ack_push) begin
+            ack_ids[ack_write_ptr] <= ack_id;
+        end
+    end
+
+    // copied line buffer
+    assign copy_pop = source_push[COPY];
+    assign copy_count = copy_used;
+    assign copy_count_next = copy_used + {2'b0, copy_push} - {2'b0, copy_pop};
+    assign copy_head = copy_beats[BEAT*copy_read_ptr +: BEAT];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            copy_read_ptr <= 2'd0;
+            copy_write_ptr <= 2'd0;
+            copy_used <= 3'd0;
+        end else begin
+            if (copy_push) begin
+                copy_write_ptr <= copy_write_ptr + 2'd1;
+            end
+            if (copy_pop) begin
+                copy_read_ptr <= copy_read_ptr + 2'd1;
+            end
+            copy_used <= copy_count_next;
+        end
+    end
+
+    genvar c;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_copy
+            wire            copy_clk;
+            reg  [BEAT-1:0] copy_beat;
+
+            dlc_clock_gate u_copy_gate (
+                .clk         (clk),
+                .enable      (copy_push & (copy_write_ptr == c)),
+                .test_enable (scan_en),
+                .gated_clk   (copy_clk)
+            );
+
+            always @(posedge copy_clk) begin
+                copy_beat <= {copy_id, 1'b0, copy_last, copy_data};
+            end
+
+            assign copy_beats[BEAT*c +: BEAT] = copy_beat;
+        end
+    endgenerate
+
+    // beat of the granted source
+    assign source_valid = {(copy_used != 3'd0), (ack_count != 3'd0), slice_rsp_valid};
+    assign source_push = grant & source_valid;
+    assign push = |source_push;
+
+    always @(*) begin
+        push_beat = {BEAT{1'b0}};
+        for (i = 0; i < 4; i = i + 1) begin
+            push_beat = push_beat | ({BEAT{grant[i]}} & {slice_rsp_id[8*i +: 8], slice_rsp_write[i], slice_rsp_last[i], slice_rsp_data[256*i +: 256]});
+        end
+        push_beat = push_beat | ({BEAT{grant[ACK]}} & {ack_ids[ack_read_ptr], 1'b1, 1'b1, 256'b0});
+        push_beat = push_beat | ({BEAT{grant[COPY]}} & copy_head);
+    end
+
+    assign push_last = push_beat[256];
+    assign pushed_slice = {source_push[3] | source_push[2], source_push[3] | source_push[1]};
+    assign hit_counted = (|source_push[3:0]) & ~lock_valid;
+
+    // output stage
+    assign pop = rsp_valid & rsp_ready;
+    assign out_free = ~rsp_valid | pop;
+    assign stage_count = {1'b0, rsp_valid} + {1'b0, skid_valid};
+    assign stage_count_next = stage_count + {1'b0, push} - {1'b0, pop};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rsp_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            if (out_free) begin
+                rsp_valid <= skid_valid | push;
+                skid_valid <= skid_valid & push;
+            end else if (push) begin
+                skid_valid <= 1'b1;
+            end
+        end
+    end
+
+    assign out_load = out_free & (skid_valid | push);
+    assign skid_load = push & (~out_free | skid_valid);
+
+    dlc_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (out_load),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    always @(posedge out_clk) begin
+        {rsp_id, rsp_write, rsp_last, rsp_data} <= skid_valid ? skid_beat : push_beat;
+    end
+
+    dlc_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_beat <= push_beat;
+    end
+
+    // A slice answers a hit four cycles after its lookup was sent, so the
+    // hint lets the grant be waiting when the first beat arrives. A slice
+    // that has just sent a last beat also stays a candidate, because its next
+    // response is often right behind. A slice whose beat is already waiting
+    // goes first.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            hint_stage1 <= 4'b0;
+            hint_stage2 <= 4'b0;
+            hint_stage3 <= 4'b0;
+            hint_stage4 <= 4'b0;
+        end else begin
+            hint_stage1 <= lookup_sent;
+            hint_stage2 <= hint_stage1;
+            hint_stage3 <= hint_stage2;
+            hint_stage4 <= hint_stage3;
+        end
+    end
+
+    // next grant
+    assign lock_next = push ? ~push_last : lock_valid;
+    assign lock_source_next = (push & ~lock_valid) ? grant : lock_source;
+    assign slice_waiting = slice_rsp_valid & ~source_push[3:0];
+    assign slice_candidate = (|slice_waiting) ? slice_waiting : (hint_stage4 | (source_push[3:0] & {4{push_last}}));
+    always @(*) begin
+        case (round_robin)
+            2'd1: rotated = {slice_candidate[0], slice_candidate[3:1]};
+            2'd2: rotated = {slice_candidate[1:0], slice_candidate[3:2]};
+            2'd3: rotated = {slice_candidate[2:0], slice_candidate[3]};
+            default: rotated = slice_candidate;
+        endcase
+    end
+
+    always @(*) begin
+        if (rotated[0]) begin
+            rotated_pick = 4'b0001;
+        end else if (rotated[1]) begin
+            rotated_pick = 4'b0010;
+        end else if (rotated[2]) begin
+            rotated_pick = 4'b0100;
+        end else if (rotated[3]) begin
+            rotated_pick = 4'b1000;
+        end else begin
+            rotated_pick = 4'b0000;
+        end
+    end
+
+    always @(*) begin
+        case (round_robin)
+            2'd1: slice_pick = {rotated_pick[2:0], rotated_pick[3]};
+            2'd2: slice_pick = {rotated_pick[1:0], rotated_pick[3:2]};
+            2'd3: slice_pick = {rotated_pick[0], rotated_pick[3:1]};
+            default: slice_pick = rotated_pick;
+        endcase
+    end
+
+    always @(*) begin
+        if (stage_count_next == 2'd2) begin
+            grant_next = 6'b0;
+        end else if (lock_next) begin
+            grant_next = lock_source_next;
+        end else if (ack_count_next != 3'd0) begin
+            grant_next = 6'b010000;
+        end else if (copy_count_next != 3'd0) begin
+            grant_next = 6'b100000;
+        end else begin
+            grant_next = {2'b00, slice_pick};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            grant <= 6'b0;
+            lock_valid <= 1'b0;
+            lock_source <= 6'b0;
+            round_robin <= 2'd0;
+        end else begin
+            grant <= grant_next;
+            lock_valid <= lock_next;
+            lock_source <= lock_source_next;
+            if (push & push_last & (|source_push[3:0])) begin
+                round_robin <= pushed_slice + 2'd1;
+            end
+        end
+    end
+
+    assign slice_rsp_ready = grant[3:0];
+
+endmodule
