@@ -1,0 +1,678 @@
+latten-dlc specification
+========================
+
+latten-dlc is the decompressed line cache of one memory channel of a memory-expansion
+controller. The controller keeps memory compressed in groups of 256 bytes, each group four
+64-byte lines. The cache holds groups after decompression. It answers line reads and writes
+from the channel's arbiter, asks the decompression engine for groups that miss, and sends dirty
+groups to the compression engine when they are evicted. The controller has four channels and
+one cache for each.
+
+The cache is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with hold also
+signed at the fast corner. It has two levels. ``dlc_slice`` is a hardened partition placed four
+times. ``dlc_top`` holds the four slices, the request router and response merge, the miss-merge
+table and its matcher, the write-back queue, the fill staging and write-back buffers, the
+register port, the BIST sequencer and the TAP. What is seen at the ports and registers is
+specified in the interface document (doc/interface.rst), and the chip-level view in the
+integration notes (doc/integration.rst).
+
+
+Address map and storage
+-----------------------
+
+Requests carry a 40-bit byte address and are line aligned.
+
+=============  ===============  ===========================================
+Field          Bits             Use
+=============  ===============  ===========================================
+byte in line   ``addr[5:0]``    zero in a request, ``addr[5]`` selects the beat
+line           ``addr[7:6]``    line within the group
+slice          ``addr[9:8]``    low bits of the group address
+set            ``addr[14:10]``  32 sets in each slice
+tag            ``addr[39:15]``  25 bits
+=============  ===============  ===========================================
+
+The group address is ``addr[39:8]`` (32 bits). Each slice is 4-way set associative at group
+granularity, 32 sets of 4 ways of 256 bytes, so a slice holds 32 KB and the cache 128 KB.
+
+A way is two 256x128 data macros side by side, the lower and the upper 128 bits of a 256-bit
+beat. The data macro row is ``{set, line, beat}``, so a group fills 8 rows and a line 2. Data
+macro *m* of a slice holds way *w*, half *h* at ``m = 2w + h``. Two 128x64 tag macros hold ways
+0 and 1 and ways 2 and 3, one row per set. The even way of a row is in bits 26:0 and the odd way
+in bits 53:27, each as ``{dirty, valid, tag[24:0]}``. Bits 63:54 are written as zero. Rows 32 to
+127 are unused, because 128x64 is the smallest single-port macro in the kit. The tag macros have
+no write mask, so every tag write rewrites a row that holds two ways.
+
+Replacement is tree pseudo-LRU with three bits a set in flip-flops. Bit 0 names the pair that
+holds the next victim (0 for ways 0 and 1), bit 1 the way within ways 0 and 1, bit 2 the way
+within ways 2 and 3. An access to way *w* points every bit on its path away from *w*. The
+victim of an install is the lowest-numbered invalid way, or the way that the bits name if all
+four are valid.
+
+=============================  ======================  =====  =========
+Macro                          Kit cell                Count  Where
+=============================  ======================  =====  =========
+data 256x128                   ``fakeram_256x128``     32     8 a slice
+tag 128x64                     ``fakeram7_128x64``     8      2 a slice
+fill staging 128x64 two-port   ``fakeregfile_128x64``  4      top
+write-back 64x64 two-port      ``fakeregfile_64x64``   4      top
+=============================  ======================  =====  =========
+
+The fill staging buffer is four macros side by side, 256 bits by 128 rows, and holds 16 groups.
+Slot *n* (rows 8n to 8n+7) belongs to miss-merge entry *n*, and macro *j* holds bits 64j+63:64j
+of a beat. The write-back buffer is 256 bits by 64 rows and holds 8 groups. Beat *b* of a group
+is bytes 32b to 32b+31, so line ``b/2`` and half ``b mod 2``. Every macro sits behind a wrapper
+that also holds its BIST input multiplexer and response analyzer. The kit's Liberty for these
+macros is typical only, so every figure that rests on them is an estimate, and sign-off derates
+them by 10%.
+
+
+Hit pipeline
+------------
+
+A read request is one beat on the request channel, a write request two beats of 256 bits with a
+32-bit byte mask on each. A read response is two beats and a write response one beat with no
+data. Every request carries an 8-bit id that its response returns. Responses to different lines
+may come back in any order, and requests to the same line complete in the order in which they
+were accepted.
+
+=====  ============================================  ====================
+Edge   Stage                                         Where
+=====  ============================================  ====================
+E0     request accepted into the input register      top, at the pins
+E1     routed by ``addr[9:8]`` into the slice input  slice port
+E2     tag macros capture the set                    slice
+E3     4-way compare done, hit way registered        slice
+E4     hit way's data macros capture beat 0          slice
+E5     beat 0 in the slice output register           slice port
+E6     response merge output register                top, at the pins
+=====  ============================================  ====================
+
+The arbiter takes the first response beat at E7, so a read hit takes 7 cycles against the
+specification's limit of 9. The two spare cycles are kept for one spine register in each
+direction, which is added only if placed timing needs it. Only the hit way's two data macros
+are read.
+
+A read hit and an unmasked write hit each hold the data macros for two cycles, so a slice
+sustains one line every two cycles, which is also the rate of the response channel
+(two beats a read) and of the request channel (two beats a write). The tag macros therefore
+alternate between a lookup cycle and a maintenance cycle. Lookups read tags only on lookup
+cycles, and tag writes (dirty bit, install, tag walk) and install tag reads use maintenance
+cycles. A masked write (any mask bit clear) is a read-modify-write, because the data macros
+have no byte enables, and holds the data macros for four cycles.
+
+A write hit to a clean way writes its tag row three cycles after its tag read, at the next
+maintenance cycle after the compare. The lookup that read the same row on the lookup cycle in
+between saw the row before that write landed. The slice therefore keeps the last written tag
+row and its set in a forwarding register, and a tag write whose own read came before the
+previous maintenance write to the same row starts from the forwarded row (design review R1).
+Because the dirty write has a fixed slot and every stall of the pipeline lies outside the span
+from tag read to tag write, exactly one write can land inside that span, so one forwarding
+register is enough.
+
+Stalls and squashes of the slice pipeline are these, and no others.
+
+1. A lookup waits in the slice input register for a lookup cycle, while its set has an install
+   in progress, while an earlier miss of the slice awaits its answer, and while an earlier
+   request of the slice is parked. The parked request itself reads its tags again after the
+   slice's next install tag write or after ``retry_wait`` cycles, whichever comes first.
+2. A hit waits after its compare while its way's data macros are taken by an install (victim
+   read-out or install beats), by the previous access, or while the slice output register
+   cannot take its beats. Install accesses go ahead of hits on the data macros.
+3. A lookup that has read its tags is squashed, and reads them again later, when the lookup
+   ahead of it does not leave the compare stage in that cycle. A squashed lookup has written
+   nothing, because its tag write would come two cycles later.
+4. A miss waits in the compare stage until the slice's response output is empty, so that the
+   top's answer to it can never overtake an earlier hit response of the slice to the same line.
+
+A lookup that misses sends a miss record up and stays in the compare stage until the top
+answers. Only one miss record is outstanding in a slice.
+
+
+Misses, fills and write-backs
+-----------------------------
+
+The top's matcher compares the group address of a miss record against every miss-merge entry
+that still matches and every write-back queue entry, in one cycle, and then does one of these.
+
+1. A read that matches an entry with a free read slot is attached and acknowledged. Each entry
+   has four read slots, the allocating read included.
+2. A write that matches an entry is merged into the entry's staging slot and acknowledged,
+   unless an attached read of the entry is for the same line.
+3. No match and a free entry allocates the entry and acknowledges. A write is merged into the
+   new slot. The decompression request goes out on the miss channel, but if the group also
+   matches the write-back queue it waits until that queue entry retires.
+4. Otherwise, when no entry is free, the matching entry has no free read slot, or a write meets
+   an attached read of its line, the answer is retry.
+
+On retry the slice parks the request and takes no new lookup. It keeps taking offers and reruns
+the parked request after its next install's tag write or after ``retry_wait`` cycles
+(register CONFIG), whichever comes first. A group that was installed meanwhile then hits. A
+retry never blocks an install, and installs are what free entries (R7).
+
+The top writes a merged write's two beats into the staging slot under their byte masks and
+keeps a 256-bit written-byte mask for the slot. Fill beats are written only into bytes that are
+not yet written, so a write wins over the fill whichever arrives first. Fill beats have
+priority on the staging write port, and merged writes take the cycles that the fill channel
+leaves free, so fills always run at full rate and ``fill_ready`` never falls in normal
+operation. The write response goes to the arbiter once both beats are in the staging slot. The
+top's own answers (merged-write acknowledges and attached-read answers) leave in the order in
+which they were made.
+
+Each decompression request carries its entry number and an epoch bit in ``miss_id``, and the
+fill returns them in ``fill_id``. A fill beat that names an entry not waiting for its fill, or
+the other epoch, is accepted, dropped and counted in DROPPED. A complete entry is offered to its
+slice, the slice grants it, and the top streams the staging slot to the slice as eight install
+beats, copying the two beats of each attached read's line into the response merge as they pass
+(R3). The entry and its slot are freed after ``ins_commit``.
+
+The slice reads a dirty victim out through its eviction line buffer (one group) and sends it up
+behind the grant. The top registers the write-back queue entry when the eviction arrives and
+before it takes the slice's next message, so every later miss of that slice meets it. The queue
+entry sends its group on the write-back channel and retires on the compression engine's
+``wb_done`` pulse. A fill installs one group every eight cycles when its victim is clean, also
+when every fill goes to one slice. A dirty victim can add eight cycles of read-out in that slice,
+when its way's macros or the eviction line buffer are still busy with the previous install.
+
+
+Slice and top messages
+----------------------
+
+The slice and the top talk over an ordered up channel and a set of down signals. Every slice
+input is captured in a flip-flop inside the slice and every slice output comes from one, and the
+top registers its side likewise.
+
+======================  =======  ======  ==================================================
+Port                    Dir      Width   Use
+======================  =======  ======  ==================================================
+``clk``, ``rst_n``      in       1       core clock, reset already synchronized in the top
+``test_mode``           in       1       scan test
+``scan_en``             in       1       scan shift
+``scan_in``             in       4       chain inputs
+``scan_out``            out      4       chain outputs (tied low before stitching)
+``bist_run``            in       1       run March C- on the ten macros while high
+``bist_done``           out      1       high after the run, until ``bist_run`` falls
+``bist_result``         out      90      ``{fail, first_fail_addr[7:0]}`` of macro m in bits 9m+8:9m
+``lk_valid``            in       1       lookup transfer
+``lk_ready``            out      1
+``lk_write``            in       1       write lookup (two transfers)
+``lk_id``               in       8
+``lk_tag``              in       25      ``addr[39:15]``
+``lk_set``              in       5       ``addr[14:10]``
+``lk_line``             in       2       ``addr[7:6]``
+``lk_data``             in       256     write beat
+``lk_mask``             in       32      write beat byte enables
+``lk_last``             in       1       read, or beat 1 of a write
+``rsp_valid``           out      1       hit response, beats as on the top's response channel
+``rsp_ready``           in       1
+``rsp_id``              out      8
+``rsp_write``           out      1
+``rsp_last``            out      1
+``rsp_data``            out      256
+``up_valid``            out      1       ordered message channel to the top
+``up_ready``            in       1
+``up_kind``             out      3       0 MISS_READ, 1 MISS_WRITE, 2 GRANT, 3 EVICT
+``up_tag``              out      25      miss: the request, evict: the victim group
+``up_set``              out      5
+``up_line``             out      2
+``up_id``               out      8
+``up_entry``            out      4       GRANT: the entry granted
+``up_data``             out      256     MISS_WRITE: write beat, EVICT: victim beat
+``up_mask``             out      32      MISS_WRITE: write beat byte enables
+``up_last``             out      1       last transfer of the message
+``ans_valid``           in       1       one-cycle answer to the outstanding miss record
+``ans_retry``           in       1       with ``ans_valid``: 1 retry, 0 acknowledged
+``off_valid``           in       1       install offer, a level
+``off_entry``           in       4
+``off_tag``             in       25
+``off_set``             in       5
+``off_dirty``           in       1       a write was merged into the group
+``ins_valid``           in       1       install beat of the oldest granted install
+``ins_data``            in       256
+``ins_commit``          in       1       one-cycle pulse, the slice may write the tag
+``cfg_retry_wait``      in       8       quasi-static copy of CONFIG.retry_wait
+======================  =======  ======  ==================================================
+
+The up channel carries four messages, and the transfers of one message are contiguous.
+
+============  =========  ====================================================================
+Message       Transfers  Meaning
+============  =========  ====================================================================
+MISS_READ     1          a read missed, and the slice holds it until ``ans_valid``
+MISS_WRITE    2          a write missed, with its two beats, and the slice keeps a copy
+GRANT         1          the slice has taken offer ``up_entry`` and chosen its victim
+EVICT         8          the dirty victim's tag, set and beats 0 to 7, right behind its GRANT
+============  =========  ====================================================================
+
+The down signals carry the answer pulse, the offer level, the install beats and the commit
+pulse. The top holds an offer until it has processed the offer's GRANT and never offers an
+entry twice. The slice takes an offer once. Installs of one slice are granted, streamed and
+committed in grant order, and ``ins_valid`` beats and ``ins_commit`` always belong to the oldest
+granted install of that slice that is not committed yet. Install beats cannot be held off, and
+gaps between them are allowed.
+
+An install runs in the slice as follows.
+
+1. The slice takes the offer when fewer than two installs are in flight and the offer's set is
+   not the set of the install in flight. The set is busy from here to the tag write.
+2. It waits until no earlier lookup of that set is left between its tag read and the end of its
+   data access and tag write (a held miss included), and then reads the set's tags on a
+   maintenance cycle and chooses the victim.
+3. For a dirty victim it waits for the eviction line buffer and for the victim way's data
+   macros, and reads the victim's eight rows into the buffer.
+4. It sends GRANT, and EVICT behind it for a dirty victim, and keeps ``off_dirty`` as it stands
+   in that cycle. Every merge into the entry was decided before the answer that released its
+   lookup, and the top updates ``off_dirty`` no later than that answer, so the value is final.
+5. It writes each install beat into the victim way's two data macros as it arrives.
+6. After ``ins_commit`` it writes the new tag row on the next maintenance cycle that no dirty
+   write takes (valid, the offer's tag, dirty as kept at the GRANT) and points the pseudo-LRU
+   bits away from the new way.
+
+The victim way's data macros are reserved from the victim read-out, or from the GRANT for a
+clean victim, until the last install beat, and a hit in any set that needs them waits. A second
+install whose victim is in the same way waits for the reservation to end before its own
+read-out.
+
+The order on the up channel carries most of the protocol's safety. The top processes each
+slice's messages in order, one message at a time. Because step 2 waits for every earlier lookup
+of the set, every miss to the offered group reaches the matcher before the GRANT, and the entry
+stops matching at the GRANT, so a later miss of the group allocates a new entry (R2). The same
+order puts an EVICT ahead of every later miss of the slice, so the write-back queue match sees
+it.
+
+The second review of the plan settled six cases, each now a rule.
+
+(a) Install after merged writes. An install must not stream before every merged write of its
+    entry is in the staging slot. A merged write can only come from the group's own slice, and
+    the top stalls that slice's up channel while a merged write waits for the staging write
+    port, so the GRANT behind it is processed, and the stream started, only after the write has
+    landed. The slice's tag write waits for ``ins_commit``, which the top sends only after the
+    eighth beat, after the last beat of every attached read's answer has been accepted on the
+    response channel, and after the acknowledge of every merged write of the entry has been
+    accepted there. The last condition keeps two writes to one line in order when the second
+    hits right after the install.
+(b) Write-back retirement. A write-back queue entry retires on ``wb_done`` (the compression
+    engine has stored the group), not on acceptance of its last beat. A decompression request
+    for a group that matches the queue waits for that retirement, because before it the
+    compressed memory still holds the old group.
+(c) Lookups during installs. Lookups go on during installs for every set without an install in
+    progress, and their misses go up at once. Hits that need the victim way's data macros wait
+    for them. A lookup to a busy set waits in the slice input register, and the lookups behind
+    it wait too, because the pipeline is in order. So one slice sustains a fill every eight
+    cycles while it keeps answering hits.
+(d) Two core resets. The epoch is one bit, so after two core resets it has its old value and
+    would accept a fill owed from before the first. The arbiter, the decompression engine and
+    the compression engine therefore take ``rst_n`` as their channel reset and drop
+    outstanding decompressions and partial packets at it. The epoch only catches a beat that is
+    on the wires when the reset arrives. This is a requirement on the neighbours, stated in the
+    integration notes.
+(e) TAP reset and BIST start. Every ``tck`` flip-flop that can start or enable BIST is cleared
+    asynchronously by ``trst_n``. After a core reset the core accepts a BIST start only once it
+    has seen the start request low, so a request left high across a core reset never starts
+    BIST by itself.
+(f) Core reset in mid-packet. The arbiter and the compression engine share ``rst_n`` as their
+    channel reset, drop partial packets and restart at beat 0, also an integration requirement.
+    ``req_ready`` and ``wb_valid`` stay low while the core is in reset, so a half-sent write or
+    write-back never resumes on the other side.
+
+
+Clocks, resets and modes
+------------------------
+
+=========  ===========  ======  ==============================================
+Clock      Port         Period  Domain
+=========  ===========  ======  ==============================================
+core       ``clk``      1.0 ns  everything except the two below
+register   ``csr_clk``  10 ns   register file and its side of the crossings
+TAP        ``tck``      20 ns   TAP controller and its data registers
+=========  ===========  ======  ==============================================
+
+The three clocks are asynchronous to each other. Each has its own active-low reset
+(``rst_n``, ``csr_rst_n``, ``trst_n``). ``rst_n`` and ``csr_rst_n`` pass two-stage
+synchronizers and are then used as synchronous resets, because ASAP7's scan flip-flops have no
+asynchronous reset. The synchronized reset falls within two clock edges of the pin and rises two
+edges after it. The TAP state machine, its instruction register and every ``tck`` flip-flop that
+can start BIST take ``trst_n`` asynchronously on the kit's asynchronous-reset flip-flop, as IEEE
+1149.1 expects, and stay off the scan chains (R14).
+
+Every crossing is a four-phase level handshake with its data held stable. Each reset is also
+synchronized into the other domain of every handshake it shares and resets both halves, so a
+reset of one domain alone never leaves a handshake out of step (R9). Register accesses make a
+round trip into the core, counters and status come back as a held snapshot, the BIST start
+crosses from ``tck`` and BIST done crosses back, and the BIST results are static once done is
+seen.
+
+A reset of one domain alone does this.
+
+==============  =============================================================================
+Reset           Effect
+==============  =============================================================================
+``rst_n``       Every core flip-flop is cleared except the epoch, which flips when the reset
+                ends. The cache contents, dirty groups included, are lost, and requests,
+                decompressions and write-backs in flight are dropped without a response.
+                ``req_ready``, ``fill_ready``, ``rsp_valid``, ``miss_valid`` and ``wb_valid``
+                stay low from the third edge after ``rst_n`` falls. The register port gives no
+                acknowledge, and an access in progress completes after the reset. Counters,
+                STATUS bits and BIST results clear. When the reset ends each slice walks its
+                32 tag rows, and then ``req_ready`` and ``fill_ready`` rise. The core also asks
+                for a reload of CONFIG and uses its reset value until the reload arrives,
+                which changes only how long a retried request waits. The TAP is untouched.
+``csr_rst_n``   The register file clears (CONFIG to its reset value) and so do both halves of
+                its handshakes. An access in progress is abandoned. ``csr_ack`` stays low.
+                When the reset ends the register file sends CONFIG to the core before it
+                answers an access, so the core's copy always equals the register. The core
+                keeps running and keeps its counters.
+``trst_n``      The TAP goes to Test-Logic-Reset with IDCODE selected, and the BIST start
+                request clears. A BIST run in progress finishes and keeps its results. Core
+                traffic and the register port are untouched.
+==============  =============================================================================
+
+The epoch is the one core flip-flop that no reset clears, because it must differ across a core
+reset. Its value at power-up does not matter, since no fill is owed then. Four-state
+simulation starts it unknown, so the testbench sets it to a known value once at time zero, and
+two-state simulation starts it at random.
+
+==========  =============  ===========  =========  =======================
+Mode        ``test_mode``  ``scan_en``  BIST       Clocks
+==========  =============  ===========  =========  =======================
+func        0              0            off        1.0, 10 and 20 ns
+bist        0              0            on         1.0, 10 and 20 ns
+shift       1              free         off        all three at 10 ns
+capture     1              0            off        1.0, 10 and 20 ns
+==========  =============  ===========  =========  =======================
+
+
+Test
+----
+
+Every flip-flop outside the TAP is a scan flip-flop. There are sixteen chains. Each slice has
+four (``scan_in[3:0]`` to ``scan_out[3:0]``) with a lockup latch ahead of each ``scan_out``. At
+the top, chain *i* runs from ``scan_in[i]`` through a segment of top flip-flops and a lockup
+latch into chain ``i mod 4`` of slice ``i / 4``, and out to ``scan_out[i]``. Lockup latches
+also stand wherever a chain changes clock domain. Chains are stitched by location after global
+placement and must be within 2% of the longest. Clock gates are the kit's ICG cells behind a
+wrapper, with their test enable tied to ``scan_en``.
+
+Each slice has one BIST controller and pattern generator for its ten macros, and the top has one
+for its eight and a sequencer that starts all 48 macros at once and collects the results. BIST
+runs March C- (10N operations), so the 256-row macros take 2,560 core cycles and set the length
+of the run. Smaller macros take part while the address is below their depth. Each macro
+reports pass or fail and its first failing address.
+
+The TAP has the IEEE 1149.1 state machine, a 4-bit instruction register, IDCODE, BYPASS and
+three private instructions that start BIST, read its status and shift out all 48 results
+(layouts in the interface document). BIST overwrites every macro, so the core accepts a start
+only while the cache is quiet after a core reset (no request accepted since) and only on a
+start request seen rising after it was seen low since that reset (rule e). Any other start is
+refused and reported in STATUS and in the TAP status (R8). From an accepted start until BIST is
+done and the slices have walked their tags again, ``req_ready`` and ``fill_ready`` stay low.
+
+A full BIST session through the TAP counts about 16 TCK cycles to load BIST_CTRL and write 1,
+128 TCK cycles of run (2,560 core cycles at 20 ns a TCK cycle), about 20 to poll BIST_STATUS,
+and about 450 to load BIST_RESULT and shift its 432 bits, so about 620 TCK cycles against the
+specification's limit of 2,500.
+
+
+Floorplan
+---------
+
+The slice's macros cover 11,958 um², 8 data macros of 16.72 x 84.0 um (1,404.5 um² each) and 2
+tag macros of 16.72 x 21.6 um (361.2 um² each). Its 20,000 cells at an average of about
+0.17 um² (scan flip-flops near 0.3 um², gates near 0.09 um²) add about 3,400 um². At 53%
+utilization, counted as cells, taps and macros over the core area, the core is
+(11,958 + 3,400) / 0.53 = 29,000 um², so about 170 x 170 um. The two rows of data macros are
+168 um tall, so the height cannot shrink below about 170 um whatever the cell area turns out to
+be, and the outline is fixed at RTL freeze from the measured cell area.
+
+The data macros stand as two rows of four in the west half, in R0 or MY so that their M4 pins
+stay on vertical edges. Facing pairs share a 12 um channel, so a row is 4 x 16.72 + 2 x 12 =
+91 um wide. A data macro blocks M1 to M4, so everything that leaves a row eastward crosses the
+macros on M6. The channels therefore hold each pair's wrapper logic (BIST multiplexer, response
+analyzer), the write-data fan-out and the first stage of the way multiplexer, which leaves each
+row one 256-bit read bus, one 256-bit write bus and the controls, about 530 nets against about
+1,100 M6 tracks (R10). The tag macros and the pipeline take the east 79 um against the port
+edge. The slice has 1,346 ports, all on the east edge, which gives 0.126 um a pin over 170 um on
+M4 and M6. Slices in the east column are placed mirrored (MY) so that their ports face west.
+
+The top is about 1.5 times wider than tall. The slices stand in two columns of two, with a
+12 um channel between the north and the south slice of each column, so the top is
+2 x 170 + 12 = 352 um tall and, at 1.5 to 1, 528 um wide. That leaves a spine of
+528 - 2 x 170 = 188 um between the columns. The spine holds the top's logic (about 2,900 um²)
+and its eight macros (2,060 um²) on 66,200 um², so it is sized by the aspect ratio and by
+routing, not by area. It carries about 1,350 nets to each slice's port edge and the 1,321 pins.
+The fill staging buffer stands next to the fill pins and the write-back buffer next to the
+write-back pins. Every pin is on the south edge at the foot of the spine, in the order given in
+the integration notes. At three M5 tracks (0.144 um) a pin the row takes 190 um, so the pins
+either use two layers or a few pins stand under the slices' south-east and south-west corners.
+The core clock's trunk runs up the spine to the slices' ``clk`` pins on their port edges.
+
+
+Power
+-----
+
+The slice has M1 and M2 rails and M5 and M6 straps, and its supply pins are at most on M7. The
+top has its own rails and an M8 and M9 mesh over the whole top that lands on the slices' pins.
+Bumps stand on a 50 um grid over the whole top, VDD and VSS alternating as a checkerboard, and
+are given to sign-off as the power sources.
+
+The specification limits static drop to 3% of the supply on each rail at 1.25 times the heavier
+of the functional workload and all-macro BIST. Static drop scales with current, so at the
+workload itself the limit is 3% / 1.25 = 2.4%. The drops of the two levels add, and the limit is
+shared as 1.8% for the top (grid from bumps to the slice pins) and 0.6% inside the slice. At
+0.7 V these are 12.6 mV and 4.2 mV.
+
+Every macro carries at least its power from the specification in the analysis, which is the
+all-macro BIST case. Sign-off adds ``macro_mw`` to the power that the kit's Liberty gives each
+macro at the workload's activity. That Liberty power is about 2.8 mW for a single-port macro
+(1.345 pJ a clock edge, two edges a nanosecond, plus its pins) and 5.5 mW for a two-port macro
+with both clocks running. ``macro_mw`` is the specification's figure less the Liberty power,
+never below zero (R11).
+
+=======================  =============  ==============  ============  ==================
+Macro                    Specification  Liberty (est.)  ``macro_mw``  In analysis (est.)
+=======================  =============  ==============  ============  ==================
+``fakeram_256x128``      3.0 mW         2.8 mW          0.2 mW        32 x 3.0 mW
+``fakeram7_128x64``      1.2 mW         2.8 mW          0             8 x 2.8 mW
+``fakeregfile_128x64``   1.5 mW         5.5 mW          0             4 x 5.5 mW
+``fakeregfile_64x64``    1.0 mW         5.5 mW          0             4 x 5.5 mW
+=======================  =============  ==============  ============  ==================
+
+The macros then count 162 mW in the analysis against 115.6 mW in the specification, which only
+adds margin. If the RTL gates a macro's clock, its Liberty power at the workload drops, and
+``macro_mw`` is recomputed from the power run's instance table so that the macro still carries
+its figure. Logic power is that of the heavier of the workload and BIST.
+
+
+Timing budgets
+--------------
+
+Ports are driven by ``BUFx4_ASAP7_75t_R`` and load 5 fF. Uncertainty is 30 ps for setup and
+8 ps for hold in every mode, and sign-off adds 5% on-chip variation. Every budget holds in all
+four modes. A port that a mode does not use (the TAP in shift, the scan outputs outside shift)
+may instead carry a false path in that mode, with its reason (R12).
+
+=============  =================================================  =====  ========  ===========
+Interface      Ports                                              Dir    External  Left inside
+=============  =================================================  =====  ========  ===========
+request        ``req_*`` in, ``req_ready`` out                    in     400 ps    570 ps
+response       ``rsp_*`` out, ``rsp_ready`` in                    out    450 ps    520 ps
+fill           ``fill_*`` in, ``fill_ready`` out                  in     500 ps    470 ps
+write-back     ``wb_*`` out, ``wb_ready`` and ``wb_done`` in      out    400 ps    570 ps
+miss           ``miss_*`` out, ``miss_ready`` in                  out    400 ps    570 ps
+register port  ``csr_*``                                          both   4.5 ns    5.47 ns
+TAP            ``tap_*``                                          both   8 ns      11.97 ns
+scan           ``scan_*``                                         both   4 ns      5.97 ns
+=============  =================================================  =====  ========  ===========
+
+"Left inside" is the period less the external delay and the setup uncertainty, which the path
+between pin and port register must fit with its setup time and variation. The miss channel has
+no budget in the specification. It goes to the same neighbour as the fill channel and takes the
+write-back channel's 400 ps. ``tap_tdo`` changes on the falling edge of ``tck``, so its path
+has 20 - 10 - 8 = 2 ns less uncertainty. Every input is registered at the pins and every output
+comes from a register, so each port path is one register and its wire. With a minimum external
+delay of zero, hold at the input registers needs the pin-to-register path to exceed the clock's
+insertion delay there by 8 ps.
+
+Inside, the tag read and the 25-bit compare of four ways share one cycle. The tag macro gives
+its data 218 ps after the clock in the typical Liberty, 240 ps with the 10% derate, which leaves
+about 600 ps of the 920 ps that the period leaves after uncertainty and variation for the
+compare, the hit encoding and the register's setup. The matcher compares a 32-bit group address
+against up to 16 merge entries and 8 write-back entries and decides in one cycle, because a
+request slipping between the two matches would break order. Every slice port is registered
+inside the slice and every top register that talks to a slice is one cycle away, so the slice's
+port budgets follow from the top's placement and are not locked. SLVT cells stay at or below
+25% of the cells at each level.
+
+
+Size
+----
+
+The specification estimates 20,000 cells a slice and 17,000 at the top, 37,000 unique and
+97,000 as placed. The miss-merge table is the largest block at the top (group address, state,
+four read slots and a 256-bit written-byte mask an entry, about 330 flip-flops), so
+``MERGE_DEPTH`` (planned 8, 4 to 16 accepted) is set after the first synthesis to come nearest
+17,000. Outstanding decompressions, and so miss bandwidth, follow it.
+
+=========  ==========  ===========  ====================  ===================
+Level      Cells       Macros       Macro inputs          Hold buffers, worst
+=========  ==========  ===========  ====================  ===================
+slice      20,000      10           1,250                 about 6,000
+top        17,000      8            1,144                 about 5,700
+=========  ==========  ===========  ====================  ===================
+
+Every macro input has a 50 ps hold check, and hold repair on this kit took about five buffers an
+input when the macros' clock pins sat at the ends of the tree (R13). The macros' clock pins are
+therefore moved onto the register tree after clock-tree synthesis, and the run table reports
+the placed count beside the synthesized one. Counts leave out fill, tap and decap cells.
+
+
+Names
+-----
+
+=====================  ===================================================================
+Item                   Name
+=====================  ===================================================================
+levels, top modules    ``dlc_slice``, ``dlc_top``
+sign-off settings      ``signoff/dlc_slice.toml``, ``signoff/dlc_top.toml``
+locked limits          ``signoff/dlc_slice.limits.toml``, ``signoff/dlc_top.limits.toml``
+modes                  ``func``, ``bist``, ``shift``, ``capture``
+clocks                 ``clk``, ``csr_clk``, ``tck``
+sizing parameter       ``MERGE_DEPTH``
+=====================  ===================================================================
+
+The testbench prints these figures, each on a line ``FIGURE name value``, and ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+==========================  ========  ===============================================================
+Figure                      Limit     Measured
+==========================  ========  ===============================================================
+``hit_cycles_per_line``     2.0       first to last response of at least 256 back-to-back read and
+                                      unmasked write hits, spread over all slices and repeated to
+                                      one slice
+``hit_latency_cycles``      9         largest count from request accepted to first response beat
+                                      accepted, unloaded hit (7 by design)
+``fill_cycles_per_group``   8.0       at least 16 back-to-back read-allocated fills with clean
+                                      victims, the larger of all to one slice and spread
+``bist_tck_cycles``         2,500     first TCK of the start instruction to the last result bit
+==========================  ========  ===============================================================
+
+
+Protocol models
+---------------
+
+The message protocol between slice and top and the slice's lookup and install pipeline are
+model-checked in Murphi with Rumur (``make model``, outside CI). Each model has a ``FAULT``
+constant, and ``make model-faults`` rebuilds it with one rule of this specification removed at a
+time and requires a counterexample. The runs below used 8 threads.
+
+The message model (model/messages.m) has one slice and one set with one way, two groups of two
+lines, two miss-merge entries of two read slots, one write-back queue entry, two requests
+outstanding on the request channel and two writes in a run, with reads unbounded. The arbiter,
+the decompression engine and the compression engine are part of it, and compressed memory is
+written only when ``wb_done`` is given. It checks that every response keeps per-line order and
+returns the line as of its acceptance, that no group is in two entries or held while an entry
+for it is still open, that a clean line equals memory, that every message meets a state that
+expects it, and that from every state all requests can still be answered, which also rules out
+deadlock. It explores 765,937 states without error in about 10 s. Run once by hand with two ways and
+three groups it explored 15,755,194 states without error in 585 s, most of them spent on the
+liveness pass, and with three requests outstanding it had not finished after 15 minutes.
+
+The pipeline model (model/pipeline.m) takes one rule a clock cycle. It has two sets, two ways in
+one tag row, groups 0 to 2 in set 0 and group 3 in set 1, the tag rows, pseudo-LRU bits, data
+macros, forwarding register, eviction line buffer and two install slots, and exactly the stalls,
+squash and bypass given under Hit pipeline and Slice and top messages. The top answers a miss in
+the cycle after it takes it and takes one message a cycle, while fill time, gaps between install
+beats, commit time and ``rsp_ready`` are free. It checks read data, that a group is in at most
+one way, that an offered group is not held, that a clean line equals memory, that no data macro
+is used twice in a cycle and that no answer, beat or commit comes unexpected. With five
+requests in a run it explores 11,062,038 states without error in about 100 s, and the liveness
+pass, run with three requests because it is single-threaded, explores 197,172 states without
+error in about 20 s.
+
+=====  =======================  ===================================================================
+Fault  Rule removed             Counterexample
+=====  =======================  ===================================================================
+M1     up channel stalls for    A write allocates an entry and is acknowledged. A read of the same
+       a merged write (a)       line attaches, the group is granted and streamed before the write
+                                lands, and the read is answered with the old line ahead of the
+                                write's acknowledge.
+M2     entry stops matching at  No error. With the drain and the commit rule no miss of the group
+       the GRANT                can reach the top between the GRANT and the tag write. The rule is
+                                kept as a second guard for one state bit an entry.
+M3     retire on ``wb_done``    A dirty group is evicted and its queue entry retires on the last
+       (b)                      beat. A miss of the group sends its decompression request, the
+                                fill reads memory before the group is stored, and a later read
+                                returns old data.
+M4     commit waits for the     An attached read is answered from the stream but waits in the
+       answers                  top's queue. The tag write lets a write to the same line hit, and
+                                its acknowledge leaves first.
+M5     ``off_dirty`` kept at    The slice takes the offer, a write to the group then merges before
+       the GRANT                the GRANT, and the group installs clean and loses the write on
+                                eviction.
+M6     drain before the         As M5 with the write's lookup still held: the GRANT goes up before
+       install's tag read       the merge is matched.
+M7     retry of a write that    A write merges into an entry with an attached read of its line, and
+       meets an attached read   the read is answered with the write's data.
+M8     miss waits for an empty  A read hits and its response waits on ``rsp_ready``. The group is
+       response output          evicted clean, a write to the same line misses and merges, and its
+                                acknowledge overtakes the read.
+M9     commit waits for the     A write misses and merges, the group installs before the write's
+       merged writes'           acknowledge leaves, and a read of the same line hits and is
+       acknowledges             answered first.
+P1     forwarding register      Write hits to ways 0 and 1 of one set two cycles apart. The second
+                                writes its row without the first's dirty bit (R1).
+P2     drain before the         A lookup of group 3 misses and is held behind a busy response
+       install's tag read       output when the offer for group 3 is taken. Its miss reaches the
+                                top after the GRANT and allocates a second entry, which is offered
+                                while the group is held.
+P3     squash                   A write hit to way 1 reads its row while the write hit to way 0
+                                ahead of it stalls. It keeps the row across the stall and writes
+                                it after the forwarding register has moved on, dropping way 0's
+                                dirty bit.
+P4     set busy during install  A lookup of the set misses the group that is being installed and
+                                allocates a second entry for it.
+P5     hits in every set wait   A hit in set 0 on way 0 meets an install beat to way 0 of set 1.
+       for the victim way
+=====  =======================  ===================================================================
+
+Writing the models forced these decisions, all of them stated above.
+
+* The slice acts on an answer before the merged write lands, which is why the up channel stalls.
+* ``off_dirty`` is kept at the GRANT.
+* The set is busy from the moment the offer is taken, so the drain before the tag read ends.
+* A miss waits for the slice's response output to be empty.
+* ``ins_commit`` waits for the merged writes' acknowledges as well as the attached reads' answers.
+* The dirty write has a fixed slot and the lookup behind a stall is squashed, so one forwarding
+  register is enough.
+* The victim way is reserved in every set.
+* The top's own answers leave in the order in which they were made.
+
+The models leave out resets and the epoch, BIST, the register port and the TAP, which the
+reset and BIST bench runs cover. They have one slice, because slices share only the response
+channel and the staging ports. The message model treats a two-beat write, an eviction and a
+fill each as one event and the landing of a merged write as one step, reduces data to a version
+number a line, and lets the two answer sources interleave freely, which is the response merge's
+worst case. The pipeline model reduces the top to the answer, offer, beat and commit timing
+that the slice sees, keeps one version a group instead of bytes, and has two install beats a
+group instead of eight. Neither has four read slots, eight write-back entries or a depth beyond
+two, and neither checks the order of decompression requests, which is free.
