@@ -1,0 +1,130 @@
+`timescale 1ns/1ps
+// TAP master: TMS and TDI change on the falling edge of tck, TDO is taken on the rising edge
+module dlc_tap_driver
+  import dlc_tb_pkg::*;
+(
+  input tck,
+  output reg tap_tms,
+  output reg tap_tdi,
+  input tap_tdo
+);
+
+  // Each operation is a list of TMS and TDI values, one a TCK, played by one process; TDO is
+  // kept for every cycle marked as a shift.
+  typedef struct {
+    int length;
+    logic [511:0] tms;
+    logic [511:0] tdi;
+    int shift_from;
+    int shift_length;
+  } operation_t;
+
+  operation_t queue[$];
+  int issued = 0;
+  int completed = 0;
+  logic [511:0] result;
+  realtime first_edge_time;
+  realtime capture_time;
+  realtime last_bit_time;
+
+  initial begin
+    tap_tms = 1;
+    tap_tdi = 0;
+  end
+
+  // the queue is polled on the falling edge, where the first TMS of an operation is driven
+  initial forever begin
+    operation_t next;
+    @(negedge tck);
+    if (queue.size() == 0)
+      continue;
+    next = queue.pop_front();
+    result = 0;
+    for (int i = 0; i < next.length; i++) begin
+      if (i > 0)
+        @(negedge tck);
+      tap_tms <= next.tms[i];
+      tap_tdi <= next.tdi[i];
+      @(posedge tck);
+      if (i == 0)
+        first_edge_time = $realtime;
+      if (i == next.shift_from - 1)
+        capture_time = $realtime;
+      if (i >= next.shift_from && i < next.shift_from + next.shift_length) begin
+        result[i - next.shift_from] = tap_tdo;
+        last_bit_time = $realtime;
+      end
+      else if (tap_tdo !== 1'b0)
+        fail($sformatf("tap_tdo is %b outside Shift-IR and Shift-DR", tap_tdo));
+    end
+    completed++;
+  end
+
+  task automatic run(operation_t operation, output logic [511:0] captured);
+    int ticket = issued;
+    issued++;
+    queue.push_back(operation);
+    wait (completed > ticket);
+    captured = result;
+  endtask
+
+  // five TMS ones reach Test-Logic-Reset from any state, then Run-Test/Idle
+  task automatic reset_to_idle();
+    operation_t operation;
+    logic [511:0] unused;
+    operation.length = 6;
+    operation.tms = 6'b011111;
+    operation.tdi = 0;
+    operation.shift_from = 0;
+    operation.shift_length = 0;
+    run(operation, unused);
+  endtask
+
+  task automatic clock(input bit tms);
+    operation_t operation;
+    logic [511:0] unused;
+    operation.length = 1;
+    operation.tms = tms;
+    operation.tdi = 0;
+    operation.shift_from = 0;
+    operation.shift_length = 0;
+    run(operation, unused);
+  endtask
+
+  // Run-Test/Idle to Run-Test/Idle through Capture, Shift (bit 0 first) and Update
+  task automatic shift(input bit instruction, input int length, input logic [511:0] value,
+                       output logic [511:0] captured);
+    operation_t operation;
+    int head = instruction ? 4 : 3;
+    operation.length = head + length + 2;
+    operation.tms = 0;
+    operation.tdi = 0;
+    operation.tms[0] = 1;
+    operation.tms[1] = instruction;
+    for (int i = 0; i < length; i++)
+      operation.tdi[head + i] = value[i];
+    operation.tms[head + length - 1] = 1;
+    operation.tms[head + length] = 1;
+    operation.shift_from = head;
+    operation.shift_length = length;
+    run(operation, captured);
+  endtask
+
+  task automatic shift_ir(input logic [3:0] value, output logic [3:0] captured);
+    logic [511:0] out;
+    shift(1, 4, value, out);
+    captured = out[3:0];
+  endtask
+
+  task automatic shift_dr(input int length, input logic [511:0] value, output logic [511:0] captured);
+    shift(0, length, value, captured);
+  endtask
+
+  task automatic load_ir(input logic [3:0] value);
+    logic [3:0] captured;
+    shift_ir(value, captured);
+    if (captured !== 4'b0101)
+      fail($sformatf("IR capture value %b, expected 0101", captured));
+  endtask
+
+endmodule

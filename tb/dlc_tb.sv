@@ -1,0 +1,1862 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of dlc_top.
+// The cache is surrounded by models of its neighbours (arbiter, decompression and compression
+// engines, register port and TAP masters), and a reference model checks every response against
+// the memory as the arbiter wrote it. Each run is chosen with +test=NAME and ends with
+// BENCH PASS or BENCH FAIL.
+
+module dlc_tb;
+  import dlc_tb_pkg::*;
+
+  // clocks and resets
+  real period_ns = 1.0;
+  logic clk = 0;
+  logic csr_clk = 0;
+  logic tck = 0;
+  logic rst_n = 0;
+  logic csr_rst_n = 0;
+  logic trst_n = 0;
+  bit core_reset_request = 1;
+  bit csr_reset_request = 1;
+  bit tap_reset_request = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // the slow clocks start off the core edges to keep their sampling apart
+  initial begin
+    #0.25;
+    forever #5.0 csr_clk = ~csr_clk;
+  end
+
+  initial begin
+    #0.6;
+    forever #10.0 tck = ~tck;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // The steps ask for resets here rather than drive them, because a write from a class method
+  // does not wake the cache's asynchronous logic in Verilator. Each reset moves 0.3 of a core
+  // cycle after the edge, so it stays asynchronous to the register clock and TCK.
+  always @(posedge clk) begin
+    #(period_ns * 0.3);
+    if (rst_n === core_reset_request)
+      rst_n = !core_reset_request;
+    if (csr_rst_n === csr_reset_request)
+      csr_rst_n = !csr_reset_request;
+    if (trst_n === tap_reset_request)
+      trst_n = !tap_reset_request;
+  end
+
+  // ports
+  wire req_valid;
+  wire req_ready;
+  wire req_write;
+  wire [39:0] req_addr;
+  wire [7:0] req_id;
+  wire [255:0] req_data;
+  wire [31:0] req_mask;
+  wire rsp_valid;
+  wire rsp_ready;
+  wire [7:0] rsp_id;
+  wire rsp_write;
+  wire rsp_last;
+  wire [255:0] rsp_data;
+  wire fill_valid;
+  wire fill_ready;
+  wire [4:0] fill_id;
+  wire [255:0] fill_data;
+  wire fill_last;
+  wire miss_valid;
+  wire miss_ready;
+  wire [31:0] miss_addr;
+  wire [4:0] miss_id;
+  wire wb_valid;
+  wire wb_ready;
+  wire [31:0] wb_addr;
+  wire [255:0] wb_data;
+  wire wb_last;
+  wire wb_done;
+  wire csr_req;
+  wire csr_ack;
+  wire csr_write;
+  wire [7:0] csr_addr;
+  wire [31:0] csr_wdata;
+  wire [31:0] csr_rdata;
+  wire tap_tms;
+  wire tap_tdi;
+  wire tap_tdo;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = 0;
+  wire [15:0] scan_out;
+
+  dlc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_write(req_write),
+    .req_addr(req_addr),
+    .req_id(req_id),
+    .req_data(req_data),
+    .req_mask(req_mask),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_id(rsp_id),
+    .rsp_write(rsp_write),
+    .rsp_last(rsp_last),
+    .rsp_data(rsp_data),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_id(fill_id),
+    .fill_data(fill_data),
+    .fill_last(fill_last),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_addr(miss_addr),
+    .miss_id(miss_id),
+    .wb_valid(wb_valid),
+    .wb_ready(wb_ready),
+    .wb_addr(wb_addr),
+    .wb_data(wb_data),
+    .wb_last(wb_last),
+    .wb_done(wb_done),
+    .csr_clk(csr_clk),
+    .csr_rst_n(csr_rst_n),
+    .csr_req(csr_req),
+    .csr_ack(csr_ack),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_rdata(csr_rdata),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // neighbours
+  bit armed = 0;
+  bit bist_window = 0;
+
+  dlc_arbiter_model u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_write(req_write),
+    .req_addr(req_addr),
+    .req_id(req_id),
+    .req_data(req_data),
+    .req_mask(req_mask),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_id(rsp_id),
+    .rsp_last(rsp_last)
+  );
+
+  dlc_ref_model u_reference (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(armed),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_write(req_write),
+    .req_addr(req_addr),
+    .req_id(req_id),
+    .req_data(req_data),
+    .req_mask(req_mask),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_id(rsp_id),
+    .rsp_write(rsp_write),
+    .rsp_last(rsp_last),
+    .rsp_data(rsp_data)
+  );
+
+  dlc_decomp_model u_decomp (
+    .clk(clk),
+    .rst_n(rst_n),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_addr(miss_addr),
+    .miss_id(miss_id),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_id(fill_id),
+    .fill_data(fill_data),
+    .fill_last(fill_last)
+  );
+
+  dlc_comp_model u_comp (
+    .clk(clk),
+    .rst_n(rst_n),
+    .wb_valid(wb_valid),
+    .wb_ready(wb_ready),
+    .wb_addr(wb_addr),
+    .wb_data(wb_data),
+    .wb_last(wb_last),
+    .wb_done(wb_done)
+  );
+
+  dlc_csr_driver u_csr (
+    .csr_clk(csr_clk),
+    .csr_rst_n(csr_rst_n),
+    .rst_n(rst_n),
+    .csr_req(csr_req),
+    .csr_ack(csr_ack),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_rdata(csr_rdata)
+  );
+
+  dlc_tap_driver u_tap (
+    .tck(tck),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo)
+  );
+
+  dlc_port_checker u_ports (
+    .clk(clk),
+    .csr_clk(csr_clk),
+    .rst_n(rst_n),
+    .csr_rst_n(csr_rst_n),
+    .armed(armed),
+    .bist_window(bist_window),
+    .req_ready(req_ready),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_id(rsp_id),
+    .rsp_write(rsp_write),
+    .rsp_last(rsp_last),
+    .rsp_data(rsp_data),
+    .fill_ready(fill_ready),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_addr(miss_addr),
+    .miss_id(miss_id),
+    .wb_valid(wb_valid),
+    .wb_ready(wb_ready),
+    .wb_addr(wb_addr),
+    .wb_data(wb_data),
+    .wb_last(wb_last),
+    .csr_req(csr_req),
+    .csr_ack(csr_ack),
+    .csr_rdata(csr_rdata)
+  );
+
+  // register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONFIG = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h08;
+  localparam logic [7:0] REG_HITS = 8'h10;
+  localparam logic [7:0] REG_MISSES = 8'h14;
+  localparam logic [7:0] REG_RETRIES = 8'h18;
+  localparam logic [7:0] REG_DROPPED = 8'h1C;
+  localparam logic [7:0] REG_WRITEBACKS = 8'h20;
+  localparam logic [31:0] ID_VALUE = 32'h444C4301;
+  localparam logic [31:0] CONFIG_RESET = 32'h00000020;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BIST_RESULT = 4'b1010;
+  localparam logic [31:0] IDCODE_VALUE = 32'h0DC10001;
+
+  // bench state shared by the steps
+  int pool_sets[3] = '{0, 5, 31};
+  int pool_tags = 6;
+  int write_percent = 40;
+  int full_percent = 50;
+  bit noisy_offsets = 0;
+  bit traffic_stop = 0;
+  int traffic_pushed = 0;
+  bit bist_watch = 0;
+  realtime ready_seen[$];
+
+  // times at which req_ready or fill_ready was high while BIST was watched
+  always @(posedge clk)
+    if (bist_watch && (req_ready === 1'b1 || fill_ready === 1'b1))
+      ready_seen.push_back($realtime);
+
+  // replacement state of every set as the specification gives it, for the workload's hits
+  bit [31:0] way_group[4][32][4];
+  bit way_valid[4][32][4];
+  bit [2:0] plru[4][32];
+
+  initial
+    foreach (way_valid[slice, set, way]) begin
+      way_group[slice][set][way] = 0;
+      way_valid[slice][set][way] = 0;
+      plru[slice][set] = 0;
+    end
+
+  // Test steps are static methods of a class, which the compiled bench keeps out of line.
+  class bench;
+
+    // register port and TAP
+
+    static task csr_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                           output logic [31:0] rdata, output bit ok);
+      u_csr.access(write, addr, wdata, rdata, ok);
+    endtask
+
+    static task csr_read(input logic [7:0] addr, output logic [31:0] rdata);
+      u_csr.read(addr, rdata);
+    endtask
+
+    static task csr_write(input logic [7:0] addr, input logic [31:0] wdata);
+      u_csr.write(addr, wdata);
+    endtask
+
+    static task csr_expect(input logic [7:0] addr, input logic [31:0] value, input string name);
+      u_csr.expect_read(addr, value, name);
+    endtask
+
+    static task tap_reset_to_idle();
+      u_tap.reset_to_idle();
+    endtask
+
+    static task tap_clock(input bit tms);
+      u_tap.clock(tms);
+    endtask
+
+    static task tap_load_ir(input logic [3:0] value);
+      u_tap.load_ir(value);
+    endtask
+
+    static task tap_shift_ir(input logic [3:0] value, output logic [3:0] captured);
+      u_tap.shift_ir(value, captured);
+    endtask
+
+    static task tap_shift_dr(input int length, input logic [511:0] value, output logic [511:0] captured);
+      u_tap.shift_dr(length, value, captured);
+    endtask
+
+    // helpers
+
+    static task cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    static function request_t read_request(logic [39:0] addr);
+      request_t request;
+      request.write = 0;
+      request.addr = addr;
+      request.data[0] = 0;
+      request.data[1] = 0;
+      request.mask[0] = 0;
+      request.mask[1] = 0;
+      return request;
+    endfunction
+
+    static function logic [31:0] random_mask();
+      logic [31:0] mask;
+      case ($urandom_range(3))
+        0: mask = 32'h0000FFFF;
+        1: mask = 32'hFFFF0000;
+        default: mask = $urandom;
+      endcase
+      if (mask == 0)
+        mask = 32'h1;
+      return mask;
+    endfunction
+
+    static function request_t write_request(logic [39:0] addr, bit full);
+      request_t request;
+      request.write = 1;
+      request.addr = addr;
+      request.data[0] = random_beat();
+      request.data[1] = random_beat();
+      request.mask[0] = full ? 32'hFFFFFFFF : random_mask();
+      request.mask[1] = full ? 32'hFFFFFFFF : random_mask();
+      return request;
+    endfunction
+
+    static function int read(logic [39:0] addr);
+      return u_arbiter.push(read_request(addr));
+    endfunction
+
+    static function int write(logic [39:0] addr, bit full = 1);
+      return u_arbiter.push(write_request(addr, full));
+    endfunction
+
+    static function bit [31:0] group_of(int slice, int set, int tag);
+      logic [39:0] address = line_address(slice, set, tag, 0);
+      return address[39:8];
+    endfunction
+
+    static task wait_ticket(int ticket, int limit = 5000);
+      int waited = 0;
+      while (!u_arbiter.done(ticket) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!u_arbiter.done(ticket))
+        fail($sformatf("request %0d not answered within %0d cycles", ticket, limit));
+    endtask
+
+    static task drain(int limit = 20000);
+      int waited = 0;
+      while (!u_arbiter.idle() && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!u_arbiter.idle()) begin
+        fail($sformatf("%0d requests still open after %0d cycles (%0d queued)",
+                       u_arbiter.busy_count, limit, u_arbiter.queue.size()));
+        foreach (u_reference.open[order])
+          note($sformatf("open: %s", u_reference.describe(order)));
+      end
+    endtask
+
+    static task wait_requests(int count, int limit = 2000);
+      int waited = 0;
+      while (u_decomp.requests_seen < count && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_decomp.requests_seen < count)
+        fail($sformatf("expected %0d decompression requests, saw %0d", count, u_decomp.requests_seen));
+    endtask
+
+    static task wait_ready(int limit = 4000);
+      int waited = 0;
+      while (req_ready !== 1'b1 && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (req_ready !== 1'b1)
+        fail($sformatf("req_ready did not rise within %0d cycles", limit));
+    endtask
+
+    // neighbours back to full rate and fixed order
+    static task quiet_neighbours();
+      u_arbiter.gap_percent = 0;
+      u_arbiter.beat_gap_percent = 0;
+      u_arbiter.reuse_percent = 0;
+      u_decomp.beat_gap_percent = 0;
+      u_arbiter.ready_percent = 100;
+      u_arbiter.hold_response = 0;
+      u_decomp.ready_percent = 100;
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 40;
+      u_decomp.in_order = 0;
+      u_decomp.hold = 0;
+      u_decomp.gap_percent = 0;
+      u_comp.ready_percent = 100;
+      u_comp.delay_min = 2;
+      u_comp.delay_max = 20;
+    endtask
+
+    // all three resets from time zero, released one after the other
+    static task start_up();
+      #100;
+      tap_reset_request = 0;
+      cycles(3);
+      csr_reset_request = 0;
+      cycles(7);
+      core_reset_request = 0;
+      while (rst_n !== 1'b1)
+        @(posedge clk);
+      armed = 1;
+      wait_ready();
+    endtask
+
+    // core reset alone; the neighbours drop what they hold with it
+    static task core_reset(int low_cycles = 100);
+      core_reset_request = 1;
+      while (rst_n !== 1'b0)
+        @(posedge clk);
+      cycles(4);
+      expected_from_backing();
+      cycles(low_cycles - 4);
+      core_reset_request = 0;
+      while (rst_n !== 1'b1)
+        @(posedge clk);
+    endtask
+
+    // random traffic over a small pool of groups, so that hits, misses, merges and evictions mix
+
+    // addr[5:0] is ignored by the cache, so the random runs fill it with noise
+    static function logic [39:0] random_address();
+      logic [39:0] addr = line_address($urandom_range(3), pool_sets[$urandom_range(2)],
+                                       $urandom_range(pool_tags - 1) + 100, $urandom_range(3));
+      if (noisy_offsets)
+        addr[5:0] = $urandom;
+      return addr;
+    endfunction
+
+    static function int random_request();
+      logic [39:0] addr = random_address();
+      if ($urandom_range(99) < write_percent) begin
+        request_t request = write_request(addr, $urandom_range(99) < full_percent);
+        if ($urandom_range(99) < 3) begin
+          request.mask[0] = 0;
+          request.mask[1] = 0;
+        end
+        return u_arbiter.push(request);
+      end
+      return read(addr);
+    endfunction
+
+    static task traffic(int count, int queue_depth = 8);
+      traffic_stop = 0;
+      for (int i = 0; i < count && !traffic_stop; i++) begin
+        while (u_arbiter.queue.size() >= queue_depth && !traffic_stop)
+          @(posedge clk);
+        if (!traffic_stop) begin
+          void'(random_request());
+          traffic_pushed++;
+        end
+      end
+    endtask
+
+    static task csr_snapshot(output logic [31:0] hits, output logic [31:0] misses, output logic [31:0] retries,
+                                output logic [31:0] dropped, output logic [31:0] writebacks);
+      csr_read(REG_HITS, hits);
+      csr_read(REG_MISSES, misses);
+      csr_read(REG_RETRIES, retries);
+      csr_read(REG_DROPPED, dropped);
+      csr_read(REG_WRITEBACKS, writebacks);
+    endtask
+
+    // BIST watch: req_ready and fill_ready must stay low while BIST runs
+
+
+
+    static function void check_quiet_between(realtime from, realtime to);
+      foreach (ready_seen[i])
+        if (ready_seen[i] > from && ready_seen[i] < to) begin
+          fail($sformatf("req_ready or fill_ready high at %0t ns while BIST was running", ready_seen[i]));
+          return;
+        end
+    endfunction
+
+    // workload: fill rate, hit rate and hit latency
+
+
+    static function void plru_touch(int slice, int set, int way);
+      if (way < 2) begin
+        plru[slice][set][0] = 1;
+        plru[slice][set][1] = way == 0;
+      end
+      else begin
+        plru[slice][set][0] = 0;
+        plru[slice][set][2] = way == 2;
+      end
+    endfunction
+
+    // the lowest invalid way, else the way that the pseudo-LRU bits name
+    static function void note_install(int slice, int set, int tag);
+      int victim = -1;
+      for (int way = 3; way >= 0; way--)
+        if (!way_valid[slice][set][way])
+          victim = way;
+      if (victim < 0)
+        victim = plru[slice][set][0] ? 2 + plru[slice][set][2] : plru[slice][set][1];
+      way_group[slice][set][victim] = group_of(slice, set, tag);
+      way_valid[slice][set][victim] = 1;
+      plru_touch(slice, set, victim);
+    endfunction
+
+    static function real response_span(int first_ticket, int count);
+      longint earliest = 0;
+      longint latest = 0;
+      for (int t = first_ticket; t < first_ticket + count; t++) begin
+        if (!u_arbiter.first_cycle.exists(t))
+          return -1;
+        if (t == first_ticket || u_arbiter.first_cycle[t] < earliest)
+          earliest = u_arbiter.first_cycle[t];
+        if (t == first_ticket || u_arbiter.first_cycle[t] > latest)
+          latest = u_arbiter.first_cycle[t];
+      end
+      return real'(latest - earliest) / real'(count - 1);
+    endfunction
+
+    // Back-to-back read misses, each to its own set so that no lookup waits for an install of
+    // its set. Every victim is a valid clean group, because nothing has been written.
+    static task fill_phase(string name, bit one_slice, int tag, output real rate);
+      int first;
+      int earlier = u_decomp.requests_seen;
+      for (int i = 0; i < 16; i++) begin
+        int slice = one_slice ? 0 : i % 4;
+        int set = one_slice ? i : i / 4;
+        int ticket = read(line_address(slice, set, tag, i % 4));
+        if (i == 0)
+          first = ticket;
+        note_install(slice, set, tag);
+      end
+      drain();
+      if (u_decomp.requests_seen - earlier != 16)
+        fail($sformatf("fill phase %s: %0d decompression requests for 16 misses", name, u_decomp.requests_seen - earlier));
+      rate = response_span(first, 16);
+      note($sformatf("fill phase %s: %.2f cycles per group", name, rate));
+    endtask
+
+    static function logic [39:0] resident_line(int slice, int set);
+      int way;
+      logic [1:0] line = $urandom_range(3);
+      do
+        way = $urandom_range(3);
+      while (!way_valid[slice][set][way]);
+      plru_touch(slice, set, way);
+      return {way_group[slice][set][way], line, 6'd0};
+    endfunction
+
+    static task hit_phase(string name, bit one_slice, output real rate);
+      int first;
+      int earlier = u_decomp.requests_seen;
+      for (int i = 0; i < 256; i++) begin
+        int slice = one_slice ? 0 : i % 4;
+        int set = (i / 4) % 4;
+        logic [39:0] addr = resident_line(slice, set);
+        int ticket = ($urandom_range(1) == 1 && i > 0 && i < 255) ? write(addr, 1) : read(addr);
+        if (i == 0)
+          first = ticket;
+      end
+      drain();
+      if (u_decomp.requests_seen != earlier)
+        fail($sformatf("hit phase %s: %0d decompression requests where every request should hit", name,
+                       u_decomp.requests_seen - earlier));
+      rate = response_span(first, 256);
+      note($sformatf("hit phase %s: %.3f cycles per line", name, rate));
+    endtask
+
+    static task test_workload();
+      real fill_one;
+      real fill_spread;
+      real hit_spread;
+      real hit_one;
+      longint latency = 0;
+      longint write_latency = 0;
+      u_decomp.in_order = 1;
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+
+      // four clean groups in sets 0..15 of slice 0 and sets 0..3 of the others
+      for (int tag = 0; tag < 4; tag++) begin
+        for (int set = 0; set < 16; set++) begin
+          void'(read(line_address(0, set, tag, 0)));
+          note_install(0, set, tag);
+        end
+        for (int set = 0; set < 4; set++)
+          for (int slice = 1; slice < 4; slice++) begin
+            void'(read(line_address(slice, set, tag, 0)));
+            note_install(slice, set, tag);
+          end
+      end
+      drain();
+
+      fill_phase("one slice", 1, 4, fill_one);
+      fill_phase("all slices", 0, 5, fill_spread);
+
+      hit_phase("all slices", 0, hit_spread);
+      hit_phase("one slice", 1, hit_one);
+
+      // Unloaded hits, one at a time. A write counts from its last beat, when the request is
+      // complete, and its one-beat acknowledge is its first response beat.
+      for (int slice = 0; slice < 4; slice++)
+        for (int set = 0; set < 4; set++) begin
+          int ticket = read(resident_line(slice, set));
+          wait_ticket(ticket);
+          cycles(4);
+          if (u_arbiter.first_cycle[ticket] - u_arbiter.accept_cycle[ticket] > latency)
+            latency = u_arbiter.first_cycle[ticket] - u_arbiter.accept_cycle[ticket];
+          ticket = write(resident_line(slice, set), 1);
+          wait_ticket(ticket);
+          cycles(4);
+          if (u_arbiter.first_cycle[ticket] - u_arbiter.accept_cycle[ticket] > write_latency)
+            write_latency = u_arbiter.first_cycle[ticket] - u_arbiter.accept_cycle[ticket];
+        end
+      note($sformatf("unloaded hits: read %0d cycles, write %0d cycles", latency, write_latency));
+
+      $display("FIGURE hit_cycles_per_line %.3f", hit_spread > hit_one ? hit_spread : hit_one);
+      $display("FIGURE hit_latency_cycles %0d", latency > write_latency ? latency : write_latency);
+      $display("FIGURE fill_cycles_per_group %.3f", fill_spread > fill_one ? fill_spread : fill_one);
+    endtask
+
+    // BIST through the TAP
+
+    static task read_bist_status(output logic [3:0] status, output realtime captured_at);
+      logic [511:0] out;
+      tap_shift_dr(4, 0, out);
+      captured_at = u_tap.capture_time;
+      status = out[3:0];
+    endtask
+
+    static task check_idcode();
+      logic [511:0] out;
+      tap_shift_dr(32, 0, out);
+      if (out[31:0] !== IDCODE_VALUE)
+        fail($sformatf("IDCODE read %h, expected %h", out[31:0], IDCODE_VALUE));
+    endtask
+
+    // raises the BIST start request; start_time is the first TCK of the instruction
+    static task bist_start(output realtime start_time);
+      logic [511:0] out;
+      tap_load_ir(IR_BIST_CTRL);
+      start_time = u_tap.first_edge_time;
+      tap_shift_dr(1, 1, out);
+    endtask
+
+    // Polls BIST_STATUS until done, or until running when asked. running_at is the capture time
+    // of the first poll that showed running, busy_until that of the last one not yet done.
+    static task bist_poll(bit until_running, int limit, output logic [3:0] status, inout realtime running_at,
+                          output realtime busy_until, inout int polls);
+      realtime captured_at;
+      tap_load_ir(IR_BIST_STATUS);
+      do begin
+        read_bist_status(status, captured_at);
+        polls++;
+        if (status[3])
+          fail($sformatf("BIST start refused (BIST_STATUS %b)", status));
+        if (status[0] && running_at == 0)
+          running_at = captured_at;
+        if (!status[1])
+          busy_until = captured_at;
+      end while (!(until_running ? status[0] || status[1] : status[1]) && !status[3] && polls < limit);
+    endtask
+
+    static task bist_results(output logic [431:0] results);
+      logic [511:0] out;
+      tap_load_ir(IR_BIST_RESULT);
+      tap_shift_dr(432, 0, out);
+      results = out[431:0];
+      for (int k = 0; k < 48; k++)
+        if (results[9 * k +: 9] !== 9'd0)
+          fail($sformatf("BIST result of macro %0d: fail %b, first failing address %0d", k, results[9 * k + 8],
+                         results[9 * k +: 8]));
+    endtask
+
+    static task test_bist();
+      logic [511:0] out;
+      logic [431:0] results;
+      logic [431:0] again;
+      logic [3:0] status;
+      realtime running_at = 0;
+      realtime busy_until = 0;
+      realtime start_time;
+      int polls = 0;
+      logic [31:0] value;
+
+      tap_reset_to_idle();
+      check_idcode();
+      tap_load_ir(IR_IDCODE);
+      check_idcode();
+      tap_load_ir(IR_BYPASS);
+      tap_shift_dr(9, 9'b1_1011_0001, out);
+      if (out[8:0] !== 9'b1_0110_0010)
+        fail($sformatf("BYPASS returned %b", out[8:0]));
+      tap_load_ir(4'b0110);
+      tap_shift_dr(9, 9'b0_1100_1101, out);
+      if (out[8:0] !== 9'b1_1001_1010)
+        fail($sformatf("an unused instruction did not act as BYPASS (%b)", out[8:0]));
+
+      // start, then drop the request once running, which must not stop the run
+      bist_window = 1;
+      bist_watch = 1;
+      bist_start(start_time);
+      bist_poll(1, 50, status, running_at, busy_until, polls);
+      if (!status[0] && !status[1])
+        fail("BIST_STATUS never showed running");
+      tap_load_ir(IR_BIST_CTRL);
+      tap_shift_dr(1, 0, out);
+      if (out[0] !== 1'b1)
+        fail("BIST_CTRL did not capture the raised start request");
+      bist_poll(0, 400, status, running_at, busy_until, polls);
+      if (!status[1])
+        fail($sformatf("BIST not done after %0d polls", polls));
+      if (status[2])
+        fail("BIST_STATUS reports a failing macro");
+
+      // results, which stay as they are once done
+      bist_results(results);
+      $display("FIGURE bist_tck_cycles %0d", $rtoi((u_tap.last_bit_time - start_time) / 20.0 + 1.5));
+      note($sformatf("BIST: %0d polls", polls));
+      bist_watch = 0;
+      check_quiet_between(running_at, busy_until);
+      bist_results(again);
+      if (again !== results)
+        fail("BIST_RESULT changed after done");
+
+      // the cache works again after the tag walk
+      wait_ready();
+      cycles(2);
+      bist_window = 0;
+      csr_read(REG_STATUS, value);
+      if (value[4:0] !== 5'b00101)
+        fail($sformatf("STATUS after BIST %h, expected ready and bist_done", value));
+      for (int i = 0; i < 40; i++)
+        void'(random_request());
+      drain();
+    endtask
+
+    // BIST start under traffic
+
+    static task test_bist_refused();
+      logic [511:0] out;
+      logic [431:0] results;
+      logic [3:0] status;
+      realtime captured_at;
+      realtime start_time;
+      realtime running_at = 0;
+      realtime busy_until;
+      logic [31:0] value;
+      int polls = 0;
+      int answered;
+
+      u_arbiter.ready_percent = 80;
+      fork
+        traffic(600);
+      join_none
+      wait (u_reference.answered_count > 20);
+
+      // a start under traffic is refused and changes nothing else
+      tap_reset_to_idle();
+      bist_start(start_time);
+      tap_load_ir(IR_BIST_STATUS);
+      do begin
+        read_bist_status(status, captured_at);
+        polls++;
+        if (status[0] || status[1])
+          fail($sformatf("BIST ran under traffic (BIST_STATUS %b)", status));
+      end while (!status[3] && polls < 20);
+      if (!status[3])
+        fail("BIST start under traffic was not reported as refused");
+      csr_read(REG_STATUS, value);
+      if (value[4] !== 1'b1 || value[1] !== 1'b0 || value[0] !== 1'b1)
+        fail($sformatf("STATUS after a refused start %h, expected ready and bist_refused", value));
+      answered = u_reference.answered_count;
+      cycles(300);
+      if (u_reference.answered_count == answered)
+        fail("no response after the refused start");
+      wait (traffic_pushed >= 600);
+      drain();
+
+      // A request left high across a core reset must start nothing. Whether it then counts as
+      // refused is not fixed, so bit 4 is not judged.
+      core_reset();
+      wait_ready();
+      cycles(200);
+      csr_read(REG_STATUS, value);
+      if (value[3:0] !== 4'b0001)
+        fail($sformatf("STATUS after a core reset with the start request high %h, expected ready and no BIST", value));
+      tap_load_ir(IR_BIST_STATUS);
+      read_bist_status(status, captured_at);
+      if (status[1:0] !== 2'b00)
+        fail($sformatf("BIST_STATUS after a core reset %b, BIST started by a request left high", status));
+
+      // dropped, and a core reset clears the refusal
+      tap_load_ir(IR_BIST_CTRL);
+      tap_shift_dr(1, 0, out);
+      core_reset();
+      wait_ready();
+      csr_read(REG_STATUS, value);
+      if (value[4:0] !== 5'b00001)
+        fail($sformatf("STATUS after a core reset %h, expected ready only", value));
+      tap_load_ir(IR_BIST_STATUS);
+      read_bist_status(status, captured_at);
+      if (status !== 4'b0000)
+        fail($sformatf("BIST_STATUS after a core reset %b, expected 0000", status));
+
+      // raised on the quiet cache, the start is accepted
+      bist_window = 1;
+      bist_start(start_time);
+      bist_poll(0, 400, status, running_at, busy_until, polls);
+      if (status !== 4'b0010)
+        fail($sformatf("BIST_STATUS after an accepted start %b, expected done only", status));
+      bist_results(results);
+      wait_ready();
+      cycles(2);
+      bist_window = 0;
+
+      // left high across a core reset after a run, the request again starts nothing
+      core_reset();
+      wait_ready();
+      cycles(200);
+      csr_read(REG_STATUS, value);
+      if (value[3:0] !== 4'b0001)
+        fail($sformatf("STATUS after a core reset with the start request high %h, expected ready and no BIST", value));
+      tap_load_ir(IR_BIST_STATUS);
+      read_bist_status(status, captured_at);
+      if (status[1:0] !== 2'b00)
+        fail($sformatf("BIST_STATUS after a core reset %b, BIST started by a request left high", status));
+      tap_load_ir(IR_BIST_CTRL);
+      tap_shift_dr(1, 0, out);
+      wait_ready();
+      cycles(2000);
+      for (int i = 0; i < 40; i++)
+        void'(random_request());
+      drain();
+    endtask
+
+    // resets of one domain alone
+
+    // Fills are held, eight misses take every merge table entry and one more parks in slice 0, so
+    // the parked request reruns every retry_wait cycles. Returns the retries seen over the window.
+    static task retry_rate(int tag, int window, output int retries, output longint measured_cycles);
+      logic [31:0] first_count;
+      logic [31:0] last_count;
+      longint first_cycle;
+      int earlier = u_decomp.requests_seen;
+      u_decomp.hold = 1;
+      for (int i = 0; i < MERGE_DEPTH; i++)
+        void'(read(line_address(1 + i % 3, 10 + i, tag, 0)));
+      wait_requests(earlier + MERGE_DEPTH);
+      void'(read(line_address(0, 3, tag, 0)));
+      cycles(100);
+      csr_read(REG_RETRIES, first_count);
+      first_cycle = cycle;
+      cycles(window);
+      csr_read(REG_RETRIES, last_count);
+      measured_cycles = cycle - first_cycle;
+      retries = last_count - first_count;
+      if (u_decomp.requests_seen != earlier + MERGE_DEPTH)
+        fail("a decompression request left while every merge table entry was taken");
+      u_decomp.hold = 0;
+      drain();
+    endtask
+
+    static task test_reset_core();
+      logic [31:0] value;
+      logic [31:0] hits;
+      logic [31:0] misses;
+      logic [31:0] retries;
+      logic [31:0] dropped;
+      logic [31:0] writebacks;
+      int ticket;
+      int retry_count;
+      longint window;
+      localparam int WAIT = 200;
+
+      csr_write(REG_CONFIG, WAIT);
+      csr_expect(REG_CONFIG, WAIT, "CONFIG");
+
+      // traffic with fills, write-backs and responses in flight
+      u_arbiter.ready_percent = 70;
+      u_decomp.ready_percent = 70;
+      u_comp.ready_percent = 60;
+      fork
+        traffic(100000, 16);
+      join_none
+      wait (u_reference.answered_count > 150 && u_comp.groups_received > 2);
+      for (int waited = 0; waited < 3000 && !(fill_valid && u_decomp.sent_beats > 0 && u_decomp.sent_beats < 7); waited++)
+        @(posedge clk);
+
+      // reset with a register read in flight; it must wait for the core
+      traffic_stop = 1;
+      fork
+        core_reset(100);
+        begin
+          #40;
+          csr_read(REG_ID, value);
+          if (value !== ID_VALUE)
+            fail($sformatf("ID read across a core reset returned %h", value));
+          if (rst_n !== 1'b1)
+            fail("register read acknowledged while the core was in reset");
+        end
+        begin
+          // a request waits from the first cycle after the reset
+          #20;
+          ticket = read(line_address(2, 6, 7, 1));
+        end
+      join
+      wait_ticket(ticket);
+
+      csr_expect(REG_CONFIG, WAIT, "CONFIG after a core reset");
+      csr_snapshot(hits, misses, retries, dropped, writebacks);
+      if (hits !== 0 || misses !== 1 || retries !== 0 || dropped !== 0 || writebacks !== 0)
+        fail($sformatf("counters after a core reset and one read miss: hits %0d misses %0d retries %0d dropped %0d writebacks %0d",
+                       hits, misses, retries, dropped, writebacks));
+
+      // the core must run with the reloaded retry wait, not the reset value
+      quiet_neighbours();
+      retry_rate(40, 2000, retry_count, window);
+      note($sformatf("retry reruns: %0d in %0d cycles with retry_wait %0d", retry_count, window, WAIT));
+      if (retry_count > window / WAIT + 2 || retry_count < window / (WAIT + 40) - 2)
+        fail($sformatf("%0d retries in %0d cycles do not match retry_wait %0d", retry_count, window, WAIT));
+
+      for (int i = 0; i < 100; i++)
+        void'(random_request());
+      drain();
+    endtask
+
+    static task test_reset_csr();
+      logic [31:0] value;
+      logic [31:0] hits_before;
+      int retry_count;
+      longint window;
+      bit ok;
+
+      csr_write(REG_CONFIG, 200);
+      u_arbiter.ready_percent = 70;
+      u_decomp.ready_percent = 70;
+      fork
+        traffic(700);
+      join_none
+      wait (u_reference.answered_count > 100);
+      csr_read(REG_HITS, hits_before);
+
+      // register port reset in the middle of an access
+      fork
+        csr_access(0, REG_STATUS, 0, value, ok);
+        begin
+          repeat (3) @(posedge csr_clk);
+          csr_reset_request = 1;
+          repeat (10) @(posedge csr_clk);
+          csr_reset_request = 0;
+          while (csr_rst_n !== 1'b1)
+            @(posedge clk);
+        end
+      join
+
+      // an access from the first register clock after the reset
+      csr_expect(REG_CONFIG, CONFIG_RESET, "CONFIG after a register port reset");
+      csr_read(REG_HITS, value);
+      if (value < hits_before)
+        fail($sformatf("HITS went from %0d to %0d across a register port reset", hits_before, value));
+      wait (traffic_pushed >= 700);
+      drain();
+
+      // the core must now wait the reset value of retry_wait, not the value written before
+      quiet_neighbours();
+      retry_rate(41, 1000, retry_count, window);
+      note($sformatf("retry reruns: %0d in %0d cycles after a register port reset", retry_count, window));
+      if (retry_count > window / CONFIG_RESET + 2 || retry_count < window / (CONFIG_RESET + 40) - 2)
+        fail($sformatf("%0d retries in %0d cycles do not match retry_wait %0d", retry_count, window, CONFIG_RESET));
+
+      csr_write(REG_CONFIG, 32'h33);
+      csr_expect(REG_CONFIG, 32'h33, "CONFIG");
+      for (int i = 0; i < 60; i++)
+        void'(random_request());
+      drain();
+    endtask
+
+    static task test_reset_tap();
+      logic [431:0] results;
+      realtime start_time;
+      realtime running_at = 0;
+      realtime busy_until;
+      int polls = 0;
+      logic [511:0] out;
+      logic [3:0] status;
+      realtime captured_at;
+      logic [31:0] value;
+
+      u_arbiter.ready_percent = 70;
+      fork
+        traffic(500);
+      join_none
+      wait (u_reference.answered_count > 50);
+
+      // TAP reset in the middle of an IDCODE shift
+      tap_reset_to_idle();
+      fork
+        tap_shift_dr(32, 0, out);
+        begin
+          repeat (12) @(posedge tck);
+          #7.3;
+          tap_reset_request = 1;
+        end
+      join
+
+      // a BIST start shifted in while the TAP is in reset must do nothing
+      tap_shift_ir(IR_BIST_CTRL, status);
+      tap_shift_dr(1, 1, out);
+      @(posedge tck);
+      tap_reset_request = 0;
+      while (trst_n !== 1'b1)
+        @(posedge clk);
+
+      // the TAP is in Test-Logic-Reset with IDCODE selected, used from the first TCK
+      tap_clock(0);
+      check_idcode();
+      tap_load_ir(IR_BIST_STATUS);
+      read_bist_status(status, captured_at);
+      if (status !== 4'b0000)
+        fail($sformatf("BIST_STATUS after a TAP reset %b, expected 0000", status));
+      csr_read(REG_STATUS, value);
+      if (value[4:1] !== 4'b0000)
+        fail($sformatf("STATUS after a TAP reset %h, BIST bits set", value));
+      wait (traffic_pushed >= 500);
+      drain();
+
+      // a BIST run finishes across a TAP reset and keeps its results
+      core_reset();
+      wait_ready();
+      bist_window = 1;
+      tap_reset_to_idle();
+      bist_start(start_time);
+      bist_poll(1, 50, status, running_at, busy_until, polls);
+      tap_reset_request = 1;
+      repeat (3) @(posedge tck);
+      @(posedge tck);
+      tap_reset_request = 0;
+      while (trst_n !== 1'b1)
+        @(posedge clk);
+      tap_clock(0);
+      bist_poll(0, 400, status, running_at, busy_until, polls);
+      if (status !== 4'b0010)
+        fail($sformatf("BIST_STATUS after a run across a TAP reset %b, expected done only", status));
+      bist_results(results);
+      wait_ready();
+      cycles(2);
+      bist_window = 0;
+      for (int i = 0; i < 40; i++)
+        void'(random_request());
+      drain();
+    endtask
+
+    // registers
+
+    static task test_csr();
+      int retry_count;
+      longint window;
+      logic [31:0] hits;
+      logic [31:0] misses;
+      logic [31:0] retries;
+      logic [31:0] dropped;
+      logic [31:0] writebacks;
+      int expect_hits = 0;
+      int expect_misses = 0;
+      int expect_dropped = 0;
+      int earlier;
+      bit [31:0] group;
+
+      csr_expect(REG_ID, ID_VALUE, "ID");
+      csr_expect(REG_CONFIG, CONFIG_RESET, "CONFIG");
+      csr_expect(REG_STATUS, 32'h1, "STATUS");
+      csr_snapshot(hits, misses, retries, dropped, writebacks);
+      if ({hits, misses, retries, dropped, writebacks} !== 0)
+        fail("counters not zero after reset");
+
+      // unused addresses read zero; writes to them and to read-only registers do nothing
+      for (int addr = 8'h24; addr < 256; addr += 4)
+        csr_expect(addr, 0, "unused");
+      csr_expect(8'h0C, 0, "unused");
+      for (int addr = 0; addr < 256; addr += 4)
+        if (addr != REG_CONFIG)
+          csr_write(addr, 32'hFFFFFFFF);
+      csr_expect(REG_ID, ID_VALUE, "ID after a write");
+      csr_expect(REG_STATUS, 32'h1, "STATUS after a write");
+      csr_expect(REG_CONFIG, CONFIG_RESET, "CONFIG after writes elsewhere");
+      csr_expect(8'h0C, 0, "unused after a write");
+      csr_expect(8'hFC, 0, "unused after a write");
+      csr_snapshot(hits, misses, retries, dropped, writebacks);
+      if ({hits, misses, retries, dropped, writebacks} !== 0)
+        fail("a counter took a register write");
+
+      // CONFIG keeps retry_wait only
+      csr_write(REG_CONFIG, 32'hFFFFFFFF);
+      csr_expect(REG_CONFIG, 32'h000000FF, "CONFIG");
+      csr_write(REG_CONFIG, 32'h0);
+      csr_expect(REG_CONFIG, 32'h0, "CONFIG");
+      csr_write(REG_CONFIG, 32'hA5);
+      csr_expect(REG_CONFIG, 32'hA5, "CONFIG");
+      csr_write(REG_CONFIG, 32'hFF);
+
+      // one miss, then three hits
+      void'(read(line_address(0, 1, 60, 0)));
+      drain();
+      expect_misses += 1;
+      void'(read(line_address(0, 1, 60, 0)));
+      void'(read(line_address(0, 1, 60, 1)));
+      void'(write(line_address(0, 1, 60, 2), 0));
+      drain();
+      expect_hits += 3;
+
+      // a second read attached to the entry of the first
+      u_decomp.latency_min = 40;
+      u_decomp.latency_max = 40;
+      void'(read(line_address(1, 2, 60, 0)));
+      void'(read(line_address(1, 2, 60, 1)));
+      drain();
+      expect_misses += 2;
+      u_decomp.latency_min = 10;
+
+      // exactly one retry: the parked miss waits out retry_wait once, by then entries are free
+      u_decomp.hold = 1;
+      earlier = u_decomp.requests_seen;
+      for (int i = 0; i < MERGE_DEPTH; i++)
+        void'(read(line_address(1 + i % 3, 12 + i, 61, 0)));
+      wait_requests(earlier + MERGE_DEPTH);
+      void'(read(line_address(0, 3, 61, 0)));
+      cycles(60);
+      u_decomp.hold = 0;
+      drain();
+      expect_misses += MERGE_DEPTH + 1;
+
+      // dropped fill beats: an entry that is not in use, then the wrong epoch for a waiting entry
+      u_decomp.inject(5'd15);
+      cycles(20);
+      expect_dropped += 8;
+      u_decomp.hold = 1;
+      earlier = u_decomp.requests_seen;
+      void'(read(line_address(2, 4, 62, 3)));
+      wait_requests(earlier + 1);
+      u_decomp.inject({~u_decomp.last_id[4], u_decomp.last_id[3:0]});
+      cycles(30);
+      u_decomp.hold = 0;
+      drain();
+      expect_dropped += 8;
+      expect_misses += 1;
+
+      // one dirty group evicted by seven clean ones
+      void'(write(line_address(2, 7, 63, 0), 1));
+      drain();
+      for (int tag = 64; tag < 71; tag++)
+        void'(read(line_address(2, 7, tag, 1)));
+      drain();
+      expect_misses += 8;
+      group = group_of(2, 7, 63);
+      if (!u_comp.received_of.exists(group))
+        fail("the dirty group was not written back");
+      cycles(100);
+
+      csr_snapshot(hits, misses, retries, dropped, writebacks);
+      if (hits !== expect_hits)
+        fail($sformatf("HITS %0d, expected %0d", hits, expect_hits));
+      if (misses !== expect_misses)
+        fail($sformatf("MISSES %0d, expected %0d", misses, expect_misses));
+      if (retries !== 1)
+        fail($sformatf("RETRIES %0d, expected 1", retries));
+      if (dropped !== expect_dropped)
+        fail($sformatf("DROPPED %0d, expected %0d", dropped, expect_dropped));
+      if (writebacks !== u_comp.groups_received)
+        fail($sformatf("WRITEBACKS %0d, the compression engine took %0d groups", writebacks, u_comp.groups_received));
+      csr_expect(REG_STATUS, 32'h1, "STATUS");
+
+      // retry_wait 0 acts as 1, so a parked miss reruns as often as the slice can look it up
+      csr_write(REG_CONFIG, 0);
+      retry_rate(64, 600, retry_count, window);
+      note($sformatf("retry reruns: %0d in %0d cycles with retry_wait 0", retry_count, window));
+      if (retry_count < window / 41 - 2)
+        fail($sformatf("%0d retries in %0d cycles with retry_wait 0", retry_count, window));
+      csr_expect(REG_CONFIG, 0, "CONFIG");
+    endtask
+
+    // directed cases
+
+    static task fresh_case(string name);
+      quiet_neighbours();
+      core_reset(40);
+      wait_ready();
+      note($sformatf("case %s", name));
+    endtask
+
+    static task case_r1_tag_forward();
+      bit [31:0] group_a = group_of(0, 5, 1);
+      bit [31:0] group_b = group_of(0, 5, 2);
+      int earlier;
+      fresh_case("r1_tag_forward");
+      void'(read(line_address(0, 5, 1, 0)));
+      void'(read(line_address(0, 5, 2, 0)));
+      drain();
+
+      // two write hits two cycles apart
+      earlier = u_decomp.requests_seen;
+      void'(write(line_address(0, 5, 1, 1), 1));
+      void'(write(line_address(0, 5, 2, 1), 1));
+      drain();
+      if (u_decomp.requests_seen != earlier)
+        fail("r1: the two writes did not both hit");
+
+      // six more groups evict both
+      for (int tag = 10; tag < 16; tag++)
+        void'(read(line_address(0, 5, tag, 0)));
+      drain();
+      cycles(100);
+      for (int i = 0; i < 2; i++) begin
+        bit [31:0] group = i == 0 ? group_a : group_b;
+        if (!u_comp.received_of.exists(group))
+          fail($sformatf("r1: written group %h was evicted without a write-back", group));
+        else
+          for (int b = 0; b < 8; b++)
+            if (u_comp.written_beat(group, b[2:0]) !== expected_read(group, b[2:0]))
+              fail($sformatf("r1: write-back of group %h beat %0d holds %h, expected %h", group, b,
+                             u_comp.written_beat(group, b[2:0]), expected_read(group, b[2:0])));
+      end
+      void'(read(line_address(0, 5, 1, 1)));
+      void'(read(line_address(0, 5, 2, 1)));
+      drain();
+    endtask
+
+    // The answer of the allocating read is held, so the entry stays allocated over the install.
+    // An install commits only after its attached answers are taken, so the four evictions of
+    // the set follow the release; the write to the evicted group must then allocate anew.
+    static task case_r2_entry_stops_matching();
+      bit [31:0] group = group_of(1, 9, 3);
+      int earlier;
+      fresh_case("r2_entry_stops_matching");
+      u_decomp.in_order = 1;
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      earlier = u_decomp.requests_seen;
+      u_arbiter.hold_response = 1;
+      void'(read(line_address(1, 9, 3, 0)));
+      wait_requests(earlier + 1);
+      while (!u_decomp.fill_done_cycle.exists(group))
+        @(posedge clk);
+
+      // seven write-allocated groups: three invalid ways, then four evictions
+      for (int tag = 20; tag < 27; tag++)
+        void'(write(line_address(1, 9, tag, 0), 1));
+      cycles(200);
+      u_arbiter.hold_response = 0;
+      u_arbiter.ready_percent = 30;
+      drain();
+      cycles(100);
+      for (int tag = 20; tag < 23; tag++)
+        if (!u_comp.received_of.exists(group_of(1, 9, tag)))
+          fail($sformatf("r2: group of tag %0d was not evicted dirty", tag));
+
+      void'(write(line_address(1, 9, 3, 2), 1));
+      drain();
+      if (!u_decomp.requests_of.exists(group) || u_decomp.requests_of[group] != 2)
+        fail("r2: the write to the evicted group did not allocate a new entry");
+      u_arbiter.ready_percent = 100;
+      void'(read(line_address(1, 9, 3, 2)));
+      void'(read(line_address(1, 9, 3, 0)));
+      drain();
+    endtask
+
+    static task case_r5_same_line_order();
+      fresh_case("r5_same_line_order");
+      u_arbiter.ready_percent = 40;
+      u_decomp.latency_min = 30;
+      u_decomp.latency_max = 30;
+      void'(read(line_address(2, 3, 4, 1)));
+      for (int i = 0; i < 30; i++) begin
+        cycles(2 + $urandom_range(2));
+        if (i == 9 || i == 20)
+          void'(write(line_address(2, 3, 4, 1), 0));
+        else
+          void'(read(line_address(2, 3, 4, i % 7 == 3 ? 2 : 1)));
+      end
+      drain();
+    endtask
+
+    static task case_r6_attach_full();
+      fresh_case("r6_attach_full");
+      u_decomp.latency_min = 40;
+      u_decomp.latency_max = 40;
+      for (int i = 0; i < 8; i++)
+        void'(read(line_address(3, 12, 5, i % 4)));
+      drain();
+
+      // the same with a write to a line whose attached read is still open
+      for (int i = 0; i < 6; i++)
+        void'(read(line_address(3, 13, 5, i % 2)));
+      void'(write(line_address(3, 13, 5, 1), 0));
+      void'(read(line_address(3, 13, 5, 1)));
+      drain();
+    endtask
+
+    static task case_r7_retry_depth();
+      int earlier;
+      fresh_case("r7_retry_depth");
+      earlier = u_decomp.requests_seen;
+      u_decomp.hold = 1;
+      for (int set = 0; set <= MERGE_DEPTH; set++)
+        void'(read(line_address(0, set, 6, 0)));
+      wait_requests(earlier + MERGE_DEPTH);
+      cycles(80);
+      if (u_decomp.requests_seen != earlier + MERGE_DEPTH)
+        fail($sformatf("r7: %0d decompression requests with %0d merge table entries",
+                       u_decomp.requests_seen - earlier, MERGE_DEPTH));
+      u_decomp.hold = 0;
+      drain();
+    endtask
+
+    static task case_merged_write_before_install();
+      bit [31:0] group = group_of(1, 3, 7);
+      int earlier;
+      fresh_case("case_merged_write_before_install");
+      earlier = u_decomp.requests_seen;
+      u_decomp.hold = 1;
+      u_decomp.in_order = 1;
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      void'(read(line_address(1, 1, 7, 0)));
+      void'(read(line_address(1, 2, 7, 0)));
+      void'(read(line_address(1, 3, 7, 0)));
+      wait_requests(earlier + 3);
+      for (int i = 0; i < 4; i++)
+        void'(read(line_address(2 + i % 2, 1 + i / 2, 7, 0)));
+      wait_requests(earlier + 7);
+      u_decomp.hold = 0;
+
+      // the write arrives while the fill channel carries the later groups
+      while (!u_decomp.fill_done_cycle.exists(group))
+        @(posedge clk);
+      void'(write(line_address(1, 3, 7, 2), 1));
+      drain();
+      void'(read(line_address(1, 3, 7, 2)));
+      drain();
+    endtask
+
+    static task case_wb_done_order();
+      bit [31:0] group = group_of(2, 20, 9);
+      int waited;
+      fresh_case("case_wb_done_order");
+
+      // write-back seen on the channel, store held back for a long time
+      u_comp.delay_min = 150;
+      u_comp.delay_max = 150;
+      void'(write(line_address(2, 20, 9, 0), 1));
+      drain();
+      for (int tag = 30; tag < 37; tag++)
+        void'(read(line_address(2, 20, tag, 0)));
+      for (waited = 0; waited < 2000 && !u_comp.received_of.exists(group); waited++)
+        @(posedge clk);
+      void'(read(line_address(2, 20, 9, 0)));
+      drain();
+      if (!u_comp.done_cycle.exists(group) || !u_decomp.request_cycle.exists(group) ||
+          u_decomp.request_cycle[group] <= u_comp.done_cycle[group])
+        fail("wb_done order: the group was requested again before its wb_done");
+
+      // write-back held inside the cache by wb_ready
+      group = group_of(3, 21, 9);
+      u_comp.delay_min = 60;
+      u_comp.delay_max = 60;
+      void'(write(line_address(3, 21, 9, 3), 1));
+      drain();
+      u_comp.ready_percent = 0;
+      for (int tag = 30; tag < 37; tag++)
+        void'(read(line_address(3, 21, tag, 0)));
+      drain();
+      void'(read(line_address(3, 21, 9, 3)));
+      cycles(100);
+      u_comp.ready_percent = 100;
+      drain();
+      if (!u_comp.done_cycle.exists(group) || u_decomp.request_cycle[group] <= u_comp.done_cycle[group])
+        fail("wb_done order: the group held in the write-back buffer was requested again before its wb_done");
+    endtask
+
+    // An install must not take a way whose hit is still waiting for its data access. Installs
+    // into way 0 of six other sets keep way 0's data macros busy while a masked write hits group A
+    // in way 0 of set 4, and hits to the other three ways turn the pseudo-LRU back to way 0. A
+    // miss to set 4 then installs there while the write still waits.
+    static task case_victim_with_pending_hit();
+      int earlier;
+      fresh_case("case_victim_with_pending_hit");
+      u_decomp.in_order = 1;
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      for (int tag = 1; tag <= 4; tag++)
+        void'(read(line_address(3, 4, tag, 0)));
+      drain();
+
+      u_decomp.hold = 1;
+      earlier = u_decomp.requests_seen;
+      for (int set = 10; set < 16; set++)
+        void'(read(line_address(3, set, 1, 0)));
+      wait_requests(earlier + 6);
+      u_decomp.hold = 0;
+      while (!u_decomp.fill_done_cycle.exists(group_of(3, 11, 1)))
+        @(posedge clk);
+      void'(write(line_address(3, 4, 1, 0), 0));
+      void'(read(line_address(3, 4, 3, 1)));
+      void'(read(line_address(3, 4, 2, 1)));
+      void'(read(line_address(3, 4, 4, 1)));
+      void'(read(line_address(3, 4, 9, 2)));
+      drain();
+      cycles(100);
+      void'(read(line_address(3, 4, 1, 0)));
+      drain();
+    endtask
+
+    // A wb_done pulse with no written-back group unreported must be ignored. It comes while an
+    // evicted dirty group still waits in the cache behind wb_ready, so that group must still
+    // hold back the decompression of its group until its own pulse.
+    static task case_unreported_wb_done();
+      bit [31:0] group = group_of(1, 17, 11);
+      fresh_case("case_unreported_wb_done");
+      u_comp.stray_pulse = 1;
+      cycles(10);
+      u_comp.delay_min = 60;
+      u_comp.delay_max = 60;
+      void'(write(line_address(1, 17, 11, 1), 1));
+      drain();
+      u_comp.ready_percent = 0;
+      for (int tag = 30; tag < 37; tag++)
+        void'(read(line_address(1, 17, tag, 0)));
+      drain();
+      cycles(20);
+      u_comp.stray_pulse = 1;
+      cycles(10);
+      void'(read(line_address(1, 17, 11, 1)));
+      cycles(100);
+      u_comp.ready_percent = 100;
+      drain(3000);
+      if (!u_comp.done_cycle.exists(group) || !u_decomp.request_cycle.exists(group) ||
+          u_decomp.request_cycle[group] <= u_comp.done_cycle[group])
+        fail("unreported wb_done: the group was requested again before its own wb_done");
+    endtask
+
+    // Six installs run back to back in slice 0 while hits and then a miss go to other sets of
+    // that slice. The install misses have all left before the fills come, so no lookup waits
+    // behind a miss record of its slice.
+    static task case_lookup_during_install();
+      int hits[$];
+      int miss_ticket;
+      int earlier;
+      longint worst = 0;
+      longint delay;
+      fresh_case("case_lookup_during_install");
+
+      // Hit groups and the groups that precede the installs are both first in an empty set, so
+      // they sit in the same way and the installs below go to another way.
+      for (int set = 0; set < 4; set++)
+        void'(read(line_address(0, set, 1, 0)));
+      for (int set = 8; set < 14; set++)
+        void'(read(line_address(0, set, 2, 0)));
+      drain();
+
+      u_decomp.hold = 1;
+      u_decomp.in_order = 1;
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      earlier = u_decomp.requests_seen;
+      for (int set = 8; set < 14; set++)
+        void'(read(line_address(0, set, 3, 0)));
+      wait_requests(earlier + 6);
+      cycles(20);
+      u_decomp.hold = 0;
+      while (!u_decomp.fill_done_cycle.exists(group_of(0, 8, 3)))
+        @(posedge clk);
+      for (int i = 0; i < 12; i++) begin
+        hits.push_back(read(line_address(0, i % 4, 1, i / 4)));
+        cycles(3);
+      end
+      miss_ticket = read(line_address(0, 20, 3, 0));
+      drain();
+      foreach (hits[i])
+        if (u_arbiter.first_cycle[hits[i]] - u_arbiter.accept_cycle[hits[i]] > worst)
+          worst = u_arbiter.first_cycle[hits[i]] - u_arbiter.accept_cycle[hits[i]];
+      delay = u_decomp.request_cycle[group_of(0, 20, 3)] - u_arbiter.accept_cycle[miss_ticket];
+      note($sformatf("lookup during install: slowest hit %0d cycles, miss request after %0d cycles", worst, delay));
+      if (worst > 16)
+        fail($sformatf("a hit to another set took %0d cycles during installs", worst));
+      if (delay > 25)
+        fail($sformatf("a miss to another set waited %0d cycles for its decompression request during installs", delay));
+    endtask
+
+    static task test_directed();
+      case_r1_tag_forward();
+      case_r2_entry_stops_matching();
+      case_r5_same_line_order();
+      case_r6_attach_full();
+      case_r7_retry_depth();
+      case_merged_write_before_install();
+      case_wb_done_order();
+      case_lookup_during_install();
+      case_unreported_wb_done();
+      case_victim_with_pending_hit();
+    endtask
+
+    // counterexamples of the protocol models, each replayed at the pins
+
+    // Fills of other groups stay on the fill channel while the allocating write waits for a free
+    // staging write cycle; the read of the same line attached behind it must see the write.
+    static task case_m1_write_allocates_read_attaches();
+      int earlier;
+      fresh_case("m1_write_allocates_read_attaches");
+      u_decomp.hold = 1;
+      u_decomp.in_order = 1;
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      earlier = u_decomp.requests_seen;
+      for (int i = 0; i < 6; i++)
+        void'(read(line_address(i % 2 == 0 ? 0 : 2, 8 + i, 20, 0)));
+      wait_requests(earlier + 6);
+      u_decomp.hold = 0;
+      while (!u_decomp.fill_done_cycle.exists(group_of(0, 8, 20)))
+        @(posedge clk);
+      void'(write(line_address(1, 6, 20, 3), 0));
+      void'(read(line_address(1, 6, 20, 3)));
+      void'(read(line_address(3, 9, 20, 0)));
+      drain();
+      void'(read(line_address(1, 6, 20, 3)));
+      drain();
+    endtask
+
+    // The answer of an attached read is held after the install stream, and a write to the same
+    // line then comes; its acknowledge must not overtake the read (M4). The same with the write's
+    // own acknowledge held and a read behind it (M9).
+    static task case_m4_m9_commit_waits();
+      bit [31:0] group;
+      fresh_case("m4_m9_commit_waits");
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      group = group_of(2, 11, 21);
+      u_arbiter.hold_response = 1;
+      void'(read(line_address(2, 11, 21, 1)));
+      while (!u_decomp.fill_done_cycle.exists(group))
+        @(posedge clk);
+      cycles(30);
+      void'(write(line_address(2, 11, 21, 1), 1));
+      cycles(60);
+      u_arbiter.hold_response = 0;
+      drain();
+
+      group = group_of(2, 12, 21);
+      u_arbiter.hold_response = 1;
+      void'(write(line_address(2, 12, 21, 1), 0));
+      while (!u_decomp.fill_done_cycle.exists(group))
+        @(posedge clk);
+      cycles(30);
+      void'(read(line_address(2, 12, 21, 1)));
+      cycles(60);
+      u_arbiter.hold_response = 0;
+      drain();
+    endtask
+
+    // A write comes to a group just as its offer is taken, at a sweep of delays after its fill;
+    // the group must install dirty, so the write comes back after the group is evicted (M5, M6).
+    static task case_m5_m6_write_at_offer();
+      fresh_case("m5_m6_write_at_offer");
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      for (int delay = 0; delay < 12; delay++) begin
+        bit [31:0] group = group_of(1, 16 + delay, 22);
+        void'(read(line_address(1, 16 + delay, 22, 0)));
+        while (!u_decomp.fill_done_cycle.exists(group))
+          @(posedge clk);
+        cycles(delay);
+        void'(write(line_address(1, 16 + delay, 22, 2), 1));
+        drain();
+        for (int tag = 40; tag < 47; tag++)
+          void'(read(line_address(1, 16 + delay, tag, 0)));
+        drain();
+        cycles(60);
+        if (!u_comp.received_of.exists(group))
+          fail($sformatf("m5: group %h written at %0d cycles after its fill was evicted without a write-back",
+                         group, delay));
+        void'(read(line_address(1, 16 + delay, 22, 2)));
+        drain();
+      end
+    endtask
+
+    // A read hit waits for rsp_ready while its group is evicted clean and a write to the same
+    // line misses and merges; the write's acknowledge must not overtake the read (M8).
+    static task case_m8_hit_waits_for_response();
+      fresh_case("m8_hit_waits_for_response");
+      void'(read(line_address(3, 20, 23, 0)));
+      drain();
+      u_arbiter.ready_percent = 15;
+      void'(read(line_address(3, 20, 23, 1)));
+      for (int tag = 50; tag < 54; tag++)
+        void'(write(line_address(3, 20, tag, 0), 1));
+      void'(write(line_address(3, 20, 23, 1), 1));
+      drain();
+    endtask
+
+    // Misses of a group whose fill is done come at a sweep of delays, with and without the
+    // response output blocked; none may allocate a second entry for the group (P2, P4).
+    static task case_p2_p4_one_entry_a_group();
+      fresh_case("p2_p4_one_entry_a_group");
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      for (int delay = 0; delay < 16; delay++) begin
+        int set = 8 + delay;
+        bit [31:0] group = group_of(0, set, 24);
+        u_arbiter.hold_response = delay % 2;
+        void'(read(line_address(0, set, 24, 0)));
+        while (!u_decomp.fill_done_cycle.exists(group))
+          @(posedge clk);
+        cycles(delay / 2);
+        void'(read(line_address(0, set, 24, 1)));
+        void'(read(line_address(0, set, 24, 2)));
+        cycles(40);
+        u_arbiter.hold_response = 0;
+        drain();
+        if (u_decomp.requests_of[group] != 1)
+          fail($sformatf("p2: %0d decompression requests for resident group %h", u_decomp.requests_of[group], group));
+      end
+    endtask
+
+    // A write hit to way 1 follows a write hit to way 0 of the same set that stalls for its data
+    // macros behind installs into way 0; both dirty bits must survive (P3). Reads of way 0 of
+    // that set meet the install beats too (P5).
+    static task case_p3_p5_stalled_write_hits();
+      bit [31:0] group_a = group_of(3, 4, 31);
+      bit [31:0] group_b = group_of(3, 4, 32);
+      int earlier;
+      fresh_case("p3_p5_stalled_write_hits");
+      u_decomp.in_order = 1;
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      void'(read(line_address(3, 4, 31, 0)));
+      void'(read(line_address(3, 4, 32, 0)));
+      drain();
+      u_decomp.hold = 1;
+      earlier = u_decomp.requests_seen;
+      for (int set = 10; set < 16; set++)
+        void'(read(line_address(3, set, 31, 0)));
+      wait_requests(earlier + 6);
+      u_decomp.hold = 0;
+      while (!u_decomp.fill_done_cycle.exists(group_of(3, 11, 31)))
+        @(posedge clk);
+      void'(write(line_address(3, 4, 31, 1), 1));
+      void'(write(line_address(3, 4, 32, 1), 1));
+      void'(read(line_address(3, 4, 31, 2)));
+      void'(read(line_address(3, 4, 31, 1)));
+      drain();
+      for (int tag = 60; tag < 66; tag++)
+        void'(read(line_address(3, 4, tag, 0)));
+      drain();
+      cycles(60);
+      if (!u_comp.received_of.exists(group_a) || !u_comp.received_of.exists(group_b))
+        fail("p3: a group written by a stalled write hit was evicted without a write-back");
+      void'(read(line_address(3, 4, 31, 1)));
+      void'(read(line_address(3, 4, 32, 1)));
+      drain();
+    endtask
+
+    static task test_counterexamples();
+      case_m1_write_allocates_read_attaches();
+      case_m4_m9_commit_waits();
+      case_m5_m6_write_at_offer();
+      case_m8_hit_waits_for_response();
+      case_p2_p4_one_entry_a_group();
+      case_p3_p5_stalled_write_hits();
+    endtask
+
+    // random traffic
+
+    static task test_random();
+      logic [31:0] hits;
+      logic [31:0] misses;
+      logic [31:0] retries;
+      logic [31:0] dropped;
+      logic [31:0] writebacks;
+      for (int phase = 0; phase < 6; phase++) begin
+        noisy_offsets = 1;
+        u_arbiter.gap_percent = $urandom_range(2) * 25;
+        u_arbiter.beat_gap_percent = $urandom_range(1) * 20;
+        u_arbiter.reuse_percent = $urandom_range(1) * 10;
+        u_decomp.beat_gap_percent = $urandom_range(1) * 20;
+        u_arbiter.ready_percent = 100 - $urandom_range(3) * 25;
+        u_decomp.ready_percent = 100 - $urandom_range(2) * 30;
+        u_decomp.gap_percent = $urandom_range(1) * 30;
+        u_decomp.latency_min = 10;
+        u_decomp.latency_max = 40;
+        u_comp.ready_percent = 100 - $urandom_range(2) * 30;
+        u_comp.delay_min = 1;
+        u_comp.delay_max = 10 + $urandom_range(50);
+        write_percent = 20 + $urandom_range(40);
+        pool_tags = 4 + $urandom_range(8);
+        note($sformatf("phase %0d: request gaps %0d%%, id reuse %0d%%, rsp_ready %0d%%, miss_ready %0d%%, fill gaps %0d%%, wb_ready %0d%%, writes %0d%%, %0d tags a set",
+                       phase, u_arbiter.gap_percent, u_arbiter.reuse_percent, u_arbiter.ready_percent,
+                       u_decomp.ready_percent, u_decomp.beat_gap_percent, u_comp.ready_percent, write_percent,
+                       pool_tags));
+        for (int i = 0; i < 400; i++) begin
+          while (u_arbiter.queue.size() >= 12)
+            @(posedge clk);
+          if ($urandom_range(99) == 0) begin
+            // burst of misses to one slice beyond the merge table
+            int slice = $urandom_range(3);
+            int tag = 200 + $urandom_range(50);
+            for (int set = 0; set <= MERGE_DEPTH; set++)
+              void'(read(line_address(slice, set, tag, $urandom_range(3))));
+          end
+          else if ($urandom_range(299) == 0) begin
+            u_arbiter.hold_response = 1;
+            cycles(150);
+            u_arbiter.hold_response = 0;
+          end
+          else
+            void'(random_request());
+        end
+      end
+      drain();
+      cycles(100);
+      csr_snapshot(hits, misses, retries, dropped, writebacks);
+      note($sformatf("counters: hits %0d misses %0d retries %0d dropped %0d writebacks %0d",
+                     hits, misses, retries, dropped, writebacks));
+      if (hits + misses !== u_reference.accepted_count)
+        fail($sformatf("HITS + MISSES = %0d for %0d requests", hits + misses, u_reference.accepted_count));
+      if (dropped !== 0)
+        fail($sformatf("DROPPED %0d without stale fills", dropped));
+      if (writebacks !== u_comp.groups_received)
+        fail($sformatf("WRITEBACKS %0d, the compression engine took %0d groups", writebacks, u_comp.groups_received));
+    endtask
+
+  endclass
+
+  // run control
+
+  string test_name;
+  int seed = 1;
+  realtime limit_ns = 400000;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("test %s, seed %0d", test_name, seed));
+    bench::quiet_neighbours();
+    bench::start_up();
+    case (test_name)
+      "workload": bench::test_workload();
+      "bist": bench::test_bist();
+      "bist_refused": bench::test_bist_refused();
+      "reset_core": bench::test_reset_core();
+      "reset_csr": bench::test_reset_csr();
+      "reset_tap": bench::test_reset_tap();
+      "csr": bench::test_csr();
+      "directed": bench::test_directed();
+      "random": bench::test_random();
+      "counterexamples": bench::test_counterexamples();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  task automatic finish();
+    note($sformatf("%0d requests answered, %0d decompressions, %0d write-backs, %0d cycles",
+                   u_reference.answered_count, u_decomp.requests_seen, u_comp.groups_received, cycle));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // watchdogs: overall time, and no response for too long while requests are open
+  initial begin
+    #(limit_ns);
+    fail("watchdog: the run did not finish in time");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  longint last_progress = 0;
+  always @(posedge clk) begin
+    if ((rsp_valid && rsp_ready) || u_arbiter.busy_count == 0)
+      last_progress <= cycle;
+    else if (cycle - last_progress > 30000) begin
+      fail("watchdog: no response for 30000 cycles with requests open");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
