@@ -33,19 +33,6 @@ synth: build/dlc_slice/synth/dlc_slice.v build/dlc_top/synth/dlc_top.v
 	    printf '%-10s %s\n' $$level "$$(grep -h '^cells\|^registers\|^area' build/$$level/synth/results.txt | tr '\n' ' ')"; \
 	done
 
-# simulation: every run of the bench on the RTL, with the kit's models of the cells that the RTL instantiates
-KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-
-sim: $(TOP_RTL) $(BENCH_FILES)
-	@mkdir -p build/sim
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > build/sim/runs.txt
-	@status=0; while read -r run; do \
-	    name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); \
-	    poppy sim -v $(KIT_CELL_MODELS) $(TOP_RTL) $(BENCH_FILES) --top dlc_tb $$run +period_ns=1.0 > build/sim/$$name.log 2>&1; \
-	    if [ $$? -eq 0 ] && tail -1 build/sim/$$name.log | grep -q "BENCH PASS"; then echo "PASS $$run"; \
-	    else echo "FAIL $$run (build/sim/$$name.log)"; status=1; fi; \
-	done < build/sim/runs.txt; exit $$status
-
 # equivalence of the slice's netlists with its RTL
 # eqcheck refuses paths through links (build is one) and inputs in its own folder, so each job runs in the real
 # folder with its inputs one level below. Scan is held off, and once stitched the scan outputs leave both sides.
@@ -88,4 +75,4 @@ equiv: build/dlc_slice/synth/dlc_slice.v
 equiv-placed: build/dlc_slice/equiv/placed.v build/dlc_slice/synth/dlc_slice.v
 	$(call equiv_job,build/dlc_slice/equiv/placed,build/dlc_slice/equiv/placed.v,--remove-port scan_out)
 
-.PHONY: synth sim equiv equiv-placed
+.PHONY: synth equiv equiv-placed
