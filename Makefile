@@ -65,6 +65,6 @@ signoff: synth pnr-placed
 	    openroad -exit -no_init -no_splash scripts/check_layout.tcl
 
 clean:
-	rm -rf build/dlc_slice build/dlc_top build/signoff build/signoff_ci_slice build/signoff_ci_top build/sim
+	rm -rf build/dlc_slice build/dlc_top build/signoff build/signoff_ci_slice build/signoff_ci_top
 
 .PHONY: all test ci bench-check early slvt check-layout check-scripts place signoff clean model
