@@ -157,7 +157,7 @@ module dlc_slice (
     wire        tag_we;
     wire [6:0]  tag_addr;
     wire [53:0] tag_wdata;
-    wire        fwd_valid;
+    wire        fwd_recent;
     wire [1:0]  fwd_macro;
     wire [4:0]  fwd_set;
     wire [53:0] fwd_pair;
@@ -201,7 +201,7 @@ module dlc_slice (
         .tag_we        (tag_we),
         .tag_addr      (tag_addr),
         .tag_wdata     (tag_wdata),
-        .fwd_valid     (fwd_valid),
+        .fwd_recent    (fwd_recent),
         .fwd_macro     (fwd_macro),
         .fwd_set       (fwd_set),
         .fwd_pair      (fwd_pair)
@@ -216,7 +216,6 @@ module dlc_slice (
     wire         lk_hold;
     wire [1:0]   lk_way;
     wire         lk_sequence;
-    wire         lk_miss_pending;
     wire [255:0] wd0_data;
     wire [31:0]  wd0_mask;
     wire         wd0_full;
@@ -262,7 +261,7 @@ module dlc_slice (
         .rd_grant        (lk_rd_grant),
         .tag_rdata0      (tag_rdata0),
         .tag_rdata1      (tag_rdata1),
-        .fwd_valid       (fwd_valid),
+        .fwd_recent      (fwd_recent),
         .fwd_macro       (fwd_macro),
         .fwd_set         (fwd_set),
         .fwd_pair        (fwd_pair),
@@ -279,7 +278,6 @@ module dlc_slice (
         .lk_set          (lk_set_q),
         .lk_way          (lk_way),
         .lk_sequence     (lk_sequence),
-        .lk_miss_pending (lk_miss_pending),
         .wd0_full        (wd0_full),
         .wd1_valid       (wd1_valid),
         .wd1_full        (wd1_full),
@@ -394,11 +392,8 @@ module dlc_slice (
         .lk_set          (lk_set_q),
         .lk_sequence     (lk_sequence),
         .lk_way          (lk_way),
-        .lk_miss_pending (lk_miss_pending),
         .write_merged    (write_merged),
         .merged_tag      (lk_tag_q),
-        .fwd_valid       (fwd_valid),
-        .fwd_set         (fwd_set),
         .rd_req          (inst_rd_req),
         .rd_set          (inst_rd_set),
         .rd_grant        (inst_rd_grant),

@@ -1,8 +1,9 @@
 // Install and eviction controller: offers, install slots, eviction buffer
 // Offers are taken into three slots in turn, at most one of them before its
-// grant, at most two granted and not yet committed, and never two for one set. Install beats and commits go to the oldest
-// granted slot. The eviction buffer holds one beat per bank; a read-out beat
-// goes into its bank as soon as the EVICT message before it has sent that bank.
+// grant, at most two granted and not yet committed, and never two for one
+// set. Install beats and commits go to the oldest granted slot. The eviction
+// buffer holds one beat a bank, and a read-out beat goes into its bank as
+// soon as the EVICT message before it has sent that bank.
 module dlc_slice_install (
     input  wire         clk,
     input  wire         rst_n,
@@ -22,11 +23,8 @@ module dlc_slice_install (
     input  wire [4:0]   lk_set,
     input  wire         lk_sequence,
     input  wire [1:0]   lk_way,
-    input  wire         lk_miss_pending,
     input  wire         write_merged,
     input  wire [24:0]  merged_tag,
-    input  wire         fwd_valid,
-    input  wire [4:0]   fwd_set,
     output wire         rd_req,
     output wire [4:0]   rd_set,
     input  wire         rd_grant,
@@ -77,7 +75,7 @@ module dlc_slice_install (
     reg  [7:0]   bank_full;
 
     wire [2:0]   take;
-    wire [2:0]   slot_rd_req;
+    wire [2:0]   slot_read_wait;
     wire [2:0]   slot_wr_req;
     wire [2:0]   slot_active;
     wire [2:0]   slot_before_grant;
@@ -102,6 +100,8 @@ module dlc_slice_install (
     wire [7:0]   slot_beat_row [0:2];
     wire [53:0]  slot_wr_pair [0:2];
     wire         offer_ok;
+    wire         rd_hold;
+    wire [2:0]   slot_outstanding;
     wire         ins_clk;
     wire [7:0]   bank_clk;
     wire [7:0]   bank_write;
@@ -194,23 +194,17 @@ module dlc_slice_install (
                 .take_entry    (off_entry_q),
                 .take_tag      (off_tag_q),
                 .take_set      (off_set_q),
-                .take_dirty    (off_dirty_q),
+                .offer_dirty   (off_dirty_q),
                 .write_merged  (write_merged),
                 .merged_tag    (merged_tag),
                 .merged_set    (lk_set),
-                .s2_valid      (s2_valid),
-                .s2_set        (s2_set),
-                .lk_hold       (lk_hold),
-                .lk_set        (lk_set),
-                .fwd_valid     (fwd_valid),
-                .fwd_set       (fwd_set),
-                .rd_req        (slot_rd_req[slot]),
-                .rd_grant      (rd_grant & slot_rd_req[slot]),
+                .read_grant    (rd_grant & (take[slot] | slot_read_wait[slot])),
                 .tag_rdata0    (tag_rdata0),
                 .tag_rdata1    (tag_rdata1),
                 .plru_victim   (plru_victim),
                 .lk_sequence   (lk_sequence),
                 .lk_way        (lk_way),
+                .grant_open    (grant_room),
                 .bank_free     (readout_bank_free),
                 .readout_busy  (readout_pending),
                 .readout_block (slot_readout_block[slot]),
@@ -220,6 +214,7 @@ module dlc_slice_install (
                 .wr_req        (slot_wr_req[slot]),
                 .wr_grant      (slot_wr_grant[slot]),
                 .active        (slot_active[slot]),
+                .read_wait     (slot_read_wait[slot]),
                 .before_grant  (slot_before_grant[slot]),
                 .uncommitted   (slot_uncommitted[slot]),
                 .streaming     (slot_streaming[slot]),
@@ -245,9 +240,14 @@ module dlc_slice_install (
     assign readout_slot = choose_slot;
     assign grant_slot = choose_slot;
 
-    // Tag port requests
-    assign rd_req = |slot_rd_req;
-    assign rd_set = slot_set[choose_slot];
+    // Tag read, in the cycle that takes the offer if it can
+    // Every earlier lookup of the set must have left the pipeline, a held
+    // miss included, so that its miss record reaches the top ahead of the
+    // grant. A dirty write of the set is covered while its lookup is in the
+    // lookup stage and takes the maintenance cycle that follows.
+    assign rd_set = offer_ok ? off_set_q : slot_set[choose_slot];
+    assign rd_hold = (s2_valid & (s2_set == rd_set)) | (lk_hold & (lk_set == rd_set));
+    assign rd_req = (offer_ok | (|slot_read_wait)) & ~rd_hold;
     assign wr_slot = slot_wr_req[0] ? 2'd0 : (slot_wr_req[1] ? 2'd1 : 2'd2);
     assign wr_req = |slot_wr_req;
     assign wr_macro = slot_wr_macro[wr_slot];
@@ -274,8 +274,10 @@ module dlc_slice_install (
     assign inst_wr_row = slot_beat_row[beat_slot];
 
     // Grant, once fewer than two granted installs are uncommitted
-    assign grant_room = (slot_streaming != 3'b011) & (slot_streaming != 3'b101) & (slot_streaming != 3'b110);
-    assign grant_req = (|slot_grant_req) & grant_room & ~lk_miss_pending;
+    // A commit pulse counts in its own cycle.
+    assign slot_outstanding = slot_streaming & ~slot_commit;
+    assign grant_room = (slot_outstanding != 3'b011) & (slot_outstanding != 3'b101) & (slot_outstanding != 3'b110) & (slot_outstanding != 3'b111);
+    assign grant_req = (|slot_grant_req) & grant_room;
     assign grant_entry = slot_entry[grant_slot];
     assign grant_tag = slot_victim_tag[grant_slot];
     assign grant_set = slot_set[grant_slot];

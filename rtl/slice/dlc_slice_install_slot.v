@@ -1,9 +1,10 @@
 // One install in flight: tag read, victim choice, read-out, grant, beats, tag write
-// A slot reads its set's tag row once no lookup to that set is in flight,
-// chooses an invalid way or else the pseudo-LRU way, and reserves that way's
-// data macros. A dirty victim is read into the eviction buffer before the
-// grant, each beat as soon as its bank has been sent on by the last eviction. The install beats are written as they arrive, and the new tag row
-// is written once all eight are in and the top has committed the install.
+// A slot reads its set's tag row once no earlier lookup of that set is left
+// in the pipeline, chooses an invalid way or else the pseudo-LRU way, and
+// reserves that way's data macros. A dirty victim is read into the eviction
+// buffer before the grant, each beat as soon as its bank has been sent on by
+// the last eviction. The install beats are written as they arrive, and the
+// new tag row is written once all eight are in and the top has committed.
 module dlc_slice_install_slot (
     input  wire         clk,
     input  wire         rst_n,
@@ -11,23 +12,17 @@ module dlc_slice_install_slot (
     input  wire [3:0]   take_entry,
     input  wire [24:0]  take_tag,
     input  wire [4:0]   take_set,
-    input  wire         take_dirty,
+    input  wire         offer_dirty,
     input  wire         write_merged,
     input  wire [24:0]  merged_tag,
     input  wire [4:0]   merged_set,
-    input  wire         s2_valid,
-    input  wire [4:0]   s2_set,
-    input  wire         lk_hold,
-    input  wire [4:0]   lk_set,
-    input  wire         fwd_valid,
-    input  wire [4:0]   fwd_set,
-    output wire         rd_req,
-    input  wire         rd_grant,
+    input  wire         read_grant,
     input  wire [53:0]  tag_rdata0,
     input  wire [53:0]  tag_rdata1,
     input  wire [1:0]   plru_victim,
     input  wire         lk_sequence,
     input  wire [1:0]   lk_way,
+    input  wire         grant_open,
     input  wire         bank_free,
     input  wire         readout_busy,
     input  wire         readout_block,
@@ -37,6 +32,7 @@ module dlc_slice_install_slot (
     output wire         wr_req,
     input  wire         wr_grant,
     output wire         active,
+    output wire         read_wait,
     output wire         before_grant,
     output wire         uncommitted,
     output wire         streaming,
@@ -54,17 +50,16 @@ module dlc_slice_install_slot (
     output wire [53:0]  wr_pair
 );
 
-    localparam [3:0] SLOT_IDLE    = 4'd0;
-    localparam [3:0] SLOT_TAGRD   = 4'd1;
-    localparam [3:0] SLOT_TAGWAIT = 4'd2;
-    localparam [3:0] SLOT_CHOOSE  = 4'd3;
-    localparam [3:0] SLOT_RESERVE = 4'd4;
-    localparam [3:0] SLOT_READOUT = 4'd5;
-    localparam [3:0] SLOT_GRANT   = 4'd6;
-    localparam [3:0] SLOT_BEATS   = 4'd7;
-    localparam [3:0] SLOT_TAGWR   = 4'd8;
+    localparam [2:0] SLOT_IDLE    = 3'd0;
+    localparam [2:0] SLOT_TAGRD   = 3'd1;
+    localparam [2:0] SLOT_TAGWAIT = 3'd2;
+    localparam [2:0] SLOT_RESERVE = 3'd3;
+    localparam [2:0] SLOT_READOUT = 3'd4;
+    localparam [2:0] SLOT_GRANT   = 3'd5;
+    localparam [2:0] SLOT_BEATS   = 3'd6;
+    localparam [2:0] SLOT_TAGWR   = 3'd7;
 
-    reg  [3:0]   state;
+    reg  [2:0]   state;
     reg  [24:0]  new_tag;
     reg          new_dirty;
     reg  [107:0] row;
@@ -72,17 +67,17 @@ module dlc_slice_install_slot (
     reg          committed;
     reg          reserved;
 
-    // A lookup of this set between its tag read and its dirty write must finish first
-    wire hold = (s2_valid & (s2_set == set)) | (lk_hold & (lk_set == set)) | (fwd_valid & (fwd_set == set));
-
-    // Victim choice
-    wire [3:0] valid_bits = {row[82], row[55], row[28], row[1]};
-    wire [3:0] dirty_bits = {row[81], row[54], row[27], row[0]};
-    wire [1:0] choice = ~valid_bits[0] ? 2'd0 : (~valid_bits[1] ? 2'd1 : (~valid_bits[2] ? 2'd2 : (~valid_bits[3] ? 2'd3 : plru_victim)));
+    // Victim choice on the macro outputs
+    wire [3:0] read_valid_bits = {tag_rdata1[28], tag_rdata1[1], tag_rdata0[28], tag_rdata0[1]};
+    wire [3:0] read_dirty_bits = {tag_rdata1[27], tag_rdata1[0], tag_rdata0[27], tag_rdata0[0]};
+    wire [1:0] choice = ~read_valid_bits[0] ? 2'd0 : (~read_valid_bits[1] ? 2'd1 : (~read_valid_bits[2] ? 2'd2 : (~read_valid_bits[3] ? 2'd3 : plru_victim)));
     wire [53:0] victim_pair = way[1] ? row[107:54] : row[53:0];
     wire [26:0] new_word = {new_tag, 1'b1, new_dirty};
 
+    // A clean victim's way is claimed once its grant may go, and the grant
+    // waits for the lookup's access on that way to end.
     wire way_in_use = lk_sequence & (lk_way == way);
+    wire clean_claim = (state == SLOT_GRANT) & ~victim_dirty & grant_open;
     wire readout_go = (state == SLOT_READOUT) & ~count[3] & ~readout_block & bank_free;
 
     always @(posedge clk) begin
@@ -95,25 +90,22 @@ module dlc_slice_install_slot (
             case (state)
                 SLOT_IDLE: begin
                     if (take) begin
-                        state <= SLOT_TAGRD;
+                        state <= read_grant ? SLOT_TAGWAIT : SLOT_TAGRD;
                     end
                 end
                 SLOT_TAGRD: begin
-                    if (rd_grant) begin
+                    if (read_grant) begin
                         state <= SLOT_TAGWAIT;
                     end
                 end
                 SLOT_TAGWAIT: begin
-                    state <= SLOT_CHOOSE;
-                end
-                SLOT_CHOOSE: begin
-                    state <= SLOT_RESERVE;
+                    count <= 4'd0;
+                    state <= (read_valid_bits[choice] & read_dirty_bits[choice]) ? SLOT_RESERVE : SLOT_GRANT;
                 end
                 SLOT_RESERVE: begin
                     if (!way_in_use) begin
                         reserved <= 1'b1;
-                        count <= 4'd0;
-                        state <= victim_dirty ? SLOT_READOUT : SLOT_GRANT;
+                        state <= SLOT_READOUT;
                     end
                 end
                 SLOT_READOUT: begin
@@ -126,6 +118,7 @@ module dlc_slice_install_slot (
                 end
                 SLOT_GRANT: begin
                     if (grant_loaded) begin
+                        reserved <= 1'b1;
                         count <= 4'd0;
                         state <= SLOT_BEATS;
                     end
@@ -157,37 +150,35 @@ module dlc_slice_install_slot (
         end
     end
 
-    // Offer and tag row
-    // A write whose lookup ran before the offer was taken can still merge into
-    // the entry ahead of the grant, after the offer's dirty flag was sampled.
-    // Its acknowledge comes back before the install's beats, so it is caught here.
+    // Offer, dirty flag and tag row
+    // The dirty flag is the offer's as it stands when the grant goes up. An
+    // acknowledged write of the group also sets it, as a guard for a merge
+    // decided after the offer was taken.
     always @(posedge clk) begin
         if (take) begin
             entry <= take_entry;
             new_tag <= take_tag;
             set <= take_set;
-            new_dirty <= take_dirty;
-        end else if (write_merged & active & (merged_tag == new_tag) & (merged_set == set)) begin
+            new_dirty <= 1'b0;
+        end else if ((grant_loaded & offer_dirty) | (write_merged & active & (merged_tag == new_tag) & (merged_set == set))) begin
             new_dirty <= 1'b1;
         end
         if (state == SLOT_TAGWAIT) begin
             row <= {tag_rdata1, tag_rdata0};
-        end
-        if (state == SLOT_CHOOSE) begin
             way <= choice;
-            victim_dirty <= valid_bits[choice] & dirty_bits[choice];
+            victim_dirty <= read_valid_bits[choice] & read_dirty_bits[choice];
         end
     end
 
     assign active = (state != SLOT_IDLE);
+    assign read_wait = (state == SLOT_TAGRD);
     assign before_grant = (state != SLOT_IDLE) & (state != SLOT_BEATS) & (state != SLOT_TAGWR);
     assign uncommitted = active & ~committed;
     assign streaming = (state == SLOT_BEATS) & ~committed;
-    assign rd_req = (state == SLOT_TAGRD) & ~hold;
-    assign way_claim = reserved | (state == SLOT_RESERVE);
+    assign way_claim = reserved | (state == SLOT_RESERVE) | clean_claim;
     assign readout_valid = readout_go;
     assign readout_row = {set, count[2:0]};
-    assign grant_req = (state == SLOT_GRANT);
+    assign grant_req = (state == SLOT_GRANT) & (victim_dirty | (clean_claim & ~way_in_use));
     assign victim_tag = way[0] ? victim_pair[53:29] : victim_pair[26:2];
     assign beat_row = {set, count[2:0]};
     assign wr_req = (state == SLOT_TAGWR);

@@ -1,9 +1,10 @@
 // Lookup pipeline: tag compare stage and lookup stage
-// A lookup leaves the input register when its tag read is granted, compares
-// the four ways in the cycle after the read, and enters the lookup stage with
-// its hit way registered. A hit runs two data macro cycles (four for a masked
-// write); a miss sends its miss record up and waits for the answer, and a
-// retried request parks in the lookup stage until an install or a timeout.
+// A lookup leaves the input register when its tag read is granted on a
+// lookup cycle, compares the four ways in the cycle after the read, and
+// enters the lookup stage with its hit way registered. A hit runs two data
+// macro cycles (four for a masked write). A miss sends its miss record up
+// once the response output is empty and waits for the answer, and a retried
+// request parks in the lookup stage until an install or a timeout.
 module dlc_slice_lookup (
     input  wire         clk,
     input  wire         rst_n,
@@ -20,7 +21,7 @@ module dlc_slice_lookup (
     input  wire         rd_grant,
     input  wire [53:0]  tag_rdata0,
     input  wire [53:0]  tag_rdata1,
-    input  wire         fwd_valid,
+    input  wire         fwd_recent,
     input  wire [1:0]   fwd_macro,
     input  wire [4:0]   fwd_set,
     input  wire [53:0]  fwd_pair,
@@ -37,7 +38,6 @@ module dlc_slice_lookup (
     output reg  [4:0]   lk_set,
     output reg  [1:0]   lk_way,
     output wire         lk_sequence,
-    output wire         lk_miss_pending,
     input  wire         wd0_full,
     input  wire         wd1_valid,
     input  wire         wd1_full,
@@ -118,18 +118,19 @@ module dlc_slice_lookup (
     assign hit_any = |hit_vector;
     assign hit_way = {hit_vector[2] | hit_vector[3], hit_vector[1] | hit_vector[3]};
 
-    // Row forwarding: a tag write landing on the same set as this read is newer
-    wire        fwd_match = fwd_valid & (fwd_set == s2_set);
-    wire [53:0] row_low = (fwd_match & fwd_macro[0]) ? fwd_pair : tag_rdata0;
-    wire [53:0] row_high = (fwd_match & fwd_macro[1]) ? fwd_pair : tag_rdata1;
-
     // Dirty bit update of a write hit
+    // The write lands three cycles after the tag read, on the maintenance
+    // cycle after the one in which the row was compared. A tag write of that
+    // earlier maintenance cycle is missing from the row read, so the update
+    // starts from the forwarding register when that write was to this row.
     wire [53:0] hit_pair = lk_way[1] ? lk_row[107:54] : lk_row[53:0];
     wire        hit_dirty = lk_way[0] ? hit_pair[27] : hit_pair[0];
+    wire        fwd_match = fwd_recent & (fwd_set == lk_set) & (lk_way[1] ? fwd_macro[1] : fwd_macro[0]);
+    wire [53:0] base_pair = fwd_match ? fwd_pair : hit_pair;
 
     assign dirty_req = lk_new & (lk_state == LK_HIT) & lk_write & ~hit_dirty;
     assign dirty_macro = lk_way[1];
-    assign dirty_pair = lk_way[0] ? {hit_pair[53:28], 1'b1, hit_pair[26:0]} : {hit_pair[53:1], 1'b1};
+    assign dirty_pair = lk_way[0] ? {base_pair[53:28], 1'b1, base_pair[26:0]} : {base_pair[53:1], 1'b1};
 
     // Data macro sequence start
     wire rmw_now = lk_write & ~(wd0_full & wd1_full);
@@ -156,9 +157,10 @@ module dlc_slice_lookup (
     assign write_merged = lk_write & ack_now;
 
     // Issue of the next tag read
-    // The lookup stage must be empty by the time the read's result arrives,
-    // two edges later, so a new lookup goes when the current one is at its
-    // second-to-last data cycle or later.
+    // A lookup reads its tags only if the lookup stage will be free when the
+    // result arrives two edges later, that is from the second-to-last data
+    // cycle of the lookup ahead. A read is therefore never held across a
+    // stall ahead of it, which is what keeps the dirty write in its slot.
     wire lk_free_soon = (lk_state == LK_IDLE) | (start_now & ~rmw_now) | (in_ops & (~lk_rmw | lk_op[1])) | ack_now;
     wire ir_set_busy = (slot_active[0] & (slot_sets[4:0] == ir_set)) | (slot_active[1] & (slot_sets[9:5] == ir_set)) | (slot_active[2] & (slot_sets[14:10] == ir_set));
     wire lk_set_busy = (slot_active[0] & (slot_sets[4:0] == lk_set)) | (slot_active[1] & (slot_sets[9:5] == lk_set)) | (slot_active[2] & (slot_sets[14:10] == lk_set));
@@ -259,7 +261,7 @@ module dlc_slice_lookup (
     always @(posedge clk) begin
         if (s2_valid) begin
             lk_way <= hit_way;
-            lk_row <= {row_high, row_low};
+            lk_row <= {tag_rdata1, tag_rdata0};
             if (!s2_rerun) begin
                 lk_write <= s2_write;
                 lk_id <= s2_id;
@@ -270,10 +272,16 @@ module dlc_slice_lookup (
         end
     end
 
-    assign lk_hold = (lk_state == LK_HIT) | in_ops;
+    // A lookup holds its set from its tag read to its data access and dirty
+    // write, and a miss until its answer. The dirty write follows the first
+    // cycle in this stage, so it is covered too.
+    assign lk_hold = (lk_state == LK_HIT) | in_ops | (lk_state == LK_MISS) | (lk_state == LK_ANS);
     assign lk_sequence = in_ops;
-    assign lk_miss_pending = (lk_state == LK_MISS);
-    assign miss_req = lk_miss_pending & (~lk_write | wd1_valid);
+
+    // A miss goes up only when every earlier hit response has left the
+    // slice, because the top's answer to it could otherwise overtake a hit
+    // response to the same line.
+    assign miss_req = (lk_state == LK_MISS) & (~lk_write | wd1_valid) & (rsp_free == 3'd4);
     assign hit_update = lk_new & (lk_state == LK_HIT);
 
 endmodule

@@ -1,4 +1,4 @@
-// Tag macro port: read arbitration and the tag write (forwarding) register
+// Tag macro port: lookup and maintenance cycles, tag writes and the forwarding register
 module dlc_slice_tag_port (
     input  wire        clk,
     input  wire        rst_n,
@@ -23,27 +23,42 @@ module dlc_slice_tag_port (
     output wire        tag_we,
     output wire [6:0]  tag_addr,
     output wire [53:0] tag_wdata,
-    output reg         fwd_valid,
+    output reg         fwd_recent,
     output reg  [1:0]  fwd_macro,
     output reg  [4:0]  fwd_set,
     output reg  [53:0] fwd_pair
 );
 
-    // Every tag write goes through the forwarding register, which drives the
-    // macros for one cycle. A row read before that write landed is merged
-    // with it by its holder, so the register also serves as the forwarding
-    // source. A write hit's dirty update has a fixed slot and never waits.
-    wire       port_free;
+    // The macros alternate between a lookup cycle, in which only a lookup
+    // reads, and a maintenance cycle for one tag write or one install tag
+    // read. A write is loaded into the forwarding register in the lookup
+    // cycle ahead of its maintenance cycle and drives the macros in that
+    // cycle. The register keeps the row afterwards, and fwd_recent marks it
+    // as the write of the cycle before. The reset walk writes in every
+    // cycle because nothing else uses the macros then.
+    reg        maintenance;
+    reg        write_now;
     wire       read_now;
     wire [4:0] read_set;
 
-    assign inst_wr_grant = inst_wr_req & ~dirty_req & ~walk_active;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            maintenance <= 1'b0;
+        end else begin
+            maintenance <= ~maintenance;
+        end
+    end
+
+    // Write slots, a write hit's dirty bit first
+    assign inst_wr_grant = inst_wr_req & ~maintenance & ~dirty_req & ~walk_active;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            fwd_valid <= 1'b0;
+            write_now <= 1'b0;
+            fwd_recent <= 1'b0;
         end else begin
-            fwd_valid <= walk_active | dirty_req | inst_wr_req;
+            write_now <= walk_active | dirty_req | inst_wr_grant;
+            fwd_recent <= write_now;
         end
     end
 
@@ -56,25 +71,24 @@ module dlc_slice_tag_port (
             fwd_macro <= {dirty_macro, ~dirty_macro};
             fwd_set <= dirty_set;
             fwd_pair <= dirty_pair;
-        end else if (inst_wr_req) begin
+        end else if (inst_wr_grant) begin
             fwd_macro <= {inst_wr_macro, ~inst_wr_macro};
             fwd_set <= inst_wr_set;
             fwd_pair <= inst_wr_pair;
         end
     end
 
-    // Reads take the cycles without a write, installs first
-    assign port_free = ~fwd_valid & ~walk_active;
-    assign inst_rd_grant = inst_rd_req & port_free;
-    assign lk_rd_grant = lk_rd_req & port_free & ~inst_rd_req;
+    // Reads
+    assign inst_rd_grant = inst_rd_req & maintenance & ~write_now & ~walk_active;
+    assign lk_rd_grant = lk_rd_req & ~maintenance & ~write_now & ~walk_active;
 
     assign read_now = inst_rd_grant | lk_rd_grant;
-    assign read_set = inst_rd_grant ? inst_rd_set : lk_rd_set;
+    assign read_set = maintenance ? inst_rd_set : lk_rd_set;
 
     // Macro pins; rows 32 to 127 are never used
-    assign tag_ce = fwd_valid ? fwd_macro : {2{read_now}};
-    assign tag_we = fwd_valid;
-    assign tag_addr = {2'b00, fwd_valid ? fwd_set : read_set};
+    assign tag_ce = write_now ? fwd_macro : {2{read_now}};
+    assign tag_we = write_now;
+    assign tag_addr = {2'b00, write_now ? fwd_set : read_set};
     assign tag_wdata = fwd_pair;
 
 endmodule

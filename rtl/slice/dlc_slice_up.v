@@ -41,8 +41,11 @@ module dlc_slice_up (
     localparam [2:0] KIND_GRANT      = 3'd2;
     localparam [2:0] KIND_EVICT      = 3'd3;
 
-    // Messages are never interleaved. A miss record goes ahead of a waiting
-    // grant, and an eviction follows its grant before anything else. The
+    // Messages are never interleaved. A grant goes ahead of a waiting miss
+    // record, so that the top starts the install stream without waiting for
+    // the miss's answer, and an eviction follows its grant before anything
+    // else. A miss of the grant's own set cannot be waiting, because the
+    // install read its tags only after every such miss was answered. The
     // grant carries the victim's tag and set, which the eviction beats keep.
     reg  [3:0] evict_left;
     reg        write_beat1;
@@ -57,8 +60,8 @@ module dlc_slice_up (
     assign load_free = ~up_valid | up_ready;
     assign send_evict = load_free & (evict_left != 4'd0);
     assign send_beat1 = load_free & write_beat1;
-    assign send_miss = load_free & ~send_evict & ~write_beat1 & miss_req;
-    assign send_grant = load_free & ~send_evict & ~write_beat1 & ~miss_req & grant_req;
+    assign send_grant = load_free & ~send_evict & ~write_beat1 & grant_req;
+    assign send_miss = load_free & ~send_evict & ~write_beat1 & ~grant_req & miss_req;
 
     assign miss_loaded = send_beat1 | (send_miss & ~miss_write);
     assign grant_loaded = send_grant;
