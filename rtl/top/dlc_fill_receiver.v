@@ -31,7 +31,7 @@ module dlc_fill_receiver #(
     output wire                 ack_push,
     output wire [7:0]           ack_id,
     output reg                  stage_write_enable,
-    output reg  [6:0]           stage_write_row,
+    output wire [6:0]           stage_write_row,
     output reg  [255:0]         stage_write_data,
     output reg  [31:0]          stage_write_bytes,
     output wire [DEPTH-1:0]     filled_select,
@@ -41,6 +41,8 @@ module dlc_fill_receiver #(
     output wire [31:0]          mask_set_bytes,
     output wire                 fill_dropped
 );
+
+    localparam ENTRY_BITS = (DEPTH > 8) ? 4 : ((DEPTH > 4) ? 3 : 2);
 
     integer i;
 
@@ -62,6 +64,7 @@ module dlc_fill_receiver #(
     wire [3:0]   merge_pick;
     wire         merge_write;
     reg  [6:0]   merge_row;
+    reg  [ENTRY_BITS+2:0] port_row;
     reg  [255:0] merge_data;
     reg  [31:0]  merge_bytes;
     reg  [7:0]   merge_id;
@@ -175,14 +178,23 @@ module dlc_fill_receiver #(
 
     always @(posedge port_clk) begin
         if (fill_write) begin
-            stage_write_row <= {beat_entry, beat_index};
+            port_row <= {beat_entry[ENTRY_BITS-1:0], beat_index};
             stage_write_data <= beat_data;
             stage_write_bytes <= ~written_bytes;
         end else begin
-            stage_write_row <= merge_row;
+            port_row <= merge_row[ENTRY_BITS+2:0];
             stage_write_data <= merge_data;
             stage_write_bytes <= merge_bytes;
         end
     end
+
+    // Entries at or above DEPTH are never written, so the row's top bits are zero.
+    assign stage_write_row[ENTRY_BITS+2:0] = port_row;
+
+    generate
+        if (ENTRY_BITS < 4) begin : g_row_pad
+            assign stage_write_row[6:ENTRY_BITS+3] = {(4-ENTRY_BITS){1'b0}};
+        end
+    endgenerate
 
 endmodule

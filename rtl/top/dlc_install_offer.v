@@ -28,18 +28,18 @@ module dlc_install_offer #(
 
     integer i;
 
-    reg              filled_valid;
-    reg  [3:0]       filled_entry;
-    reg  [1:0]       filled_slice;
-    wire [DEPTH-1:0] offered_vector [0:3];
+    reg                filled_valid;
+    reg  [POINTER-1:0] filled_entry;
+    reg  [1:0]         filled_slice;
+    wire [DEPTH-1:0]   offered_vector [0:3];
 
     always @(*) begin
         filled_valid = 1'b0;
-        filled_entry = 4'd0;
+        filled_entry = {POINTER{1'b0}};
         filled_slice = 2'd0;
         for (i = 0; i < DEPTH; i = i + 1) begin
             filled_valid = filled_valid | filled_select[i];
-            filled_entry = filled_entry | ({4{filled_select[i]}} & i[3:0]);
+            filled_entry = filled_entry | ({POINTER{filled_select[i]}} & i[POINTER-1:0]);
             filled_slice = filled_slice | ({2{filled_select[i]}} & entry_group[32*i +: 2]);
         end
     end
@@ -49,7 +49,7 @@ module dlc_install_offer #(
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_slice
             integer            j;
-            reg  [3:0]         queue [0:DEPTH-1];
+            reg  [POINTER-1:0] queue [0:DEPTH-1];
             reg  [POINTER-1:0] read_ptr;
             reg  [POINTER-1:0] write_ptr;
             reg  [POINTER:0]   count;
@@ -58,11 +58,11 @@ module dlc_install_offer #(
             wire               raise;
             wire               available;
             wire [POINTER-1:0] read_next;
-            wire [3:0]         head;
+            wire [POINTER-1:0] head;
             reg  [31:0]        head_group;
             reg                head_merged;
             reg                offer_valid;
-            reg  [3:0]         offer_entry;
+            reg  [POINTER-1:0] offer_entry;
             reg  [24:0]        offer_tag;
             reg  [4:0]         offer_set;
             reg                offer_dirty;
@@ -79,8 +79,8 @@ module dlc_install_offer #(
                 head_group = 32'b0;
                 head_merged = 1'b0;
                 for (j = 0; j < DEPTH; j = j + 1) begin
-                    head_group = head_group | ({32{head == j[3:0]}} & entry_group[32*j +: 32]);
-                    head_merged = head_merged | ((head == j[3:0]) & entry_merged[j]);
+                    head_group = head_group | ({32{head == j[POINTER-1:0]}} & entry_group[32*j +: 32]);
+                    head_merged = head_merged | ((head == j[POINTER-1:0]) & entry_merged[j]);
                 end
             end
 
@@ -137,7 +137,10 @@ module dlc_install_offer #(
             end
 
             assign off_valid[s] = offer_valid;
-            assign off_entry[4*s +: 4] = offer_entry;
+            assign off_entry[4*s +: POINTER] = offer_entry;
+            if (POINTER < 4) begin : g_pad
+                assign off_entry[4*s+POINTER +: 4-POINTER] = {(4-POINTER){1'b0}};
+            end
             assign off_tag[25*s +: 25] = offer_tag;
             assign off_set[5*s +: 5] = offer_set;
             assign off_dirty[s] = offer_dirty;

@@ -3,8 +3,9 @@
 // with an attached read are copied into the response merge as they pass, and a line that a second
 // read is attached to is read once more after the eighth beat. A copied line starts only when the
 // response merge has room for both of its beats, counting beats still on their way from the macro,
-// and otherwise the stream pauses. The cycle that carries the entry's last read also carries
-// ins_commit and frees the entry.
+// and otherwise the stream pauses. An entry stays in the queue after its last read until every
+// answer that the top made before that read has been accepted at the response pins, and then its
+// ins_commit goes out and the entry is freed.
 module dlc_install_streamer #(
     parameter DEPTH = 8
 ) (
@@ -20,8 +21,12 @@ module dlc_install_streamer #(
     input  wire [8*DEPTH-1:0]  slot_line,
     input  wire [32*DEPTH-1:0] slot_id,
     input  wire [2:0]          copy_count,
+    input  wire [5:0]          answers_made,
+    input  wire [5:0]          answers_done,
+    input  wire                answer_at_pins,
+    input  wire                rsp_ready,
     output reg                 stage_read_enable,
-    output reg  [6:0]          stage_read_row,
+    output wire [6:0]          stage_read_row,
     input  wire [255:0]        stage_read_data,
     output reg  [3:0]          ins_valid,
     output reg  [255:0]        ins_data,
@@ -40,15 +45,30 @@ module dlc_install_streamer #(
     integer k;
 
     // grant queue
-    reg  [3:0]         queue [0:DEPTH-1];
+    reg  [POINTER-1:0] queue [0:DEPTH-1];
     reg  [POINTER-1:0] read_ptr;
     reg  [POINTER-1:0] write_ptr;
     reg  [POINTER:0]   count;
     wire               push;
     wire               pop;
     wire [3:0]         push_entry;
-    wire [3:0]         head;
+    wire [POINTER-1:0] head;
     wire               head_valid;
+
+    // commits, from the oldest streamed entry
+    reg  [5:0]         marks [0:DEPTH-1];
+    reg  [POINTER-1:0] mark_ptr;
+    reg  [POINTER-1:0] commit_ptr;
+    reg                marked_full;
+    wire [POINTER-1:0] mark_next;
+    wire               marked;
+    wire               mark;
+    wire [POINTER-1:0] commit_entry;
+    reg  [1:0]         commit_slice;
+    wire [5:0]         commit_gap;
+    wire               commit_ready;
+    wire               commit_on_accept;
+    wire               commit;
 
     // stream position
     reg  [2:0]         beat;
@@ -82,13 +102,12 @@ module dlc_install_streamer #(
     wire               entry_last;
 
     // read pipeline
+    reg  [POINTER+2:0] read_row;
     reg                read_ins;
     reg                read_copy;
     reg  [7:0]         read_copy_id;
-    reg                read_copy_last;
     reg                read_entry_last;
     reg  [1:0]         read_slice;
-    reg  [3:0]         read_entry;
     reg                data_valid;
     reg                data_ins;
     reg                data_copy;
@@ -96,7 +115,6 @@ module dlc_install_streamer #(
     reg                data_copy_last;
     reg                data_entry_last;
     reg  [1:0]         data_slice;
-    reg  [3:0]         data_entry;
     wire               ins_clk;
     wire [3:0]         data_onehot;
 
@@ -112,7 +130,7 @@ module dlc_install_streamer #(
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : g_select
             assign granted_select[e] = push & (push_entry == e);
-            assign freed_select[e] = data_valid & data_entry_last & (data_entry == e);
+            assign freed_select[e] = commit & (commit_entry == e);
         end
     endgenerate
 
@@ -134,12 +152,63 @@ module dlc_install_streamer #(
 
     always @(posedge clk) begin
         if (push) begin
-            queue[write_ptr] <= push_entry;
+            queue[write_ptr] <= push_entry[POINTER-1:0];
         end
     end
 
     assign head = queue[read_ptr];
     assign head_valid = (count != 0);
+
+    // commit order
+    // Every answer of an entry is made before its last read reaches the data stage: merged-write
+    // acknowledges before its grant, and each copied line with its first beat. So the count of
+    // answers made at that point is the mark that the accepted count must reach. The counts wrap,
+    // and the gap stays within 32 because at most 8 answers are outstanding and at most DEPTH
+    // commits wait.
+    // The commit also goes out on the edge that takes the last answer it waits for, so rsp_ready
+    // stands two gates ahead of the commit registers. A cycle later would stall a stream of
+    // installs to one slice whenever the last line of a group was copied.
+    assign mark = data_valid & data_entry_last;
+    assign mark_next = (mark_ptr == LAST) ? {POINTER{1'b0}} : mark_ptr + 1'b1;
+    assign marked = (mark_ptr != commit_ptr) | marked_full;
+    assign commit_entry = queue[commit_ptr];
+    assign commit_gap = marks[commit_ptr] - answers_done;
+    assign commit_ready = marked & ((commit_gap == 6'd0) | commit_gap[5]);
+    assign commit_on_accept = marked & (commit_gap == 6'd1) & answer_at_pins;
+    assign commit = commit_ready | (commit_on_accept & rsp_ready);
+
+    // Every entry in the queue is a distinct live entry, so at most DEPTH wait
+    // and no mark comes while DEPTH do.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            mark_ptr <= {POINTER{1'b0}};
+            commit_ptr <= {POINTER{1'b0}};
+            marked_full <= 1'b0;
+        end else begin
+            if (mark) begin
+                mark_ptr <= mark_next;
+            end
+            if (commit) begin
+                commit_ptr <= (commit_ptr == LAST) ? {POINTER{1'b0}} : commit_ptr + 1'b1;
+                marked_full <= 1'b0;
+            end else if (mark & (mark_next == commit_ptr)) begin
+                marked_full <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (mark) begin
+            marks[mark_ptr] <= answers_made;
+        end
+    end
+
+    always @(*) begin
+        commit_slice = 2'b0;
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            commit_slice = commit_slice | ({2{commit_entry == i[POINTER-1:0]}} & entry_group[32*i +: 2]);
+        end
+    end
 
     always @(*) begin
         head_slots = 4'b0;
@@ -147,10 +216,10 @@ module dlc_install_streamer #(
         head_ids = 32'b0;
         head_slice = 2'b0;
         for (i = 0; i < DEPTH; i = i + 1) begin
-            head_slots = head_slots | ({4{head == i[3:0]}} & slot_valid[4*i +: 4]);
-            head_lines = head_lines | ({8{head == i[3:0]}} & slot_line[8*i +: 8]);
-            head_ids = head_ids | ({32{head == i[3:0]}} & slot_id[32*i +: 32]);
-            head_slice = head_slice | ({2{head == i[3:0]}} & entry_group[32*i +: 2]);
+            head_slots = head_slots | ({4{head == i[POINTER-1:0]}} & slot_valid[4*i +: 4]);
+            head_lines = head_lines | ({8{head == i[POINTER-1:0]}} & slot_line[8*i +: 8]);
+            head_ids = head_ids | ({32{head == i[POINTER-1:0]}} & slot_id[32*i +: 32]);
+            head_slice = head_slice | ({2{head == i[POINTER-1:0]}} & entry_group[32*i +: 2]);
         end
     end
 
@@ -238,25 +307,31 @@ module dlc_install_streamer #(
 
     always @(posedge clk) begin
         if (issue) begin
-            stage_read_row <= {head, read_beat};
+            read_row <= {head, read_beat};
             read_ins <= ~extra;
             read_copy <= need_copy;
             read_copy_id <= head_ids[8*slot +: 8];
-            read_copy_last <= read_beat[0];
             read_entry_last <= entry_last;
             read_slice <= head_slice;
-            read_entry <= head;
         end
         if (stage_read_enable) begin
             data_ins <= read_ins;
             data_copy <= read_copy;
             data_copy_id <= read_copy_id;
-            data_copy_last <= read_copy_last;
+            data_copy_last <= read_row[0];
             data_entry_last <= read_entry_last;
             data_slice <= read_slice;
-            data_entry <= read_entry;
         end
     end
+
+    // Entry numbers are below DEPTH, so the row's top bits are zero.
+    assign stage_read_row[POINTER+2:0] = read_row;
+
+    generate
+        if (POINTER < 4) begin : g_row_pad
+            assign stage_read_row[6:POINTER+3] = {(4-POINTER){1'b0}};
+        end
+    endgenerate
 
     // install port
     assign data_onehot = 4'b0001 << data_slice;
@@ -267,7 +342,7 @@ module dlc_install_streamer #(
             ins_commit <= 4'b0;
         end else begin
             ins_valid <= {4{data_valid & data_ins}} & data_onehot;
-            ins_commit <= {4{data_valid & data_entry_last}} & data_onehot;
+            ins_commit <= {4{commit}} & (4'b0001 << commit_slice);
         end
     end
 

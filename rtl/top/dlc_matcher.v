@@ -6,7 +6,8 @@
 // with a read still attached, or a write to an entry already offered for install). The table
 // applies the decision at the end of that cycle, and the slice sees its answer a cycle later.
 module dlc_matcher #(
-    parameter DEPTH = 8
+    parameter DEPTH = 8,
+    parameter ENTRY_BITS = (DEPTH > 8) ? 4 : ((DEPTH > 4) ? 3 : 2)
 ) (
     input  wire              clk,
     input  wire              rst_n,
@@ -31,7 +32,7 @@ module dlc_matcher #(
     output wire              apply_retry,
     output wire              apply_allocate,
     output wire              apply_write,
-    output wire [3:0]        apply_entry,
+    output wire [ENTRY_BITS-1:0] apply_entry,
     output wire [DEPTH-1:0]  apply_select,
     output wire [1:0]        apply_slot,
     output wire [31:0]       apply_group,
@@ -50,7 +51,7 @@ module dlc_matcher #(
     reg              compare_valid;
     reg  [1:0]       compare_slice;
     reg              compare_write;
-    reg  [31:0]      compare_group;
+    reg  [31:2]      compare_group;
     reg  [1:0]       compare_line;
     reg  [7:0]       compare_id;
 
@@ -58,7 +59,7 @@ module dlc_matcher #(
     reg              decide_valid;
     reg  [1:0]       decide_slice;
     reg              decide_write;
-    reg  [31:0]      decide_group;
+    reg  [31:2]      decide_group;
     reg  [1:0]       decide_line;
     reg  [7:0]       decide_id;
     reg  [DEPTH-1:0] decide_hit;
@@ -84,8 +85,8 @@ module dlc_matcher #(
 
     wire             any_hit;
     wire             hit_offered;
-    reg  [3:0]       hit_entry;
-    reg  [3:0]       free_entry;
+    reg  [ENTRY_BITS-1:0] hit_entry;
+    reg  [ENTRY_BITS-1:0] free_entry;
     reg  [DEPTH-1:0] free_select;
     reg              free_seen;
     wire             any_free;
@@ -157,7 +158,7 @@ module dlc_matcher #(
     always @(posedge compare_clk) begin
         compare_slice <= pick_slice;
         compare_write <= miss_write[pick_slice];
-        compare_group <= miss_group[32*pick_slice +: 32];
+        compare_group <= miss_group[32*pick_slice + 2 +: 30];
         compare_line <= miss_line[2*pick_slice +: 2];
         compare_id <= miss_id[8*pick_slice +: 8];
     end
@@ -167,7 +168,7 @@ module dlc_matcher #(
     // from one slice and a slice has one miss record outstanding.
     always @(*) begin
         for (i = 0; i < DEPTH; i = i + 1) begin
-            hit[i] = entry_matchable[i] & (entry_group[32*i +: 32] == compare_group);
+            hit[i] = entry_matchable[i] & (entry_group[32*i +: 32] == {compare_group, compare_slice});
             conflict[i] = 1'b0;
             for (k = 0; k < 4; k = k + 1) begin
                 conflict[i] = conflict[i] | (slot_valid[4*i + k] & (slot_line[8*i + 2*k +: 2] == compare_line));
@@ -188,7 +189,7 @@ module dlc_matcher #(
             hit_slot = hit_slot | ({2{hit[i]}} & free_slot[2*i +: 2]);
         end
         for (i = 0; i < 8; i = i + 1) begin
-            queue_hit[i] = queue_valid[i] & (queue_group[32*i +: 32] == compare_group);
+            queue_hit[i] = queue_valid[i] & (queue_group[32*i +: 32] == {compare_group, compare_slice});
         end
     end
 
@@ -226,8 +227,8 @@ module dlc_matcher #(
     assign any_free = |entry_free;
 
     always @(*) begin
-        hit_entry = 4'd0;
-        free_entry = 4'd0;
+        hit_entry = {ENTRY_BITS{1'b0}};
+        free_entry = {ENTRY_BITS{1'b0}};
         free_select = {DEPTH{1'b0}};
         free_seen = 1'b0;
         for (i = 0; i < DEPTH; i = i + 1) begin
@@ -235,8 +236,8 @@ module dlc_matcher #(
             free_seen = free_seen | entry_free[i];
         end
         for (i = 0; i < DEPTH; i = i + 1) begin
-            hit_entry = hit_entry | ({4{decide_hit[i]}} & i[3:0]);
-            free_entry = free_entry | ({4{free_select[i]}} & i[3:0]);
+            hit_entry = hit_entry | ({ENTRY_BITS{decide_hit[i]}} & i[ENTRY_BITS-1:0]);
+            free_entry = free_entry | ({ENTRY_BITS{free_select[i]}} & i[ENTRY_BITS-1:0]);
         end
     end
 
@@ -252,7 +253,7 @@ module dlc_matcher #(
     assign apply_entry = any_hit ? hit_entry : free_entry;
     assign apply_select = any_hit ? decide_hit : free_select;
     assign apply_slot = decide_slot;
-    assign apply_group = decide_group;
+    assign apply_group = {decide_group, decide_slice};
     assign apply_line = decide_line;
     assign apply_id = decide_id;
     assign apply_wait = decide_queue_hit & queue_valid & ~queue_retire;

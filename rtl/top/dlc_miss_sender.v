@@ -17,9 +17,11 @@ module dlc_miss_sender #(
     output reg                 miss_valid,
     input  wire                miss_ready,
     output reg  [31:0]         miss_addr,
-    output reg  [4:0]          miss_id,
+    output wire [4:0]          miss_id,
     output reg                 epoch
 );
+
+    localparam ENTRY_BITS = (DEPTH > 8) ? 4 : ((DEPTH > 4) ? 3 : 2);
 
     integer i;
 
@@ -30,6 +32,7 @@ module dlc_miss_sender #(
     reg  [31:0]      pick_group;
     wire             load;
     wire             request_clk;
+    reg  [ENTRY_BITS:0] request_id;
 
     // epoch
     always @(posedge clk) begin
@@ -76,16 +79,32 @@ module dlc_miss_sender #(
         end
     end
 
+    // The gate also opens in reset, so that the request starts known.
     dlc_clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (request_clk)
     );
 
     always @(posedge request_clk) begin
-        miss_addr <= pick_group;
-        miss_id <= {epoch, pick_entry};
+        if (!rst_n) begin
+            miss_addr <= 32'b0;
+            request_id <= {(ENTRY_BITS+1){1'b0}};
+        end else begin
+            miss_addr <= pick_group;
+            request_id <= {epoch, pick_entry[ENTRY_BITS-1:0]};
+        end
     end
+
+    // Entry numbers are below DEPTH, so their top bits are zero.
+    assign miss_id[4] = request_id[ENTRY_BITS];
+    assign miss_id[ENTRY_BITS-1:0] = request_id[ENTRY_BITS-1:0];
+
+    generate
+        if (ENTRY_BITS < 4) begin : g_id_pad
+            assign miss_id[3:ENTRY_BITS] = {(4-ENTRY_BITS){1'b0}};
+        end
+    endgenerate
 
 endmodule

@@ -2,8 +2,9 @@
 // the acknowledges of writes merged into staging, and attached-read lines copied from the
 // install stream. One source is granted a cycle ahead through a registered ready, holds the
 // grant until its last beat, and a two-entry output stage (the pin register and a skid) absorbs
-// the beat in flight when rsp_ready drops. Write acknowledges and copied lines go ahead of the
-// slices, so a hit that follows an install can never overtake an answer owed from before it.
+// the beat in flight when rsp_ready drops. The top's own answers (acknowledges and copied lines)
+// leave in the order in which they were made and go ahead of the slices, and the merge counts
+// them as made and as accepted at the pins, so that an install's commit can wait for its answers.
 module dlc_response_merge (
     input  wire          clk,
     input  wire          rst_n,
@@ -23,6 +24,9 @@ module dlc_response_merge (
     input  wire [7:0]    copy_id,
     input  wire          copy_last,
     output wire [2:0]    copy_count,
+    output reg  [5:0]    answers_made,
+    output reg  [5:0]    answers_done,
+    output wire          answer_at_pins,
     output reg           rsp_valid,
     input  wire          rsp_ready,
     output reg  [7:0]    rsp_id,
@@ -47,13 +51,26 @@ module dlc_response_merge (
     wire [2:0]      ack_count_next;
 
     // copied line buffer
-    wire [4*BEAT-1:0] copy_beats;
+    wire [1023:0]   copy_beats;
+    reg  [7:0]      copy_ids [0:1];
     reg  [1:0]      copy_read_ptr;
     reg  [1:0]      copy_write_ptr;
     reg  [2:0]      copy_used;
     wire            copy_pop;
     wire [2:0]      copy_count_next;
     wire [BEAT-1:0] copy_head;
+
+    // order of the top's answers, 1 for a copied line
+    reg  [7:0]      order_copy;
+    reg  [2:0]      order_read_ptr;
+    reg  [2:0]      order_write_ptr;
+    reg  [3:0]      order_count;
+    wire            copy_start;
+    wire [1:0]      order_pushes;
+    wire            order_pop;
+    wire [2:0]      order_read_next;
+    wire [3:0]      order_count_next;
+    wire            order_head_copy;
 
     // grant and lock
     reg  [5:0]      grant;
@@ -79,9 +96,12 @@ module dlc_response_merge (
     reg  [3:0]      slice_pick;
     reg  [5:0]      grant_next;
 
-    // output stage
+    // output stage, with a mark on the top's own beats
     reg  [BEAT-1:0] skid_beat;
     reg             skid_valid;
+    reg             skid_top;
+    reg             rsp_top;
+    wire            push_top;
     wire            pop;
     wire            out_free;
     wire [1:0]      stage_count;
@@ -122,7 +142,7 @@ module dlc_response_merge (
     assign copy_pop = source_push[COPY];
     assign copy_count = copy_used;
     assign copy_count_next = copy_used + {2'b0, copy_push} - {2'b0, copy_pop};
-    assign copy_head = copy_beats[BEAT*copy_read_ptr +: BEAT];
+    assign copy_head = {copy_ids[copy_read_ptr[1]], 1'b0, copy_read_ptr[0], copy_beats[256*copy_read_ptr +: 256]};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -143,8 +163,8 @@ module dlc_response_merge (
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_copy
-            wire            copy_clk;
-            reg  [BEAT-1:0] copy_beat;
+            wire         copy_clk;
+            reg  [255:0] copy_beat;
 
             dlc_clock_gate u_copy_gate (
                 .clk         (clk),
@@ -154,12 +174,69 @@ module dlc_response_merge (
             );
 
             always @(posedge copy_clk) begin
-                copy_beat <= {copy_id, 1'b0, copy_last, copy_data};
+                copy_beat <= copy_data;
             end
 
-            assign copy_beats[BEAT*c +: BEAT] = copy_beat;
+            assign copy_beats[256*c +: 256] = copy_beat;
         end
     endgenerate
+
+    // A copied line always fills an even slot and the odd slot after it, and
+    // it starts only with room for both beats, so the id is kept once a line
+    // and the slot tells the last beat.
+    always @(posedge clk) begin
+        if (copy_start) begin
+            copy_ids[copy_write_ptr[1]] <= copy_id;
+        end
+    end
+
+    // answer order
+    // An acknowledge and the first beat of a copied line can be made in the same cycle, and the
+    // line goes first. It belongs to an install already granted, so it is the older answer.
+    assign copy_start = copy_push & ~copy_last;
+    assign order_pushes = {1'b0, copy_start} + {1'b0, ack_push};
+    assign order_pop = source_push[ACK] | (source_push[COPY] & ~copy_head[256]);
+    assign order_read_next = order_read_ptr + {2'b0, order_pop};
+    assign order_count_next = order_count + {2'b0, order_pushes} - {3'b0, order_pop};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            order_read_ptr <= 3'd0;
+            order_write_ptr <= 3'd0;
+            order_count <= 4'd0;
+        end else begin
+            order_read_ptr <= order_read_next;
+            order_write_ptr <= order_write_ptr + {1'b0, order_pushes};
+            order_count <= order_count_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (copy_start) begin
+            order_copy[order_write_ptr] <= 1'b1;
+        end
+        if (ack_push) begin
+            order_copy[order_write_ptr + {2'b0, copy_start}] <= 1'b0;
+        end
+    end
+
+    // A queue that this cycle empties hands the head to the first answer pushed now.
+    assign order_head_copy = (order_count == {3'b0, order_pop}) ? copy_start : order_copy[order_read_next];
+
+    // answer counts
+    assign answer_at_pins = rsp_valid & rsp_last & rsp_top;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            answers_made <= 6'd0;
+            answers_done <= 6'd0;
+        end else begin
+            answers_made <= answers_made + {4'b0, order_pushes};
+            if (answer_at_pins & rsp_ready) begin
+                answers_done <= answers_done + 6'd1;
+            end
+        end
+    end
 
     // beat of the granted source
     assign source_valid = {(copy_used != 3'd0), (ack_count != 3'd0), slice_rsp_valid};
@@ -176,6 +253,7 @@ module dlc_response_merge (
     end
 
     assign push_last = push_beat[256];
+    assign push_top = |source_push[COPY:ACK];
     assign pushed_slice = {source_push[3] | source_push[2], source_push[3] | source_push[1]};
     assign hit_counted = (|source_push[3:0]) & ~lock_valid;
 
@@ -202,15 +280,28 @@ module dlc_response_merge (
     assign out_load = out_free & (skid_valid | push);
     assign skid_load = push & (~out_free | skid_valid);
 
+    // The gate also opens in reset, so that the id and flags at the pins
+    // start known.
     dlc_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (out_load),
+        .enable      (out_load | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
     always @(posedge out_clk) begin
-        {rsp_id, rsp_write, rsp_last, rsp_data} <= skid_valid ? skid_beat : push_beat;
+        if (!rst_n) begin
+            rsp_id <= 8'b0;
+            rsp_write <= 1'b0;
+            rsp_last <= 1'b0;
+        end else begin
+            {rsp_id, rsp_write, rsp_last} <= skid_valid ? skid_beat[265:256] : push_beat[265:256];
+        end
+    end
+
+    always @(posedge out_clk) begin
+        rsp_data <= skid_valid ? skid_beat[255:0] : push_beat[255:0];
+        rsp_top <= skid_valid ? skid_top : push_top;
     end
 
     dlc_clock_gate u_skid_gate (
@@ -222,6 +313,7 @@ module dlc_response_merge (
 
     always @(posedge skid_clk) begin
         skid_beat <= push_beat;
+        skid_top <= push_top;
     end
 
     // A slice answers a hit four cycles after its lookup was sent, so the
@@ -285,10 +377,8 @@ module dlc_response_merge (
             grant_next = 6'b0;
         end else if (lock_next) begin
             grant_next = lock_source_next;
-        end else if (ack_count_next != 3'd0) begin
-            grant_next = 6'b010000;
-        end else if (copy_count_next != 3'd0) begin
-            grant_next = 6'b100000;
+        end else if (order_count_next != 4'd0) begin
+            grant_next = order_head_copy ? 6'b100000 : 6'b010000;
         end else begin
             grant_next = {2'b00, slice_pick};
         end

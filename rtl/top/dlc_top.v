@@ -57,6 +57,7 @@ module dlc_top #(
 );
 
     localparam DEPTH = MERGE_DEPTH;
+    localparam ENTRY_BITS = (DEPTH > 8) ? 4 : ((DEPTH > 4) ? 3 : 2);
 
     // resets
     wire core_rst_n;
@@ -144,7 +145,7 @@ module dlc_top #(
     wire             apply_retry;
     wire             apply_allocate;
     wire             apply_write;
-    wire [3:0]       apply_entry;
+    wire [ENTRY_BITS-1:0] apply_entry;
     wire [DEPTH-1:0] apply_select;
     wire [1:0]       apply_slot;
     wire [31:0]      apply_group;
@@ -198,6 +199,9 @@ module dlc_top #(
     wire [7:0]   copy_id;
     wire         copy_last;
     wire [2:0]   copy_count;
+    wire [5:0]   answers_made;
+    wire [5:0]   answers_done;
+    wire         answer_at_pins;
     wire [3:0]   lookup_sent;
 
     // events
@@ -308,6 +312,9 @@ module dlc_top #(
         .copy_id         (copy_id),
         .copy_last       (copy_last),
         .copy_count      (copy_count),
+        .answers_made    (answers_made),
+        .answers_done    (answers_done),
+        .answer_at_pins  (answer_at_pins),
         .rsp_valid       (rsp_valid),
         .rsp_ready       (rsp_ready),
         .rsp_id          (rsp_id),
@@ -322,7 +329,8 @@ module dlc_top #(
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_receiver
             dlc_up_receiver #(
-                .SLICE (s)
+                .SLICE      (s),
+                .ENTRY_BITS (ENTRY_BITS)
             ) u_receiver (
                 .clk           (clk),
                 .rst_n         (core_rst_n),
@@ -535,6 +543,10 @@ module dlc_top #(
         .slot_line         (slot_line),
         .slot_id           (slot_id),
         .copy_count        (copy_count),
+        .answers_made      (answers_made),
+        .answers_done      (answers_done),
+        .answer_at_pins    (answer_at_pins),
+        .rsp_ready         (rsp_ready),
         .stage_read_enable (stage_read_enable),
         .stage_read_row    (stage_read_row),
         .stage_read_data   (stage_read_data),
@@ -603,59 +615,206 @@ module dlc_top #(
     );
 
     // slices
-    generate
-        for (s = 0; s < 4; s = s + 1) begin : g_slice
-            dlc_slice u_slice (
-                .clk            (clk),
-                .rst_n          (core_rst_n),
-                .test_mode      (test_mode),
-                .scan_en        (scan_en),
-                .scan_in        (scan_in[4*s +: 4]),
-                .scan_out       (scan_out[4*s +: 4]),
-                .bist_run       (bist_run),
-                .bist_done      (slice_bist_done[s]),
-                .bist_result    (slice_bist_result[90*s +: 90]),
-                .lk_valid       (lk_valid[s]),
-                .lk_ready       (lk_ready[s]),
-                .lk_write       (lk_write),
-                .lk_id          (lk_id),
-                .lk_tag         (lk_tag),
-                .lk_set         (lk_set),
-                .lk_line        (lk_line),
-                .lk_data        (lk_data),
-                .lk_mask        (lk_mask),
-                .lk_last        (lk_last),
-                .rsp_valid      (slice_rsp_valid[s]),
-                .rsp_ready      (slice_rsp_ready[s]),
-                .rsp_id         (slice_rsp_id[8*s +: 8]),
-                .rsp_write      (slice_rsp_write[s]),
-                .rsp_last       (slice_rsp_last[s]),
-                .rsp_data       (slice_rsp_data[256*s +: 256]),
-                .up_valid       (up_valid[s]),
-                .up_ready       (up_ready[s]),
-                .up_kind        (up_kind[3*s +: 3]),
-                .up_tag         (up_tag[25*s +: 25]),
-                .up_set         (up_set[5*s +: 5]),
-                .up_line        (up_line[2*s +: 2]),
-                .up_id          (up_id[8*s +: 8]),
-                .up_entry       (up_entry[4*s +: 4]),
-                .up_data        (up_data[256*s +: 256]),
-                .up_mask        (up_mask[32*s +: 32]),
-                .up_last        (up_last[s]),
-                .ans_valid      (ans_valid[s]),
-                .ans_retry      (ans_retry[s]),
-                .off_valid      (off_valid[s]),
-                .off_entry      (off_entry[4*s +: 4]),
-                .off_tag        (off_tag[25*s +: 25]),
-                .off_set        (off_set[5*s +: 5]),
-                .off_dirty      (off_dirty[s]),
-                .ins_valid      (ins_valid[s]),
-                .ins_data       (ins_data),
-                .ins_commit     (ins_commit[s]),
-                .cfg_retry_wait (cfg_retry_wait)
-            );
-        end
-    endgenerate
+    // Instantiated one by one, because sign-off tests a slice by its instance name.
+    dlc_slice u_slice0 (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[3:0]),
+        .scan_out       (scan_out[3:0]),
+        .bist_run       (bist_run),
+        .bist_done      (slice_bist_done[0]),
+        .bist_result    (slice_bist_result[89:0]),
+        .lk_valid       (lk_valid[0]),
+        .lk_ready       (lk_ready[0]),
+        .lk_write       (lk_write),
+        .lk_id          (lk_id),
+        .lk_tag         (lk_tag),
+        .lk_set         (lk_set),
+        .lk_line        (lk_line),
+        .lk_data        (lk_data),
+        .lk_mask        (lk_mask),
+        .lk_last        (lk_last),
+        .rsp_valid      (slice_rsp_valid[0]),
+        .rsp_ready      (slice_rsp_ready[0]),
+        .rsp_id         (slice_rsp_id[7:0]),
+        .rsp_write      (slice_rsp_write[0]),
+        .rsp_last       (slice_rsp_last[0]),
+        .rsp_data       (slice_rsp_data[255:0]),
+        .up_valid       (up_valid[0]),
+        .up_ready       (up_ready[0]),
+        .up_kind        (up_kind[2:0]),
+        .up_tag         (up_tag[24:0]),
+        .up_set         (up_set[4:0]),
+        .up_line        (up_line[1:0]),
+        .up_id          (up_id[7:0]),
+        .up_entry       (up_entry[3:0]),
+        .up_data        (up_data[255:0]),
+        .up_mask        (up_mask[31:0]),
+        .up_last        (up_last[0]),
+        .ans_valid      (ans_valid[0]),
+        .ans_retry      (ans_retry[0]),
+        .off_valid      (off_valid[0]),
+        .off_entry      (off_entry[3:0]),
+        .off_tag        (off_tag[24:0]),
+        .off_set        (off_set[4:0]),
+        .off_dirty      (off_dirty[0]),
+        .ins_valid      (ins_valid[0]),
+        .ins_data       (ins_data),
+        .ins_commit     (ins_commit[0]),
+        .cfg_retry_wait (cfg_retry_wait)
+    );
+
+    dlc_slice u_slice1 (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[7:4]),
+        .scan_out       (scan_out[7:4]),
+        .bist_run       (bist_run),
+        .bist_done      (slice_bist_done[1]),
+        .bist_result    (slice_bist_result[179:90]),
+        .lk_valid       (lk_valid[1]),
+        .lk_ready       (lk_ready[1]),
+        .lk_write       (lk_write),
+        .lk_id          (lk_id),
+        .lk_tag         (lk_tag),
+        .lk_set         (lk_set),
+        .lk_line        (lk_line),
+        .lk_data        (lk_data),
+        .lk_mask        (lk_mask),
+        .lk_last        (lk_last),
+        .rsp_valid      (slice_rsp_valid[1]),
+        .rsp_ready      (slice_rsp_ready[1]),
+        .rsp_id         (slice_rsp_id[15:8]),
+        .rsp_write      (slice_rsp_write[1]),
+        .rsp_last       (slice_rsp_last[1]),
+        .rsp_data       (slice_rsp_data[511:256]),
+        .up_valid       (up_valid[1]),
+        .up_ready       (up_ready[1]),
+        .up_kind        (up_kind[5:3]),
+        .up_tag         (up_tag[49:25]),
+        .up_set         (up_set[9:5]),
+        .up_line        (up_line[3:2]),
+        .up_id          (up_id[15:8]),
+        .up_entry       (up_entry[7:4]),
+        .up_data        (up_data[511:256]),
+        .up_mask        (up_mask[63:32]),
+        .up_last        (up_last[1]),
+        .ans_valid      (ans_valid[1]),
+        .ans_retry      (ans_retry[1]),
+        .off_valid      (off_valid[1]),
+        .off_entry      (off_entry[7:4]),
+        .off_tag        (off_tag[49:25]),
+        .off_set        (off_set[9:5]),
+        .off_dirty      (off_dirty[1]),
+        .ins_valid      (ins_valid[1]),
+        .ins_data       (ins_data),
+        .ins_commit     (ins_commit[1]),
+        .cfg_retry_wait (cfg_retry_wait)
+    );
+
+    dlc_slice u_slice2 (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[11:8]),
+        .scan_out       (scan_out[11:8]),
+        .bist_run       (bist_run),
+        .bist_done      (slice_bist_done[2]),
+        .bist_result    (slice_bist_result[269:180]),
+        .lk_valid       (lk_valid[2]),
+        .lk_ready       (lk_ready[2]),
+        .lk_write       (lk_write),
+        .lk_id          (lk_id),
+        .lk_tag         (lk_tag),
+        .lk_set         (lk_set),
+        .lk_line        (lk_line),
+        .lk_data        (lk_data),
+        .lk_mask        (lk_mask),
+        .lk_last        (lk_last),
+        .rsp_valid      (slice_rsp_valid[2]),
+        .rsp_ready      (slice_rsp_ready[2]),
+        .rsp_id         (slice_rsp_id[23:16]),
+        .rsp_write      (slice_rsp_write[2]),
+        .rsp_last       (slice_rsp_last[2]),
+        .rsp_data       (slice_rsp_data[767:512]),
+        .up_valid       (up_valid[2]),
+        .up_ready       (up_ready[2]),
+        .up_kind        (up_kind[8:6]),
+        .up_tag         (up_tag[74:50]),
+        .up_set         (up_set[14:10]),
+        .up_line        (up_line[5:4]),
+        .up_id          (up_id[23:16]),
+        .up_entry       (up_entry[11:8]),
+        .up_data        (up_data[767:512]),
+        .up_mask        (up_mask[95:64]),
+        .up_last        (up_last[2]),
+        .ans_valid      (ans_valid[2]),
+        .ans_retry      (ans_retry[2]),
+        .off_valid      (off_valid[2]),
+        .off_entry      (off_entry[11:8]),
+        .off_tag        (off_tag[74:50]),
+        .off_set        (off_set[14:10]),
+        .off_dirty      (off_dirty[2]),
+        .ins_valid      (ins_valid[2]),
+        .ins_data       (ins_data),
+        .ins_commit     (ins_commit[2]),
+        .cfg_retry_wait (cfg_retry_wait)
+    );
+
+    dlc_slice u_slice3 (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[15:12]),
+        .scan_out       (scan_out[15:12]),
+        .bist_run       (bist_run),
+        .bist_done      (slice_bist_done[3]),
+        .bist_result    (slice_bist_result[359:270]),
+        .lk_valid       (lk_valid[3]),
+        .lk_ready       (lk_ready[3]),
+        .lk_write       (lk_write),
+        .lk_id          (lk_id),
+        .lk_tag         (lk_tag),
+        .lk_set         (lk_set),
+        .lk_line        (lk_line),
+        .lk_data        (lk_data),
+        .lk_mask        (lk_mask),
+        .lk_last        (lk_last),
+        .rsp_valid      (slice_rsp_valid[3]),
+        .rsp_ready      (slice_rsp_ready[3]),
+        .rsp_id         (slice_rsp_id[31:24]),
+        .rsp_write      (slice_rsp_write[3]),
+        .rsp_last       (slice_rsp_last[3]),
+        .rsp_data       (slice_rsp_data[1023:768]),
+        .up_valid       (up_valid[3]),
+        .up_ready       (up_ready[3]),
+        .up_kind        (up_kind[11:9]),
+        .up_tag         (up_tag[99:75]),
+        .up_set         (up_set[19:15]),
+        .up_line        (up_line[7:6]),
+        .up_id          (up_id[31:24]),
+        .up_entry       (up_entry[15:12]),
+        .up_data        (up_data[1023:768]),
+        .up_mask        (up_mask[127:96]),
+        .up_last        (up_last[3]),
+        .ans_valid      (ans_valid[3]),
+        .ans_retry      (ans_retry[3]),
+        .off_valid      (off_valid[3]),
+        .off_entry      (off_entry[15:12]),
+        .off_tag        (off_tag[99:75]),
+        .off_set        (off_set[19:15]),
+        .off_dirty      (off_dirty[3]),
+        .ins_valid      (ins_valid[3]),
+        .ins_data       (ins_data),
+        .ins_commit     (ins_commit[3]),
+        .cfg_retry_wait (cfg_retry_wait)
+    );
 
     // BIST of the top's eight macros
     always @(posedge clk) begin

@@ -5,45 +5,46 @@
 // transfer and writes its beats into the write-back buffer, so no later message of the slice can
 // pass it.
 module dlc_up_receiver #(
-    parameter [1:0] SLICE = 2'd0
+    parameter [1:0] SLICE = 2'd0,
+    parameter ENTRY_BITS = 3
 ) (
-    input  wire         clk,
-    input  wire         rst_n,
-    input  wire         scan_en,
-    input  wire         up_valid,
-    output reg          up_ready,
-    input  wire [2:0]   up_kind,
-    input  wire [24:0]  up_tag,
-    input  wire [4:0]   up_set,
-    input  wire [1:0]   up_line,
-    input  wire [7:0]   up_id,
-    input  wire [3:0]   up_entry,
-    input  wire [255:0] up_data,
-    input  wire [31:0]  up_mask,
-    input  wire         up_last,
-    output wire         miss_request,
-    output wire         miss_write,
-    output wire [31:0]  miss_group,
-    output wire [1:0]   miss_line,
-    output wire [7:0]   miss_id,
-    input  wire         miss_taken,
-    input  wire         answer_valid,
-    input  wire         answer_retry,
-    input  wire [3:0]   answer_entry,
-    output wire         grant_request,
-    output wire [3:0]   grant_entry,
-    input  wire         grant_taken,
-    output wire         write_request,
-    output wire [6:0]   write_row,
-    output wire         write_last,
-    output wire [7:0]   write_id,
-    input  wire         write_taken,
-    output wire         evict_request,
-    output wire         evict_first,
-    output wire [31:0]  evict_group,
-    input  wire         evict_taken,
-    output wire [255:0] head_data,
-    output wire [31:0]  head_mask
+    input  wire                  clk,
+    input  wire                  rst_n,
+    input  wire                  scan_en,
+    input  wire                  up_valid,
+    output reg                   up_ready,
+    input  wire [2:0]            up_kind,
+    input  wire [24:0]           up_tag,
+    input  wire [4:0]            up_set,
+    input  wire [1:0]            up_line,
+    input  wire [7:0]            up_id,
+    input  wire [3:0]            up_entry,
+    input  wire [255:0]          up_data,
+    input  wire [31:0]           up_mask,
+    input  wire                  up_last,
+    output wire                  miss_request,
+    output wire                  miss_write,
+    output wire [31:0]           miss_group,
+    output wire [1:0]            miss_line,
+    output wire [7:0]            miss_id,
+    input  wire                  miss_taken,
+    input  wire                  answer_valid,
+    input  wire                  answer_retry,
+    input  wire [ENTRY_BITS-1:0] answer_entry,
+    output wire                  grant_request,
+    output wire [3:0]            grant_entry,
+    input  wire                  grant_taken,
+    output wire                  write_request,
+    output wire [6:0]            write_row,
+    output wire                  write_last,
+    output wire [7:0]            write_id,
+    input  wire                  write_taken,
+    output wire                  evict_request,
+    output wire                  evict_first,
+    output wire [31:0]           evict_group,
+    input  wire                  evict_taken,
+    output wire [255:0]          head_data,
+    output wire [31:0]           head_mask
 );
 
     localparam WIDTH = 336;
@@ -59,7 +60,7 @@ module dlc_up_receiver #(
     reg              matching;
     reg              drop_next;
     reg              write_active;
-    reg  [3:0]       write_entry;
+    reg  [ENTRY_BITS-1:0] write_entry;
     reg  [1:0]       write_line;
     reg  [7:0]       write_id_held;
     reg              evict_active;
@@ -152,7 +153,7 @@ module dlc_up_receiver #(
 
     // merged write beats
     assign write_request = head_valid & write_active;
-    assign write_row = {write_entry, write_line, head_last};
+    assign write_row[ENTRY_BITS+2:0] = {write_entry, write_line, head_last};
     assign write_last = head_last;
     assign write_id = write_id_held;
 
@@ -198,5 +199,12 @@ module dlc_up_receiver #(
             write_id_held <= head_id;
         end
     end
+
+    // Entry numbers are below the table's depth, so their top bits are zero.
+    generate
+        if (ENTRY_BITS < 4) begin : g_row_pad
+            assign write_row[6:ENTRY_BITS+3] = {(4-ENTRY_BITS){1'b0}};
+        end
+    endgenerate
 
 endmodule

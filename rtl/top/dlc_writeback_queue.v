@@ -59,6 +59,7 @@ module dlc_writeback_queue (
     wire [1:0]   first_slice;
     wire [1:0]   take_slice;
     wire [255:0] take_data;
+    reg  [3:0]   unreported;
     wire         retire;
     wire         write_clk;
     wire         out_clk;
@@ -66,7 +67,6 @@ module dlc_writeback_queue (
     // write-back read
     reg          read_pending;
     reg  [5:0]   read_row;
-    reg          read_last;
     reg  [2:0]   read_beat;
     reg          data_valid;
     reg          data_last;
@@ -77,9 +77,18 @@ module dlc_writeback_queue (
     wire         issue;
     wire [255:0] read_data;
 
-    // A wb_done pulse retires the oldest group only once that group has left
-    // on the channel, and any other pulse is ignored.
-    assign retire = wb_done & valid[head] & sent[head];
+    // Groups are reported in the order in which they were written back, so a
+    // wb_done pulse retires the head, and a pulse while every group written
+    // back has been reported is ignored.
+    assign retire = wb_done & (unreported != 4'd0);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            unreported <= 4'd0;
+        end else begin
+            unreported <= unreported + {3'b0, writeback_counted} - {3'b0, retire};
+        end
+    end
 
     // new eviction, lowest slice first
     assign first_request = evict_request & evict_first;
@@ -215,25 +224,34 @@ module dlc_writeback_queue (
     always @(posedge clk) begin
         if (issue) begin
             read_row <= {send, read_beat};
-            read_last <= (read_beat == 3'd7);
         end
         if (read_fire) begin
-            data_last <= read_last;
+            data_last <= (read_row[2:0] == 3'd7);
             data_entry <= read_row[5:3];
         end
     end
 
+    // The gate also opens in reset, so that the address and flag at the
+    // pins start known.
     dlc_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (data_moves),
+        .enable      (data_moves | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
     always @(posedge out_clk) begin
+        if (!rst_n) begin
+            wb_last <= 1'b0;
+            wb_addr <= 32'b0;
+        end else begin
+            wb_last <= data_last;
+            wb_addr <= group[32*data_entry +: 32];
+        end
+    end
+
+    always @(posedge out_clk) begin
         wb_data <= read_data;
-        wb_last <= data_last;
-        wb_addr <= group[32*data_entry +: 32];
     end
 
     assign writeback_counted = wb_valid & wb_ready & wb_last;
