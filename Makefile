@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 all: synth
 
 include $(sort $(wildcard tools/*.mk))
+include checks.mk
 -include model/model.mk
 
 # the slice's last stage in CI, written by the layout flow

@@ -1,5 +1,6 @@
 # Placed design and flow settings against the floorplan and scan targets of a level
-# LEVEL and DEF from the environment, and at the top SLICE_LEF and SLICE_CHAINS (the slice's chain definitions)
+# LEVEL and DEF from the environment, at the top SLICE_LEF and SLICE_CHAINS (the slice's chain definitions), and
+# CHAINS where the level's chain definitions are not the flow's
 
 source [file join [file dirname [info script]] read_views.tcl]
 set level $::env(LEVEL)
@@ -161,16 +162,19 @@ if {[dict exists $target channel]} {
         }
     }
     set widest 0.0
+    set pairs 0
     foreach lower $boxes {
         foreach upper $boxes {
             if {[$upper yMin] >= [$lower yMax] && [$upper xMin] < [$lower xMax] && [$lower xMin] < [$upper xMax]} {
                 set widest [expr {max($widest, [um [expr {[$upper yMin] - [$lower yMax]}]])}]
+                incr pairs
             }
         }
     }
     set limit [dict get $target channel]
-    verdict channels [expr {[llength $boxes] == 4 && $widest <= $limit}] \
-        [format "%d slices, widest channel between a column's slices %.1f um (at most %.1f)" [llength $boxes] $widest $limit]
+    verdict channels [expr {[llength $boxes] == 4 && $pairs == 2 && $widest <= $limit}] \
+        [format "%d slices in %d columns of two, widest channel between a column's slices %.1f um (at most %.1f)" \
+        [llength $boxes] $pairs $widest $limit]
 }
 
 # pins
@@ -208,7 +212,8 @@ verdict pin_sides [expr {$count > 0 && [llength $faults] == 0}] \
     [expr {[llength $faults] ? [some $faults] : "$count signal pins on the $edge edge at M$top_layer or below, supplies at M$supply_layer or below"}]
 
 # The top's pins run from the west in the neighbors' order: request, response, fill and write-back, each bus
-# least significant bit first, then the miss channel, clock and reset, register port, TAP and scan.
+# least significant bit first, then the miss channel, clock and reset, register port, TAP and scan. The flow's
+# pin order file gives every port in that order, and the pins must stand exactly as it lists them.
 if {$level eq "dlc_top"} {
     set groups {
         request {^req_} response {^rsp_} fill {^fill_} writeback {^wb_} miss {^miss_} core {^(clk|rst_n)$}
@@ -217,9 +222,10 @@ if {$level eq "dlc_top"} {
     set order [dict keys $groups]
     set faults {}
     set rank -1
-    set last_bit {}
+    set placed {}
     foreach pin [lsort -real -index 0 $south] {
         set name [lindex $pin 1]
+        lappend placed $name
         set group ""
         dict for {key pattern} $groups {
             if {[regexp $pattern $name]} {
@@ -235,14 +241,79 @@ if {$level eq "dlc_top"} {
         } else {
             set rank $position
         }
-        if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
-            if {[dict exists $last_bit $bus] && $bit < [dict get $last_bit $bus]} {
-                lappend faults "$name stands east of a higher bit"
+    }
+
+    # the pin order file, each bus expanded least significant bit first
+    set listed {}
+    set order_file [file join [file dirname [info script]] .. flow $level pin_order.txt]
+    if {[info exists ::env(PIN_ORDER)]} {
+        set order_file $::env(PIN_ORDER)
+    }
+    if {![file exists $order_file]} {
+        lappend faults "no pin order file at $order_file"
+    } else {
+        set bits {}
+        foreach name $placed {
+            if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+                dict lappend bits $bus $bit
             }
-            dict set last_bit $bus $bit
+        }
+        set absent {}
+        set file [open $order_file]
+        foreach line [split [read $file] \n] {
+            set port [string trim $line]
+            if {$port eq "" || [string match #* $port]} {
+                continue
+            }
+            if {[dict exists $bits $port]} {
+                foreach bit [lsort -integer [dict get $bits $port]] {
+                    lappend listed "$port\[$bit\]"
+                }
+            } elseif {$port in $placed} {
+                lappend listed $port
+            } else {
+                lappend absent $port
+            }
+        }
+        close $file
+    }
+
+    # pins in both, compared position by position
+    set present {}
+    set unlisted {}
+    foreach name $placed {
+        if {$name in $listed} {
+            lappend present $name
+        } else {
+            lappend unlisted $name
         }
     }
-    verdict pin_order [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [some $faults] : "pins in the neighbors' order"}]
+    set wanted {}
+    foreach name $listed {
+        if {$name in $present} {
+            lappend wanted $name
+        }
+    }
+    set misplaced 0
+    foreach name $present other $wanted {
+        if {$name ne $other} {
+            if {$misplaced < 3} {
+                lappend faults "$name stands where the order has $other"
+            }
+            incr misplaced
+        }
+    }
+    if {$misplaced > 3} {
+        lappend faults "[expr {$misplaced - 3}] more pins out of order"
+    }
+    if {[llength $unlisted] > 0} {
+        lappend faults "[llength $unlisted] pins are not in the pin order: [some $unlisted]"
+    }
+    if {[info exists absent] && [llength $absent] > 0} {
+        lappend faults "[llength $absent] ports of the pin order have no pin: [some $absent]"
+    }
+    verdict pin_order [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [some $faults] : \
+        "[llength $placed] pins from the west exactly as [file tail $order_file] lists them"}]
 }
 
 # routing layers
@@ -264,6 +335,7 @@ if {![file exists $settings]} {
     }
 }
 set wired 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -273,8 +345,9 @@ foreach net [$block getNets] {
         continue
     }
     incr wired
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
+    $decoder begin $wire
+    for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+        set layer [$decoder getLayer]
         if {$layer ne "NULL" && [regexp {^M(\d+)$} [$layer getName] -> number] && $number > $top_layer} {
             lappend faults "[$net getName] runs on [$layer getName]"
             break
@@ -285,95 +358,357 @@ verdict layers [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? [some $faults] : "settings and $wired routed nets at M$top_layer or below"}]
 
 # scan chains
-# Each chain is traced from its scan input through scan inputs (SI) and lockup latches to its scan output.
-# Chains are judged once the flop swap has put scan flip-flops in; then every one must be on a chain, and
-# each chain within 2% of the longest. A slice's own chain counts with the length that its definitions give.
-proc slice_chain_lengths {} {
-    set lengths {}
-    if {![info exists ::env(SLICE_CHAINS)]} {
-        return $lengths
-    }
-    set file [open $::env(SLICE_CHAINS)]
+# Each chain is traced from its scan input to its scan output through the buffers and inverters that placement
+# puts on scan nets. A step ends on a scan flop's SI, a lockup latch's D, a slice's scan_in or a scan output,
+# and must find exactly one of them. At the top a slice's own chain counts with the length that the slice's
+# definitions give.
+proc chain_definitions {path} {
+    set chains {}
+    set file [open $path]
     foreach line [split [read $file] \n] {
-        if {[regexp {^chain (\d+) .* flops (\d+)} $line -> index count]} {
-            dict set lengths $index $count
+        if {[regexp {^chain (\d+) in (\S+) out (\S+) flops (\d+)$} $line -> index in out count]} {
+            dict set chains $index [dict create in $in out $out length $count elements {}]
+        } elseif {[regexp {^\s+(flop|lockup) (\S+) } $line -> kind name]} {
+            dict with chains $index {
+                lappend elements [list $kind $name]
+            }
+        } elseif {[regexp {^\s+segment (\S+) (\d+) (\d+)$} $line -> instance chain count]} {
+            dict with chains $index {
+                lappend elements [list segment [list $instance $chain]]
+            }
+        } elseif {![regexp {^(#.*|\s*)$} $line]} {
+            close $file
+            error "unread line in $path: $line"
         }
     }
     close $file
-    return $lengths
+    return $chains
 }
 
-set scan_flops {}
-foreach inst $cells {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        lappend scan_flops $inst
+# Clock port that drives a net, through buffers, inverters and clock gates
+proc clock_root {net} {
+    set start $net
+    if {[dict exists $::clock_roots $start]} {
+        return [dict get $::clock_roots $start]
     }
+    set root ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} {
+            set root [[lindex $bterms 0] getName]
+            break
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+                foreach pin {CLK A} {
+                    set input [$inst findITerm $pin]
+                    if {$input ne "NULL"} {
+                        set next [$input getNet]
+                        break
+                    }
+                }
+                break
+            }
+        }
+        set net $next
+    }
+    dict set ::clock_roots $start $root
+    return $root
 }
-if {[llength $scan_flops] == 0} {
-    puts "SKIP chains       no scan flip-flops yet"
-} else {
-    set slice_lengths [slice_chain_lengths]
-    set lengths {}
-    set faults {}
-    set on_chain 0
-    for {set index 0} {$index < [dict get $target chains]} {incr index} {
-        set bterm [$block findBTerm "scan_in\[$index\]"]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-            lappend faults "scan_in\[$index\] is missing"
+set clock_roots {}
+
+proc inst_clock {inst} {
+    set pin [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    return [clock_root [$iterm getNet]]
+}
+
+# Chain elements that a net reaches through buffers and inverters: {kind object pin inverters}
+proc chain_steps {net} {
+    set found {}
+    set visited {}
+    set queue [list [list $net 0]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue item]
+        lassign $item net inverters
+        if {$net eq "NULL" || [dict exists $visited [$net getName]] || [dict size $visited] > 256} {
             continue
         }
-        set net [$bterm getNet]
+        dict set visited [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
+                lappend found [list end $bterm [$bterm getName] $inverters]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set cell [$master getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* $cell] && $pin eq "SI"} {
+                lappend found [list flop $inst $pin $inverters]
+            } elseif {[regexp {^D[HL]L} $cell] && $pin eq "D"} {
+                lappend found [list lockup $inst $pin $inverters]
+            } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin]} {
+                lappend found [list segment $inst $pin $inverters]
+            } elseif {[regexp {^(BUF|HB)} $cell] && $pin eq "A"} {
+                lappend queue [list [[$inst findITerm Y] getNet] $inverters]
+            } elseif {[regexp {^(INV|CKINV)} $cell] && $pin eq "A"} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverters + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+# Follows one chain from its scan input: {elements inverters fault}, each element {kind name domain}
+proc trace_chain {index} {
+    set bterm [$::block findBTerm "scan_in\[$index\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return [list {} 0 "has no connected scan_in\[$index\]"]
+    }
+    set net [$bterm getNet]
+    set elements {}
+    set inverters 0
+    set last "scan_in\[$index\]"
+    set seen {}
+    while 1 {
+        set steps [chain_steps $net]
+        if {[llength $steps] == 0} {
+            return [list $elements $inverters "stops after $last"]
+        }
+        if {[llength $steps] > 1} {
+            set names [lmap step $steps {expr {[lindex $step 0] eq "end" ? [lindex $step 2] : [[lindex $step 1] getName]}}]
+            return [list $elements $inverters "forks after $last into [some $names]"]
+        }
+        lassign [lindex $steps 0] kind object pin passed
+        incr inverters $passed
+        if {$kind eq "end"} {
+            if {$pin ne "scan_out\[$index\]"} {
+                return [list $elements $inverters "ends on $pin"]
+            }
+            return [list $elements $inverters ""]
+        }
+        set name [$object getName]
+        if {[dict exists $seen $name]} {
+            return [list $elements $inverters "loops back to $name"]
+        }
+        dict set seen $name 1
+        switch $kind {
+            flop {
+                lappend elements [list flop $name [inst_clock $object]]
+                set net [[$object findITerm QN] getNet]
+            }
+            lockup {
+                lappend elements [list lockup $name [inst_clock $object]]
+                set net [[$object findITerm Q] getNet]
+            }
+            segment {
+                regexp {\[(\d+)\]} $pin -> inner
+                lappend elements [list segment [list $name $inner] [inst_clock $object]]
+                set net [[$object findITerm "scan_out\[$inner\]"] getNet]
+            }
+        }
+        set last $name
+        if {$net eq "NULL"} {
+            return [list $elements $inverters "stops after $last"]
+        }
+    }
+}
+
+proc element_text {element} {
+    lassign $element kind name
+    if {$kind eq ""} {
+        return "nothing"
+    }
+    if {$kind eq "segment"} {
+        return "chain [lindex $name 1] of [lindex $name 0]"
+    }
+    return $name
+}
+
+# Slice number of an instance of the top's slice array
+proc slice_number {name} {
+    if {[regexp {g_slice\\?\[(\d+)\\?\]} $name -> number]} {
+        return $number
+    }
+    return -1
+}
+
+set scan_flops 0
+foreach inst $cells {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {$scan_flops == 0} {
+    puts "SKIP chains       no scan flip-flops yet"
+} else {
+    set count [dict get $target chains]
+    set definitions {}
+    set segment_lengths {}
+    set faults {}
+    # The flow writes the chain definitions once, at stitching, and later stages keep them.
+    set chains_file [file join [file dirname [info script]] .. build $level pnr 3_global scan_chains.txt]
+    if {[info exists ::env(CHAINS)]} {
+        set chains_file $::env(CHAINS)
+    }
+    if {![file exists $chains_file]} {
+        lappend faults "no chain definitions at $chains_file"
+    } elseif {[catch {chain_definitions $chains_file} definitions]} {
+        lappend faults $definitions
+        set definitions {}
+    }
+    if {$level eq "dlc_top"} {
+        if {![info exists ::env(SLICE_CHAINS)]} {
+            lappend faults "no chain definitions of the slice (SLICE_CHAINS)"
+        } elseif {[catch {chain_definitions $::env(SLICE_CHAINS)} slice_definitions]} {
+            lappend faults $slice_definitions
+        } else {
+            dict for {index chain} $slice_definitions {
+                dict set segment_lengths $index [dict get $chain length]
+            }
+        }
+    }
+
+    set traced {}
+    set lengths {}
+    set on_chain 0
+    set followed 0
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [trace_chain $index] elements inverters fault
+        if {$fault ne ""} {
+            lappend faults "chain $index $fault"
+        }
         set length 0
-        set ended 0
-        for {set step 0} {$step < 1000000 && !$ended} {incr step} {
-            set next ""
-            foreach iterm [$net getITerms] {
-                set cell [[$iterm getInst] getMaster]
-                set pin [[$iterm getMTerm] getName]
-                if {[string match SDF* [$cell getName]] && $pin eq "SI"} {
-                    incr length
-                    set next [[[$iterm getInst] findITerm QN] getNet]
-                } elseif {[string match DLL* [$cell getName]] && $pin eq "D"} {
-                    set next [[[$iterm getInst] findITerm Q] getNet]
-                } elseif {[$cell isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> inner]} {
-                    if {![dict exists $slice_lengths $inner]} {
-                        lappend faults "no length for chain $inner of [[$iterm getInst] getName]"
-                    } else {
-                        incr length [dict get $slice_lengths $inner]
-                    }
-                    set next [[[$iterm getInst] findITerm "scan_out\[$inner\]"] getNet]
-                }
-                if {$next ne ""} {
-                    break
+        foreach element $elements {
+            lassign $element kind name
+            if {$kind eq "flop"} {
+                incr length
+                incr on_chain
+            } elseif {$kind eq "segment"} {
+                set inner [lindex $name 1]
+                if {[dict exists $segment_lengths $inner]} {
+                    incr length [dict get $segment_lengths $inner]
+                } else {
+                    lappend faults "chain $index: no length for slice chain $inner"
                 }
             }
-            if {[llength [lsearch -all -regexp [lmap term [$net getBTerms] {$term getName}] {^scan_out\[}]] > 0} {
-                set ended 1
-            } elseif {$next eq "" || $next eq "NULL"} {
-                break
-            } else {
-                set net $next
-            }
         }
-        if {!$ended} {
-            lappend faults "chain $index does not reach a scan output"
-        }
+        incr followed $inverters
+        dict set traced $index [dict create elements $elements inverters $inverters length $length]
         lappend lengths $length
-        incr on_chain $length
     }
     set longest [tcl::mathfunc::max 0 {*}$lengths]
-    set index 0
-    foreach length $lengths {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    foreach index [dict keys $traced] length $lengths {
         if {$length < 0.98 * $longest} {
             lappend faults "chain $index has $length flops, under 98% of $longest"
         }
-        incr index
     }
-    if {$level eq "dlc_slice" && $on_chain != [llength $scan_flops]} {
-        lappend faults "$on_chain of [llength $scan_flops] scan flip-flops are on chains"
+    if {$on_chain != $scan_flops} {
+        lappend faults "$on_chain of $scan_flops scan flip-flops are on chains"
     }
-    verdict chains [expr {[llength $faults] == 0}] \
-        [expr {[llength $faults] ? [some $faults] : "[llength $lengths] chains of [join $lengths {, }] flops"}]
+    verdict chains [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [some $faults] : \
+        "$count chains of $shortest to $longest flops, through $followed inverters on scan nets"}]
+
+    # Lockup latches
+    # A chain that passes from one clock to another, or into a slice, does so through a lockup latch of the
+    # clock it leaves. Each slice chain ends on a lockup latch ahead of its scan_out, and each chain of the top is
+    # its own flops, a lockup latch and then chain i mod 4 of slice i / 4.
+    set faults {}
+    set latches 0
+    dict for {index chain} $traced {
+        set elements [dict get $chain elements]
+        set domain ""
+        set latched {}
+        foreach element $elements {
+            lassign $element kind name clock
+            if {$clock eq ""} {
+                lappend faults "chain $index: $name has no clock from a port"
+            }
+            if {$kind eq "lockup"} {
+                lappend latched $clock
+                incr latches
+                continue
+            }
+            if {$domain ne "" && $clock ne $domain && $domain ni $latched} {
+                lappend faults "chain $index passes from $domain to $clock at $name without a lockup latch"
+            }
+            if {$kind eq "segment" && $domain ni $latched} {
+                lappend faults "chain $index enters [lindex $name 0] without a lockup latch"
+            }
+            set domain $clock
+            set latched {}
+        }
+        set kinds [lmap element $elements {lindex $element 0}]
+        if {$level eq "dlc_slice" && [lindex $kinds end] ne "lockup"} {
+            lappend faults "chain $index reaches scan_out without a lockup latch"
+        }
+        if {$level eq "dlc_top"} {
+            set segments [lsearch -all -exact $kinds segment]
+            if {[llength $segments] != 1 || [lindex $segments 0] != [llength $kinds] - 1} {
+                lappend faults "chain $index does not end in exactly one slice chain"
+            } else {
+                lassign [lindex $elements end 1] instance inner
+                set wanted [expr {$index / 4}]
+                if {[slice_number $instance] != $wanted || $inner != $index % 4} {
+                    lappend faults "chain $index runs into chain $inner of $instance, not chain [expr {$index % 4}] of slice $wanted"
+                }
+            }
+        }
+    }
+    verdict lockups [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [some $faults] : \
+        "$latches lockup latches at every change of clock and ahead of every partition edge"}]
+
+    # A synchronizer's first stage may be metastable, so no chain ends on one where scan leaves a level.
+    set faults {}
+    dict for {index chain} $traced {
+        set flops [lsearch -all -inline -index 0 [dict get $chain elements] flop]
+        set final [lindex $flops end 1]
+        if {[string match *sync_stage1* $final]} {
+            lappend faults "chain $index ends on $final"
+        }
+    }
+    verdict chain_ends [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [some $faults] : \
+        "no chain ends on a synchronizer's first stage"}]
+
+    # The chains must be what their definitions say, element by element, and invert as their flops do, since
+    # every SDFH shifts through QN.
+    set faults {}
+    dict for {index chain} $traced {
+        if {![dict exists $definitions $index]} {
+            lappend faults "chain $index is not defined"
+            continue
+        }
+        set defined [dict get $definitions $index]
+        set names [lmap element [dict get $chain elements] {lrange $element 0 1}]
+        set wanted [dict get $defined elements]
+        if {$names ne $wanted} {
+            set position 0
+            while {[lindex $names $position] eq [lindex $wanted $position]} {
+                incr position
+            }
+            lappend faults "chain $index has [element_text [lindex $names $position]] where its definition has\
+                [element_text [lindex $wanted $position]] (element $position)"
+        }
+        if {[dict get $chain length] != [dict get $defined length]} {
+            lappend faults "chain $index has [dict get $chain length] flops, its definition [dict get $defined length]"
+        }
+        if {[dict get $chain inverters] % 2} {
+            lappend faults "chain $index passes [dict get $chain inverters] inverters, so it shifts inverted against its definition"
+        }
+    }
+    verdict chain_definitions [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [some $faults] : \
+        "chains as defined, flop by flop, and even inverters on every chain"}]
 }
 
 if {$failed} {
