@@ -6,7 +6,9 @@ had no part in it and worked concrete cases through it. Rows R1 to R14 are the f
 showed. Rows A to F are cases settled in a second review of the plan, and rows M and P are
 counterexamples that the protocol models found when one rule was left out (specification,
 Protocol models). Every fix is in the specification. Bench runs are named by their ``+test``
-argument, and directed cases by their name within ``+test=directed``.
+argument, and bench cases by the name that they print within ``+test=directed`` or
+``+test=counterexamples``. The other covers are two of the project's own checks (the four-state
+reset check and the layout check) and checks of the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +51,7 @@ argument, and directed cases by their name within ``+test=directed``.
        the new group and is answered first.
      - serious
      - The tag write waits for ``ins_commit``, sent after every attached read is answered.
-     - ``r5_same_line_order``, message model M4
+     - ``r5_same_line_order``, ``+test=random``, message model M4
    * - R6
      - A fifth read of a group during one decompression finds no read slot and is never
        answered.
@@ -82,33 +84,33 @@ argument, and directed cases by their name within ``+test=directed``.
      - serious
      - 12 um channels between facing macro pairs hold the wrappers, write fan-out and first way
        multiplexer stage, leaving about 530 nets a row.
-     - slice global route congestion map
+     - sign-off routing check of ``dlc_slice``, layout check (macros)
    * - R11
      - ``macro_mw`` set to the macro figures is added to the Liberty's own macro power, 272 mW
        against 115.6 mW.
      - serious
      - ``macro_mw`` is the figure less the Liberty power, never below zero.
-     - power run record
+     - sign-off power and IR-drop checks of both levels
    * - R12
      - ``scan_out`` has no delay in func, bist and capture, and the TAP ports none in shift.
      - minor
      - Both budgets apply in all four modes, an unused port may carry a false path with its
        reason.
-     - ``signoff --early`` in CI
+     - ``signoff run --early`` on both levels in CI
    * - R13
      - Hold repair adds about five buffers a macro input, some 6,000 a slice and 5,700 at the
        top, outside the cell estimate.
      - minor
      - Macro clock pins move onto the register tree after clock-tree synthesis, placed count
        reported beside synthesized.
-     - run table, placed against synthesized counts
+     - layout check (utilization of the final slice, hold buffers included)
    * - R14
      - ``trst_n`` through a ``tck`` synchronizer does nothing while TCK is stopped, and the TAP
        stays unknown in four-state simulation.
      - minor
      - The TAP state machine and instruction register take ``trst_n`` asynchronously and stay
        off the scan chains.
-     - four-state reset simulation
+     - four-state reset check
    * - A
      - A write merges into entry e and is acknowledged, then the GRANT of e is processed and the
        stream starts before the write has landed in the staging slot.
@@ -144,7 +146,7 @@ argument, and directed cases by their name within ``+test=directed``.
      - Every ``tck`` flip-flop that can start or enable BIST clears asynchronously on
        ``trst_n``, and the core accepts a start only after seeing the request low since the
        core reset.
-     - ``+test=reset_tap``, ``+test=bist_refused``, four-state reset simulation
+     - ``+test=reset_tap``, ``+test=bist_refused``, four-state reset check
    * - F
      - A core reset arrives between the two beats of a write or in the middle of a write-back,
        and the other side completes the packet with the next beats.
@@ -158,34 +160,35 @@ argument, and directed cases by their name within ``+test=directed``.
        installs clean and loses the write when evicted.
      - serious
      - ``off_dirty`` is kept when the GRANT is sent, after the drain.
-     - ``case_dirty_at_grant``, message model M5 and M6
+     - ``m5_m6_write_at_offer``, message model M5 and M6
    * - M7
      - A write merges into an entry where a read of the same line is attached, and the read
        returns the write's data.
      - serious
      - A write that meets an attached read of its line is retried.
-     - ``case_write_meets_attached_read``, message model M7
+     - ``r6_attach_full`` (its second part), message model M7
    * - M8
      - A read hit's response waits on ``rsp_ready``, its group is evicted clean, and a later
        write to the same line misses, merges and is acknowledged before the read completes.
      - serious
      - A miss waits until the slice's response output is empty.
-     - ``case_miss_waits_for_response``, message model M8
+     - ``m8_hit_waits_for_response``, message model M8
    * - M9
      - A write merges, its group installs before the write's acknowledge leaves, and a read of
        the same line hits and completes first.
      - serious
      - ``ins_commit`` also waits for every merged write's acknowledge.
-     - ``case_commit_after_write_ack``, message model M9
+     - ``m4_m9_commit_waits``, message model M9
    * - P2
      - A lookup of G misses and is held when the offer for G is taken. Its miss reaches the top
        after the GRANT and allocates a second entry for G.
      - serious
      - The install's tag read waits until no earlier lookup of the set is in the pipeline.
-     - ``case_drain_before_install``, pipeline model P2
+     - ``p2_p4_one_entry_a_group``, pipeline model P2
    * - P3
      - A write hit keeps its tag row across a stall of the hit ahead of it and writes it after
        the forwarding register has moved on, dropping a dirty bit.
      - serious
-     - The dirty write has a fixed slot and a lookup behind a stalled compare is squashed.
-     - ``case_squash_after_stall``, pipeline model P3
+     - The dirty write has a fixed slot, and a lookup reads its tags only when the lookup stage
+       will be free for it, so no row is held across a stall.
+     - ``p3_p5_stalled_write_hits``, pipeline model P3

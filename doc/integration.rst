@@ -1,7 +1,7 @@
 latten-dlc integration notes
 ============================
 
-``dlc_top`` is one channel's decompressed line cache, a hard block of about 528 x 352 um that
+``dlc_top`` is one channel's decompressed line cache, a hard block of 539.136 x 358.830 um that
 abuts the channel's arbiter, decompression engine and compression engine on its south edge. The
 controller places it four times, once for each memory channel. Inside, ``dlc_slice`` is placed
 four times, in two columns of two, with the east column mirrored (MY) so that every slice's
@@ -97,13 +97,13 @@ Order  Group       Signals                                                      
                    ``wb_done``
 5      miss        ``miss_valid``, ``miss_ready``, ``miss_addr``, ``miss_id``                 39
 6      core clock  ``clk``, ``rst_n``                                                         2
-7      registers   ``csr_clk``, ``csr_rst_n``, ``csr_req``, ``csr_ack``, ``csr_write``,       78
+7      registers   ``csr_clk``, ``csr_rst_n``, ``csr_req``, ``csr_ack``, ``csr_write``,       77
                    ``csr_addr``, ``csr_wdata``, ``csr_rdata``
 8      TAP         ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``                 5
 9      scan        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``                      34
 =====  ==========  =========================================================================  ====
 
-That is 1,321 pins. The block's port budgets assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF
+That is 1,320 pins. The block's port budgets assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF
 load on each pin, with the external delays of the timing table in the specification.
 
 

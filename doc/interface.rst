@@ -157,9 +157,9 @@ An access is a four-phase handshake on ``csr_clk``.
 When the core and the register port are out of reset, ``csr_ack`` rises within 8 ``csr_clk``
 cycles of ``csr_req`` rising and falls within 8 of ``csr_req`` falling. The first access after
 either reset ends waits for the register port to reload CONFIG into the core first, and its
-``csr_ack`` rises within 16 ``csr_clk`` cycles. No acknowledge is given
-while the core is in reset or ``csr_rst_n`` is low. Every access makes a round trip into the core
-clock domain, and a read returns a snapshot taken during the access.
+``csr_ack`` rises within 16 ``csr_clk`` cycles. Apart from the two cases given under Resets, no
+acknowledge is given while the core is in reset or ``csr_rst_n`` is low. Every access makes a
+round trip into the core clock domain, and a read returns a snapshot taken during the access.
 
 
 Registers
@@ -209,8 +209,10 @@ TAP
 ---
 
 The TAP has the IEEE 1149.1 state machine and a 4-bit instruction register that captures
-``0101``. Test-Logic-Reset selects IDCODE. ``tap_tdo`` is driven low outside Shift-IR and
-Shift-DR. Data registers shift least significant bit first.
+``0101``. Test-Logic-Reset selects IDCODE. A new instruction, and a new BIST_CTRL value, takes
+effect on the rising edge of ``tck`` that leaves Update-IR or Update-DR. ``tap_tdo`` comes from
+a flip-flop on the falling edge of ``tck`` that ``trst_n`` clears, and it is driven low outside
+Shift-IR and Shift-DR. Data registers shift least significant bit first.
 
 =======  ============  =======================================================================
 Code     Name          Data register
@@ -253,7 +255,8 @@ the core clock domain, if all of these hold.
 2. No request has been accepted on the request channel since the last core reset.
 3. BIST is not running.
 
-Otherwise the start is refused. A refused start sets STATUS.bist_refused and
+Otherwise the start is refused. A start request that is still high when a core reset ends is
+refused too, once the core sees it after the reset. A refused start sets STATUS.bist_refused and
 BIST_STATUS.refused, which stay set until the next core reset or accepted start, and changes
 nothing else. An accepted start clears the done, fail and refused bits and the results, sets
 running, and drops ``req_ready`` and ``fill_ready``. When every macro is done, running clears,
@@ -282,7 +285,10 @@ decompressed                        decompression and are answered as the group 
 Write to a group being              Merged into the group. The write response is given once
 decompressed                        its data is stored, and the group is installed dirty. A
                                     write to a line that has a read waiting on the same
-                                    decompression is retried until that read is answered.
+                                    decompression is retried, and completes after that read.
+Write to a group whose fill is      Merged as above until the group is offered for install,
+complete                            which can be as soon as its fill's last beat. From then on
+                                    it is retried until the group is installed, and then hits.
 Miss of a group just installed      Hits. A miss that met the group before its install is
                                     answered from the install. No second decompression of the
                                     group is requested while one is outstanding.
@@ -292,8 +298,6 @@ Miss of a group being written       The decompression request waits for the ``wb
 back                                write-back, so the fill carries the written-back data.
 Fill for an entry not waiting,      Taken, dropped and counted in DROPPED, one count a beat.
 or of the other epoch
-``wb_done`` with nothing            Ignored.
-unreported
 BIST start                          Accepted or refused as given under BIST start.
 ==================================  ============================================================
 
@@ -311,19 +315,28 @@ Reset            During                                             After it end
                  falls, ``req_ready``, ``fill_ready``,              and ``fill_ready`` rise no later than 48
                  ``rsp_valid``, ``miss_valid`` and ``wb_valid``     ``clk`` cycles after ``rst_n`` rises. A
                  are low. Responses, decompressions and             request offered in the first cycle waits
-                 write-backs in flight are dropped, and the         for ``req_ready`` and then misses, since
-                 cache contents, dirty groups included, are         the cache is empty. The first decompression
-                 lost. ``csr_ack`` stays low, and an access in      request carries the new epoch. Counters,
-                 progress completes after the reset. The TAP        STATUS and BIST results are clear, CONFIG
-                 and BIST start request are untouched.              keeps its value.
-``csr_rst_n``    ``csr_ack`` is low and an access in progress is    CONFIG is 0x00000020 and the core acts on
-                 abandoned. Core traffic goes on unchanged.         that value before the first access is
-                                                                    acknowledged. An access begun in the
-                                                                    first cycle is acknowledged normally.
-``trst_n``       The TAP is in Test-Logic-Reset and the BIST        IDCODE is selected. A run in progress
-                 start request is low. Core traffic and the         finishes and keeps its results. The first
-                 register port go on unchanged.                     TCK after the reset is a normal TAP cycle.
+                 write-backs in flight are dropped, and the cache   for ``req_ready`` and then misses, since
+                 contents, dirty groups included, are lost. An      the cache is empty. The first decompression
+                 access that the core finished just before the      request carries the new epoch. Counters,
+                 reset can still be acknowledged, with correct      STATUS and BIST results are clear, CONFIG
+                 data, up to about three ``csr_clk`` cycles into    keeps its value.
+                 the reset. An access that it had not finished is
+                 held and completed after the reset ends. At no
+                 other time does ``csr_ack`` rise. The TAP and the
+                 BIST start request are untouched.
+``csr_rst_n``    ``csr_ack`` can still rise at either of the first  CONFIG is 0x00000020 and the core acts on
+                 two ``csr_clk`` edges after ``csr_rst_n`` falls,   that value before the first access is
+                 because the reset acts two edges after the pin,    acknowledged. An access begun in the first
+                 and it is low from the third. An access in         cycle is acknowledged normally.
+                 progress is abandoned. Core traffic goes on
+                 unchanged.
+``trst_n``       The TAP is in Test-Logic-Reset, ``tap_tdo`` is 0   IDCODE is selected. A run in progress
+                 and the BIST start request is low. Core traffic    finishes and keeps its results. The first
+                 and the register port go on unchanged.             TCK after the reset is a normal TAP cycle.
 ===============  =================================================  ===========================================
+
+Once the resets have acted, every output except ``rsp_data`` and ``wb_data`` has a known value.
+Those two are defined only in a cycle in which their valid is high.
 
 The arbiter, the decompression engine and the compression engine take ``rst_n`` as their channel
 reset. At it they drop partial packets and outstanding decompressions, restart at beat 0 and

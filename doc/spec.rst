@@ -88,45 +88,56 @@ E5     beat 0 in the slice output register           slice port
 E6     response merge output register                top, at the pins
 =====  ============================================  ====================
 
-The arbiter takes the first response beat at E7, so a read hit takes 7 cycles against the
-specification's limit of 9. The two spare cycles are kept for one spine register in each
-direction, which is added only if placed timing needs it. Only the hit way's two data macros
-are read.
+The tag macros alternate strictly between a lookup cycle and a maintenance cycle. Lookups read
+tags only on lookup cycles, and tag writes (dirty bit, install) and install tag reads use
+maintenance cycles. The table shows a request whose first cycle in the slice input register is
+a lookup cycle. One whose first cycle there is a maintenance cycle waits one cycle for its tag
+read, so the arbiter takes the first response beat at E7 or E8, and a read hit takes 7 or 8
+cycles against the specification's limit of 9. The spare cycle leaves room for one spine
+register in one direction, which is added only if placed timing needs it. Only the hit way's
+two data macros are read.
 
 A read hit and an unmasked write hit each hold the data macros for two cycles, so a slice
 sustains one line every two cycles, which is also the rate of the response channel
-(two beats a read) and of the request channel (two beats a write). The tag macros therefore
-alternate between a lookup cycle and a maintenance cycle. Lookups read tags only on lookup
-cycles, and tag writes (dirty bit, install, tag walk) and install tag reads use maintenance
-cycles. A masked write (any mask bit clear) is a read-modify-write, because the data macros
-have no byte enables, and holds the data macros for four cycles.
+(two beats a read), of the request channel (two beats a write) and of the lookup cycles. A
+masked write (any mask bit clear) is a read-modify-write, because the data macros have no byte
+enables, and holds the data macros for four cycles. After a core reset and after a BIST run
+each slice walks its 32 tag rows and writes them invalid. The walk writes a row every cycle,
+because nothing else uses the tag macros then, and ``lk_ready`` stays low until it is done.
 
-A write hit to a clean way writes its tag row three cycles after its tag read, at the next
-maintenance cycle after the compare. The lookup that read the same row on the lookup cycle in
-between saw the row before that write landed. The slice therefore keeps the last written tag
-row and its set in a forwarding register, and a tag write whose own read came before the
-previous maintenance write to the same row starts from the forwarded row (design review R1).
-Because the dirty write has a fixed slot and every stall of the pipeline lies outside the span
-from tag read to tag write, exactly one write can land inside that span, so one forwarding
-register is enough.
+A write hit to a clean way writes its tag row exactly three cycles after its tag read, on the
+next maintenance cycle after the compare, and that write goes ahead of an install's tag write.
+The row that it read misses any write of the maintenance cycle in between, which may be to the
+same row. The slice therefore keeps the last written tag row, with its set and macro, in a
+forwarding register, and a dirty write starts from the forwarded row when the maintenance cycle
+in between wrote the same row (design review R1). Because the dirty write has a fixed slot and
+no lookup holds a row across a stall, exactly one write can land between a tag read and its
+dirty write, so one forwarding register is enough. An install's tag write needs no forwarding,
+because its set is busy from its tag read to its tag write.
 
-Stalls and squashes of the slice pipeline are these, and no others.
+The slice pipeline has an input register, a compare stage and a lookup stage, and it stalls in
+these cases and no others.
 
-1. A lookup waits in the slice input register for a lookup cycle, while its set has an install
-   in progress, while an earlier miss of the slice awaits its answer, and while an earlier
-   request of the slice is parked. The parked request itself reads its tags again after the
-   slice's next install tag write or after ``retry_wait`` cycles, whichever comes first.
-2. A hit waits after its compare while its way's data macros are taken by an install (victim
-   read-out or install beats), by the previous access, or while the slice output register
-   cannot take its beats. Install accesses go ahead of hits on the data macros.
-3. A lookup that has read its tags is squashed, and reads them again later, when the lookup
-   ahead of it does not leave the compare stage in that cycle. A squashed lookup has written
-   nothing, because its tag write would come two cycles later.
-4. A miss waits in the compare stage until the slice's response output is empty, so that the
+1. A lookup waits in the slice input register until its tag read is granted on a lookup cycle.
+   The read is not granted while the lookup's set has an install in progress, or while the
+   lookup stage will not be free two edges later. The lookup stage will be free then if it is
+   empty, if the access in it is in one of its last two data macro cycles, or if the top
+   acknowledges its miss in that cycle. So a lookup also waits behind a miss awaiting its
+   answer, behind a parked request, and behind a hit that waits for its data macros.
+2. A parked request reads its tags again ahead of the input register, when its wait is over
+   (see Misses, fills and write-backs), on the first lookup cycle at which its set has no
+   install in progress.
+3. A hit waits in the lookup stage while its way's data macros are reserved by an install, while
+   the second beat of a write has not arrived, and until the slice's response output has room
+   for its beats (two for a read, one for a write). Install accesses go ahead of hits on the
+   data macros.
+4. A miss waits in the lookup stage until the slice's response output is empty, so that the
    top's answer to it can never overtake an earlier hit response of the slice to the same line.
 
-A lookup that misses sends a miss record up and stays in the compare stage until the top
-answers. Only one miss record is outstanding in a slice.
+Because of rule 1 a lookup reads its tags only when the stage ahead will take it two edges
+later, so no lookup holds a tag row across a stall and none is squashed. A lookup that misses
+sends a miss record up and stays in the lookup stage until the top answers. Only one miss
+record is outstanding in a slice.
 
 
 Misses, fills and write-backs
@@ -138,12 +149,14 @@ that still matches and every write-back queue entry, in one cycle, and then does
 1. A read that matches an entry with a free read slot is attached and acknowledged. Each entry
    has four read slots, the allocating read included.
 2. A write that matches an entry is merged into the entry's staging slot and acknowledged,
-   unless an attached read of the entry is for the same line.
+   unless an attached read of the entry is for the same line or the entry has already been
+   offered to its slice for install.
 3. No match and a free entry allocates the entry and acknowledges. A write is merged into the
    new slot. The decompression request goes out on the miss channel, but if the group also
    matches the write-back queue it waits until that queue entry retires.
-4. Otherwise, when no entry is free, the matching entry has no free read slot, or a write meets
-   an attached read of its line, the answer is retry.
+4. Otherwise the answer is retry. That is the case when no entry is free, when a read matches
+   an entry with no free read slot, when a write meets an attached read of its line, and when a
+   write matches an entry that has already been offered.
 
 On retry the slice parks the request and takes no new lookup. It keeps taking offers and reruns
 the parked request after its next install's tag write or after ``retry_wait`` cycles
@@ -161,18 +174,29 @@ which they were made.
 
 Each decompression request carries its entry number and an epoch bit in ``miss_id``, and the
 fill returns them in ``fill_id``. A fill beat that names an entry not waiting for its fill, or
-the other epoch, is accepted, dropped and counted in DROPPED. A complete entry is offered to its
-slice, the slice grants it, and the top streams the staging slot to the slice as eight install
-beats, copying the two beats of each attached read's line into the response merge as they pass
-(R3). The entry and its slot are freed after ``ins_commit``.
+the other epoch, is accepted, dropped and counted in DROPPED.
+
+Each slice has a queue of its complete entries in the order in which their fills finished, and
+the head of the queue is offered to the slice until the slice's GRANT for it arrives. The next
+entry replaces it on the edge that takes the GRANT, so ``off_valid`` can stay high from one
+offer to the next while ``off_entry`` changes. No offer is raised to a slice while a write miss
+of that slice is in the matcher, and a write that matches an offered entry is retried, so
+``off_dirty`` never changes while an offer is shown. After the GRANT the top streams the staging
+slot to the slice as eight install beats and copies the two beats of each attached read's line
+into the response merge as they pass (R3). A line with more than one attached read is read
+from the slot again after the eighth beat, once for each further read. A copied line starts
+only when the response merge has room for both of its beats, and the stream pauses until it
+has. The entry and its slot are freed at ``ins_commit``, which rule (a) under Slice and top
+messages times.
 
 The slice reads a dirty victim out through its eviction line buffer (one group) and sends it up
-behind the grant. The top registers the write-back queue entry when the eviction arrives and
-before it takes the slice's next message, so every later miss of that slice meets it. The queue
+behind the GRANT. The eviction's first transfer claims a write-back queue entry, before the top
+takes the slice's next message, so every later miss of that slice meets it. The queue
 entry sends its group on the write-back channel and retires on the compression engine's
 ``wb_done`` pulse. A fill installs one group every eight cycles when its victim is clean, also
-when every fill goes to one slice. A dirty victim can add eight cycles of read-out in that slice,
-when its way's macros or the eviction line buffer are still busy with the previous install.
+when every fill goes to one slice. A dirty victim is read out while earlier installs stream, in
+the cycles that their beats leave free on its way's macros and as the eviction line buffer
+empties.
 
 
 Slice and top messages
@@ -212,7 +236,7 @@ Port                    Dir      Width   Use
 ``up_valid``            out      1       ordered message channel to the top
 ``up_ready``            in       1
 ``up_kind``             out      3       0 MISS_READ, 1 MISS_WRITE, 2 GRANT, 3 EVICT
-``up_tag``              out      25      miss: the request, evict: the victim group
+``up_tag``              out      25      the request (miss) or the victim (GRANT, EVICT)
 ``up_set``              out      5
 ``up_line``             out      2
 ``up_id``               out      8
@@ -227,7 +251,7 @@ Port                    Dir      Width   Use
 ``off_tag``             in       25
 ``off_set``             in       5
 ``off_dirty``           in       1       a write was merged into the group
-``ins_valid``           in       1       install beat of the oldest granted install
+``ins_valid``           in       1       install beat of the oldest install short of eight
 ``ins_data``            in       256
 ``ins_commit``          in       1       one-cycle pulse, the slice may write the tag
 ``cfg_retry_wait``      in       8       quasi-static copy of CONFIG.retry_wait
@@ -247,31 +271,47 @@ EVICT         8          the dirty victim's tag, set and beats 0 to 7, right beh
 The down signals carry the answer pulse, the offer level, the install beats and the commit
 pulse. The top holds an offer until it has processed the offer's GRANT and never offers an
 entry twice. The slice takes an offer once. Installs of one slice are granted, streamed and
-committed in grant order, and ``ins_valid`` beats and ``ins_commit`` always belong to the oldest
-granted install of that slice that is not committed yet. Install beats cannot be held off, and
-gaps between them are allowed.
+committed in grant order. Install beats go to the oldest granted install that has fewer than
+eight beats, and ``ins_commit`` to the oldest granted install not yet committed, so beats of
+the next install can arrive before the previous install's commit. Install beats cannot be held
+off, and gaps between them are allowed.
 
-An install runs in the slice as follows.
+The slice has three install slots, taken in turn. At most one of them is before its GRANT, and
+at most two are granted and not yet committed. Three are needed to sustain a group every eight
+cycles. While two granted installs stream and wait for their commits, the third reads its tags,
+chooses its victim and reads it out, so its GRANT can go up as soon as the oldest commits. An
+install runs in its slot as follows.
 
-1. The slice takes the offer when fewer than two installs are in flight and the offer's set is
-   not the set of the install in flight. The set is busy from here to the tag write.
-2. It waits until no earlier lookup of that set is left between its tag read and the end of its
-   data access and tag write (a held miss included), and then reads the set's tags on a
-   maintenance cycle and chooses the victim.
-3. For a dirty victim it waits for the eviction line buffer and for the victim way's data
-   macros, and reads the victim's eight rows into the buffer.
-4. It sends GRANT, and EVICT behind it for a dirty victim, and keeps ``off_dirty`` as it stands
-   in that cycle. Every merge into the entry was decided before the answer that released its
-   lookup, and the top updates ``off_dirty`` no later than that answer, so the value is final.
+1. The slice takes the offer into its next slot when that slot is free, no slot is before its
+   GRANT, no slot holds the offer's set and no uncommitted slot holds the offer's entry. The set
+   is busy from here to the tag write.
+2. On the first maintenance cycle that no tag write takes and at which no earlier lookup of the
+   set is left in the compare stage or the lookup stage (a hit until its data access ends, a
+   miss until its answer), it reads the set's tags and chooses the victim. That can be the
+   cycle that takes the offer.
+3. For a dirty victim it reserves the way's data macros, once no lookup access to them is
+   running, and reads the victim's eight rows into the eviction line buffer. Each row is read
+   as soon as the previous eviction has sent its beat of the buffer on, in a cycle in which no
+   install beat is written to the same way. A second install whose victim is in the same way
+   (of another set) therefore reads out in the free cycles between the first install's beats.
+4. It sends GRANT when fewer than two granted installs are uncommitted, a commit counting in
+   its own cycle, and EVICT right behind it for a dirty victim. A clean victim's way is
+   reserved from the cycle in which its GRANT may go, and the GRANT waits for a lookup access to
+   that way to end. The new tag's dirty bit is ``off_dirty`` as sampled in the cycle in which
+   the GRANT is sent. An acknowledged MISS_WRITE of the group that the slot is installing also
+   sets it, as a second guard.
 5. It writes each install beat into the victim way's two data macros as it arrives.
-6. After ``ins_commit`` it writes the new tag row on the next maintenance cycle that no dirty
-   write takes (valid, the offer's tag, dirty as kept at the GRANT) and points the pseudo-LRU
-   bits away from the new way.
+6. Once it has all eight beats and its ``ins_commit``, it writes the new tag row on the next
+   maintenance cycle that no dirty write takes (valid, the offer's tag, the dirty bit of step 4)
+   and points the pseudo-LRU bits away from the new way.
 
-The victim way's data macros are reserved from the victim read-out, or from the GRANT for a
-clean victim, until the last install beat, and a hit in any set that needs them waits. A second
-install whose victim is in the same way waits for the reservation to end before its own
-read-out.
+The victim way's data macros are reserved from the read-out, or from the GRANT for a clean
+victim, until the last install beat, and a hit in any set that needs them waits.
+
+Messages on the up channel are never interleaved, and an EVICT follows its GRANT before
+anything else. A GRANT may go ahead of a miss record that waits to be sent, so that the top can
+start the install stream without waiting for that miss's answer. No miss of the GRANT's own set
+can be waiting, because step 2 read the tags only after every such miss had been answered.
 
 The order on the up channel carries most of the protocol's safety. The top processes each
 slice's messages in order, one message at a time. Because step 2 waits for every earlier lookup
@@ -286,11 +326,14 @@ The second review of the plan settled six cases, each now a rule.
     entry is in the staging slot. A merged write can only come from the group's own slice, and
     the top stalls that slice's up channel while a merged write waits for the staging write
     port, so the GRANT behind it is processed, and the stream started, only after the write has
-    landed. The slice's tag write waits for ``ins_commit``, which the top sends only after the
-    eighth beat, after the last beat of every attached read's answer has been accepted on the
-    response channel, and after the acknowledge of every merged write of the entry has been
-    accepted there. The last condition keeps two writes to one line in order when the second
-    hits right after the install.
+    landed. The slice's tag write waits for ``ins_commit``. The top makes every answer of an
+    entry before the entry's last staging read (a merged write's acknowledge before the GRANT,
+    a copied line with its first beat). It sends ``ins_commit`` on the edge at which the
+    response pins accept the last answer that it made, for any entry, before that read, or
+    right after the read when all of them have been accepted already. So every attached read's
+    answer and every merged write's acknowledge of the entry has left the cache first. The
+    acknowledges keep two writes to one line in order when the second hits right after the
+    install.
 (b) Write-back retirement. A write-back queue entry retires on ``wb_done`` (the compression
     engine has stored the group), not on acceptance of its last beat. A decompression request
     for a group that matches the queue waits for that retirement, because before it the
@@ -309,7 +352,7 @@ The second review of the plan settled six cases, each now a rule.
 (e) TAP reset and BIST start. Every ``tck`` flip-flop that can start or enable BIST is cleared
     asynchronously by ``trst_n``. After a core reset the core accepts a BIST start only once it
     has seen the start request low, so a request left high across a core reset never starts
-    BIST by itself.
+    BIST by itself. Such a request counts as a refused start.
 (f) Core reset in mid-packet. The arbiter and the compression engine share ``rst_n`` as their
     channel reset, drop partial packets and restart at beat 0, also an integration requirement.
     ``req_ready`` and ``wb_valid`` stay low while the core is in reset, so a half-sent write or
@@ -347,30 +390,39 @@ A reset of one domain alone does this.
 ==============  =============================================================================
 Reset           Effect
 ==============  =============================================================================
-``rst_n``       Every core flip-flop is cleared except the epoch, which flips when the reset
+``rst_n``       Every core control register is cleared, and the epoch flips when the reset
                 ends. The cache contents, dirty groups included, are lost, and requests,
                 decompressions and write-backs in flight are dropped without a response.
                 ``req_ready``, ``fill_ready``, ``rsp_valid``, ``miss_valid`` and ``wb_valid``
-                stay low from the third edge after ``rst_n`` falls. The register port gives no
-                acknowledge, and an access in progress completes after the reset. Counters,
-                STATUS bits and BIST results clear. When the reset ends each slice walks its
-                32 tag rows, and then ``req_ready`` and ``fill_ready`` rise. The core also asks
-                for a reload of CONFIG and uses its reset value until the reload arrives,
-                which changes only how long a retried request waits. The TAP is untouched.
+                stay low from the third edge after ``rst_n`` falls. Both halves of the
+                register port's handshake are reset, so an access that the core had not
+                finished is repeated after the reset, and one that it had finished may still
+                be acknowledged early in the reset (Resets in the interface document).
+                Counters, STATUS bits and BIST results clear. When the reset ends each slice walks its 32 tag rows,
+                and then ``req_ready`` and ``fill_ready`` rise. The core also asks for a
+                reload of CONFIG and uses its reset value until the reload arrives, which
+                changes only how long a retried request waits. The TAP is untouched.
 ``csr_rst_n``   The register file clears (CONFIG to its reset value) and so do both halves of
-                its handshakes. An access in progress is abandoned. ``csr_ack`` stays low.
-                When the reset ends the register file sends CONFIG to the core before it
-                answers an access, so the core's copy always equals the register. The core
-                keeps running and keeps its counters.
+                its handshakes. An access in progress is abandoned, and ``csr_ack`` is low
+                from the third ``csr_clk`` edge after ``csr_rst_n`` falls. When the reset
+                ends the register file sends CONFIG to the core before it answers an access,
+                so the core's copy always equals the register. The core keeps running and
+                keeps its counters.
 ``trst_n``      The TAP goes to Test-Logic-Reset with IDCODE selected, and the BIST start
                 request clears. A BIST run in progress finishes and keeps its results. Core
                 traffic and the register port are untouched.
 ==============  =============================================================================
 
-The epoch is the one core flip-flop that no reset clears, because it must differ across a core
-reset. Its value at power-up does not matter, since no fill is owed then. Four-state
-simulation starts it unknown, so the testbench sets it to a known value once at time zero, and
-two-state simulation starts it at random.
+Every control register resets, and so does every register that drives an output pin
+(``rsp_id``, ``rsp_write``, ``rsp_last``, ``miss_addr``, ``miss_id``, ``wb_addr`` and
+``wb_last`` included). Payload registers that are only read together with a valid flag have
+no reset, which leaves ``rsp_data`` and ``wb_data`` undefined until their first beat.
+
+The epoch is the one core register that a core reset alone does not clear, because it must
+differ across a core reset. It is cleared while the core reset and the register port reset
+are both asserted, as at power-up, and then flips as usual when the core reset ends, so it
+has a known value from power-up on. Its value is otherwise of no consequence, since no fill is
+owed at power-up.
 
 ==========  =============  ===========  =========  =======================
 Mode        ``test_mode``  ``scan_en``  BIST       Clocks
@@ -417,34 +469,40 @@ Floorplan
 ---------
 
 The slice's macros cover 11,958 um², 8 data macros of 16.72 x 84.0 um (1,404.5 um² each) and 2
-tag macros of 16.72 x 21.6 um (361.2 um² each). Its 20,000 cells at an average of about
-0.17 um² (scan flip-flops near 0.3 um², gates near 0.09 um²) add about 3,400 um². At 53%
-utilization, counted as cells, taps and macros over the core area, the core is
-(11,958 + 3,400) / 0.53 = 29,000 um², so about 170 x 170 um. The two rows of data macros are
-168 um tall, so the height cannot shrink below about 170 um whatever the cell area turns out to
-be, and the outline is fixed at RTL freeze from the measured cell area.
+tag macros of 16.72 x 21.6 um (361.2 um² each). Synthesis gives 19,853 cells, which take
+about 4,000 um² as placed, with scan flip-flops in place of the flip-flops and with taps.
+At 53% utilization, counted as cells, taps and macros over the core area, the core is
+(11,958 + 4,000) / 0.53 = 30,100 um², about 173 um square. The width is rounded up to the
+1.728 um step at which the vertical tracks and the sites repeat, with one more step on the east
+to keep the strap ends clear of the pins, and the height to whole rows, with one row inside the
+north and the south edge. That gives a die of 176.256 x 173.070 um. The two rows of data macros
+need 168.6 um of height, so the height cannot shrink below that whatever the cell area turns
+out to be.
 
 The data macros stand as two rows of four in the west half, in R0 or MY so that their M4 pins
-stay on vertical edges. Facing pairs share a 12 um channel, so a row is 4 x 16.72 + 2 x 12 =
-91 um wide. A data macro blocks M1 to M4, so everything that leaves a row eastward crosses the
-macros on M6. The channels therefore hold each pair's wrapper logic (BIST multiplexer, response
-analyzer), the write-data fan-out and the first stage of the way multiplexer, which leaves each
-row one 256-bit read bus, one 256-bit write bus and the controls, about 530 nets against about
-1,100 M6 tracks (R10). The tag macros and the pipeline take the east 79 um against the port
-edge. The slice has 1,346 ports, all on the east edge, which gives 0.126 um a pin over 170 um on
-M4 and M6. Slices in the east column are placed mirrored (MY) so that their ports face west.
+stay on vertical edges. Facing pairs share a 12 um channel, and the two middle macros stand
+0.5 um apart, so a row is 4 x 16.72 + 2 x 12 + 0.5 = 91.4 um wide. A data macro blocks M1 to
+M4, so everything that leaves a row eastward crosses the macros on M6. The channels therefore
+hold each pair's wrapper logic (BIST multiplexer, response analyzer), the write-data fan-out
+and the first stage of the way multiplexer, which leaves each row one 256-bit read bus, one
+256-bit write bus and the controls, about 530 nets against about 1,100 M6 tracks (R10). The tag
+macros and the pipeline take the east 85 um against the port edge. The slice has 1,346 ports,
+all on the east edge, which gives 0.129 um a pin over 173 um on M4 and M6. Slices in the east
+column are placed mirrored (MY) so that their ports face west.
 
 The top is about 1.5 times wider than tall. The slices stand in two columns of two, with a
-12 um channel between the north and the south slice of each column, so the top is
-2 x 170 + 12 = 352 um tall and, at 1.5 to 1, 528 um wide. That leaves a spine of
-528 - 2 x 170 = 188 um between the columns. The spine holds the top's logic (about 2,900 um²)
-and its eight macros (2,060 um²) on 66,200 um², so it is sized by the aspect ratio and by
-routing, not by area. It carries about 1,350 nets to each slice's port edge and the 1,321 pins.
-The fill staging buffer stands next to the fill pins and the write-back buffer next to the
-write-back pins. Every pin is on the south edge at the foot of the spine, in the order given in
-the integration notes. At three M5 tracks (0.144 um) a pin the row takes 190 um, so the pins
-either use two layers or a few pins stand under the slices' south-east and south-west corners.
-The core clock's trunk runs up the spine to the slices' ``clk`` pins on their port edges.
+plain channel of at most 12 um between the north and the south slice of each column. The slice
+corners stand on the 0.192 um step at which the M4 and M6 tracks repeat, which makes the
+channel 11.8 um, and one row inside the north and the south edge makes the top 358.830 um tall.
+At 1.5 to 1, rounded up to the 1.728 um step, it is 539.136 um wide. That leaves a spine of
+539.136 - 2 x 176.256 = 186.6 um between the columns. The spine holds the top's logic (31,715
+cells, about 5,300 um²) and its eight macros (2,060 um²) on about 67,000 um², so it is sized by
+the aspect ratio and by routing, not by area. It carries about 1,350 nets to each slice's port
+edge and the 1,320 pins. The fill staging buffer stands next to the fill pins and the
+write-back buffer next to the write-back pins. Every pin is on the south edge at the foot of
+the spine, in the order given in the integration notes. Along the 186.6 um foot a pin gets
+0.141 um, less than three M5 tracks (0.144 um), so the pins alternate between M5 and M7. The
+core clock's trunk runs up the spine to the slices' ``clk`` pins on their port edges.
 
 
 Power
@@ -509,9 +567,10 @@ between pin and port register must fit with its setup time and variation. The mi
 no budget in the specification. It goes to the same neighbour as the fill channel and takes the
 write-back channel's 400 ps. ``tap_tdo`` changes on the falling edge of ``tck``, so its path
 has 20 - 10 - 8 = 2 ns less uncertainty. Every input is registered at the pins and every output
-comes from a register, so each port path is one register and its wire. With a minimum external
-delay of zero, hold at the input registers needs the pin-to-register path to exceed the clock's
-insertion delay there by 8 ps.
+comes from a register, so each port path is one register and its wire. The valid, ready and
+``wb_done`` inputs, and the register port and TAP inputs, also pass the logic in front of the
+registers that they control. With a minimum external delay of zero, hold at the input
+registers needs the pin-to-register path to exceed the clock's insertion delay there by 8 ps.
 
 Inside, the tag read and the 25-bit compare of four ways share one cycle. The tag macro gives
 its data 218 ps after the clock in the typical Liberty, 240 ps with the 10% derate, which leaves
@@ -528,22 +587,42 @@ Size
 ----
 
 The specification estimates 20,000 cells a slice and 17,000 at the top, 37,000 unique and
-97,000 as placed. The miss-merge table is the largest block at the top (group address, state,
-four read slots and a 256-bit written-byte mask an entry, about 330 flip-flops), so
-``MERGE_DEPTH`` (planned 8, 4 to 16 accepted) is set after the first synthesis to come nearest
-17,000. Outstanding decompressions, and so miss bandwidth, follow it.
+97,000 as placed, and sets ``MERGE_DEPTH`` (planned 8, 4 to 16 accepted) after trial
+synthesis. Outstanding decompressions, and so miss bandwidth, follow the depth. Synthesis gives
+19,853 cells for the slice, as estimated. Trial synthesis of the top gave these
+counts, with the fill figure that the testbench measured at the depths it ran.
 
-=========  ==========  ===========  ====================  ===================
-Level      Cells       Macros       Macro inputs          Hold buffers, worst
-=========  ==========  ===========  ====================  ===================
-slice      20,000      10           1,250                 about 6,000
-top        17,000      8            1,144                 about 5,700
-=========  ==========  ===========  ====================  ===================
+===============  ==========  =====================================
+``MERGE_DEPTH``  Top cells   ``fill_cycles_per_group`` (limit 8.0)
+===============  ==========  =====================================
+4                26,382      13.5
+8                31,715      8.13 spread, 8.40 to one slice
+16               42,413
+===============  ==========  =====================================
+
+Depth 4 comes nearest the estimate, but four decompressions in flight cannot sustain a group
+every eight cycles, so the depth stays at 8 and the top is about 31,700 cells, not 17,000. Of
+its 11,250 flip-flops the written-byte masks of the miss-merge table hold 2,048 (256 an entry),
+the four up-channel receivers 2,776 (each a two-entry queue of 336-bit transfers) and the
+response merge 1,683, and these three are the largest parts of the top. The cache is then
+19,853 + 31,715 = 51,568 cells unique and 4 x 19,853 + 31,715 = 111,127 with the slice placed
+four times, before hold repair. The depth-8 fill figures were measured with reads spread over
+the four lines of their groups. An attached read is answered as its line passes in the install
+stream, so line 3 is answered six cycles after line 0, and an exact eight-cycle pipeline then
+measures 8 + 6/15 = 8.40 to one slice. The definition under Names removes that offset.
+
+=========  ==================  ======  ============  ===================
+Level      Cells, synthesized  Macros  Macro inputs  Hold buffers, worst
+=========  ==================  ======  ============  ===================
+slice      19,853              10      1,250         about 6,000
+top        31,715              8       1,144         about 5,700
+=========  ==================  ======  ============  ===================
 
 Every macro input has a 50 ps hold check, and hold repair on this kit took about five buffers an
 input when the macros' clock pins sat at the ends of the tree (R13). The macros' clock pins are
-therefore moved onto the register tree after clock-tree synthesis, and the run table reports
-the placed count beside the synthesized one. Counts leave out fill, tap and decap cells.
+therefore moved onto the register tree after clock-tree synthesis, and the layout check holds
+the slice's final utilization, hold buffers included, between 51% and 55%. Counts leave out
+fill, tap and decap cells.
 
 
 Names
@@ -570,9 +649,12 @@ Figure                      Limit     Measured
                                       unmasked write hits, spread over all slices and repeated to
                                       one slice
 ``hit_latency_cycles``      9         largest count from request accepted to first response beat
-                                      accepted, unloaded hit (7 by design)
-``fill_cycles_per_group``   8.0       at least 16 back-to-back read-allocated fills with clean
-                                      victims, the larger of all to one slice and spread
+                                      accepted, unloaded hit (7 or 8 by design)
+``fill_cycles_per_group``   8.0       16 back-to-back read misses, each to line 0 of a group that
+                                      it allocates with a clean victim, once all to one slice and
+                                      once spread over all slices. Each run gives the span from
+                                      the first to the last first response beat divided by 15,
+                                      and the figure is the larger of the two.
 ``bist_tck_cycles``         2,500     first TCK of the start instruction to the last result bit
 ==========================  ========  ===============================================================
 
@@ -599,15 +681,15 @@ liveness pass, and with three requests outstanding it had not finished after 15 
 
 The pipeline model (model/pipeline.m) takes one rule a clock cycle. It has two sets, two ways in
 one tag row, groups 0 to 2 in set 0 and group 3 in set 1, the tag rows, pseudo-LRU bits, data
-macros, forwarding register, eviction line buffer and two install slots, and exactly the stalls,
-squash and bypass given under Hit pipeline and Slice and top messages. The top answers a miss in
+macros, forwarding register, eviction line buffer and two install slots, and the stalls, issue
+rule and bypass given under Hit pipeline and Slice and top messages. The top answers a miss in
 the cycle after it takes it and takes one message a cycle, while fill time, gaps between install
 beats, commit time and ``rsp_ready`` are free. It checks read data, that a group is in at most
 one way, that an offered group is not held, that a clean line equals memory, that no data macro
 is used twice in a cycle and that no answer, beat or commit comes unexpected. With five
-requests in a run it explores 11,062,038 states without error in about 100 s, and the liveness
+requests in a run it explores 10,861,212 states without error in about 130 s, and the liveness
 pass, run with three requests because it is single-threaded, explores 197,172 states without
-error in about 20 s.
+error in about 25 s.
 
 =====  =======================  ===================================================================
 Fault  Rule removed             Counterexample
@@ -645,9 +727,9 @@ P2     drain before the         A lookup of group 3 misses and is held behind a 
        install's tag read       output when the offer for group 3 is taken. Its miss reaches the
                                 top after the GRANT and allocates a second entry, which is offered
                                 while the group is held.
-P3     squash                   A write hit to way 1 reads its row while the write hit to way 0
-                                ahead of it stalls. It keeps the row across the stall and writes
-                                it after the forwarding register has moved on, dropping way 0's
+P3     tag read only when the   A write hit to way 1 reads its row while the write hit to way 0
+       lookup stage will be     ahead of it stalls. It keeps the row across the stall and writes
+       free                     it after the forwarding register has moved on, dropping way 0's
                                 dirty bit.
 P4     set busy during install  A lookup of the set misses the group that is being installed and
                                 allocates a second entry for it.
@@ -662,8 +744,8 @@ Writing the models forced these decisions, all of them stated above.
 * The set is busy from the moment the offer is taken, so the drain before the tag read ends.
 * A miss waits for the slice's response output to be empty.
 * ``ins_commit`` waits for the merged writes' acknowledges as well as the attached reads' answers.
-* The dirty write has a fixed slot and the lookup behind a stall is squashed, so one forwarding
-  register is enough.
+* The dirty write has a fixed slot and a lookup reads its tags only when the stage ahead will
+  take it, so one forwarding register is enough.
 * The victim way is reserved in every set.
 * The top's own answers leave in the order in which they were made.
 
@@ -674,5 +756,10 @@ fill each as one event and the landing of a merged write as one step, reduces da
 number a line, and lets the two answer sources interleave freely, which is the response merge's
 worst case. The pipeline model reduces the top to the answer, offer, beat and commit timing
 that the slice sees, keeps one version a group instead of bytes, and has two install beats a
-group instead of eight. Neither has four read slots, eight write-back entries or a depth beyond
-two, and neither checks the order of decompression requests, which is free.
+group instead of eight. It is also stricter than the slice in three ways, which it therefore
+leaves unchecked. It has two install slots instead of three, it sends an install's beats only
+after the previous install's commit, and a second install on the same victim way waits for the
+first install's last beat before its read-out. The message model lets a write merge into an
+entry until its GRANT, where the top retries a write to an entry once it is offered. Neither
+model has four read slots, eight write-back entries or a depth beyond two, and neither checks
+the order of decompression requests, which is free.

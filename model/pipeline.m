@@ -14,7 +14,7 @@ const
   FAULT: 0;
   NO_FORWARDING: 1;
   NO_DRAIN: 2;
-  NO_SQUASH: 3;
+  READ_BEHIND_STALL: 3;
   NO_BUSY_SET: 4;
   HIT_DURING_INSTALL: 5;
 
@@ -485,7 +485,7 @@ begin
     endif;
   endif;
 
-  -- the tag read of the last edge reaches the compare stage, or is squashed
+  -- the tag read of the last edge enters the compare stage, which the read rule keeps free for it
   if read_valid then
     if read_parked then source := parked; else source := input; endif;
     if !compare.valid | compare_leaves then
@@ -525,21 +525,24 @@ begin
       read_valid := false;
       undefine read_parked;
       undefine read_row;
-    elsif FAULT != NO_SQUASH then
-      read_valid := false;
-      undefine read_parked;
-      undefine read_row;
+    else
+      assert FAULT = READ_BEHIND_STALL "tag row held across a stall";
     endif;
   elsif compare_leaves then
     undefine compare;
     compare.valid := false;
   endif;
 
-  -- a lookup reads its tags on a lookup edge
+  -- a lookup reads its tags on a lookup edge, and only when the compare stage is free for it
   if lookup_cycle & !read_valid then
     read_from_parked := parked.valid;
     if read_from_parked then source := parked; else source := input; endif;
-    start_read := source.valid & !set_busy(set_of(source.group)) & !(compare.valid & !compare.hit);
+    start_read := source.valid & !set_busy(set_of(source.group));
+    if FAULT = READ_BEHIND_STALL then
+      start_read := start_read & !(compare.valid & !compare.hit);
+    else
+      start_read := start_read & !compare.valid;
+    endif;
     if start_read then
       read_valid := true;
       read_parked := read_from_parked;
