@@ -36,6 +36,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
+      "+test=bist_fault +macro_fault=1",
       "+test=bist_refused",
       "+test=reset_core",
       "+test=reset_csr",

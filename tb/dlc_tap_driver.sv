@@ -15,8 +15,8 @@ module dlc_tap_driver
     int length;
     logic [511:0] tms;
     logic [511:0] tdi;
+    logic [511:0] shifting;
     int shift_from;
-    int shift_length;
   } operation_t;
 
   operation_t queue[$];
@@ -35,11 +35,13 @@ module dlc_tap_driver
   // the queue is polled on the falling edge, where the first TMS of an operation is driven
   initial forever begin
     operation_t next;
+    int kept;
     @(negedge tck);
     if (queue.size() == 0)
       continue;
     next = queue.pop_front();
     result = 0;
+    kept = 0;
     for (int i = 0; i < next.length; i++) begin
       if (i > 0)
         @(negedge tck);
@@ -50,8 +52,9 @@ module dlc_tap_driver
         first_edge_time = $realtime;
       if (i == next.shift_from - 1)
         capture_time = $realtime;
-      if (i >= next.shift_from && i < next.shift_from + next.shift_length) begin
-        result[i - next.shift_from] = tap_tdo;
+      if (next.shifting[i]) begin
+        result[kept] = tap_tdo;
+        kept++;
         last_bit_time = $realtime;
       end
       else if (tap_tdo !== 1'b0)
@@ -75,8 +78,8 @@ module dlc_tap_driver
     operation.length = 6;
     operation.tms = 6'b011111;
     operation.tdi = 0;
+    operation.shifting = 0;
     operation.shift_from = 0;
-    operation.shift_length = 0;
     run(operation, unused);
   endtask
 
@@ -86,8 +89,8 @@ module dlc_tap_driver
     operation.length = 1;
     operation.tms = tms;
     operation.tdi = 0;
+    operation.shifting = 0;
     operation.shift_from = 0;
-    operation.shift_length = 0;
     run(operation, unused);
   endtask
 
@@ -99,15 +102,62 @@ module dlc_tap_driver
     operation.length = head + length + 2;
     operation.tms = 0;
     operation.tdi = 0;
+    operation.shifting = 0;
     operation.tms[0] = 1;
     operation.tms[1] = instruction;
-    for (int i = 0; i < length; i++)
+    for (int i = 0; i < length; i++) begin
       operation.tdi[head + i] = value[i];
+      operation.shifting[head + i] = 1;
+    end
     operation.tms[head + length - 1] = 1;
     operation.tms[head + length] = 1;
     operation.shift_from = head;
-    operation.shift_length = length;
     run(operation, captured);
+  endtask
+
+  // As shift, but the shift leaves for Pause after bit pause_at - 1, waits there three TCKs and
+  // resumes through Exit2. After the last bit it passes Pause and Exit2 again on its way to Update.
+  task automatic shift_paused(input bit instruction, input int length, input int pause_at,
+                              input logic [511:0] value, output logic [511:0] captured);
+    operation_t operation;
+    int i;
+    operation.tms = 0;
+    operation.tdi = 0;
+    operation.shifting = 0;
+    operation.tms[0] = 1;
+    operation.tms[1] = instruction;
+    i = instruction ? 4 : 3;
+    operation.shift_from = i;
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      operation.tdi[i] = value[bit_index];
+      operation.shifting[i] = 1;
+      i++;
+      if (bit_index == pause_at - 1) begin
+        operation.tms[i - 1] = 1;
+        i += 3;
+        operation.tms[i] = 1;
+        i += 2;
+      end
+    end
+
+    // Exit1, Pause, Exit2, Update, then Run-Test/Idle
+    operation.tms[i - 1] = 1;
+    operation.tms[i + 1] = 1;
+    operation.tms[i + 2] = 1;
+    operation.length = i + 4;
+    run(operation, captured);
+  endtask
+
+  // Capture straight to Exit1 and Update, shifting nothing
+  task automatic capture_update(input bit instruction);
+    operation_t operation;
+    logic [511:0] unused;
+    operation.length = instruction ? 6 : 5;
+    operation.tms = instruction ? 6'b011011 : 5'b01101;
+    operation.tdi = 0;
+    operation.shifting = 0;
+    operation.shift_from = 0;
+    run(operation, unused);
   endtask
 
   task automatic shift_ir(input logic [3:0] value, output logic [3:0] captured);

@@ -293,6 +293,13 @@ module dlc_tb;
     if (bist_watch && (req_ready === 1'b1 || fill_ready === 1'b1))
       ready_seen.push_back($realtime);
 
+  // Stuck cells of the macro models with +macro_fault=1, for data, tag, staging and write-back
+  // macros in that order: rows of the macro and the rows of its cells stuck at 1 and at 0
+  int macro_fault = 0;
+  int fault_rows[4] = '{256, 128, 128, 64};
+  int stuck_one_row[4] = '{'h5A, 'h33, 'h21, 'h17};
+  int stuck_zero_row[4] = '{'h21, 'h2C, 'h0A, 'h05};
+
   // replacement state of every set as the specification gives it, for the workload's hits
   bit [31:0] way_group[4][32][4];
   bit way_valid[4][32][4];
@@ -345,6 +352,15 @@ module dlc_tb;
 
     static task tap_shift_dr(input int length, input logic [511:0] value, output logic [511:0] captured);
       u_tap.shift_dr(length, value, captured);
+    endtask
+
+    static task tap_shift_paused(input bit instruction, input int length, input int pause_at,
+                                 input logic [511:0] value, output logic [511:0] captured);
+      u_tap.shift_paused(instruction, length, pause_at, value, captured);
+    endtask
+
+    static task tap_capture_update(input bit instruction);
+      u_tap.capture_update(instruction);
     endtask
 
     // helpers
@@ -422,6 +438,21 @@ module dlc_tb;
         foreach (u_reference.open[order])
           note($sformatf("open: %s", u_reference.describe(order)));
       end
+    endtask
+
+    // Drains the requests and then waits for every decompression to be filled, because a
+    // write that allocates an entry is answered before its fill and keeps the entry until its
+    // install has committed.
+    static task settle(int limit = 5000);
+      int waited = 0;
+      drain();
+      while ((u_decomp.outstanding() > 0 || u_decomp.sending) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_decomp.outstanding() > 0 || u_decomp.sending)
+        fail($sformatf("%0d decompressions still unfilled after %0d cycles", u_decomp.outstanding(), limit));
+      cycles(100);
     endtask
 
     static task wait_requests(int count, int limit = 2000);
@@ -562,13 +593,15 @@ module dlc_tb;
     endfunction
 
     // the lowest invalid way, else the way that the pseudo-LRU bits name
-    static function void note_install(int slice, int set, int tag);
-      int victim = -1;
-      for (int way = 3; way >= 0; way--)
+    static function int victim_way(int slice, int set);
+      for (int way = 0; way < 4; way++)
         if (!way_valid[slice][set][way])
-          victim = way;
-      if (victim < 0)
-        victim = plru[slice][set][0] ? 2 + plru[slice][set][2] : plru[slice][set][1];
+          return way;
+      return plru[slice][set][0] ? 2 + plru[slice][set][2] : plru[slice][set][1];
+    endfunction
+
+    static function void note_install(int slice, int set, int tag);
+      int victim = victim_way(slice, set);
       way_group[slice][set][victim] = group_of(slice, set, tag);
       way_valid[slice][set][victim] = 1;
       plru_touch(slice, set, victim);
@@ -589,14 +622,15 @@ module dlc_tb;
     endfunction
 
     // Back-to-back read misses, each to its own set so that no lookup waits for an install of
-    // its set. Every victim is a valid clean group, because nothing has been written.
+    // its set. Every victim is a valid clean group, because nothing has been written. Each read
+    // is for line 0 of its group, so every answer leaves at the same point of its install.
     static task fill_phase(string name, bit one_slice, int tag, output real rate);
       int first;
       int earlier = u_decomp.requests_seen;
       for (int i = 0; i < 16; i++) begin
         int slice = one_slice ? 0 : i % 4;
         int set = one_slice ? i : i / 4;
-        int ticket = read(line_address(slice, set, tag, i % 4));
+        int ticket = read(line_address(slice, set, tag, 0));
         if (i == 0)
           first = ticket;
         note_install(slice, set, tag);
@@ -732,15 +766,53 @@ module dlc_tb;
       end while (!(until_running ? status[0] || status[1] : status[1]) && !status[3] && polls < limit);
     endtask
 
+    // Row of the first read that March C- finds wrong in a macro of the given depth with a cell
+    // stuck at 1 and one stuck at 0, or -1. Elements: up(w0), up(r0,w1), up(r1,w0),
+    // down(r0,w1), down(r1,w0), up(r0).
+    static function int march_first_fail(int rows, int one_row, int zero_row);
+      for (int element = 1; element < 6; element++)
+        for (int i = 0; i < rows; i++) begin
+          int row = (element == 3 || element == 4) ? rows - 1 - i : i;
+          bit read_expected = element == 2 || element == 4;
+          bit read_value = row == one_row ? 1'b1 : row == zero_row ? 1'b0 : read_expected;
+          if (read_value != read_expected)
+            return row;
+        end
+      return -1;
+    endfunction
+
+    // {fail, first_fail_addr} of macro k: all zero for good macros, else the first failing row of
+    // the stuck cells of the macro's kind
+    static function logic [8:0] expected_result(int k);
+      int kind;
+      int first;
+      if (!macro_fault)
+        return 9'd0;
+      if (k >= 44)
+        kind = 3;
+      else if (k >= 40)
+        kind = 2;
+      else if (k % 10 >= 8)
+        kind = 1;
+      else
+        kind = 0;
+      first = march_first_fail(fault_rows[kind], stuck_one_row[kind], stuck_zero_row[kind]);
+      if (first < 0)
+        return 9'd0;
+      return {1'b1, first[7:0]};
+    endfunction
+
     static task bist_results(output logic [431:0] results);
       logic [511:0] out;
       tap_load_ir(IR_BIST_RESULT);
       tap_shift_dr(432, 0, out);
       results = out[431:0];
-      for (int k = 0; k < 48; k++)
-        if (results[9 * k +: 9] !== 9'd0)
-          fail($sformatf("BIST result of macro %0d: fail %b, first failing address %0d", k, results[9 * k + 8],
-                         results[9 * k +: 8]));
+      for (int k = 0; k < 48; k++) begin
+        logic [8:0] expected = expected_result(k);
+        if (results[9 * k +: 9] !== expected)
+          fail($sformatf("BIST result of macro %0d: fail %b, first failing address %h, expected fail %b at %h", k,
+                         results[9 * k + 8], results[9 * k +: 8], expected[8], expected[7:0]));
+      end
     endtask
 
     static task test_bist();
@@ -748,6 +820,7 @@ module dlc_tb;
       logic [431:0] results;
       logic [431:0] again;
       logic [3:0] status;
+      realtime captured_at;
       realtime running_at = 0;
       realtime busy_until = 0;
       realtime start_time;
@@ -766,6 +839,32 @@ module dlc_tb;
       tap_shift_dr(9, 9'b0_1100_1101, out);
       if (out[8:0] !== 9'b1_1001_1010)
         fail($sformatf("an unused instruction did not act as BYPASS (%b)", out[8:0]));
+
+      // shifts that stop in Pause-IR and Pause-DR keep their bits
+      tap_shift_paused(1, 4, 2, IR_IDCODE, out);
+      if (out[3:0] !== 4'b0101)
+        fail($sformatf("IR capture value %b across Pause-IR, expected 0101", out[3:0]));
+      tap_shift_paused(0, 32, 13, 0, out);
+      if (out[31:0] !== IDCODE_VALUE)
+        fail($sformatf("IDCODE read %h across Pause-DR, expected %h", out[31:0], IDCODE_VALUE));
+      tap_load_ir(IR_BYPASS);
+      tap_shift_paused(0, 9, 4, 9'b0_1110_0101, out);
+      if (out[8:0] !== 9'b1_1100_1010)
+        fail($sformatf("BYPASS returned %b across Pause-DR", out[8:0]));
+
+      // Capture-IR straight to Update-IR loads the capture value 0101, which is no instruction
+      tap_capture_update(1);
+      tap_shift_dr(9, 9'b0_0011_0111, out);
+      if (out[8:0] !== 9'b0_0110_1110)
+        fail($sformatf("instruction 0101 did not act as BYPASS (%b)", out[8:0]));
+
+      // BIST_CTRL updated with its own captured value leaves the start request low
+      tap_load_ir(IR_BIST_CTRL);
+      tap_capture_update(0);
+      tap_load_ir(IR_BIST_STATUS);
+      read_bist_status(status, captured_at);
+      if (status !== 4'b0000)
+        fail($sformatf("BIST_STATUS %b after BIST_CTRL was updated without a shift, expected 0000", status));
 
       // start, then drop the request once running, which must not stop the run
       bist_window = 1;
@@ -804,6 +903,57 @@ module dlc_tb;
       for (int i = 0; i < 40; i++)
         void'(random_request());
       drain();
+    endtask
+
+    // BIST with stuck cells in every macro. Every result must report its failing row, STATUS and
+    // BIST_STATUS the failure, and a core reset must clear them.
+    static task test_bist_fault();
+      logic [431:0] results;
+      logic [431:0] again;
+      logic [511:0] out;
+      logic [3:0] status;
+      realtime running_at = 0;
+      realtime busy_until = 0;
+      realtime start_time;
+      realtime captured_at;
+      int polls = 0;
+      logic [31:0] value;
+
+      if (!macro_fault)
+        fail("the fault run needs +macro_fault=1 for the macro models");
+      tap_reset_to_idle();
+      bist_window = 1;
+      bist_watch = 1;
+      bist_start(start_time);
+      bist_poll(0, 400, status, running_at, busy_until, polls);
+      if (status !== 4'b0110)
+        fail($sformatf("BIST_STATUS after a run with failing macros %b, expected fail_any and done", status));
+      bist_results(results);
+      bist_watch = 0;
+      check_quiet_between(running_at, busy_until);
+      bist_results(again);
+      if (again !== results)
+        fail("BIST_RESULT changed after done");
+
+      wait_ready();
+      cycles(2);
+      bist_window = 0;
+      csr_read(REG_STATUS, value);
+      if (value !== 32'h0000000D)
+        fail($sformatf("STATUS after a run with failing macros %h, expected ready, bist_done and bist_fail", value));
+
+      // the start request is dropped first, so that the reset meets no request to refuse
+      tap_load_ir(IR_BIST_CTRL);
+      tap_shift_dr(1, 0, out);
+      core_reset();
+      wait_ready();
+      csr_read(REG_STATUS, value);
+      if (value !== 32'h00000001)
+        fail($sformatf("STATUS after a core reset %h, expected ready only", value));
+      tap_load_ir(IR_BIST_STATUS);
+      read_bist_status(status, captured_at);
+      if (status !== 4'b0000)
+        fail($sformatf("BIST_STATUS after a core reset %b, expected 0000", status));
     endtask
 
     // BIST start under traffic
@@ -913,7 +1063,9 @@ module dlc_tb;
       logic [31:0] first_count;
       logic [31:0] last_count;
       longint first_cycle;
-      int earlier = u_decomp.requests_seen;
+      int earlier;
+      settle();
+      earlier = u_decomp.requests_seen;
       u_decomp.hold = 1;
       for (int i = 0; i < MERGE_DEPTH; i++)
         void'(read(line_address(1 + i % 3, 10 + i, tag, 0)));
@@ -1136,6 +1288,7 @@ module dlc_tb;
       int expect_misses = 0;
       int expect_dropped = 0;
       int earlier;
+      longint released;
       bit [31:0] group;
 
       csr_expect(REG_ID, ID_VALUE, "ID");
@@ -1189,16 +1342,26 @@ module dlc_tb;
       expect_misses += 2;
       u_decomp.latency_min = 10;
 
-      // exactly one retry: the parked miss waits out retry_wait once, by then entries are free
+      // Exactly one retry. The parked miss in slice 0 reruns after the next install of its
+      // slice has written its tag, long before retry_wait (255) runs out, and an entry is then free.
+      settle();
       u_decomp.hold = 1;
+      u_decomp.in_order = 1;
       earlier = u_decomp.requests_seen;
       for (int i = 0; i < MERGE_DEPTH; i++)
-        void'(read(line_address(1 + i % 3, 12 + i, 61, 0)));
+        void'(read(line_address(i < 2 ? 0 : 1 + i % 3, 12 + i, 61, 0)));
       wait_requests(earlier + MERGE_DEPTH);
       void'(read(line_address(0, 3, 61, 0)));
       cycles(60);
       u_decomp.hold = 0;
+      released = cycle;
+      wait_requests(earlier + MERGE_DEPTH + 1, 400);
+      group = group_of(0, 3, 61);
+      if (u_decomp.request_cycle.exists(group) && u_decomp.request_cycle[group] - released > 150)
+        fail($sformatf("the parked miss was decompressed %0d cycles after the fills were released, not after the next install of its slice",
+                       u_decomp.request_cycle[group] - released));
       drain();
+      u_decomp.in_order = 0;
       expect_misses += MERGE_DEPTH + 1;
 
       // dropped fill beats: an entry that is not in use, then the wrong epoch for a waiting entry
@@ -1557,6 +1720,92 @@ module dlc_tb;
         fail($sformatf("a miss to another set waited %0d cycles for its decompression request during installs", delay));
     endtask
 
+    // At most two installs are in flight in one slice. While rsp_ready is held low no install
+    // can commit, because the answer of its allocating read is not taken, so of three misses to
+    // sets full of dirty groups only two may be granted and write their victims back before the
+    // release. Each round adds one more install ahead, so that the three rounds start the
+    // slice's installs at three different points of its own order.
+    static task case_installs_in_flight();
+      int written;
+      fresh_case("installs_in_flight");
+      u_decomp.in_order = 1;
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      for (int round = 0; round < 3; round++) begin
+        for (int set = 3 * round + 1; set <= 3 * round + 3; set++)
+          for (int tag = 70; tag < 74; tag++)
+            void'(write(line_address(0, set, tag, 0), 1));
+        void'(read(line_address(0, 20 + round, 70, 0)));
+        settle();
+        written = u_comp.groups_received;
+
+        u_arbiter.hold_response = 1;
+        for (int set = 3 * round + 1; set <= 3 * round + 3; set++)
+          void'(read(line_address(0, set, 80, 1)));
+        cycles(400);
+        if (u_comp.groups_received - written > 2)
+          fail($sformatf("installs in flight: %0d dirty victims of one slice written back while no install could commit",
+                         u_comp.groups_received - written));
+        u_arbiter.hold_response = 0;
+        drain();
+        cycles(100);
+        if (u_comp.groups_received - written != 3)
+          fail($sformatf("installs in flight: %0d of 3 dirty victims written back", u_comp.groups_received - written));
+      end
+    endtask
+
+    // Hits move the pseudo-LRU bits as installs do. Every set of every slice gets four groups and
+    // then a hit to one of them, so the next install must evict the group that the bits name and
+    // keep the other three.
+    static task case_plru_after_hits();
+      bit [31:0] evicted[4][32];
+      int earlier;
+      fresh_case("plru_after_hits");
+      foreach (way_valid[slice, set, way]) begin
+        way_valid[slice][set][way] = 0;
+        plru[slice][set] = 0;
+      end
+      for (int tag = 90; tag < 94; tag++) begin
+        for (int set = 0; set < 32; set++)
+          for (int slice = 0; slice < 4; slice++) begin
+            void'(read(line_address(slice, set, tag, 0)));
+            note_install(slice, set, tag);
+          end
+        drain();
+      end
+
+      for (int set = 0; set < 32; set++)
+        for (int slice = 0; slice < 4; slice++) begin
+          void'(read(line_address(slice, set, 90, 1)));
+          plru_touch(slice, set, 0);
+          evicted[slice][set] = way_group[slice][set][victim_way(slice, set)];
+        end
+      drain();
+      for (int set = 0; set < 32; set++)
+        for (int slice = 0; slice < 4; slice++) begin
+          void'(read(line_address(slice, set, 94, 0)));
+          note_install(slice, set, 94);
+        end
+      drain();
+
+      // the three kept groups hit, the evicted one misses
+      earlier = u_decomp.requests_seen;
+      for (int set = 0; set < 32; set++)
+        for (int slice = 0; slice < 4; slice++)
+          for (int tag = 90; tag < 94; tag++)
+            if (group_of(slice, set, tag) != evicted[slice][set])
+              void'(read(line_address(slice, set, tag, 2)));
+      drain();
+      if (u_decomp.requests_seen != earlier)
+        fail($sformatf("pseudo-LRU: %0d groups that should have stayed were evicted", u_decomp.requests_seen - earlier));
+      for (int set = 0; set < 32; set++)
+        for (int slice = 0; slice < 4; slice++)
+          void'(read({evicted[slice][set], 2'd3, 6'd0}));
+      drain();
+      if (u_decomp.requests_seen - earlier != 128)
+        fail($sformatf("pseudo-LRU: %0d of 128 groups that should have been evicted missed", u_decomp.requests_seen - earlier));
+    endtask
+
     static task test_directed();
       case_r1_tag_forward();
       case_r2_entry_stops_matching();
@@ -1568,6 +1817,8 @@ module dlc_tb;
       case_lookup_during_install();
       case_unreported_wb_done();
       case_victim_with_pending_hit();
+      case_installs_in_flight();
+      case_plru_after_hits();
     endtask
 
     // counterexamples of the protocol models, each replayed at the pins
@@ -1627,28 +1878,47 @@ module dlc_tb;
       drain();
     endtask
 
-    // A write comes to a group just as its offer is taken, at a sweep of delays after its fill;
-    // the group must install dirty, so the write comes back after the group is evicted (M5, M6).
+    // A write comes to a group just as its offer is taken, at a sweep of delays around the last
+    // beat of its fill (negative: before it). Fills of three other groups follow on the fill
+    // channel and keep the staging write port busy, so that the write can reach the top after
+    // the offer is taken. The group must install dirty, so the write comes back after the group
+    // is evicted (M5, M6).
     static task case_m5_m6_write_at_offer();
+      int earlier;
       fresh_case("m5_m6_write_at_offer");
+      u_decomp.in_order = 1;
       u_decomp.latency_min = 10;
       u_decomp.latency_max = 10;
-      for (int delay = 0; delay < 12; delay++) begin
-        bit [31:0] group = group_of(1, 16 + delay, 22);
-        void'(read(line_address(1, 16 + delay, 22, 0)));
-        while (!u_decomp.fill_done_cycle.exists(group))
-          @(posedge clk);
-        cycles(delay);
-        void'(write(line_address(1, 16 + delay, 22, 2), 1));
+      for (int delay = -6; delay < 12; delay++) begin
+        int set = 14 + delay;
+        bit [31:0] group = group_of(1, set, 22);
+        u_decomp.hold = 1;
+        earlier = u_decomp.requests_seen;
+        void'(read(line_address(1, set, 22, 0)));
+        wait_requests(earlier + 1);
+        for (int slice = 0; slice < 4; slice++)
+          if (slice != 1)
+            void'(read(line_address(slice, set, 22, 1)));
+        wait_requests(earlier + 4);
+        u_decomp.hold = 0;
+        if (delay < 0)
+          while (!(u_decomp.sending && u_decomp.current.group == group && u_decomp.sent_beats >= 8 + delay))
+            @(posedge clk);
+        else begin
+          while (!u_decomp.fill_done_cycle.exists(group))
+            @(posedge clk);
+          cycles(delay);
+        end
+        void'(write(line_address(1, set, 22, 2), 1));
         drain();
         for (int tag = 40; tag < 47; tag++)
-          void'(read(line_address(1, 16 + delay, tag, 0)));
+          void'(read(line_address(1, set, tag, 0)));
         drain();
         cycles(60);
         if (!u_comp.received_of.exists(group))
-          fail($sformatf("m5: group %h written at %0d cycles after its fill was evicted without a write-back",
+          fail($sformatf("m5: group %h written at %0d cycles from the end of its fill was evicted without a write-back",
                          group, delay));
-        void'(read(line_address(1, 16 + delay, 22, 2)));
+        void'(read(line_address(1, set, 22, 2)));
         drain();
       end
     endtask
@@ -1810,6 +2080,7 @@ module dlc_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("macro_fault=%d", macro_fault));
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d", test_name, seed));
     bench::quiet_neighbours();
@@ -1817,6 +2088,7 @@ module dlc_tb;
     case (test_name)
       "workload": bench::test_workload();
       "bist": bench::test_bist();
+      "bist_fault": bench::test_bist_fault();
       "bist_refused": bench::test_bist_refused();
       "reset_core": bench::test_reset_core();
       "reset_csr": bench::test_reset_csr();

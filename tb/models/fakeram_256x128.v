@@ -11,12 +11,33 @@ module fakeram_256x128 (
 
     reg [127:0] memory [0:255];
 
+    // Two stuck cells for the BIST fault run, present only with +macro_fault=1 so that every
+    // other run sees a good macro. The cell stuck at 1 lies above the one stuck at 0, so the
+    // first failing row also tells which march element found its cell.
+    localparam [7:0] STUCK_ONE_ROW  = 8'h5A;
+    localparam       STUCK_ONE_BIT  = 77;
+    localparam [7:0] STUCK_ZERO_ROW = 8'h21;
+    localparam       STUCK_ZERO_BIT = 12;
+
+    integer fault_plusarg;
+    reg     fault_on;
+
+    initial begin
+        fault_on = 1'b0;
+        if ($value$plusargs("macro_fault=%d", fault_plusarg))
+            fault_on = fault_plusarg != 0;
+    end
+
     always @(posedge clk) begin
         if (ce_in) begin
             if (we_in) begin
                 memory[addr_in] <= wd_in;
             end else begin
                 rd_out <= memory[addr_in];
+                if (fault_on && addr_in == STUCK_ONE_ROW)
+                    rd_out[STUCK_ONE_BIT] <= 1'b1;
+                if (fault_on && addr_in == STUCK_ZERO_ROW)
+                    rd_out[STUCK_ZERO_BIT] <= 1'b0;
             end
         end
     end

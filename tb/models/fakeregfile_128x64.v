@@ -14,6 +14,23 @@ module fakeregfile_128x64 (
 
     reg [63:0] memory [0:127];
 
+    // Two stuck cells for the BIST fault run, present only with +macro_fault=1 so that every
+    // other run sees a good macro. The cell stuck at 1 lies above the one stuck at 0, so the
+    // first failing row also tells which march element found its cell.
+    localparam [6:0] STUCK_ONE_ROW  = 7'h21;
+    localparam       STUCK_ONE_BIT  = 5;
+    localparam [6:0] STUCK_ZERO_ROW = 7'h0A;
+    localparam       STUCK_ZERO_BIT = 60;
+
+    integer fault_plusarg;
+    reg     fault_on;
+
+    initial begin
+        fault_on = 1'b0;
+        if ($value$plusargs("macro_fault=%d", fault_plusarg))
+            fault_on = fault_plusarg != 0;
+    end
+
     // Write port, one enable per bit
     always @(posedge wclk) begin
         if (wen_in) begin
@@ -25,6 +42,10 @@ module fakeregfile_128x64 (
     always @(posedge rclk) begin
         if (ren_in) begin
             rdata_out <= memory[raddr_in];
+            if (fault_on && raddr_in == STUCK_ONE_ROW)
+                rdata_out[STUCK_ONE_BIT] <= 1'b1;
+            if (fault_on && raddr_in == STUCK_ZERO_ROW)
+                rdata_out[STUCK_ZERO_BIT] <= 1'b0;
         end
     end
 
