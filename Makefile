@@ -17,11 +17,13 @@ SLICE_GLOBAL_DEF := build/dlc_slice/pnr/3_global/dlc_slice.def
 
 test: ci
 
-ci: bench-check synth slvt pnr-ci equiv-placed early check-layout check-scripts
+ci: bench-check synth slvt pnr-ci equiv-placed early check-layout check-scripts check-scripts-own own-scan-shift-bad
+
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 bench-check:
-	signoff run signoff/dlc_slice.toml --only lock,design,bench --out build/signoff_ci_slice
-	signoff run signoff/dlc_top.toml --only lock,design,bench --out build/signoff_ci_top
+	signoff run signoff/dlc_slice.toml --only $(CI_CHECKS) --out build/signoff_ci_slice
+	signoff run signoff/dlc_top.toml --only $(CI_CHECKS) --out build/signoff_ci_top
 
 early: pnr-ci build/dlc_top/synth/dlc_top.v
 	signoff run signoff/dlc_slice.toml --early $(SLICE_GLOBAL_DEF)
