@@ -314,7 +314,9 @@ start the install stream without waiting for that miss's answer. No miss of the 
 can be waiting, because step 2 read the tags only after every such miss had been answered.
 
 The order on the up channel carries most of the protocol's safety. The top processes each
-slice's messages in order, one message at a time. Because step 2 waits for every earlier lookup
+slice's messages in order. A read miss leaves the receiver's queue once the matcher takes it, so a
+GRANT or EVICT behind it is processed while the matcher answers the read; a write miss stays at
+the head until its answer. Because step 2 waits for every earlier lookup
 of the set, every miss to the offered group reaches the matcher before the GRANT, and the entry
 stops matching at the GRANT, so a later miss of the group allocates a new entry (R2). The same
 order puts an EVICT ahead of every later miss of the slice, so the write-back queue match sees
@@ -596,7 +598,7 @@ counts, with the fill figure that the testbench measured at the depths it ran.
 ``MERGE_DEPTH``  Top cells   ``fill_cycles_per_group`` (limit 8.0)
 ===============  ==========  =====================================
 4                26,382      13.5
-8                31,715      8.13 spread, 8.40 to one slice
+8                31,715      8.13 spread, 8.40 to one slice (first trial)
 16               42,413
 ===============  ==========  =====================================
 
@@ -609,7 +611,10 @@ response merge 1,683, and these three are the largest parts of the top. The cach
 four times, before hold repair. The depth-8 fill figures were measured with reads spread over
 the four lines of their groups. An attached read is answered as its line passes in the install
 stream, so line 3 is answered six cycles after line 0, and an exact eight-cycle pipeline then
-measures 8 + 6/15 = 8.40 to one slice. The definition under Names removes that offset.
+measures 8 + 6/15 = 8.40 to one slice. The definition under Names removes that offset. The
+spread figure then read 8.13, because a GRANT waited in its receiver's queue behind a read miss
+until the matcher answered the read. Letting a read miss leave the queue when the matcher takes
+it brought both figures to 8.00, and the top to 32,083 cells.
 
 =========  ==================  ======  ============  ===================
 Level      Cells, synthesized  Macros  Macro inputs  Hold buffers, worst

@@ -1,9 +1,9 @@
 // One receiver per slice takes that slice's up channel into a two-entry queue and works off its
-// head strictly in order. A miss record waits at the head for the matcher's answer, and the two
-// beats of an acknowledged write then wait for free cycles on the staging write port. A grant
-// goes to the install streamer, and an eviction claims a write-back queue entry with its first
-// transfer and writes its beats into the write-back buffer, so no later message of the slice can
-// pass it.
+// head strictly in order. A read miss leaves the queue when the matcher takes it, and a write
+// miss waits at the head for the answer, after which the two beats of an acknowledged write wait
+// for free cycles on the staging write port. A grant goes to the install streamer, and an
+// eviction claims a write-back queue entry with its first transfer and writes its beats into the
+// write-back buffer, so no later message of the slice can pass it.
 module dlc_up_receiver #(
     parameter [1:0] SLICE = 2'd0,
     parameter ENTRY_BITS = 3
@@ -58,6 +58,7 @@ module dlc_up_receiver #(
     reg              write_ptr;
     reg  [1:0]       count;
     reg              matching;
+    reg              matching_write;
     reg              drop_next;
     reg              write_active;
     reg  [ENTRY_BITS-1:0] write_entry;
@@ -78,7 +79,9 @@ module dlc_up_receiver #(
     wire [3:0]       head_entry;
     wire             head_last;
     wire             head_is_miss;
+    wire             pop_taken;
     wire             pop_answer;
+    wire             answer_write;
 
     // queue
     assign push = up_valid & up_ready;
@@ -143,9 +146,14 @@ module dlc_up_receiver #(
     assign miss_line = head_line;
     assign miss_id = head_id;
 
-    // A retried write leaves its second beat behind, and an acknowledged one
-    // keeps both beats until they are in staging.
-    assign pop_answer = answer_valid & (answer_retry | ~miss_write);
+    // A taken read leaves the queue at once, because the matcher holds it in its own registers, so a
+    // grant behind it (always for another set) reaches the install streamer without waiting for the
+    // answer. The answer then goes by the kind that was taken, and kind bit 0 marks a write.
+    // A retried write leaves its second beat behind, and an acknowledged one keeps both beats until
+    // they are in staging.
+    assign pop_taken = miss_taken & ~head_kind[0];
+    assign answer_write = answer_valid & matching_write;
+    assign pop_answer = answer_write & answer_retry;
 
     // grant
     assign grant_request = head_valid & ~drop_next & ~write_active & (head_kind == GRANT);
@@ -162,26 +170,28 @@ module dlc_up_receiver #(
     assign evict_first = ~evict_active;
     assign evict_group = {head_tag, head_set, SLICE};
 
-    assign pop = pop_answer | grant_taken | write_taken | evict_taken | (head_valid & drop_next);
+    assign pop = pop_taken | pop_answer | grant_taken | write_taken | evict_taken | (head_valid & drop_next);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             matching <= 1'b0;
+            matching_write <= 1'b0;
             drop_next <= 1'b0;
             write_active <= 1'b0;
             evict_active <= 1'b0;
         end else begin
             if (miss_taken) begin
                 matching <= 1'b1;
+                matching_write <= head_kind[0];
             end else if (answer_valid) begin
                 matching <= 1'b0;
             end
-            if (answer_valid & answer_retry & miss_write) begin
+            if (answer_write & answer_retry) begin
                 drop_next <= 1'b1;
             end else if (head_valid) begin
                 drop_next <= 1'b0;
             end
-            if (answer_valid & ~answer_retry & miss_write) begin
+            if (answer_write & ~answer_retry) begin
                 write_active <= 1'b1;
             end else if (write_taken & head_last) begin
                 write_active <= 1'b0;
@@ -193,7 +203,7 @@ module dlc_up_receiver #(
     end
 
     always @(posedge clk) begin
-        if (answer_valid & ~answer_retry & miss_write) begin
+        if (answer_write & ~answer_retry) begin
             write_entry <= answer_entry;
             write_line <= head_line;
             write_id_held <= head_id;
