@@ -722,6 +722,14 @@ module dlc_tb;
       $display("FIGURE hit_cycles_per_line %.3f", hit_spread > hit_one ? hit_spread : hit_one);
       $display("FIGURE hit_latency_cycles %0d", latency > write_latency ? latency : write_latency);
       $display("FIGURE fill_cycles_per_group %.3f", fill_spread > fill_one ? fill_spread : fill_one);
+
+      // the specification's limits
+      if (hit_spread > 2.0 || hit_one > 2.0)
+        fail($sformatf("hit rate %.3f cycles per line over all slices, %.3f to one slice, limit 2.0", hit_spread, hit_one));
+      if (latency > 9 || write_latency > 9)
+        fail($sformatf("unloaded hit latency %0d cycles for a read, %0d for a write, limit 9", latency, write_latency));
+      if (fill_spread > 8.0 || fill_one > 8.0)
+        fail($sformatf("fill rate %.3f cycles per group over all slices, %.3f to one slice, limit 8.0", fill_spread, fill_one));
     endtask
 
     // BIST through the TAP
@@ -916,6 +924,7 @@ module dlc_tb;
       realtime busy_until = 0;
       realtime start_time;
       realtime captured_at;
+      realtime reset_end;
       int polls = 0;
       logic [31:0] value;
 
@@ -945,7 +954,28 @@ module dlc_tb;
       // the start request is dropped first, so that the reset meets no request to refuse
       tap_load_ir(IR_BIST_CTRL);
       tap_shift_dr(1, 0, out);
-      core_reset();
+
+      // The results must be clear from the end of a core reset. The reset is held for four
+      // cycles and starts just after a TCK edge, so that the first capture after it comes while
+      // the TAP still sees BIST done and takes the results as they stand.
+      tap_load_ir(IR_BIST_RESULT);
+      @(posedge tck);
+      fork
+        tap_shift_dr(432, 0, out);
+        begin
+          #20.0;
+          core_reset(4);
+          reset_end = $realtime;
+        end
+      join
+      if (u_tap.capture_time <= reset_end)
+        fail($sformatf("BIST_RESULT was captured at %0t ns, before the core reset ended at %0t ns",
+                       u_tap.capture_time, reset_end));
+      for (int k = 0; k < 48; k++)
+        if (out[9 * k +: 9] !== 9'd0)
+          fail($sformatf("BIST result of macro %0d after a core reset: fail %b, first failing address %h, expected zero",
+                         k, out[9 * k + 8], out[9 * k +: 8]));
+
       wait_ready();
       csr_read(REG_STATUS, value);
       if (value !== 32'h00000001)
@@ -1806,6 +1836,95 @@ module dlc_tb;
         fail($sformatf("pseudo-LRU: %0d of 128 groups that should have been evicted missed", u_decomp.requests_seen - earlier));
     endtask
 
+    // The pseudo-LRU bits name way 0, which holds a dirty group, while way 2 of the same tag row
+    // holds a clean one. The next miss of the set must evict the dirty group and write it back
+    // with its data, and keep the other three. Each group is read alone, so that the groups
+    // fill the ways in order.
+    static task case_dirty_victim_choice();
+      bit [31:0] dirty_group = group_of(2, 14, 41);
+      int touch_order[3] = '{43, 42, 44};
+      int earlier;
+      fresh_case("dirty_victim_choice");
+      for (int tag = 41; tag < 45; tag++) begin
+        void'(read(line_address(2, 14, tag, 0)));
+        drain();
+      end
+
+      // write way 0, then touch ways 2, 1 and 3
+      void'(write(line_address(2, 14, 41, 1), 1));
+      drain();
+      foreach (touch_order[i]) begin
+        void'(read(line_address(2, 14, touch_order[i], 1)));
+        drain();
+      end
+
+      earlier = u_comp.groups_received;
+      void'(read(line_address(2, 14, 45, 0)));
+      drain();
+      cycles(100);
+      if (u_comp.groups_received - earlier != 1 || !u_comp.received_of.exists(dirty_group))
+        fail($sformatf("dirty victim: %0d groups written back, expected group %h alone",
+                       u_comp.groups_received - earlier, dirty_group));
+      else
+        for (int b = 0; b < 8; b++)
+          if (u_comp.written_beat(dirty_group, b[2:0]) !== expected_read(dirty_group, b[2:0]))
+            fail($sformatf("dirty victim: write-back of group %h beat %0d holds %h, expected %h", dirty_group, b,
+                           u_comp.written_beat(dirty_group, b[2:0]), expected_read(dirty_group, b[2:0])));
+
+      earlier = u_decomp.requests_seen;
+      for (int tag = 42; tag < 46; tag++)
+        void'(read(line_address(2, 14, tag, 3)));
+      drain();
+      if (u_decomp.requests_seen != earlier)
+        fail("dirty victim: a group other than the victim was evicted");
+      void'(read(line_address(2, 14, 41, 1)));
+      drain();
+    endtask
+
+    // A parked request reruns every retry_wait cycles while an install of another set of its
+    // slice waits for its grant. Three installs of slice 0 are held by rsp_ready, so the third
+    // is taken into the slice's last slot and cannot be granted, and further misses fill the
+    // merge table so that a read of slice 0 is retried.
+    static task case_retry_beside_install();
+      logic [31:0] first_count;
+      logic [31:0] last_count;
+      longint first_cycle;
+      int retries;
+      int earlier;
+      localparam int WINDOW = 640;
+      fresh_case("retry_beside_install");
+      u_decomp.in_order = 1;
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      u_arbiter.hold_response = 1;
+      earlier = u_decomp.requests_seen;
+      for (int set = 1; set <= 3; set++)
+        void'(read(line_address(0, set, 50, 0)));
+      wait_requests(earlier + 3);
+      while (!u_decomp.fill_done_cycle.exists(group_of(0, 3, 50)))
+        @(posedge clk);
+
+      u_decomp.hold = 1;
+      for (int i = 0; i < MERGE_DEPTH - 3; i++)
+        void'(read(line_address(1 + i % 3, 20 + i, 50, 0)));
+      wait_requests(earlier + MERGE_DEPTH);
+      void'(read(line_address(0, 10, 50, 0)));
+      cycles(100);
+      csr_read(REG_RETRIES, first_count);
+      first_cycle = cycle;
+      cycles(WINDOW);
+      csr_read(REG_RETRIES, last_count);
+      retries = last_count - first_count;
+      note($sformatf("retry beside install: %0d retries in %0d cycles with retry_wait %0d", retries,
+                     cycle - first_cycle, CONFIG_RESET));
+      if (retries < WINDOW / (int'(CONFIG_RESET) + 40) - 2)
+        fail($sformatf("retry beside install: %0d retries in %0d cycles, expected one every %0d cycles", retries,
+                       cycle - first_cycle, CONFIG_RESET));
+      u_decomp.hold = 0;
+      u_arbiter.hold_response = 0;
+      drain();
+    endtask
+
     static task test_directed();
       case_r1_tag_forward();
       case_r2_entry_stops_matching();
@@ -1819,6 +1938,8 @@ module dlc_tb;
       case_victim_with_pending_hit();
       case_installs_in_flight();
       case_plru_after_hits();
+      case_dirty_victim_choice();
+      case_retry_beside_install();
     endtask
 
     // counterexamples of the protocol models, each replayed at the pins
