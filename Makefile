@@ -58,14 +58,14 @@ check-scripts:
 
 place: pnr-placed
 
-signoff: synth pnr-placed
-	signoff run signoff/dlc_slice.toml
-	signoff run signoff/dlc_top.toml
-	tclsh scripts/slvt_share.tcl 25 build/dlc_slice/final.def
-	tclsh scripts/slvt_share.tcl 25 build/dlc_top/final.def
-	LEVEL=dlc_slice DEF=build/dlc_slice/final.def openroad -exit -no_init -no_splash scripts/check_layout.tcl
-	LEVEL=dlc_top DEF=build/dlc_top/final.def SLICE_LEF=$(SLICE_LEF) SLICE_CHAINS=$(SLICE_CHAINS) \
-	    openroad -exit -no_init -no_splash scripts/check_layout.tcl
+# Every level from synthesis to GDS, the whole sign-off of the slice and then the top, and the own checks on
+# the final layouts; every step runs, and any failure fails the target.
+signoff: synth pnr-final
+	status=0; \
+	signoff run signoff/dlc_slice.toml || status=1; \
+	signoff run signoff/dlc_top.toml || status=1; \
+	$(MAKE) -k own-checks own-bist-fault CHECK_STAGE=final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/dlc_slice build/dlc_top build/signoff build/signoff_ci_slice build/signoff_ci_top
