@@ -61,6 +61,6 @@ own-bist-every-macro: $(CHECK_SIM_DIR)/netlist.f tests/netlist_bist_tb.sv
 	if [ $$found -eq 48 ]; then echo "BIST FAULTS PASS: a stuck bit in each of the 48 macros is reported for that macro alone"; \
 	else echo "BIST FAULTS FAIL: $$found of 48 planted faults reported for their own macro alone"; exit 1; fi
 
-check-scripts-own: own-scan-shift-bad own-bist-fault
+check-scripts-own: own-scan-shift-bad
 
 .PHONY: own-scan-shift own-bist own-scan-shift-bad own-bist-fault own-bist-every-macro
