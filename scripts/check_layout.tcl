@@ -535,9 +535,9 @@ proc element_text {element} {
     return $name
 }
 
-# Slice number of an instance of the top's slice array
+# Slice number of a slice instance (u_slice0 to u_slice3)
 proc slice_number {name} {
-    if {[regexp {g_slice\\?\[(\d+)\\?\]} $name -> number]} {
+    if {[regexp {^u_slice(\d+)$} $name -> number]} {
         return $number
     }
     return -1
@@ -550,7 +550,7 @@ foreach inst $cells {
     }
 }
 if {$scan_flops == 0} {
-    puts "SKIP chains       no scan flip-flops yet"
+    verdict chains 0 "no scan flip-flops: the layout has no chains"
 } else {
     set count [dict get $target chains]
     set definitions {}

@@ -49,9 +49,9 @@ module dlc_top (
     output [15:0]  scan_out
 );
 
-    dlc_slice \g_slice[0].u_slice  (.clk(clk));
-    dlc_slice \g_slice[1].u_slice  (.clk(clk));
-    dlc_slice \g_slice[2].u_slice  (.clk(clk));
-    dlc_slice \g_slice[3].u_slice  (.clk(clk));
+    dlc_slice u_slice0 (.clk(clk));
+    dlc_slice u_slice1 (.clk(clk));
+    dlc_slice u_slice2 (.clk(clk));
+    dlc_slice u_slice3 (.clk(clk));
 
 endmodule

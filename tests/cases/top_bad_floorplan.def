@@ -7,10 +7,10 @@ DESIGN dlc_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 540000 360000 ) ;
 COMPONENTS 7 ;
-    - g_slice\[0\].u_slice dlc_slice + FIXED ( 0 0 ) N ;
-    - g_slice\[1\].u_slice dlc_slice + FIXED ( 0 190000 ) N ;
-    - g_slice\[2\].u_slice dlc_slice + FIXED ( 370000 0 ) FN ;
-    - g_slice\[3\].u_slice dlc_slice + FIXED ( 370000 180000 ) FN ;
+    - u_slice0 dlc_slice + FIXED ( 0 0 ) N ;
+    - u_slice1 dlc_slice + FIXED ( 0 190000 ) N ;
+    - u_slice2 dlc_slice + FIXED ( 370000 0 ) FN ;
+    - u_slice3 dlc_slice + FIXED ( 370000 180000 ) FN ;
     - chain0_flop SDFHx1_ASAP7_75t_R + PLACED ( 200000 2160 ) N ;
     - chain0_lockup DLLx1_ASAP7_75t_R + PLACED ( 204000 2160 ) N ;
     - chain1_flop SDFHx1_ASAP7_75t_R + PLACED ( 200000 6480 ) N ;
@@ -40,15 +40,15 @@ PINS 11 ;
       + PORT + LAYER M5 ( -12 0 ) ( 12 24 ) + PLACED ( 210000 0 ) N ;
 END PINS
 NETS 13 ;
-    - clk ( PIN clk ) ( chain0_flop CLK ) ( chain0_lockup CLK ) ( chain1_flop CLK ) ( g_slice\[0\].u_slice clk )
-      ( g_slice\[1\].u_slice clk ) ( g_slice\[2\].u_slice clk ) ( g_slice\[3\].u_slice clk ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( chain0_flop CLK ) ( chain0_lockup CLK ) ( chain1_flop CLK ) ( u_slice0 clk )
+      ( u_slice1 clk ) ( u_slice2 clk ) ( u_slice3 clk ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain0_flop SI ) + USE SIGNAL ;
     - chain0_a ( chain0_flop QN ) ( chain0_lockup D ) + USE SIGNAL ;
-    - chain0_b ( chain0_lockup Q ) ( g_slice\[1\].u_slice scan_in[0] ) + USE SIGNAL ;
-    - scan_out[0] ( g_slice\[1\].u_slice scan_out[0] ) ( PIN scan_out[0] ) + USE SIGNAL ;
+    - chain0_b ( chain0_lockup Q ) ( u_slice1 scan_in[0] ) + USE SIGNAL ;
+    - scan_out[0] ( u_slice1 scan_out[0] ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( chain1_flop SI ) + USE SIGNAL ;
-    - chain1_a ( chain1_flop QN ) ( g_slice\[0\].u_slice scan_in[1] ) + USE SIGNAL ;
-    - scan_out[1] ( g_slice\[0\].u_slice scan_out[1] ) ( PIN scan_out[1] ) + USE SIGNAL ;
+    - chain1_a ( chain1_flop QN ) ( u_slice0 scan_in[1] ) + USE SIGNAL ;
+    - scan_out[1] ( u_slice0 scan_out[1] ) ( PIN scan_out[1] ) + USE SIGNAL ;
     - req_valid ( PIN req_valid ) + USE SIGNAL ;
     - req_addr[0] ( PIN req_addr[0] ) + USE SIGNAL ;
     - req_addr[1] ( PIN req_addr[1] ) + USE SIGNAL ;
