@@ -407,7 +407,9 @@ proc centroid {pins} {
 }
 
 # One level of buffers: each group of pins moves onto a new net driven by a
-# buffer at the group's centre.  Returns the buffers' inputs.
+# buffer at the group's centre.  The net's name differs from the buffer's,
+# since a Verilog module holds both in one name space.  Returns the buffers'
+# inputs.
 proc buffer_pin_groups {groups cell prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
@@ -416,7 +418,7 @@ proc buffer_pin_groups {groups cell prefix} {
     foreach group $groups {
         set name ${prefix}_$index
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         foreach pin $group {
             $pin disconnect
             $pin connect $net

@@ -47,8 +47,13 @@ set site_width 0.054
 set data_width 16.72
 set macro_channel 12.0
 
+# The two middle memories stand back to back.  Snapped to the sites they
+# would leave a 28 nm slit between their M4 obstructions, which the router
+# marks as a spacing fault, so they stand half a micron apart instead.
+set back_gap 0.5
 set column_x [list 0.0]
-foreach step [list [expr {$data_width + $macro_channel}] $data_width [expr {$data_width + $macro_channel}]] {
+foreach step [list [expr {$data_width + $macro_channel}] [expr {$data_width + $back_gap}] \
+        [expr {$data_width + $macro_channel}]] {
     lappend column_x [snap_up [expr {[lindex $column_x end] + $step}] $site_width]
 }
 set column_orient {MY R0 MY R0}
@@ -70,14 +75,17 @@ set data_east [expr {[lindex $column_x 3] + $data_width}]
 
 # Tag memories
 # Stacked at mid-height halfway between the data memories and the port edge,
-# pins to the east where the lookup registers are.
+# pins to the east where the lookup registers are.  Stacked edge to edge,
+# their pins at the seam came closer than the M4 spacing, so a gap inside
+# the rows' halo separates them.
 set tag_width 16.72
 set tag_height 21.6
+set tag_gap 0.96
 set tag_x [snap [expr {($data_east + $core_width - $tag_width) / 2}] $site_width]
-set tag_y [snap [expr {$height / 2 - $tag_height}] $m4_pitch]
+set tag_y [snap [expr {$height / 2 - $tag_height - $tag_gap / 2}] $m4_pitch]
 foreach name [lsort -dictionary [macro_instances fakeram7_128x64]] offset {0 1} {
     place_macro -macro_name $name -exact -orientation MY \
-        -location [list $tag_x [expr {$tag_y + $offset * $tag_height}]]
+        -location [list $tag_x [expr {$tag_y + $offset * ($tag_height + $tag_gap)}]]
 }
 
 check_macros $allowed_orients

@@ -36,7 +36,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Slices
 # Taken in name order: slices 0 and 1 in the west column, 2 and 3 mirrored
 # in the east column, so that every port edge faces the spine.
-set slice_x [list 0.0 0.0 $spine_x1 $spine_x1]
+# A mirrored slice's pins fall between the top's M5 tracks where the slice
+# stands on the spine's edge, and the vias onto them then reach into the
+# slice's obstruction.  The east column moves 22 nm west, which centres its
+# pins on the M5 and M7 tracks as the west column's are.
+set mirror_shift 0.022
+set slice_x [list 0.0 0.0 [expr {$spine_x1 - $mirror_shift}] [expr {$spine_x1 - $mirror_shift}]]
 set slice_y [list $south_y $north_y $south_y $north_y]
 set slice_orient {R0 R0 MY MY}
 foreach name [lsort -dictionary [macro_instances dlc_slice]] x $slice_x y $slice_y orient $slice_orient {

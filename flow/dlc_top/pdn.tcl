@@ -66,8 +66,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Slices
 # Their supply pins are the M7 straps of their own grid; the top's M8 straps
-# cross them and drop vias onto each.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells dlc_slice
+# cross them and drop vias onto each.  The spine's M5 and M6 straps stop a
+# micron short of the slices: ending at the slices' edge they touched the
+# wires into the slices' pins there.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells dlc_slice -halo {1.0 0.0 1.0 0.0}
 add_pdn_connect -grid slices -layers {M7 M8}
 
 # Spine memories

@@ -1,0 +1,246 @@
+# Clock tree helpers shared by both levels
+
+# Takes the clock pins of the given macros off their nets before the tree is
+# built, so that the tree builder does not give them a tree of their own.
+# Returns {instance pin net} for each.
+proc detach_clock_pins {cells pins} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $cells [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        foreach pin $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lappend detached [list $inst $pin [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+    return $detached
+}
+
+proc is_buffer_master {master} {
+    return [string match BUF* [$master getName]]
+}
+
+# Nets of the tree below a net that reach registers through buffers alone,
+# with their driver, as {net driver_inst}.  Nets behind clock gates are left
+# out, so a macro never lands on a gated branch.
+proc register_leaf_nets {root} {
+    set leaves {}
+    set work [list $root]
+    while {[llength $work] > 0} {
+        set net [lindex $work 0]
+        set work [lrange $work 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[is_buffer_master $master]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend work $out
+                }
+            } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+                incr registers
+            }
+        }
+        if {$registers > 0} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver ne ""} {
+                lappend leaves [list $net $driver]
+            }
+        }
+    }
+    return $leaves
+}
+
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Gives each detached macro clock pin a buffer of its own beside the pin,
+# fed from a net of the register tree that its own net now roots: the net
+# that feeds the nearest leaf buffer, or one level further up for each lift.
+# The macro is then clocked about as deep as the registers around it, or a
+# buffer earlier, rather than far ahead of them on a branch of its own or
+# behind them as one more heavy load on a leaf.  Returns {pin net} pairs.
+proc attach_clock_pins {detached cell {lift 0}} {
+    set attached {}
+    set leaves_of {}
+    foreach item $detached {
+        lassign $item inst pin root
+        set key [$root getName]
+        if {![dict exists $leaves_of $key]} {
+            dict set leaves_of $key [register_leaf_nets $root]
+        }
+        set iterm [$inst findITerm $pin]
+        set at [iterm_center $iterm]
+        set best ""
+        foreach leaf [dict get $leaves_of $key] {
+            lassign $leaf net driver
+            if {![is_buffer_master [$driver getMaster]]} {
+                continue
+            }
+            set length [distance $at [inst_center $driver]]
+            if {$best eq "" || $length < [lindex $best 0]} {
+                set best [list $length $driver]
+            }
+        }
+        set feed $root
+        if {$best ne ""} {
+            set feed [[[lindex $best 1] findITerm A] getNet]
+            for {set level 0} {$level < $lift} {incr level} {
+                set driver [tree_driver $feed]
+                if {$driver eq "" || ![is_buffer_master [$driver getMaster]]} {
+                    break
+                }
+                set feed [[$driver findITerm A] getNet]
+            }
+        }
+        $iterm connect $feed
+        set name [$inst getName]/$pin
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+            -location [list [ord::dbu_to_microns [lindex $at 0]] [ord::dbu_to_microns [lindex $at 1]]] \
+            -buffer_name clkbuf_macro -net_name clknet_macro]
+        lappend attached [list $name [$feed getName]]
+    }
+    return $attached
+}
+
+# Latency at every register and macro clock pin of a clock in one scene, as
+# {min mean max count}, from the pins' early and late arrivals.
+proc clock_pin_latency {clock scene {macros 0}} {
+    set values {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set is_macro [get_property [get_cells -of_objects $pin] is_macro]
+        if {$is_macro != $macros} {
+            continue
+        }
+        set text ""
+        tee -quiet -variable text [list report_arrival -scene $scene -digits 2 $pin]
+        if {[regexp {\(clock \w+\)\s+r\s+(-?[\d.]+):(-?[\d.]+)} $text -> early late]
+            || [regexp {r\s+(-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+            lappend values [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {[llength $values] == 0} {
+        return {}
+    }
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] \
+        [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# The scan enable tree of the placement stage hangs its trunk buffers on the
+# port's own net across the whole block, which is far past the slew limit.
+# A root buffer at the port and a level of branch buffers, each at the centre
+# of a patch of trunk buffers, take that net apart.  Returns the counts.
+proc root_scan_enable {fanout} {
+    set net [port_net scan_en]
+    $net setDoNotTouch 0
+    set trunks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend trunks $iterm
+            [$iterm getInst] setDoNotTouch 0
+        }
+    }
+    set branches [buffer_pin_groups [bisect_pins $trunks $fanout] BUFx12f_ASAP7_75t_R scan_en_branch]
+    set root_net [odb::dbNet_create [ord::get_db_block] scan_en_root_net]
+    foreach pin $branches {
+        $pin connect $root_net
+    }
+    set root [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] scan_en_root]
+    [$root findITerm A] connect $net
+    [$root findITerm Y] connect $root_net
+    set port [[[ord::get_db_block] findBTerm scan_en] getBBox]
+    $root setLocation [$port xMin] [$port yMin]
+    $root setPlacementStatus PLACED
+
+    foreach buffer [concat [list $root] [lmap pin [concat $branches $trunks] {$pin getInst}]] {
+        $buffer setDoNotTouch 1
+        [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    }
+    $net setDoNotTouch 1
+    return [list [llength $trunks] [llength $branches]]
+}
+
+proc is_repeater {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match BUF* $name] || [string match INV* $name]}]
+}
+
+# Every port that switches gets a buffer of its own at the pin, where
+# placement left its register or gate straight on the port's net.  The port
+# keeps its net, which bears its name in the netlist, and the cells move to
+# a new one behind the buffer.  Clock ports are left to the tree.  Returns
+# the count.
+proc buffer_bare_ports {cell skip} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [lsearch -exact $skip [$bterm getName]] >= 0} {
+            continue
+        }
+        set bare 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+            if {![is_repeater [$iterm getInst]]} {
+                set bare 1
+            }
+        }
+        if {!$bare || [llength [$net getITerms]] == 0} {
+            continue
+        }
+        set name port_buffer_$added
+        set buffer [odb::dbInst_create $block $master $name]
+        set inner [odb::dbNet_create $block ${name}_net]
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            $iterm disconnect
+            [$inst findITerm $pin] connect $inner
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        set box [$bterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    return $added
+}

@@ -1,0 +1,188 @@
+# Timing scenes from the clock tree on: the functional and shift modes, each at SS and FF
+
+# Capture and BIST time as the functional mode does, because test_mode has no
+# function and BIST runs on the functional clock.  Shift leaves scan_en free,
+# so its scenes time the chains' hold, which the functional mode holds off.
+set scene_modes {func shift}
+set scene_corners {ss SS ff FF}
+
+proc corner_liberty {corner} {
+    global platform macro_cells
+
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$stamp.lib.gz
+        }
+        lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach cell $macro_cells {
+        lappend files $platform/lib/NLDM/$cell.lib
+    }
+    return $files
+}
+
+# The macros have a typical view only, so both corners read the same file,
+# which the constraints derate.  A block has a view of its own per corner.
+proc read_scene_libraries {block_libs} {
+    global platform macro_cells extra_lefs scene_corners
+
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach cell $macro_cells {
+        read_lef $platform/lef/$cell.lef
+    }
+    foreach lef $extra_lefs {
+        read_lef $lef
+    }
+
+    set libraries {}
+    foreach {name corner} $scene_corners {
+        set files [corner_liberty $corner]
+        if {[dict exists $block_libs $corner]} {
+            lappend files {*}[dict get $block_libs $corner]
+        }
+        foreach file $files {
+            if {![info exists ::read_liberty_files($file)]} {
+                read_liberty $file
+                set ::read_liberty_files($file) 1
+            }
+        }
+        dict set libraries $name $files
+    }
+    return $libraries
+}
+
+# Reads each mode's constraints and stops on any command that matched no
+# object.  Once the tree stands the budgets count from the mean clock arrival,
+# so the files are read after ::clock_tree_built is set.
+proc read_mode_constraints {mode sdc} {
+    tee -variable sdc_messages [list read_sdc -mode $mode $sdc]
+    set misses {}
+    foreach line [split $sdc_messages \n] {
+        if {[regexp {not found|does nothing} $line]} {
+            lappend misses $line
+        }
+    }
+    if {[llength $misses] > 0} {
+        fail_check constraints "$mode constraints match nothing" $misses
+    }
+}
+
+proc define_timing_scenes {libraries} {
+    global scene_modes scene_corners
+
+    foreach mode $scene_modes {
+        foreach {name corner} $scene_corners {
+            define_scene ${mode}_$name -mode $mode -liberty [dict get $libraries $name]
+        }
+    }
+    set_mode func
+}
+
+proc propagate_clocks {} {
+    global scene_modes
+
+    foreach mode $scene_modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
+# Loads a stage's database with both modes at both corners.  With the tree
+# built the clocks are propagated and the budgets follow the tree.
+proc load_scenes {stage tree_built {block_libs {}}} {
+    global design
+
+    set libraries [read_scene_libraries $block_libs]
+    read_db $::env(PNR_BUILD)/$stage/$design.odb
+    set ::clock_tree_built $tree_built
+    read_mode_constraints func $::env(PNR_SDC)
+    read_mode_constraints shift $::env(PNR_SHIFT_SDC)
+    define_timing_scenes $libraries
+    if {$tree_built} {
+        propagate_clocks
+    }
+
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_dont_use $::dont_use_cells
+}
+
+# Worst setup and hold slack of each scene, over all path groups
+proc scene_slacks {} {
+    global scene_modes scene_corners
+
+    set slacks {}
+    foreach mode $scene_modes {
+        foreach {name corner} $scene_corners {
+            set scene ${mode}_$name
+            foreach {side key} {max setup min hold} {
+                set text ""
+                tee -quiet -variable text [list report_checks -scenes $scene -path_delay $side \
+                    -format slack_only -digits 1]
+                set slack ""
+                foreach line [split $text \n] {
+                    if {[regexp {^\S+\s+(-?[\d.]+)\s*$} $line -> value]
+                        && ($slack eq "" || $value < $slack)} {
+                        set slack $value
+                    }
+                }
+                dict set slacks $scene $key $slack
+            }
+        }
+    }
+    return $slacks
+}
+
+# Stage summary: area, slack of every scene and the clock tree's spread at
+# SS, with the worst paths of the functional mode at SS (setup) and FF (hold)
+# and of the shift mode at FF (hold).
+proc report_scene_timing {} {
+    global results
+
+    set summary [area_summary]
+    set worst_setup ""
+    set worst_hold ""
+    dict for {scene slacks} [scene_slacks] {
+        dict set summary ${scene}_setup_ps [dict get $slacks setup]
+        dict set summary ${scene}_hold_ps [dict get $slacks hold]
+        foreach {key name} {setup worst_setup hold worst_hold} {
+            set value [dict get $slacks $key]
+            if {$value ne "" && ([set $name] eq "" || $value < [set $name])} {
+                set $name $value
+            }
+        }
+    }
+    set_mode func
+    dict set summary setup_wns_ps $worst_setup
+    dict set summary hold_wns_ps $worst_hold
+    set tns ""
+    catch {set tns [format %.1f [sta::total_negative_slack -max]]}
+    dict set summary setup_tns_ps $tns
+    set latency [clock_pin_latency clk func_ss]
+    if {[llength $latency] > 0} {
+        lassign $latency low mean high count
+        dict set summary clk_latency_ss_ps [format "%.1f to %.1f, mean %.1f at %d registers" $low $high $mean $count]
+    }
+    write_summary $results/summary.rpt $summary
+
+    report_checks -scenes func_ss -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $results/setup_paths.rpt
+    report_checks -scenes func_ss -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1 \
+        -format end -digits 1 > $results/setup_endpoints.rpt
+    report_checks -scenes func_ff -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded -digits 1 > $results/hold_paths.rpt
+    report_checks -scenes shift_ff -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded -digits 1 > $results/shift_hold_paths.rpt
+    report_clock_skew -scenes func_ss -digits 1 > $results/clock_skew.rpt
+    report_clock_skew -hold -scenes func_ff -digits 1 >> $results/clock_skew.rpt
+    report_clock_latency -scenes func_ss -digits 1 >> $results/clock_skew.rpt
+    report_cell_usage -verbose > $results/cell_usage.rpt
+    puts "timing: setup WNS $worst_setup ps, TNS $tns ps, hold WNS $worst_hold ps,\
+        [dict get $summary cells] cells, SLVT [dict get $summary slvt_pct]%"
+    return $summary
+}

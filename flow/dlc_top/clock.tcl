@@ -1,0 +1,243 @@
+# dlc_top clock trees, the slices' trunk and repair at both corners
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/scenes.tcl
+source $flow_dir/common/clock.tcl
+
+# Largest value of a timing table of the given type in a Liberty file, such
+# as the clock tree path that the slice's view states
+proc liberty_table_value {path type} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set values {}
+    set at 0
+    while {[set at [string first "timing_type : $type" $text $at]] >= 0} {
+        if {[regexp -start $at {values\("([^"]+)"\)} $text -> row]} {
+            lappend values {*}[split $row ,]
+        }
+        incr at
+    }
+    if {[llength $values] == 0} {
+        error "$path states no $type"
+    }
+    return [tcl::mathfunc::max {*}$values]
+}
+
+# Mean arrival at a set of pins in one scene, midway between early and late
+proc mean_pin_arrival {pins scene} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set text ""
+        tee -quiet -variable text [list report_arrival -scene $scene -digits 2 $pin]
+        if {[regexp {r\s+(-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+            set sum [expr {$sum + ($early + $late) / 2.0}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no arrival at [llength $pins] pins in $scene"
+    }
+    return [expr {$sum / $count}]
+}
+
+# One clock buffer placed by hand, driven from the net `from`
+proc place_clock_buffer {name cell from x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $net
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+set views $::env(PNR_SLICE_VIEWS)
+load_scenes 4_placed 0 [list SS $views/dlc_slice_SS.lib FF $views/dlc_slice_FF.lib]
+
+# Scan enable and port buffers
+# Registers that placement put right at their pins took their inputs without
+# a buffer between, which sign-off asks of every port that switches.
+lassign [root_scan_enable 6] trunks branches
+puts "scan_en drives $trunks trunk buffers through $branches branch buffers and a root"
+puts "[buffer_bare_ports BUFx4_ASAP7_75t_R {clk csr_clk tck scan_en}] ports buffered"
+
+# The repairs would take out a port buffer that they find does not pay for
+# itself, which left five ports bare in the first routed slice.
+set_opt_config -keep_port_buffers 1
+
+# Macro clock pins
+# The spine memories come off the clock before the tree is built and are hung
+# on the register tree afterwards, each port by a buffer of its own one level
+# above the leaf buffers, as in the slice.  The slices come off too: they get
+# a trunk of their own.
+set memory_clocks [detach_clock_pins {fakeregfile_128x64 fakeregfile_64x64} {wclk rclk}]
+set slice_clocks [detach_clock_pins dlc_slice clk]
+puts "detached [llength $memory_clocks] memory and [llength $slice_clocks] slice clock pins"
+
+# Register trees
+# The core, register port and TAP clocks each get a tree from their pins at
+# the foot of the spine, estimated on M5 and built of LVT buffers as in the
+# slice.
+set_wire_rc -clock -layer M5
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -no_inverters \
+    -max_skew 20 -max_slew 70
+
+foreach item [attach_clock_pins $memory_clocks BUFx6f_ASAP7_75t_L 1] {
+    puts "memory clock [lindex $item 0] from [lindex $item 1]"
+}
+
+# Slice trunk
+# From the clk pin a trunk of buffers runs up the middle of the spine to its
+# centre, halfway between the south and north slices' clock pins.  There it
+# splits to four buffers at the spine's edges, one for each slice's pin, so
+# that all four branches are alike and the slices are clocked together.
+# Trunk buffers stand up to 110 um apart: with one every 60 um the trunk alone
+# took 300 ps.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+lassign [term_center [list port clk]] port_x port_y
+set port_x [ord::dbu_to_microns $port_x]
+set pin_x {}
+set pin_y {}
+foreach item $slice_clocks {
+    lassign [iterm_center [[lindex $item 0] findITerm clk]] x y
+    lappend pin_x [ord::dbu_to_microns $x]
+    lappend pin_y [ord::dbu_to_microns $y]
+}
+set west [tcl::mathfunc::min {*}$pin_x]
+set east [tcl::mathfunc::max {*}$pin_x]
+set centre_x [expr {($west + $east) / 2}]
+set centre_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
+set inset 4.0
+set trunk_cell BUFx16f_ASAP7_75t_L
+
+set length [expr {abs($centre_x - $port_x) + $centre_y}]
+set steps [expr {int(ceil($length / 110.0))}]
+set net $port_net
+for {set step 0} {$step < $steps} {incr step} {
+    set share [expr {double($step) / $steps}]
+    set x [expr {$port_x + ($centre_x - $port_x) * min(1.0, 2 * $share)}]
+    set y [expr {2.0 + ($centre_y - 2.0) * $share}]
+    set net [place_clock_buffer clk_trunk_$step $trunk_cell $net $x $y]
+}
+set centre_net [place_clock_buffer clk_trunk_centre $trunk_cell $net $centre_x $centre_y]
+set slices [lsort -dictionary [macro_instances dlc_slice]]
+foreach item $slice_clocks x $pin_x {
+    set index [lsearch -exact $slices [[lindex $item 0] getName]]
+    set side_x [expr {$x < $centre_x ? $west + $inset : $east - $inset}]
+    set slice_net [place_clock_buffer clk_trunk_slice$index $trunk_cell $centre_net $side_x $centre_y]
+    [[lindex $item 0] findITerm clk] connect $slice_net
+}
+
+# Register tree on the trunk
+# The root of the register tree moves from the clk pin to the trunk's
+# centre, so the trunk up the spine is common to the slices and the top's
+# registers and the derates on it cancel.
+set root_pin ""
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match clk_trunk_* [$inst getName]]} {
+        set root_pin $iterm
+    }
+}
+set root [$root_pin getInst]
+$root_pin disconnect
+$root_pin connect $centre_net
+$root setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu [expr {$centre_y + 2.0}]]
+set root_pin [$root getName]/[[$root_pin getMTerm] getName]
+
+detailed_placement
+
+# Balance against the slices
+# A slice's registers are clocked its view's insertion delay after its pin.
+# The top's registers are brought to the same time by delay buffers ahead of
+# the root of their tree, one at a time until their mean arrival is within
+# 10 ps of the slices'.
+set ::clock_tree_built 1
+propagate_clocks
+estimate_parasitics -placement
+set insertion [liberty_table_value $views/dlc_slice_SS.lib max_clock_tree_path]
+set slice_pins [lmap item $slice_clocks {get_pins [[lindex $item 0] getName]/clk}]
+set slice_at [expr {[mean_pin_arrival $slice_pins func_ss] + $insertion}]
+set register_pins [all_registers -clock clk -clock_pins -edge_triggered]
+set register_at [mean_pin_arrival $register_pins func_ss]
+puts [format "slices' registers at %.1f ps (pins plus %.1f), top registers at %.1f ps" \
+    $slice_at $insertion $register_at]
+set added 0
+for {set round 0} {$round < 16 && $register_at < $slice_at - 10.0} {incr round} {
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $root_pin] \
+        -buffer_name clk_delay -net_name clk_delay_net
+    set root_pin [get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins $root_pin]] \
+        -filter "direction == output"]]
+    regsub {/Y$} $root_pin {/A} root_pin
+    incr added
+    estimate_parasitics -placement
+    set register_at [mean_pin_arrival $register_pins func_ss]
+}
+puts [format "%d delay buffers ahead of the register tree; top registers at %.1f ps" $added $register_at]
+
+# Register port and TAP trees
+# In shift the tester pulses all three clocks together and paths between
+# their domains are timed as one clock, so the register port and TAP trees
+# are delayed at their pins to the core registers' mean arrival.  Left early
+# by the core tree's 350 ps, they took 9,600 hold buffers.
+foreach clock {csr_clk tck} {
+    set port [$block findBTerm $clock]
+    lassign [term_center [list port $clock]] x y
+    set location [list [ord::dbu_to_microns $x] 2.0]
+    set pins [all_registers -clock $clock -clock_pins -edge_triggered]
+    set at [mean_pin_arrival $pins func_ss]
+    set delays 0
+    for {set round 0} {$round < 30 && $at < $register_at - 10.0} {incr round} {
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [[$port getNet] getName] -location $location \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay_net
+        incr delays
+        estimate_parasitics -placement
+        set at [mean_pin_arrival $pins func_ss]
+    }
+    puts [format "%d delay buffers ahead of the %s tree; its registers at %.1f ps" $delays $clock $at]
+}
+
+# The trunk stays as built through the repairs
+foreach inst [$block getInsts] {
+    if {[string match clk_trunk_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+}
+
+# Budgets follow the tree
+read_mode_constraints func $::env(PNR_SDC)
+read_mode_constraints shift $::env(PNR_SHIFT_SDC)
+propagate_clocks
+estimate_parasitics -placement
+
+# Repair
+set_opt_config -area_per_period 5
+repair_design
+repair_timing -setup -setup_margin 30
+repair_timing -hold -hold_margin 5
+detailed_placement
+puts "moved [clear_channels dlc_slice] cells out of the channels"
+check_placement -verbose
+global_connect
+
+# Checks
+check_supplies $supply_nets
+check_macros $allowed_orients
+check_plain_channels dlc_slice
+
+save_stage
+set summary [report_scene_timing]
+set slice_ss [expr {[mean_pin_arrival $slice_pins func_ss] + $insertion}]
+set file [open $results/summary.rpt a]
+puts $file [format "%-18s %.1f" slice_regs_ss_ps $slice_ss]
+puts $file [format "%-18s %.1f" top_regs_ss_ps [mean_pin_arrival $register_pins func_ss]]
+close $file
