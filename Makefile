@@ -62,6 +62,8 @@ place: pnr-placed
 # the final layouts; every step runs, and any failure fails the target.
 signoff: synth pnr-final
 	status=0; \
+	tail -n +3 signoff/dlc_top_bumps.toml | cmp -s - build/dlc_top/pnr/2_pdn/power_sources.toml \
+	    || { echo "signoff/dlc_top_bumps.toml differs from the grid stage's bumps"; status=1; }; \
 	signoff run signoff/dlc_slice.toml || status=1; \
 	signoff run signoff/dlc_top.toml || status=1; \
 	$(MAKE) -k own-checks own-bist-fault CHECK_STAGE=final || status=1; \

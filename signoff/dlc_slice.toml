@@ -57,6 +57,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, lockup latches and chains are put in by placement, after synthesis"
 
+# The placement stage puts a lockup latch ahead of each scan output and wherever a chain changes clock, so that
+# shift data is held across the clock edge between the two flops.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches put in by the placement stage, open while the clock is low"
+
+# The slice's port list matches the top's test interface, but its scan flops and clock gates need only scan_en.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the slice's test interface and has no load inside the slice"
+
 # crossings
 
 [[crossing]]
@@ -71,6 +84,5 @@ reason = "test_mode is set by the tester before a test and held for all of it"
 # at 1 GHz a single-port macro draws 2 x 1.345 pJ x 1 GHz + 0.129 mW = 2.82 mW before any pin toggles. Each
 # macro must carry at least the specification's figure for IR analysis, so we add that figure less 2.82 mW:
 #   fakeram_256x128  3.0 - 2.82 = 0.18, rounded up to 0.2 mW
-#   fakeram7_128x64  1.2 - 2.82 < 0, so 0
+#   fakeram7_128x64  1.2 - 2.82 < 0, so nothing is added, and it takes no entry (sign-off refuses a zero)
 macro_mw.fakeram_256x128 = 0.2
-macro_mw.fakeram7_128x64 = 0.0

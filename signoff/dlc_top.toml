@@ -1,4 +1,5 @@
-include = "signoff/dlc_top.limits.toml"
+# The bumps come from the grid stage of the layout, which places them over the die it builds.
+include = ["signoff/dlc_top.limits.toml", "signoff/dlc_top_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -56,6 +57,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, lockup latches and chains are put in by placement, after synthesis"
 
+# The placement stage puts a lockup latch ahead of each scan output and wherever a chain changes clock, so that
+# shift data is held across the clock edge between the two flops.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches put in by the placement stage, open while the clock is low"
+
 # crossings
 
 [[crossing]]
@@ -103,29 +111,7 @@ reason = "outside shift scan_in reaches only scan inputs that scan_en holds off,
 # power
 
 [power]
-# Bumps stand on a 50 um grid over the whole top, VDD and VSS alternating as a checkerboard, each on an M9 strap
-# of its own net. The points follow the planned 528 x 352 um outline.
-sources.VDD = [
-    ["M9", 14.0, 26.0], ["M9", 114.0, 26.0], ["M9", 214.0, 26.0], ["M9", 314.0, 26.0], ["M9", 414.0, 26.0], ["M9", 514.0, 26.0],
-    ["M9", 64.0, 76.0], ["M9", 164.0, 76.0], ["M9", 264.0, 76.0], ["M9", 364.0, 76.0], ["M9", 464.0, 76.0],
-    ["M9", 14.0, 126.0], ["M9", 114.0, 126.0], ["M9", 214.0, 126.0], ["M9", 314.0, 126.0], ["M9", 414.0, 126.0], ["M9", 514.0, 126.0],
-    ["M9", 64.0, 176.0], ["M9", 164.0, 176.0], ["M9", 264.0, 176.0], ["M9", 364.0, 176.0], ["M9", 464.0, 176.0],
-    ["M9", 14.0, 226.0], ["M9", 114.0, 226.0], ["M9", 214.0, 226.0], ["M9", 314.0, 226.0], ["M9", 414.0, 226.0], ["M9", 514.0, 226.0],
-    ["M9", 64.0, 276.0], ["M9", 164.0, 276.0], ["M9", 264.0, 276.0], ["M9", 364.0, 276.0], ["M9", 464.0, 276.0],
-    ["M9", 14.0, 326.0], ["M9", 114.0, 326.0], ["M9", 214.0, 326.0], ["M9", 314.0, 326.0], ["M9", 414.0, 326.0], ["M9", 514.0, 326.0],
-]
-sources.VSS = [
-    ["M9", 64.0, 26.0], ["M9", 164.0, 26.0], ["M9", 264.0, 26.0], ["M9", 364.0, 26.0], ["M9", 464.0, 26.0],
-    ["M9", 14.0, 76.0], ["M9", 114.0, 76.0], ["M9", 214.0, 76.0], ["M9", 314.0, 76.0], ["M9", 414.0, 76.0], ["M9", 514.0, 76.0],
-    ["M9", 64.0, 126.0], ["M9", 164.0, 126.0], ["M9", 264.0, 126.0], ["M9", 364.0, 126.0], ["M9", 464.0, 126.0],
-    ["M9", 14.0, 176.0], ["M9", 114.0, 176.0], ["M9", 214.0, 176.0], ["M9", 314.0, 176.0], ["M9", 414.0, 176.0], ["M9", 514.0, 176.0],
-    ["M9", 64.0, 226.0], ["M9", 164.0, 226.0], ["M9", 264.0, 226.0], ["M9", 364.0, 226.0], ["M9", 464.0, 226.0],
-    ["M9", 14.0, 276.0], ["M9", 114.0, 276.0], ["M9", 214.0, 276.0], ["M9", 314.0, 276.0], ["M9", 414.0, 276.0], ["M9", 514.0, 276.0],
-    ["M9", 64.0, 326.0], ["M9", 164.0, 326.0], ["M9", 264.0, 326.0], ["M9", 364.0, 326.0], ["M9", 464.0, 326.0],
-]
 # The kit's Liberty gives each macro 1.345 pJ on every clock edge and 128.9 uW of leakage. With both clocks
 # running at 1 GHz a two-port macro draws 2 x 2 x 1.345 pJ x 1 GHz + 0.129 mW = 5.51 mW before any pin toggles,
 # above the specification's figures for IR analysis (1.5 mW for the 128x64 and 1.0 mW for the 64x64), so
-# nothing is added. The slices count with the power of their own run.
-macro_mw.fakeregfile_128x64 = 0.0
-macro_mw.fakeregfile_64x64 = 0.0
+# nothing is added and they take no entry. The slices count with the power of their own run.
