@@ -58,9 +58,9 @@ Detailed routing of the slice left three M4 markers on the first trials: two whe
 memories stood 28 nm apart and one at the seam of the stacked tag memories. Half a micron between
 the data memories and 0.96 um between the tag memories cleared them. The first sign-off then
 failed five ports without a buffer, combinational loops on output ports whose net had moved behind
-a port buffer, one V0.M1.AUX.3 marker where a router wire on M1 widened a cell's M1, and a
-scan_en net 158% over its slew limit. Port buffers are kept through the repairs, routing starts
-on M2, and scan_en has a root buffer and a level of branch buffers.
+a port buffer, and one V0.M1.AUX.3 marker where a router wire on M1 widened a cell's M1; the route
+stage itself had reported the scan_en net 158% over its slew limit. Port buffers are kept through
+the repairs, routing starts on M2, and scan_en has a root buffer and a level of branch buffers.
 
 The top's first detailed route left 1,182 markers: about 700 at the slices' edges, where the
 spine's M5 and M6 straps ended against the slices' pins and the mirrored slices' pins fell between
@@ -70,5 +70,25 @@ remains (466 markers, all M4 at the pins of the four fakeregfile_128x64): that m
 its M4 supply bars 24 nm from its signal pins, so every via or wire end on such a pin comes within
 the EOL and corner spacing of the bar. The fakeregfile_64x64 leaves 72 nm and routes clean.
 Aligning the memories' pins to the M5 tracks made it worse (1,467 markers) and was taken back.
+
+Sign-off
+--------
+
+Both whole runs were made on these layouts (excerpts in dlc_slice_signoff.txt and
+dlc_top_signoff.txt). Slack passes in every mode and corner at both levels:
+
+==========  ==========  ==========  ===========  ==========  ========  ========  =============
+Level       Setup       Hold        Clock skew   Port skew   Router    DRC       IR drop
+==========  ==========  ==========  ===========  ==========  ========  ========  =============
+dlc_slice   +21.2 ps    +7.5 ps     44 ps        32 ps       0         0         0.62% (0.6)
+dlc_top     +76.7 ps    +7.0 ps     58 ps        31 ps       451       16        8.62% (1.8)
+==========  ==========  ==========  ===========  ==========  ========  ========  =============
+
+The slice fails only its IR drop share (4.4 mV at the clock buffers crowded at the tag memories'
+east edge) and the record. The top's routing, DRC and LVS faults all lie at the staging memories'
+pins. Its IR drop is far over its share at the spine's south end, where the eight memories reach
+the mesh only through the spine's M5 straps. Its scan_en root drives seven branch buffers over
+the spine on one net (0.379 ns against 0.32 ns), and one chain leaves a reset synchronizer's first
+stage ahead of a lockup latch. These are open, with the fixes named in the pending list.
 
 Not run: density fill, flat timing across the levels, and a second routing seed.

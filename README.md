@@ -26,15 +26,15 @@ each names its run. Layout figures rest on the kit's typical-only SRAM views, de
 | BIST through the TAP | 2,500 TCK cycles | 605 on RTL, 608 on the final netlist | bench `+test=bist`; `make own-bist CHECK_STAGE=final` |
 | core clock, setup at SS | 1.0 ns | slice +18.4 ps, top +88.7 ps | flow's final reports, runs/routing.rst |
 | hold at FF | 0 ps | slice +8.1 ps, top +9.5 ps | flow's final reports, runs/routing.rst |
-| sign-off slack, all modes and corners | 0 ps | slice +21.2 ps setup, +7.5 ps hold; top not completed | whole sign-off of the slice, runs/dlc_slice_signoff.txt |
+| sign-off slack, all modes and corners | 0 ps | slice +21.2 ps setup, +7.5 ps hold; top +76.7 ps, +7.0 ps | whole sign-off of each level, runs/dlc_*_signoff.txt |
 | SLVT share | 25% a level | slice 16.5%, top 3.9% | final layouts |
 | slice utilization | about 53% | 54.3% | final layout |
 | top aspect | about 1.5 | 539.136 x 358.830 um, 1.50 | final layout |
 | plain channels | 12 um at most | 11.8 um | layout check, final top |
 | scan chains | within 2% | 16 chains of 2,252 to 2,254 flops, all shift on the final netlist | layout check and `make own-scan-shift`, final top |
-| static IR drop | 1.8% top, 0.6% slice | slice 0.62% (VDD), 0.62% (VSS); top not completed | whole sign-off of the slice |
+| static IR drop | 1.8% top, 0.6% slice | slice 0.62% (VDD and VSS); top 6.60% (VDD), 8.62% (VSS) | whole sign-off of each level |
 | size | 20,000 slice, 17,000 top | 19,853 and 32,083 synthesized | runs/synthesis.rst |
-| DRC | none | slice clean (router and deck), LVS clean; top 466 router markers | whole sign-off of the slice; runs/routing.rst |
+| DRC | none | slice clean, LVS clean; top 451 router markers, 16 deck markers, 3 LVS shorts | whole sign-off of each level; runs/routing.rst |
 
 The top is nearly twice its estimated size: the merge table's written-byte masks, the
 up-channel receivers and the response merge account for most of it, and a merge table of four
@@ -68,10 +68,15 @@ Open, each in `signoff/pending`:
 - The top has 466 router markers on M4 at the pins of the four fill staging memories
   (fakeregfile_128x64), whose LEF puts its M4 supply bars 24 nm from the signal pins
   (runs/routing.rst).
-- The top's whole sign-off was started on this layout and did not finish in this round, so its
-  items other than routing are not known. Flat timing on the extracted parasitics of both levels
-  has not been run either; on placement parasitics it fails on unrepaired hold, as expected before
-  the clock tree.
+- The top's whole sign-off passes slack in all modes and corners (+76.7 ps setup, +7.0 ps hold)
+  and its clocks, and fails 11 checks: the staging memories' pins above (routing, DRC, LVS); IR
+  drop of 6.6% and 8.6% against 1.8%, because the spine memories reach the mesh only through M5
+  straps; `scan_en` branch slew (0.379 ns against 0.32); a synchronizer's first stage that ends
+  its clock domain's run in a scan chain (crossings); the slices' 16 stitched `scan_in` pins in the
+  equivalence checks; a constant `miss_id[3]` and 30 unread inputs (structure); levels and record.
+  The cause and fix of each are in `signoff/pending` and runs/dlc_top_signoff.txt.
+- Flat timing on the extracted parasitics of both levels has not been run; on placement
+  parasitics it fails on unrepaired hold, as expected before the clock tree.
 - `runs/signoff.csv` has no recorded figures yet.
 
 Known weaknesses: six slice mutants and three top mutants survive; the six slice survivors were
