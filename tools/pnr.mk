@@ -66,12 +66,22 @@ $(SLICE_LEF): $(dlc_slice_2_pdn_DB)
 $(SLICE_LIB): $(dlc_slice_4_placed_DB)
 $(SLICE_CHAINS): $(dlc_slice_3_global_DB)
 
+# The staging memory's abstract, with its supply bars pulled back from its
+# pins, and the macro abstracts that each level's pictures and GDS read
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+STAGING_LEF := $(PNR_ROOT)/build/macros/fakeregfile_128x64.lef
+SLICE_MACRO_LEFS := $(KIT_LEF_DIR)/fakeram_256x128.lef $(KIT_LEF_DIR)/fakeram7_128x64.lef
+TOP_MACRO_LEFS := $(STAGING_LEF) $(KIT_LEF_DIR)/fakeregfile_64x64.lef
+
+$(STAGING_LEF): $(KIT_LEF_DIR)/fakeregfile_128x64.lef $(PNR_FLOW)/common/macro_abstract.tcl
+	tclsh $(PNR_FLOW)/common/macro_abstract.tcl $< $@ 0.096
+
 TOP_ENV = PNR_NETLIST=$(DLC_TOP_NETLIST) PNR_SDC=$(DLC_TOP_SDC) \
     PNR_SLICE_LEF=$(SLICE_LEF) PNR_SLICE_LIB=$(SLICE_LIB) PNR_SLICE_CHAINS=$(SLICE_CHAINS)
 TOP_SDC_INPUTS = $(call PNR_SDC_FILES,$(DLC_TOP_SDC),dlc_top)
 TOP_SLICE_VIEWS = $(SLICE_LEF) $(SLICE_LIB)
 
-$(eval $(call pnr_stage,dlc_top,1_floorplan,floorplan.tcl,$(DLC_TOP_NETLIST) $(TOP_SDC_INPUTS) $(TOP_SLICE_VIEWS) $(PNR_FLOW)/dlc_top/pin_order.txt,$(TOP_ENV)))
+$(eval $(call pnr_stage,dlc_top,1_floorplan,floorplan.tcl,$(DLC_TOP_NETLIST) $(TOP_SDC_INPUTS) $(TOP_SLICE_VIEWS) $(STAGING_LEF) $(PNR_FLOW)/dlc_top/pin_order.txt,$(TOP_ENV)))
 $(eval $(call pnr_stage,dlc_top,2_pdn,pdn.tcl,$(dlc_top_1_floorplan_DB) $(TOP_SDC_INPUTS) $(TOP_SLICE_VIEWS),$(TOP_ENV)))
 $(eval $(call pnr_stage,dlc_top,3_global,place.tcl,$(dlc_top_2_pdn_DB) $(TOP_SDC_INPUTS) $(TOP_SLICE_VIEWS) $(SLICE_CHAINS),$(TOP_ENV)))
 $(eval $(call pnr_stage,dlc_top,4_placed,legalize.tcl,$(dlc_top_3_global_DB) $(TOP_SDC_INPUTS) $(TOP_SLICE_VIEWS),$(TOP_ENV)))
@@ -79,10 +89,10 @@ $(eval $(call pnr_stage,dlc_top,4_placed,legalize.tcl,$(dlc_top_3_global_DB) $(T
 # Layout pictures, drawn by OpenROAD from the DEF
 $(SLICE_PNR)/4_placed/dlc_slice.png: $(dlc_slice_4_placed_DB) $(PNR_FLOW)/common/picture.tcl
 	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(@D)/dlc_slice.def PNR_PICTURE=$@ \
-	    PNR_EXTRA_LEFS= $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
+	    PNR_EXTRA_LEFS="$(SLICE_MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
 $(TOP_PNR)/4_placed/dlc_top.png: $(dlc_top_4_placed_DB) $(PNR_FLOW)/common/picture.tcl
 	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(@D)/dlc_top.def PNR_PICTURE=$@ \
-	    PNR_EXTRA_LEFS=$(SLICE_LEF) $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
+	    PNR_EXTRA_LEFS="$(TOP_MACRO_LEFS) $(SLICE_LEF)" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
 
 .PHONY: dlc_slice-floorplan dlc_slice-pdn dlc_slice-global dlc_slice-placed
 .PHONY: dlc_top-floorplan dlc_top-pdn dlc_top-global dlc_top-placed pnr-placed pnr-ci
@@ -143,12 +153,12 @@ MERGE_GDS = $(PYTHON_EXE) $(PNR_FLOW)/common/merge_gds.py --lyt $(PNR_LYT) --gds
 
 $(PNR_ROOT)/build/dlc_slice/final.gds: $(SLICE_FINAL_DB) $(PNR_FLOW)/common/merge_gds.py
 	$(MERGE_GDS) --def $(PNR_ROOT)/build/dlc_slice/final.def --out $@ \
-	    --lef $(PNR_KIT_LEFS) $(foreach cell,fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(cell).lef)
+	    --lef $(PNR_KIT_LEFS) $(SLICE_MACRO_LEFS)
 
 # Layout picture of the final slice
 $(SLICE_PNR)/8_finish/dlc_slice.png: $(SLICE_FINAL_DB) $(PNR_FLOW)/common/picture.tcl
 	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_ROOT)/build/dlc_slice/final.def PNR_PICTURE=$@ \
-	    PNR_EXTRA_LEFS= $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
+	    PNR_EXTRA_LEFS="$(SLICE_MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
 
 # SLVT share of each stage from the tree on
 $(SLICE_PNR)/%/slvt.rpt: $(SLICE_PNR)/%/dlc_slice.odb $(PNR_ROOT)/scripts/slvt_share.tcl
@@ -175,15 +185,15 @@ $(eval $(call pnr_stage,dlc_top,8_finish,finish.tcl,$(dlc_top_7_route_DB) $(TOP_
 
 TOP_FINAL_DB := $(TOP_PNR)/8_finish/dlc_top.odb
 
-$(PNR_ROOT)/build/dlc_top/final.gds: $(TOP_FINAL_DB) $(PNR_ROOT)/build/dlc_slice/final.gds $(PNR_FLOW)/common/merge_gds.py
+$(PNR_ROOT)/build/dlc_top/final.gds: $(TOP_FINAL_DB) $(STAGING_LEF) $(PNR_ROOT)/build/dlc_slice/final.gds $(PNR_FLOW)/common/merge_gds.py
 	$(MERGE_GDS) --def $(PNR_ROOT)/build/dlc_top/final.def --out $@ \
-	    --lef $(PNR_KIT_LEFS) $(foreach cell,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(cell).lef) \
+	    --lef $(PNR_KIT_LEFS) $(TOP_MACRO_LEFS) \
 	        $(SLICE_VIEWS)/dlc_slice.lef \
 	    --block dlc_slice=$(PNR_ROOT)/build/dlc_slice/final.gds
 
 $(TOP_PNR)/8_finish/dlc_top.png: $(TOP_FINAL_DB) $(PNR_FLOW)/common/picture.tcl
 	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_ROOT)/build/dlc_top/final.def PNR_PICTURE=$@ \
-	    PNR_EXTRA_LEFS=$(SLICE_VIEWS)/dlc_slice.lef $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
+	    PNR_EXTRA_LEFS="$(TOP_MACRO_LEFS) $(SLICE_VIEWS)/dlc_slice.lef" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
 
 $(TOP_PNR)/%/slvt.rpt: $(TOP_PNR)/%/dlc_top.odb $(PNR_ROOT)/scripts/slvt_share.tcl
 	tclsh $(PNR_ROOT)/scripts/slvt_share.tcl 25 $(@D)/dlc_top.def | tee $@.new
