@@ -21,7 +21,7 @@ ci: bench-check synth slvt pnr-ci equiv-placed early check-layout check-scripts 
 
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-bench-check:
+bench-check: $(STAGING_LEF)
 	signoff run signoff/dlc_slice.toml --only $(CI_CHECKS) --out build/signoff_ci_slice
 	signoff run signoff/dlc_top.toml --only $(CI_CHECKS) --out build/signoff_ci_top
 

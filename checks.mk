@@ -25,10 +25,10 @@ CHECK_CHAINS_dlc_slice ?= build/dlc_slice/pnr/3_global/scan_chains.txt
 CHECK_CHAINS_dlc_top ?= build/dlc_top/pnr/3_global/scan_chains.txt
 
 # Extracted parasitics of the routed levels at each corner, as sign-off writes them
-CHECK_FINAL_SPEF_dlc_slice_SS ?= build/signoff/dlc_slice/parasitics/slow.spef
-CHECK_FINAL_SPEF_dlc_slice_FF ?= build/signoff/dlc_slice/parasitics/fast.spef
-CHECK_FINAL_SPEF_dlc_top_SS ?= build/signoff/dlc_top/parasitics/slow.spef
-CHECK_FINAL_SPEF_dlc_top_FF ?= build/signoff/dlc_top/parasitics/fast.spef
+CHECK_FINAL_SPEF_dlc_slice_SS ?= build/signoff/dlc_slice/parasitics/SS.spef
+CHECK_FINAL_SPEF_dlc_slice_FF ?= build/signoff/dlc_slice/parasitics/FF.spef
+CHECK_FINAL_SPEF_dlc_top_SS ?= build/signoff/dlc_top/parasitics/SS.spef
+CHECK_FINAL_SPEF_dlc_top_FF ?= build/signoff/dlc_top/parasitics/FF.spef
 
 own-checks: own-layout own-slvt own-flat-timing own-scan-shift own-bist
 

@@ -1,5 +1,7 @@
 # Technology, cell and macro LEFs of a level, then its DEF
 
+set views_root [file dirname [file dirname [file normalize [info script]]]]
+
 proc read_views {level def} {
     set platform $::env(FLOW_HOME)/platforms/asap7
     read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -12,7 +14,11 @@ proc read_views {level def} {
         read_lef $::env(SLICE_LEF)
     }
     foreach macro $macros {
-        read_lef $platform/lef/$macro.lef
+        set lef $platform/lef/$macro.lef
+        if {$macro eq "fakeregfile_128x64"} {
+            set lef [file join $::views_root build macros $macro.lef]
+        }
+        read_lef $lef
     }
     read_def $def
 }

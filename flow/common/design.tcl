@@ -8,6 +8,16 @@ file delete -force $results/checks.rpt
 # the platform's barred sizes, and flops without a scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
+# The staging memory's abstract is a run-time copy with its supply bars
+# pulled back from its pins (flow/common/macro_abstract.tcl).
+proc macro_lef {cell} {
+    global platform flow_dir
+    if {$cell eq "fakeregfile_128x64"} {
+        return [file join [file dirname $flow_dir] build macros $cell.lef]
+    }
+    return $platform/lef/$cell.lef
+}
+
 proc read_platform {} {
     global platform macro_cells extra_lefs extra_libs
 
@@ -16,7 +26,7 @@ proc read_platform {} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
     foreach cell $macro_cells {
-        read_lef $platform/lef/$cell.lef
+        read_lef [macro_lef $cell]
     }
     foreach lef $extra_lefs {
         read_lef $lef

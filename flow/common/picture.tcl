@@ -5,9 +5,7 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach cell {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
-    read_lef $lef_dir/$cell.lef
-}
+# macro and block abstracts
 foreach lef $::env(PNR_EXTRA_LEFS) {
     read_lef $lef
 }

@@ -315,18 +315,6 @@ proc stitch_scan_chains {chains} {
             set piece [lreverse $piece]
         }
 
-        # a synchronizer's first stage must not end a chain
-        set last [expr {[llength $piece] - 1}]
-        for {set position $last} {$position > 0} {incr position -1} {
-            if {![string match *sync_stage1* [[lindex $piece $position] getName]]} {
-                break
-            }
-        }
-        if {$position != $last} {
-            set keeper [lindex $piece $position]
-            set piece [linsert [lreplace $piece $position $position] end $keeper]
-        }
-
         lappend definitions [wire_chain $chain_index $source $sink $piece]
         incr chain_index
     }
@@ -341,7 +329,37 @@ proc index_list {count} {
     return $values
 }
 
+# A synchronizer's first stage must not end a chain, nor a run of its clock
+# domain, since it would then also drive a lockup latch.  The last register
+# of each run that is not a first stage moves to the run's end.
+proc keep_first_stages_inside {piece} {
+    set count [llength $piece]
+    set run_start 0
+    for {set position 0} {$position < $count} {incr position} {
+        set root [lindex [clock_domain [lindex $piece $position]] 0]
+        set next_root ""
+        if {$position + 1 < $count} {
+            set next_root [lindex [clock_domain [lindex $piece [expr {$position + 1}]]] 0]
+        }
+        if {$next_root eq $root} {
+            continue
+        }
+        for {set keeper $position} {$keeper >= $run_start} {incr keeper -1} {
+            if {![string match *sync_stage1* [[lindex $piece $keeper] getName]]} {
+                break
+            }
+        }
+        if {$keeper >= $run_start && $keeper != $position} {
+            set flop [lindex $piece $keeper]
+            set piece [linsert [lreplace $piece $keeper $keeper] $position $flop]
+        }
+        set run_start [expr {$position + 1}]
+    }
+    return $piece
+}
+
 proc wire_chain {index source sink piece} {
+    set piece [keep_first_stages_inside $piece]
     set net [port_net [lindex $source 1]]
     set elements {}
     set previous ""

@@ -32,7 +32,7 @@ proc read_scene_libraries {block_libs} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
     foreach cell $macro_cells {
-        read_lef $platform/lef/$cell.lef
+        read_lef [macro_lef $cell]
     }
     foreach lef $extra_lefs {
         read_lef $lef

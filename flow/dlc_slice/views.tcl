@@ -10,7 +10,7 @@ foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach cell $macro_cells {
-    read_lef $platform/lef/$cell.lef
+    read_lef [macro_lef $cell]
 }
 foreach file [corner_liberty $corner] {
     read_liberty $file

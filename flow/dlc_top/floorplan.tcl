@@ -119,6 +119,8 @@ unsuppress_message PPL 70
 # write-back pins, each four memories as two facing pairs that share a
 # channel for their wrappers.  The two groups sit side by side above the
 # port registers, moved apart where their pins lie closer than they are wide.
+# The pairs stand back to back half a micron apart: snapped to the sites
+# they stood 10 nm apart, under the spacing of their M1 to M3 obstructions.
 proc pins_centre {pin_x pattern} {
     set xs {}
     dict for {name x} $pin_x {
@@ -132,8 +134,9 @@ proc pins_centre {pin_x pattern} {
 set site_width 0.054
 set regfile_width 8.36
 set regfile_channel 8.0
+set back_gap 0.54
 set group_gap 10.0
-set group_width [expr {4 * $regfile_width + 2 * $regfile_channel}]
+set group_width [expr {4 * $regfile_width + 2 * $regfile_channel + $back_gap}]
 set memory_y 15.12
 set fill_centre [pins_centre $pin_x fill_*]
 set writeback_centre [pins_centre $pin_x wb_*]
@@ -150,7 +153,7 @@ set writeback_centre [expr {min($writeback_centre, $high_limit)}]
 set orients {MY R0 MY R0}
 foreach cell {fakeregfile_128x64 fakeregfile_64x64} centre [list $fill_centre $writeback_centre] {
     set x [snap [expr {$centre - $group_width / 2}] $site_width]
-    set steps [list [expr {$regfile_width + $regfile_channel}] $regfile_width \
+    set steps [list [expr {$regfile_width + $regfile_channel}] [expr {$regfile_width + $back_gap}] \
         [expr {$regfile_width + $regfile_channel}] 0]
     foreach name [lsort -dictionary [macro_instances $cell]] orient $orients step $steps {
         place_macro -macro_name $name -exact -orientation $orient -location [list $x $memory_y]
