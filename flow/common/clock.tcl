@@ -158,8 +158,12 @@ proc clock_pin_latency {clock scene {macros 0}} {
 # The scan enable tree of the placement stage hangs its trunk buffers on the
 # port's own net across the whole block, which is far past the slew limit.
 # A root buffer at the port and a level of branch buffers, each at the centre
-# of a patch of trunk buffers, take that net apart.  Returns the counts.
-proc root_scan_enable {fanout} {
+# of a patch of trunk buffers, take that net apart.  Where the branches are
+# spread over more than a few patches, a level of middle buffers goes between
+# them and the root: at the top the root drove seven branches across the
+# spine at 0.38 ns of slew.  The root's own net is left to repair_design.
+# Returns the counts.
+proc root_scan_enable {fanout {middle_fanout 3}} {
     set net [port_net scan_en]
     $net setDoNotTouch 0
     set trunks {}
@@ -170,8 +174,14 @@ proc root_scan_enable {fanout} {
         }
     }
     set branches [buffer_pin_groups [bisect_pins $trunks $fanout] BUFx12f_ASAP7_75t_R scan_en_branch]
+    set middles {}
+    set root_loads $branches
+    if {[llength $branches] > $middle_fanout} {
+        set middles [buffer_pin_groups [bisect_pins $branches $middle_fanout] BUFx12f_ASAP7_75t_R scan_en_middle]
+        set root_loads $middles
+    }
     set root_net [odb::dbNet_create [ord::get_db_block] scan_en_root_net]
-    foreach pin $branches {
+    foreach pin $root_loads {
         $pin connect $root_net
     }
     set root [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] scan_en_root]
@@ -181,12 +191,13 @@ proc root_scan_enable {fanout} {
     $root setLocation [$port xMin] [$port yMin]
     $root setPlacementStatus PLACED
 
-    foreach buffer [concat [list $root] [lmap pin [concat $branches $trunks] {$pin getInst}]] {
+    foreach buffer [lmap pin [concat $middles $branches $trunks] {$pin getInst}] {
         $buffer setDoNotTouch 1
         [[$buffer findITerm Y] getNet] setDoNotTouch 1
     }
+    $root setDoNotTouch 1
     $net setDoNotTouch 1
-    return [list [llength $trunks] [llength $branches]]
+    return [list [llength $trunks] [llength $branches] [llength $middles]]
 }
 
 proc is_repeater {inst} {
@@ -243,4 +254,58 @@ proc buffer_bare_ports {cell skip} {
         incr added
     }
     return $added
+}
+
+# Centre lines of the supply straps on a layer, sorted, in database units
+proc strap_centres {layer} {
+    set centres {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                if {[$box getDY] > 10 * [$box getDX]} {
+                    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+    }
+    return [lsort -integer -unique $centres]
+}
+
+# Clock buffers draw the largest currents of any cells, and the 18 nm rails
+# that feed them drop several millivolts over a micron or two.  Each clock
+# buffer moves along its row until it stands under the nearest strap of the
+# layer, where the rails meet the via stacks.  Returns the count moved.
+proc align_clock_buffers {layer} {
+    set centres [strap_centres $layer]
+    if {[llength $centres] == 0} {
+        error "no supply straps on $layer"
+    }
+    set site [ord::microns_to_dbu 0.054]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set centre [expr {$x + $width / 2}]
+        set best [lindex $centres 0]
+        foreach strap $centres {
+            if {abs($strap - $centre) < abs($best - $centre)} {
+                set best $strap
+            }
+        }
+        set new_x [expr {(($best - $width / 2) / $site) * $site}]
+        if {$new_x != $x} {
+            $inst setLocation $new_x $y
+            incr moved
+        }
+    }
+    return $moved
 }

@@ -18,8 +18,8 @@ puts "detached [llength $memory_clocks] memory clock pins"
 # Scan enable and port buffers
 # Registers that placement put right at their pins took their inputs without
 # a buffer between, which sign-off asks of every port that switches.
-lassign [root_scan_enable 6] trunks branches
-puts "scan_en drives $trunks trunk buffers through $branches branch buffers and a root"
+lassign [root_scan_enable 6] trunks branches middles
+puts "scan_en drives $trunks trunk buffers through $branches branch and $middles middle buffers and a root"
 puts "[buffer_bare_ports BUFx4_ASAP7_75t_R {clk csr_clk tck scan_en}] ports buffered"
 
 # The repairs would take out a port buffer that they find does not pay for
@@ -31,16 +31,24 @@ set_opt_config -keep_port_buffers 1
 # M5, where the tree is routed, rather than by the platform's average.  LVT
 # buffers keep the insertion delay short without adding to the SLVT share,
 # and the slew aim leaves room under the sign-off limit of 60 ps at the
-# typical corner.
+# typical corner.  A skew bound of 0 allows no skew on purpose: with 20,
+# the repairs spent skew on the memory-to-analyzer paths and clocked the BIST
+# analyzers' registers, which reach the ports, 55 to 65 ps after the mean of
+# the port registers, past the 50 ps that the ports allow.
 set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -no_inverters \
-    -max_skew 20 -max_slew 70
+    -max_skew 0 -max_slew 70
 
 set attached [attach_clock_pins $memory_clocks BUFx6f_ASAP7_75t_L 1]
 foreach item $attached {
     puts "memory clock [lindex $item 0] on [lindex $item 1]"
 }
+
+# Clock buffers under the M5 straps, where the rails are stiffest: the
+# slice's worst static drop was at clock buffers midway between straps.
+puts "[align_clock_buffers M5] clock buffers moved under the M5 straps"
+detailed_placement
 
 # Budgets follow the tree
 set ::clock_tree_built 1

@@ -62,8 +62,8 @@ load_scenes 4_placed 0 [list SS $views/dlc_slice_SS.lib FF $views/dlc_slice_FF.l
 # Scan enable and port buffers
 # Registers that placement put right at their pins took their inputs without
 # a buffer between, which sign-off asks of every port that switches.
-lassign [root_scan_enable 6] trunks branches
-puts "scan_en drives $trunks trunk buffers through $branches branch buffers and a root"
+lassign [root_scan_enable 6] trunks branches middles
+puts "scan_en drives $trunks trunk buffers through $branches branch and $middles middle buffers and a root"
 puts "[buffer_bare_ports BUFx4_ASAP7_75t_R {clk csr_clk tck scan_en}] ports buffered"
 
 # The repairs would take out a port buffer that they find does not pay for

@@ -11,10 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps
 # A 50 um grid over the whole top, centred on the die, VDD and VSS in a
-# checkerboard.  Under every column of bumps run one M9 strap of each net,
-# 4 um either side of the bump centres, and under every row one M8 strap of
-# each net; a second pair of M8 straps runs halfway between the rows.  A bump
-# of 16 um covers both straps of its column and lands on its own net's.  The
+# checkerboard.  The M8 and M9 mesh alternates VDD and VSS straps at a ninth
+# of the bump pitch, so that every bump of 16 um covers three whole M9 straps
+# of each net wherever it lands, and it is fed at all three of its own.  The
 # grid is left untrimmed, so the M9 straps run the full height of the core
 # past the outermost bumps.
 set block [ord::get_db_block]
@@ -26,8 +25,6 @@ set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 set bump_pitch 50.0
 set bump_size 16.0
-set strap_side 4.0
-set mesh_width 1.6
 set columns [expr {int(floor(($width - $bump_size) / $bump_pitch)) + 1}]
 set rows [expr {int(floor(($height - $bump_size) / $bump_pitch)) + 1}]
 set first_x [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
@@ -40,20 +37,26 @@ proc strap_offset {centre start pitch} {
 }
 
 # Core grid
-# Rails and M5 to M7 straps for the spine's cells, as in the slice, and the
-# M8 and M9 mesh over the whole top.
+# Rails and M5 to M7 straps for the spine's cells, as in the slice.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {2 * $strap_side - $mesh_width}] \
-    -pitch [expr {$bump_pitch / 2}] -starts_with POWER \
-    -offset [strap_offset [expr {$first_y - $strap_side}] $core_y [expr {$bump_pitch / 2}]]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {2 * $strap_side - $mesh_width}] \
-    -pitch $bump_pitch -starts_with POWER \
-    -offset [strap_offset [expr {$first_x - $strap_side}] $core_x $bump_pitch]
+
+# M8 and M9 mesh
+# Sign-off takes both layers at the kit's 0.4 ohm a square, so the mesh is as
+# dense as the 1.0 um spacing of wide metal lets it be.  No signal is routed
+# above M7, so the mesh costs no tracks.
+set mesh_width 1.6
+set mesh_pitch [expr {$bump_pitch / 9}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -starts_with POWER -offset [strap_offset [expr {$first_y - $mesh_pitch / 4}] $core_y $mesh_pitch]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -starts_with POWER -offset [strap_offset [expr {$first_x - $mesh_pitch / 4}] $core_x $mesh_pitch]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -73,9 +76,22 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells dlc_slice -halo
 add_pdn_connect -grid slices -layers {M7 M8}
 
 # Spine memories
+# Each memory draws about 8 mA through its M4 bars, which the spine's straps
+# met with a single M5 strap of each net.  A grid of its own over the macro
+# replaces them there and takes the current up to the M8 mesh.  Its straps
+# stay within the outline, so the channels between the memories keep their
+# tracks.  There is no halo above and below: with one, the spine's M5 straps
+# stopped short of the rows just outside the macro and left their rails with
+# no via up.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
-    -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {0.5 0.5 0.5 0.5}
+    -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {0.5 0.0 0.5 0.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.384 -pitch 1.35 -offset 0.513
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen -skip_trim
 
@@ -83,21 +99,35 @@ check_supplies $supply_nets -floorplanning
 check_macros $allowed_orients
 
 # Power sources for sign-off
-# Four feed points a bump, on its own net's M9 strap under the pad.
+# Four feed points on each M9 strap of the bump's own net that lies wholly
+# under the bump.
+set strap_centres {VDD {} VSS {}}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            dict lappend strap_centres $net \
+                [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [$box getDX]]]
+        }
+    }
+}
+
 set sources {VDD {} VSS {}}
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set x [expr {$first_x + $column * $bump_pitch}]
         set y [expr {$first_y + $row * $bump_pitch}]
-        if {($column + $row) % 2 == 0} {
-            set net VDD
-            set strap_x [expr {$x - $strap_side}]
-        } else {
-            set net VSS
-            set strap_x [expr {$x + $strap_side}]
-        }
-        foreach step {-6 -2 2 6} {
-            dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step}]]
+        set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+        foreach strap [lsort -unique -real -index 0 [dict get $strap_centres $net]] {
+            lassign $strap strap_x strap_width
+            if {abs($strap_x - $x) + $strap_width / 2 > $bump_size / 2} {
+                continue
+            }
+            foreach step {-6 -2 2 6} {
+                dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step}]]
+            }
         }
     }
 }
