@@ -17,7 +17,8 @@ SLICE_GLOBAL_DEF := build/dlc_slice/pnr/3_global/dlc_slice.def
 
 test: ci
 
-ci: bench-check synth slvt pnr-ci equiv-placed early check-layout check-scripts check-scripts-own own-scan-shift-bad
+ci: bench-check synth slvt pnr-ci equiv-placed early check-layout check-scripts check-scripts-own own-scan-shift-bad \
+    reset-check reset-check-bad
 
 CI_CHECKS := lock,design,bench,coverage,mutants
 
@@ -66,7 +67,7 @@ signoff: synth pnr-final
 	    || { echo "signoff/dlc_top_bumps.toml differs from the grid stage's bumps"; status=1; }; \
 	signoff run signoff/dlc_slice.toml || status=1; \
 	signoff run signoff/dlc_top.toml || status=1; \
-	$(MAKE) -k own-checks own-bist-fault CHECK_STAGE=final || status=1; \
+	$(MAKE) -k own-checks own-bist-fault reset-check CHECK_STAGE=final || status=1; \
 	exit $$status
 
 clean:

@@ -43,6 +43,8 @@ model = ["tb/models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+# the layout's run-time abstract, with the supply bars pulled back from the pins
+lef = "build/macros/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
@@ -52,10 +54,10 @@ model = ["tb/models/fakeregfile_64x64.v"]
 # scan
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "dlc_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops, lockup latches and chains are put in by placement, after synthesis"
+reason = "scan flip-flops, lockup latches and chains are put in by placement, after synthesis; each slice's scan_in then comes from the top's chain segment instead of the port, and with scan_en low it reaches only scan inputs inside the slice"
 
 # The placement stage puts a lockup latch ahead of each scan output and wherever a chain changes clock, so that
 # shift data is held across the clock edge between the two flops.
@@ -63,6 +65,26 @@ reason = "scan flip-flops, lockup latches and chains are put in by placement, af
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches put in by the placement stage, open while the clock is low"
+
+# unused bits
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
+reason = "requests are whole 64-byte lines, so the byte offset addr[5:0] is zero by the interface and not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]",
+         "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]",
+         "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]",
+         "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "CONFIG, the only writable register, stores retry_wait in bits 7:0 and reserves bits 31:8, so the upper write data is not stored"
+
+[[allow]]
+what = "constant_output"
+names = ["miss_id[3]"]
+reason = "miss_id carries a 4-bit entry number so that merge-table depths up to 16 keep the port; at the built depth of 8 its top bit is zero"
 
 # crossings
 
@@ -102,15 +124,15 @@ scheme = "other"
 from = ["trst_n"]
 reason = "TRST clears the TAP state machine, instruction register and BIST start asynchronously, as IEEE 1149.1 has it, and TMS is held high while it is released, so no TCK edge moves the TAP until the release has settled"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["func", "bist", "capture"]
-reason = "outside shift scan_in reaches only scan inputs that scan_en holds off, and its constraints bound it as an unclocked input"
-
 # power
 
+[vars]
+power_run = "test=workload"
+
 [power]
+# The functional workload draws more than BIST at both levels (runs/power.rst), so IR drop is judged
+# on it. Pass -D power_run=test=bist to measure BIST.
+workload = "$power_run"
 # The kit's Liberty gives each macro 1.345 pJ on every clock edge and 128.9 uW of leakage. With both clocks
 # running at 1 GHz a two-port macro draws 2 x 2 x 1.345 pJ x 1 GHz + 0.129 mW = 5.51 mW before any pin toggles,
 # above the specification's figures for IR analysis (1.5 mW for the 128x64 and 1.0 mW for the 64x64), so
