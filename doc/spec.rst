@@ -510,10 +510,20 @@ core clock's trunk runs up the spine to the slices' ``clk`` pins on their port e
 Power
 -----
 
-The slice has M1 and M2 rails and M5 and M6 straps, and its supply pins are at most on M7. The
-top has its own rails and an M8 and M9 mesh over the whole top that lands on the slices' pins.
-Bumps stand on a 50 um grid over the whole top, VDD and VSS alternating as a checkerboard, and
-are given to sign-off as the power sources.
+The slice has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every 5.4 um, and its supply
+pins are M7 straps every 5.4 um. The rails are 18 nm wide and carry 46 to 70 ohm a micron, so
+most of the slice's drop lies along them between via stacks. The M5 pitch keeps every cell within
+1.35 um of rail from a stack, and the clock buffers, which draw the most, are moved under their
+nearest M5 strap.
+
+The top has its own rails and straps for the spine's cells, as in the slice, and each spine
+memory has a grid of its own inside its outline (M5 every 1.08 um, M6 every 1.35 um, M7 every
+1.8 um) from its M4 bars up to M8. A memory draws about 8 mA, which a single M5 strap of each net
+could not carry. Over the whole top, M8 and M9 give each net a 1.6 um strap every 5.56 um, a ninth
+of the bump pitch, with VDD and VSS alternating. No signal is routed above M7, so the mesh costs no tracks. Bumps
+stand on a 50 um grid over the whole top, VDD and VSS alternating as a checkerboard, and each
+16 um bump covers three M9 straps of its own net. The feed points on those straps are given to
+sign-off as the power sources.
 
 The specification limits static drop to 3% of the supply on each rail at 1.25 times the heavier
 of the functional workload and all-macro BIST. Static drop scales with current, so at the

@@ -12,14 +12,18 @@ Run                               Level      Stage reached   WNS (ps)  TNS (ps) 
 ================================  =========  ==============  ========  ========  ========  ========  =====  ========  ===========================
 first synthesis                   slice      synthesis       -208 e    -38,916   --        --        --     20,149    synthesis.rst
 first synthesis                   top        synthesis       -44 e     -410      --        --        --     43,748    synthesis.rst
-merge-table depth 4 / 8 / 16      top        synthesis       met e     --        --        --        --     26,382 /  synthesis.rst
-                                                                                                           31,715 /
-                                                                                                           42,413
+merge-table depth 4               top        synthesis       met e     --        --        --        --     26,382    synthesis.rst
+merge-table depth 8               top        synthesis       met e     --        --        --        --     31,715    synthesis.rst
+merge-table depth 16              top        synthesis       met e     --        --        --        --     42,413    synthesis.rst
 placement, channels held to 60%   slice      placement       +58       0         --        27% e     --     --        placement.rst
 placement, channels open          slice      placement       +38.2     0         -6.5      0         --     23,678    placement.rst
 placement                         top        placement       +111.5    0         -5.1      0         --     43,265    placement.rst
 layout of commit b6998cc          slice      GDS             +18.4     0         +8.1      0         0      26,467    routing.rst
 layout of commit b6998cc          top        GDS             +88.7     0         +9.5      0         466    57,416    routing.rst
+staging abstract                  top        GDS             +9.3      0         +7.3      0         6      62,320    closure.rst
+memories 0.54 um apart            top        GDS             +72.1     0         +9.0      0         0      61,290    closure.rst
+slice M5 at 2.7 um, no skew       slice      GDS             +7.8      0         +8.1      0         0      27,041    closure.rst
+memory grids, dense mesh          top        GDS             +51.4     0         +8.6      0         0      63,023    closure.rst
 ================================  =========  ==============  ========  ========  ========  ========  =====  ========  ===========================
 
 ``e`` marks an estimate by synthesis (wires by fan-out) or a crowded share at global route

@@ -10,13 +10,13 @@ on all 48 SRAMs and an IEEE 1149.1 TAP. The hardened slice `dlc_slice` is placed
 
 ![dlc_top, routed: four slices beside the spine, pins on the south edge](runs/dlc_top.png)
 
-**The design is not signed off.** Both levels are routed to GDS, but sign-off has open items at
-both levels (see State below and `signoff/pending`).
+**The design is not signed off.** Both levels are routed to GDS and have run the whole sign-off;
+the open items are listed under State below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the build of commit f7a47d1 (RTL frozen at b6998cc, layout scripts of c1964cb);
-each names its run. Layout figures rest on the kit's typical-only SRAM views, derated 10%, and are estimates there.
+Figures come from the layout of commit 2b91ade (RTL frozen at b6998cc); each names its run.
+Layout figures rest on the kit's typical-only SRAM views, derated 10%, and are estimates there.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -24,17 +24,17 @@ each names its run. Layout figures rest on the kit's typical-only SRAM views, de
 | hit latency | 9 cycles at most | 7 (8 when a request meets a maintenance cycle) | bench `+test=workload` |
 | fill throughput | 8.0 cycles a group | 8.000 | bench `+test=workload` |
 | BIST through the TAP | 2,500 TCK cycles | 605 on RTL, 608 on the final netlist | bench `+test=bist`; `make own-bist CHECK_STAGE=final` |
-| core clock, setup at SS | 1.0 ns | slice +18.4 ps, top +88.7 ps | flow's final reports, runs/routing.rst |
-| hold at FF | 0 ps | slice +8.1 ps, top +9.5 ps | flow's final reports, runs/routing.rst |
-| sign-off slack, all modes and corners | 0 ps | slice +21.2 ps setup, +7.5 ps hold; top +76.7 ps, +7.0 ps | whole sign-off of each level, runs/dlc_*_signoff.txt |
-| SLVT share | 25% a level | slice 16.5%, top 3.9% | final layouts |
+| sign-off slack, all modes at SS and FF | 0 ps | slice +1.9 ps setup, +6.9 ps hold; top +50.1 ps, +8.3 ps | whole sign-off of each level, runs/dlc_*_signoff.txt |
+| flat timing, top with four slices | 0 ps | setup +42.6 ps (SS); hold -6.5 ps (SS) and -11.1 ps (FF) at input ports | `make own-flat-timing CHECK_STAGE=final` |
+| SLVT share | 25% a level | slice 14.2%, top 9.0% | final layouts, `make own-slvt` |
 | slice utilization | about 53% | 54.3% | final layout |
 | top aspect | about 1.5 | 539.136 x 358.830 um, 1.50 | final layout |
 | plain channels | 12 um at most | 11.8 um | layout check, final top |
-| scan chains | within 2% | 16 chains of 2,252 to 2,254 flops, all shift on the final netlist | layout check and `make own-scan-shift`, final top |
-| static IR drop | 1.8% top, 0.6% slice | slice 0.62% (VDD and VSS); top 6.60% (VDD), 8.62% (VSS) | whole sign-off of each level |
+| scan chains | within 2% | 16 chains of 2,253 to 2,254 flops, all shift on the final netlist | layout check and `make own-scan-shift`, final top |
+| static IR drop | 1.8% top, 0.6% slice | slice 0.227%; top 1.57% (VDD), 1.68% (VSS) | whole sign-off of each level |
+| power, heavier workload | recorded | slice 35.2 mW (workload), 33.1 mW (BIST); top with its slices 197.0 mW (workload), 188.9 mW (BIST, summed by hand) | whole sign-off of each level; runs/power.rst |
 | size | 20,000 slice, 17,000 top | 19,853 and 32,083 synthesized | runs/synthesis.rst |
-| DRC | none | slice clean, LVS clean; top 451 router markers, 16 deck markers, 3 LVS shorts | whole sign-off of each level; runs/routing.rst |
+| DRC and LVS | none | slice clean; top clean (0 router markers, 0 deck markers, LVS clean) | whole sign-off of each level |
 
 The top is nearly twice its estimated size: the merge table's written-byte masks, the
 up-channel receivers and the response merge account for most of it, and a merge table of four
@@ -49,35 +49,36 @@ failing test.
 Closed:
 - The whole RTL at full size: four slices, all 48 SRAMs, `MERGE_DEPTH` 8, BIST, TAP and register
   port. The testbench's twelve runs pass in Verilator and in the simulator, with 99.9% of lines and
-  branches covered. Sign-off's mutant check passes on both levels (slice 27 of 30 and 17 of 20,
-  top 29 of 30 and 18 of 20).
+  branches covered. Sign-off's mutant check passes on both levels.
 - The protocol models (`make model`) pass, and each rule taken out gives a counterexample that
   the bench's `counterexamples` run replays at the pins.
 - Both levels are placed, clocked, routed and streamed to GDS, and the slice's LEF and Liberty
-  views are written for each corner.
-- The slice's whole sign-off passes every check but static IR drop (0.62% against its share of
-  0.6%) and the record of its figures. Its slack is positive in all four modes at SS and FF, with
-  DRC, LVS, equivalence, gate-level simulation and crossings clean.
-- The own checks pass on the final layouts: layout targets and chains, SLVT share, the scan shift
-  through all 16 chains and BIST through the TAP on the flat netlist (608 TCK cycles), and the
-  four-state reset check.
+  views are written for each corner, each in a session of its own.
+- The slice's whole sign-off passes every check but one clock pin's slew: slack in all four modes
+  at SS and FF, port skew, IR drop (0.227%), DRC, LVS, equivalence, gate-level simulation and
+  crossings.
+- The top routes with no marker: the staging memories' abstract is read with its supply bars
+  clear of the pins, and the back-to-back memories stand apart (runs/closure.rst).
+- The top's whole sign-off passes every check but `levels`, which waits on the slice: slack in all
+  four modes at SS and FF, clocks and port skew, electrical (the scan enable's middle buffers), IR
+  drop (1.57% and 1.68% against 1.8%, with memory grids and a dense M8 and M9 mesh), routing, DRC,
+  LVS, equivalence, RTL comparison, gate-level simulation, crossings and structure.
+- The own checks pass on the final layouts: layout targets, pin order and chains, SLVT share, the
+  scan shift through all 16 chains and BIST through the TAP on the flat netlist (608 TCK cycles,
+  and a planted fault found), and the four-state reset check.
+- The power of both workloads is recorded; the functional workload is the heavier at both levels
+  (runs/power.rst).
 
 Open, each in `signoff/pending`:
-- Slice IR drop, 0.62% against 0.6%, at the clock buffers beside the tag memories. M7 straps at
-  half the pitch are the next layout and have not been run.
-- The top has 466 router markers on M4 at the pins of the four fill staging memories
-  (fakeregfile_128x64), whose LEF puts its M4 supply bars 24 nm from the signal pins
-  (runs/routing.rst).
-- The top's whole sign-off passes slack in all modes and corners (+76.7 ps setup, +7.0 ps hold)
-  and its clocks, and fails 11 checks: the staging memories' pins above (routing, DRC, LVS); IR
-  drop of 6.6% and 8.6% against 1.8%, because the spine memories reach the mesh only through M5
-  straps; `scan_en` branch slew (0.379 ns against 0.32); a synchronizer's first stage that ends
-  its clock domain's run in a scan chain (crossings); the slices' 16 stitched `scan_in` pins in the
-  equivalence checks; a constant `miss_id[3]` and 30 unread inputs (structure); levels and record.
-  The cause and fix of each are in `signoff/pending` and runs/dlc_top_signoff.txt.
-- Flat timing on the extracted parasitics of both levels has not been run; on placement
-  parasitics it fails on unrepaired hold, as expected before the clock tree.
-- `runs/signoff.csv` has no recorded figures yet.
+- Slice clock slew: one register of 6,207, `u_input.ir_data[71]`, sees 66.2 ps at TT against 60
+  ps; the layout left it 47 um from its leaf buffer. A buffer beside it by ECO on the routed slice
+  is the fix, not run. The top's `levels` check fails for as long as the slice's run does.
+- Flat timing across the levels fails hold at input ports (-6.5 ps at SS, -11.1 ps at FF). The
+  budgets count from the mean clock arrival of all registers, and in the flat netlist that mean
+  takes in the slices' registers: the reference is a slice register clocked at 421 ps, against
+  578 ps at the top register that captures (func, SS). The top's tree is balanced to the slice's
+  latest register, as its view states it, not to its mean. 75 drivers had no parasitics in that
+  run.
 
 Known weaknesses: six slice mutants and three top mutants survive; the six slice survivors were
 worked through and change nothing at the pins, and the top's three were not examined. The
