@@ -80,8 +80,10 @@ Open, each in `signoff/pending`:
   latest register, as its view states it, not to its mean. 75 drivers had no parasitics in that
   run.
 
-Known weaknesses: six slice mutants and three top mutants survive; the six slice survivors were
-worked through and change nothing at the pins, and the top's three were not examined. The
+Known weaknesses: the slice's setup slack at sign-off is only +1.9 ps, since its clock tree no
+longer spends skew on the memory paths. Six slice mutants (3 of 30, and 3 of 20 in control
+logic) and three top mutants (1 of 30, 2 of 20) survive; the six slice survivors were worked
+through and change nothing at the pins, and the top's three were not examined. The
 pipeline model keeps two install slots where the slice has three (`doc/spec.rst`, Protocol
 models).
 
