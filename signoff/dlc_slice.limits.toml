@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: macros and cells at about 53% of a nearly square core,
+# 176.256 x 173.070 um on the track and row steps
+[[goal]]
+figure = "die_area_um2"
+max = 30505

@@ -110,3 +110,9 @@ max = 8.0
 [[goal]]
 figure = "bench_bist_tck_cycles"
 max = 2500
+
+# outline at RTL freeze: two columns of two slices with 11.8 um channels,
+# 1.5 times wider than tall, 539.136 x 358.830 um
+[[goal]]
+figure = "die_area_um2"
+max = 193459
