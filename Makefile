@@ -54,6 +54,9 @@ check-scripts:
 	@result=$$(LEVEL=dlc_slice DEF=tests/cases/slice_bad_floorplan.def \
 	    openroad -exit -no_init -no_splash scripts/check_layout.tcl 2>&1); grep "^[A-Z]* " <<< "$$result"; \
 	    grep -q "^layout check FAIL" <<< "$$result"
+	@result=$$(tclsh flow/common/macro_abstract.tcl $(KIT_LEF_DIR)/fakeregfile_64x64.lef build/macros/bad_case.lef \
+	    0.096 0.048 88 2>&1); status=$$?; echo "$$result"; \
+	    [ $$status -ne 0 ] && grep -q "is not the abstract that the copy assumes" <<< "$$result"
 
 # layout and sign-off
 

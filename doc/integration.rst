@@ -41,6 +41,24 @@ partitions routed on M1 to M6 with supply pins up to M7. Plain channels between 
 wide.
 
 
+Staging memory abstract
+-----------------------
+
+The layout and the sign-off of the top read a corrected copy of the kit's ``fakeregfile_128x64``
+abstract, not the kit's own. In the kit's abstract the 88 M4 supply bars start at x = 48 nm, 24 nm
+from the signal pins on the west edge. The tech LEF asks 72 nm between such a bar and any wire,
+so no wire can reach those pins cleanly. With the kit's abstract the top's router left 466 markers
+(451 in sign-off's routing check), sign-off's DRC found 16 markers and LVS 3 shorts, all at the
+pins of the four staging memories. The copy starts the bars at 96 nm, as the kit's
+``fakeregfile_64x64`` does, and changes nothing else. With it both are clean.
+
+This is an assumption about the memory, and the memory's supplier must confirm it before tape-out:
+the real macro must keep its M4 supply shapes at least 96 nm from its pins, or the top must be
+routed again on the supplier's abstract. The memory has no layout in the kit, so no GDS shape
+depends on the copy. The copy is written by ``flow/common/macro_abstract.tcl``, which stops with
+an error when the kit's abstract no longer has exactly the 88 bars at 48 nm that it assumes.
+
+
 Clocks and resets
 -----------------
 

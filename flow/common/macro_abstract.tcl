@@ -1,15 +1,18 @@
 # Writes a run-time copy of a memory abstract whose M4 supply bars reach
 # toward its signal pins past the memory's own M4 obstruction.
 #
-# usage: tclsh macro_abstract.tcl KIT_LEF OUT_LEF PIN_EDGE_CLEARANCE
+# usage: tclsh macro_abstract.tcl KIT_LEF OUT_LEF PIN_EDGE_CLEARANCE KIT_START KIT_BARS
 #
-# The kit's fakeregfile_128x64 starts its bars 24 nm from the M4 pins at its
-# west edge, and its obstruction 76 nm from them.  The tech LEF asks 72 nm
-# between a 96 nm bar and any wire, so no wire can reach those pins without a
-# spacing marker.  The copy starts the bars at the clearance given (96 nm,
-# as in the kit's fakeregfile_64x64) and changes nothing else.
+# The kit's fakeregfile_128x64 starts its 88 bars at x = 48 nm, 24 nm from
+# the M4 pins at its west edge, and its obstruction 76 nm from them.  The
+# tech LEF asks 72 nm between a 96 nm bar and any wire, so no wire can reach
+# those pins without a spacing marker.  The copy starts the bars at the
+# clearance given (96 nm, as in the kit's fakeregfile_64x64) and changes
+# nothing else.  The copy is an assumption about the memory that its
+# supplier must confirm, so it is written only while the kit's abstract is
+# exactly as described: KIT_BARS supply bars, each starting at KIT_START.
 
-lassign $argv source target clearance
+lassign $argv source target clearance kit_start kit_bars
 
 set in [open $source]
 set text [read $in]
@@ -18,6 +21,8 @@ close $in
 set out {}
 set net ""
 set trimmed 0
+set bars 0
+set unexpected {}
 foreach line [split $text \n] {
     if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
         set net $name
@@ -25,16 +30,22 @@ foreach line [split $text \n] {
         set net ""
     }
     if {$net in {VDD VSS}
-        && [regexp {^(\s*)RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*;} $line -> indent x0 y0 x1 y1]
-        && $x0 < $clearance} {
-        set line [format "%sRECT %.3f %s %s %s ;" $indent $clearance $y0 $x1 $y1]
-        incr trimmed
+        && [regexp {^(\s*)RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*;} $line -> indent x0 y0 x1 y1]} {
+        incr bars
+        if {abs($x0 - $kit_start) > 1e-6} {
+            lappend unexpected "$net bar at x = $x0"
+        } elseif {$x0 < $clearance} {
+            set line [format "%sRECT %.3f %s %s %s ;" $indent $clearance $y0 $x1 $y1]
+            incr trimmed
+        }
     }
     lappend out $line
 }
 
-if {$trimmed == 0} {
-    puts stderr "macro_abstract: no supply bar of $source starts inside $clearance um"
+if {$bars != $kit_bars || [llength $unexpected] > 0 || $trimmed == 0} {
+    puts stderr "macro_abstract: $source is not the abstract that the copy assumes:\
+        $bars supply bars (expected $kit_bars, all at x = $kit_start um), $trimmed inside $clearance um\
+        [join [lrange $unexpected 0 4] {, }]"
     exit 1
 }
 

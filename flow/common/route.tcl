@@ -99,12 +99,13 @@ proc count_markers {report} {
     return $count
 }
 
-# Fill, final checks, the final database and DEF, and the parasitics that the
-# views and the stage's last timing are read from.  Plain fillers alone took
+# Fill, final checks, the stage's database and, where `final` names a
+# folder, the final database and DEF there, and the parasitics that the views
+# and the stage's last timing are read from.  Plain fillers alone took
 # 430,000 cells in the slice, so the kit's decap cells go first, as in its
 # own flow; the router's check on the final wires shows whether any of them
 # meets a wire.
-proc finish_layout {final} {
+proc finish_layout {{final ""}} {
     global design results platform supply_nets allowed_orients
 
     set fill {}
@@ -122,9 +123,11 @@ proc finish_layout {final} {
     # The database and DEF are written ahead of extraction, which drops the
     # router's patches.
     save_stage
-    file mkdir $final
-    write_db $final/final.odb
-    write_def $final/final.def
+    if {$final ne ""} {
+        file mkdir $final
+        write_db $final/final.odb
+        write_def $final/final.def
+    }
 
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $results/$design.spef

@@ -128,6 +128,62 @@ proc clock_domain {flop} {
     return [list "" $edge]
 }
 
+# The clock gate that drives a register, traced back through buffers, or
+# an empty name for a register on a free branch
+proc clock_gate {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Keeps the registers behind each clock gate together, each group along its
+# own serpentine, the groups in the order of their mean place along the
+# given order.  The tree clocks each gate's branch at its own time, and a
+# scan link between two branches needs hold buffers for the difference: in
+# the first routed top, links between gates were 61% of the links and
+# carried 96% of the scan hold buffers.
+proc gate_order {flops} {
+    set groups {}
+    set places {}
+    set index 0
+    foreach flop $flops {
+        set gate [clock_gate $flop]
+        dict lappend groups $gate $flop
+        dict lappend places $gate $index
+        incr index
+    }
+    set ranked {}
+    dict for {gate members} $groups {
+        set positions [dict get $places $gate]
+        lappend ranked [list $gate [expr {double([tcl::mathop::+ {*}$positions]) / [llength $positions]}]]
+    }
+    set ordered {}
+    foreach item [lsort -real -index 1 $ranked] {
+        lappend ordered {*}[serpentine_order [dict get $groups [lindex $item 0]]]
+    }
+    return $ordered
+}
+
 proc inst_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -251,10 +307,10 @@ proc add_lockup {name launch data_net location} {
 # port that feeds the first scan input, and the port or block pin that the
 # chain's last lockup latch drives, as {port NAME} or {pin INST/PIN}.
 # Registers are ordered by clock domain, small domains first, then along the
-# serpentine, and cut into pieces that differ by one register at most.  A
+# serpentine, with `by_gate` by clock gate first, and cut into pieces that differ by one register at most.  A
 # lockup latch goes wherever a piece changes clock and ahead of each sink.
 # Returns the chain definitions.
-proc stitch_scan_chains {chains} {
+proc stitch_scan_chains {chains {by_gate 0}} {
     set block [ord::get_db_block]
 
     set domains {}
@@ -274,7 +330,11 @@ proc stitch_scan_chains {chains} {
     }
     set ordered {}
     foreach item [lsort -integer -index 1 [lsort -index 2 [lsort -integer -index 3 $ranked]]] {
-        lappend ordered {*}[serpentine_order [dict get $domains [lindex $item 0]]]
+        set flops [serpentine_order [dict get $domains [lindex $item 0]]]
+        if {$by_gate} {
+            set flops [gate_order $flops]
+        }
+        lappend ordered {*}$flops
     }
 
     set count [llength $chains]

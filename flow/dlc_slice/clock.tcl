@@ -35,10 +35,15 @@ set_opt_config -keep_port_buffers 1
 # the repairs spent skew on the memory-to-analyzer paths and clocked the BIST
 # analyzers' registers, which reach the ports, 55 to 65 ps after the mean of
 # the port registers, past the 50 ps that the ports allow.
+# Sink clusters span 40 um at most.  Left to the slew aim alone, the sparse
+# registers behind a clock gate went into clusters up to 90 um wide: one
+# register stood 47 um from its leaf buffer and saw 66 ps at TT after
+# routing, and the far clusters were clocked 70 ps after the mean, which took
+# hold buffers on the input ports and setup margin with them.
 set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -no_inverters \
-    -max_skew 0 -max_slew 70
+    -max_skew 0 -max_slew 70 -sink_clustering_max_diameter 40
 
 set attached [attach_clock_pins $memory_clocks BUFx6f_ASAP7_75t_L 1]
 foreach item $attached {

@@ -1,4 +1,4 @@
-# dlc_slice fill, final database and parasitics
+# dlc_slice fill and parasitics of the routed layout
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/scenes.tcl
@@ -6,4 +6,4 @@ source $flow_dir/common/clock.tcl
 source $flow_dir/common/route.tcl
 
 load_scenes 7_route 1
-finish_layout $::env(PNR_FINAL)
+finish_layout

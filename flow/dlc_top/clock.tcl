@@ -4,24 +4,15 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/scenes.tcl
 source $flow_dir/common/clock.tcl
 
-# Largest value of a timing table of the given type in a Liberty file, such
-# as the clock tree path that the slice's view states
-proc liberty_table_value {path type} {
+# A figure that the slice's own timing run states beside its views
+proc view_figure {path key} {
     set file [open $path]
     set text [read $file]
     close $file
-    set values {}
-    set at 0
-    while {[set at [string first "timing_type : $type" $text $at]] >= 0} {
-        if {[regexp -start $at {values\("([^"]+)"\)} $text -> row]} {
-            lappend values {*}[split $row ,]
-        }
-        incr at
+    if {![regexp -line "^$key\\s+(\\S+)" $text -> value]} {
+        error "$path states no $key"
     }
-    if {[llength $values] == 0} {
-        error "$path states no $type"
-    }
-    return [tcl::mathfunc::max {*}$values]
+    return $value
 }
 
 # Mean arrival at a set of pins in one scene, midway between early and late
@@ -82,11 +73,11 @@ puts "detached [llength $memory_clocks] memory and [llength $slice_clocks] slice
 # Register trees
 # The core, register port and TAP clocks each get a tree from their pins at
 # the foot of the spine, estimated on M5 and built of LVT buffers as in the
-# slice.
+# slice, with sink clusters of 40 um at most.
 set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -no_inverters \
-    -max_skew 20 -max_slew 70
+    -max_skew 20 -max_slew 70 -sink_clustering_max_diameter 40
 
 foreach item [attach_clock_pins $memory_clocks BUFx6f_ASAP7_75t_L 1] {
     puts "memory clock [lindex $item 0] from [lindex $item 1]"
@@ -156,14 +147,19 @@ set root_pin [$root getName]/[[$root_pin getMTerm] getName]
 detailed_placement
 
 # Balance against the slices
-# A slice's registers are clocked its view's insertion delay after its pin.
-# The top's registers are brought to the same time by delay buffers ahead of
+# A slice's registers are clocked, on average, its mean insertion delay after
+# its pin, as the slice's own timing run states it beside its views.  Port
+# budgets count from the mean clock arrival, so in flat timing of the whole
+# design the top's port registers must stand near the slices' mean.  Balanced
+# to the slice's latest register (its view's clock tree path) instead, they
+# stood 135 ps late, and flat timing missed hold at the input ports.  The
+# top's registers are brought to the slices' mean by delay buffers ahead of
 # the root of their tree, one at a time until their mean arrival is within
 # 10 ps of the slices'.
 set ::clock_tree_built 1
 propagate_clocks
 estimate_parasitics -placement
-set insertion [liberty_table_value $views/dlc_slice_SS.lib max_clock_tree_path]
+set insertion [view_figure $views/dlc_slice_SS.clock mean_insertion_ps]
 set slice_pins [lmap item $slice_clocks {get_pins [[lindex $item 0] getName]/clk}]
 set slice_at [expr {[mean_pin_arrival $slice_pins func_ss] + $insertion}]
 set register_pins [all_registers -clock clk -clock_pins -edge_triggered]
@@ -220,10 +216,11 @@ propagate_clocks
 estimate_parasitics -placement
 
 # Repair
+# The hold margin is the 3 ps that the top's last stage keeps.
 set_opt_config -area_per_period 5
 repair_design
 repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 3
 detailed_placement
 puts "moved [clear_channels dlc_slice] cells out of the channels"
 check_placement -verbose

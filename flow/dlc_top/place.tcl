@@ -18,6 +18,10 @@ global_placement -timing_driven -density 0.6
 # Scan chains
 # Chain i runs from scan_in[i] through a segment of top flops and a lockup
 # latch into chain i mod 4 of slice i / 4, whose scan_out is scan_out[i].
+# The flops behind each clock gate stay together: that takes the scan wire
+# from 20 to 37 mm, and links between gated branches from 6,670 to 139.  In
+# the slice the same order tripled its scan wire and crowded the global
+# route, so the slice keeps the plain serpentine.
 set slices [lsort -dictionary [macro_instances dlc_slice]]
 set slice_lengths {}
 set file [open $::env(PNR_SLICE_CHAINS)]
@@ -36,7 +40,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     lappend chains [list [list port scan_in\[$index\]] [list pin $slice/scan_in\[$chain\]]]
     dict set segments $index [list $slice $chain [dict get $slice_lengths $chain] scan_out\[$index\]]
 }
-set definitions [stitch_scan_chains $chains]
+set definitions [stitch_scan_chains $chains 1]
 write_scan_chains $results/scan_chains.txt $definitions $segments
 lassign [buffer_scan_enable 24 12] loads leaves trunks
 global_connect

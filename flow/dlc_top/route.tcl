@@ -50,8 +50,12 @@ global_route
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Repair on extracted wires
+# Hold keeps 3 ps in hand, where the slice keeps 8.  The slice's margin is
+# for flat timing, which reads hold inside a block a few picoseconds worse
+# than the block alone; the top's own paths read the same either way.  With
+# 8 ps here, 4,952 hold buffers went in where 145 endpoints missed.
 set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 8 \
+repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 3 \
     -route_args [list -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 

@@ -1,0 +1,33 @@
+# dlc_slice ECO on the routed layout, and the final database
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/scenes.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/route.tcl
+source $flow_dir/common/eco.tcl
+
+load_scenes 8_finish 1
+read_spef $::env(PNR_BUILD)/8_finish/$design.spef
+set before [report_scene_timing]
+start_eco
+
+# Far clock sinks
+# The tree's clusters span 40 um at most, so a sink further than that from
+# its leaf buffer was moved after the tree was built.
+set clock_buffers [buffer_far_clock_sinks 40 BUFx6f_ASAP7_75t_L]
+
+# Repair
+# Setup by sizes and thresholds only, which keeps the wires of every other
+# net.  Hold is repaired only if an endpoint misses the margin that flat
+# timing of the top needs inside a block: the repair also pads every
+# endpoint that meets hold narrowly, which took 1,253 buffers in a trial
+# where none missed.
+repair_design
+repair_timing -setup -setup_margin 15 -sequence size,vt_swap
+if {[dict get $before hold_wns_ps] < 8} {
+    repair_timing -hold -hold_margin 8
+}
+set changes [finish_eco [list -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6]]
+
+set after [finish_layout $::env(PNR_FINAL)]
+write_eco_report $results/eco.rpt $changes $clock_buffers $before $after

@@ -1,0 +1,30 @@
+# dlc_top ECO on the routed layout, and the final database
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/scenes.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/route.tcl
+source $flow_dir/common/eco.tcl
+
+set views $::env(PNR_SLICE_VIEWS)
+load_scenes 8_finish 1 [list SS $views/dlc_slice_SS.lib FF $views/dlc_slice_FF.lib]
+read_spef $::env(PNR_BUILD)/8_finish/$design.spef
+set before [report_scene_timing]
+start_eco
+
+# Far clock sinks
+set clock_buffers [buffer_far_clock_sinks 40 BUFx6f_ASAP7_75t_L]
+
+# Repair
+# Setup by sizes and thresholds only, and hold only if an endpoint misses the
+# top's margin, as in the slice.
+repair_design
+repair_timing -setup -setup_margin 15 -sequence size,vt_swap
+if {[dict get $before hold_wns_ps] < 3} {
+    repair_timing -hold -hold_margin 3
+}
+set changes [finish_eco [list -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]]
+check_plain_channels dlc_slice
+
+set after [finish_layout $::env(PNR_FINAL)]
+write_eco_report $results/eco.rpt $changes $clock_buffers $before $after
