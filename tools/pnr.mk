@@ -19,7 +19,8 @@ TOP_PNR ?= $(PNR_ROOT)/build/dlc_top/pnr
 # The stages from the clock tree on also read these, which the earlier ones
 # leave alone
 PNR_LATE_COMMON := $(addprefix $(PNR_FLOW)/common/,scenes.tcl clock.tcl route.tcl)
-PNR_COMMON := $(filter-out $(PNR_LATE_COMMON),$(wildcard $(PNR_FLOW)/common/*.tcl))
+PNR_ECO_COMMON := $(PNR_FLOW)/common/eco.tcl
+PNR_COMMON := $(filter-out $(PNR_LATE_COMMON) $(PNR_ECO_COMMON),$(wildcard $(PNR_FLOW)/common/*.tcl))
 PNR_SDC_FILES = $(wildcard $(dir $(1))$(2)*.sdc)
 
 .PHONY: pnr-inputs-changed
@@ -74,7 +75,7 @@ SLICE_MACRO_LEFS := $(KIT_LEF_DIR)/fakeram_256x128.lef $(KIT_LEF_DIR)/fakeram7_1
 TOP_MACRO_LEFS := $(STAGING_LEF) $(KIT_LEF_DIR)/fakeregfile_64x64.lef
 
 $(STAGING_LEF): $(KIT_LEF_DIR)/fakeregfile_128x64.lef $(PNR_FLOW)/common/macro_abstract.tcl
-	tclsh $(PNR_FLOW)/common/macro_abstract.tcl $< $@ 0.096
+	tclsh $(PNR_FLOW)/common/macro_abstract.tcl $< $@ 0.096 0.048 88
 
 TOP_ENV = PNR_NETLIST=$(DLC_TOP_NETLIST) PNR_SDC=$(DLC_TOP_SDC) \
     PNR_SLICE_LEF=$(SLICE_LEF) PNR_SLICE_LIB=$(SLICE_LIB) PNR_SLICE_CHAINS=$(SLICE_CHAINS)
@@ -111,36 +112,40 @@ pnr-placed: dlc_slice-placed dlc_top-placed
 # unconnected supply
 pnr-ci: dlc_slice-global
 
-# Clock tree, routing, finishing and views
+# Clock tree, routing, finishing, ECO and views
 # From the tree on, both levels are timed in the functional and shift modes
 # at SS and FF.  Global and detailed routing are two stages of one script, so
 # that a global route can be judged before the long detailed route starts.
+# The ECO stage mends what the routed layout still misses and writes the
+# final database.
 SLICE_LATE_ENV = $(SLICE_ENV) PNR_SHIFT_SDC=$(DLC_SLICE_SHIFT_SDC)
 SLICE_LATE_INPUTS = $(SLICE_SDC_INPUTS) $(PNR_LATE_COMMON)
 
 $(eval $(call pnr_stage,dlc_slice,5_clock,clock.tcl,$(dlc_slice_4_placed_DB) $(SLICE_LATE_INPUTS),$(SLICE_LATE_ENV)))
 $(eval $(call pnr_stage,dlc_slice,6_global_route,route.tcl,$(dlc_slice_5_clock_DB) $(SLICE_LATE_INPUTS),$(SLICE_LATE_ENV) PNR_ROUTE_STEP=global))
 $(eval $(call pnr_stage,dlc_slice,7_route,route.tcl,$(dlc_slice_6_global_route_DB) $(SLICE_LATE_INPUTS),$(SLICE_LATE_ENV) PNR_ROUTE_STEP=detailed))
-$(eval $(call pnr_stage,dlc_slice,8_finish,finish.tcl,$(dlc_slice_7_route_DB) $(SLICE_LATE_INPUTS),$(SLICE_LATE_ENV) PNR_FINAL=$(PNR_ROOT)/build/dlc_slice))
+$(eval $(call pnr_stage,dlc_slice,8_finish,finish.tcl,$(dlc_slice_7_route_DB) $(SLICE_LATE_INPUTS),$(SLICE_LATE_ENV)))
+$(eval $(call pnr_stage,dlc_slice,9_eco,eco.tcl,$(dlc_slice_8_finish_DB) $(SLICE_LATE_INPUTS) $(PNR_ECO_COMMON),$(SLICE_LATE_ENV) PNR_FINAL=$(PNR_ROOT)/build/dlc_slice))
 
-.PHONY: dlc_slice-clock dlc_slice-global-route dlc_slice-route dlc_slice-final
+.PHONY: dlc_slice-clock dlc_slice-global-route dlc_slice-route dlc_slice-finish dlc_slice-final
 dlc_slice-clock: $(dlc_slice_5_clock_DB)
 dlc_slice-global-route: $(dlc_slice_6_global_route_DB)
 dlc_slice-route: $(dlc_slice_7_route_DB)
-dlc_slice-final: $(dlc_slice_8_finish_DB)
+dlc_slice-finish: $(dlc_slice_8_finish_DB)
+dlc_slice-final: $(dlc_slice_9_eco_DB)
 
 # Final views of the slice: the LEF abstract and one timing view a corner,
 # each corner in a session of its own so that no view takes another corner's
 # delays.  The views' constraints leave out the ports' driving cell, which
 # would otherwise enter every arc.
 SLICE_VIEWS := $(PNR_ROOT)/build/dlc_slice/views
-SLICE_FINAL_DB := $(SLICE_PNR)/8_finish/dlc_slice.odb
+SLICE_FINAL_DB := $(SLICE_PNR)/9_eco/dlc_slice.odb
 
 $(SLICE_VIEWS)/dlc_slice_%.lib: $(SLICE_FINAL_DB) $(PNR_FLOW)/dlc_slice/views.tcl $(DLC_SLICE_VIEWS_SDC) $(PNR_LATE_COMMON)
 	@mkdir -p $(@D)
 	cd $(@D) && env PNR_OUT=$(@D) PNR_BUILD=$(SLICE_PNR) $(SLICE_ENV) PNR_VIEWS_SDC=$(DLC_SLICE_VIEWS_SDC) \
 	    PNR_VIEW_CORNER=$* $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log views_$*.log $(PNR_FLOW)/dlc_slice/views.tcl
-$(SLICE_VIEWS)/dlc_slice.lef: $(SLICE_VIEWS)/dlc_slice_SS.lib
+$(SLICE_VIEWS)/dlc_slice.lef $(SLICE_VIEWS)/dlc_slice_SS.clock: $(SLICE_VIEWS)/dlc_slice_SS.lib
 
 # GDS: the routed DEF streamed with the kit's layer map and the cells' layouts
 # merged in.  The kit's memories have no layout and stay black boxes.
@@ -156,7 +161,7 @@ $(PNR_ROOT)/build/dlc_slice/final.gds: $(SLICE_FINAL_DB) $(PNR_FLOW)/common/merg
 	    --lef $(PNR_KIT_LEFS) $(SLICE_MACRO_LEFS)
 
 # Layout picture of the final slice
-$(SLICE_PNR)/8_finish/dlc_slice.png: $(SLICE_FINAL_DB) $(PNR_FLOW)/common/picture.tcl
+$(SLICE_PNR)/9_eco/dlc_slice.png: $(SLICE_FINAL_DB) $(PNR_FLOW)/common/picture.tcl
 	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_ROOT)/build/dlc_slice/final.def PNR_PICTURE=$@ \
 	    PNR_EXTRA_LEFS="$(SLICE_MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
 
@@ -167,8 +172,8 @@ $(SLICE_PNR)/%/slvt.rpt: $(SLICE_PNR)/%/dlc_slice.odb $(PNR_ROOT)/scripts/slvt_s
 
 .PHONY: dlc_slice-views dlc_slice-gds
 dlc_slice-views: $(foreach corner,SS TT FF,$(SLICE_VIEWS)/dlc_slice_$(corner).lib) $(SLICE_VIEWS)/dlc_slice.lef
-dlc_slice-gds: $(PNR_ROOT)/build/dlc_slice/final.gds $(SLICE_PNR)/8_finish/dlc_slice.png
-dlc_slice-final: $(SLICE_PNR)/8_finish/slvt.rpt
+dlc_slice-gds: $(PNR_ROOT)/build/dlc_slice/final.gds $(SLICE_PNR)/9_eco/dlc_slice.png
+dlc_slice-final: $(SLICE_PNR)/9_eco/slvt.rpt
 dlc_slice-clock: $(SLICE_PNR)/5_clock/slvt.rpt
 dlc_slice-route: $(SLICE_PNR)/7_route/slvt.rpt
 
@@ -176,14 +181,15 @@ dlc_slice-route: $(SLICE_PNR)/7_route/slvt.rpt
 # places the slice's own GDS four times.
 TOP_LATE_ENV = $(TOP_ENV) PNR_SHIFT_SDC=$(DLC_TOP_SHIFT_SDC) PNR_SLICE_VIEWS=$(SLICE_VIEWS)
 TOP_LATE_INPUTS = $(TOP_SDC_INPUTS) $(PNR_LATE_COMMON) $(SLICE_VIEWS)/dlc_slice_SS.lib $(SLICE_VIEWS)/dlc_slice_FF.lib \
-    $(SLICE_VIEWS)/dlc_slice.lef
+    $(SLICE_VIEWS)/dlc_slice.lef $(SLICE_VIEWS)/dlc_slice_SS.clock
 
 $(eval $(call pnr_stage,dlc_top,5_clock,clock.tcl,$(dlc_top_4_placed_DB) $(TOP_LATE_INPUTS),$(TOP_LATE_ENV)))
 $(eval $(call pnr_stage,dlc_top,6_global_route,route.tcl,$(dlc_top_5_clock_DB) $(TOP_LATE_INPUTS),$(TOP_LATE_ENV) PNR_ROUTE_STEP=global))
 $(eval $(call pnr_stage,dlc_top,7_route,route.tcl,$(dlc_top_6_global_route_DB) $(TOP_LATE_INPUTS),$(TOP_LATE_ENV) PNR_ROUTE_STEP=detailed))
-$(eval $(call pnr_stage,dlc_top,8_finish,finish.tcl,$(dlc_top_7_route_DB) $(TOP_LATE_INPUTS),$(TOP_LATE_ENV) PNR_FINAL=$(PNR_ROOT)/build/dlc_top))
+$(eval $(call pnr_stage,dlc_top,8_finish,finish.tcl,$(dlc_top_7_route_DB) $(TOP_LATE_INPUTS),$(TOP_LATE_ENV)))
+$(eval $(call pnr_stage,dlc_top,9_eco,eco.tcl,$(dlc_top_8_finish_DB) $(TOP_LATE_INPUTS) $(PNR_ECO_COMMON),$(TOP_LATE_ENV) PNR_FINAL=$(PNR_ROOT)/build/dlc_top))
 
-TOP_FINAL_DB := $(TOP_PNR)/8_finish/dlc_top.odb
+TOP_FINAL_DB := $(TOP_PNR)/9_eco/dlc_top.odb
 
 $(PNR_ROOT)/build/dlc_top/final.gds: $(TOP_FINAL_DB) $(STAGING_LEF) $(PNR_ROOT)/build/dlc_slice/final.gds $(PNR_FLOW)/common/merge_gds.py
 	$(MERGE_GDS) --def $(PNR_ROOT)/build/dlc_top/final.def --out $@ \
@@ -191,7 +197,7 @@ $(PNR_ROOT)/build/dlc_top/final.gds: $(TOP_FINAL_DB) $(STAGING_LEF) $(PNR_ROOT)/
 	        $(SLICE_VIEWS)/dlc_slice.lef \
 	    --block dlc_slice=$(PNR_ROOT)/build/dlc_slice/final.gds
 
-$(TOP_PNR)/8_finish/dlc_top.png: $(TOP_FINAL_DB) $(PNR_FLOW)/common/picture.tcl
+$(TOP_PNR)/9_eco/dlc_top.png: $(TOP_FINAL_DB) $(PNR_FLOW)/common/picture.tcl
 	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_ROOT)/build/dlc_top/final.def PNR_PICTURE=$@ \
 	    PNR_EXTRA_LEFS="$(TOP_MACRO_LEFS) $(SLICE_VIEWS)/dlc_slice.lef" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
 
@@ -199,10 +205,11 @@ $(TOP_PNR)/%/slvt.rpt: $(TOP_PNR)/%/dlc_top.odb $(PNR_ROOT)/scripts/slvt_share.t
 	tclsh $(PNR_ROOT)/scripts/slvt_share.tcl 25 $(@D)/dlc_top.def | tee $@.new
 	mv $@.new $@
 
-.PHONY: dlc_top-clock dlc_top-global-route dlc_top-route dlc_top-final dlc_top-gds pnr-final
+.PHONY: dlc_top-clock dlc_top-global-route dlc_top-route dlc_top-finish dlc_top-final dlc_top-gds pnr-final
 dlc_top-clock: $(dlc_top_5_clock_DB) $(TOP_PNR)/5_clock/slvt.rpt
 dlc_top-global-route: $(dlc_top_6_global_route_DB)
 dlc_top-route: $(dlc_top_7_route_DB) $(TOP_PNR)/7_route/slvt.rpt
-dlc_top-final: $(TOP_FINAL_DB) $(TOP_PNR)/8_finish/slvt.rpt
-dlc_top-gds: $(PNR_ROOT)/build/dlc_top/final.gds $(TOP_PNR)/8_finish/dlc_top.png
+dlc_top-finish: $(dlc_top_8_finish_DB)
+dlc_top-final: $(TOP_FINAL_DB) $(TOP_PNR)/9_eco/slvt.rpt
+dlc_top-gds: $(PNR_ROOT)/build/dlc_top/final.gds $(TOP_PNR)/9_eco/dlc_top.png
 pnr-final: dlc_slice-final dlc_slice-views dlc_slice-gds dlc_top-final dlc_top-gds
