@@ -30,7 +30,7 @@ CHECK_FINAL_SPEF_dlc_slice_FF ?= build/signoff/dlc_slice/parasitics/FF.spef
 CHECK_FINAL_SPEF_dlc_top_SS ?= build/signoff/dlc_top/parasitics/SS.spef
 CHECK_FINAL_SPEF_dlc_top_FF ?= build/signoff/dlc_top/parasitics/FF.spef
 
-own-checks: own-layout own-slvt own-flat-timing own-scan-shift own-bist
+own-checks: own-layout own-slvt own-flat-timing own-scan-shift own-bist own-cell-growth
 
 # layout targets and scan chains
 own-layout:
@@ -70,6 +70,7 @@ own-netlists: $(CHECK_DIR)/netlist/flavors.v
 CHECK_MODES := func bist shift capture
 CHECK_CORNERS := SS FF
 FLAT_DIR := $(CHECK_DIR)/flat_timing
+FLAT_CASES_DIR ?= build/checks/cases
 
 ifeq ($(CHECK_STAGE),final)
 flat_spef = $(CHECK_FINAL_SPEF_$(1)_$(2))
@@ -129,11 +130,49 @@ check-scripts-own:
 	    done; grep -q "^layout check FAIL" <<< "$$result"
 	@result=$$(tclsh scripts/slvt_share.tcl 25 tests/cases/slice_bad_chains.def 2>&1); echo "$$result"; \
 	    grep -q "^SLVT share FAIL" <<< "$$result"
-	@mkdir -p build/checks/cases
+	@mkdir -p $(FLAT_CASES_DIR)
 	@result=$$(MODE=func CORNER=SS TOP_NETLIST=tests/cases/flat_bad_top.v SLICE_NETLIST=tests/cases/flat_bad_slice.v \
 	    TOP_SPEF=tests/cases/flat_bad_top.spef SLICE_SPEF=tests/cases/flat_bad_slice.spef TREE=0 \
-	    PARASITICS='of the bad case' REPORT=build/checks/cases/flat_bad.rpt \
+	    PARASITICS='of the bad case' REPORT=$(FLAT_CASES_DIR)/flat_bad.rpt \
 	    sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl 2>&1); tail -1 <<< "$$result"; \
 	    grep -q "^flat timing func SS: FAIL, .*negative setup" <<< "$$result"
+	@result=$$(MODE=func CORNER=SS TOP_NETLIST=tests/cases/flat_unwired_top.v SLICE_NETLIST=tests/cases/flat_unwired_slice.v \
+	    TOP_SPEF=tests/cases/flat_unwired_top.spef SLICE_SPEF=tests/cases/flat_unwired_slice.spef TREE=0 \
+	    PARASITICS='of the unwired case' REPORT=$(FLAT_CASES_DIR)/flat_unwired.rpt \
+	    sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl 2>&1); tail -1 <<< "$$result"; \
+	    grep -q "^flat timing func SS: FAIL, .*drivers with a load and no parasitics: 4 .*drivers with part of their parasitics: 1 " \
+	        <<< "$$result"
+	@result=$$(MODE=func CORNER=SS TOP_NETLIST=tests/cases/flat_skewed_top.v SLICE_NETLIST=tests/cases/flat_skewed_slice.v \
+	    TOP_SPEF=tests/cases/flat_skewed_top.spef SLICE_SPEF=tests/cases/flat_skewed_slice.spef TREE=1 \
+	    PARASITICS='of the skewed case' REPORT=$(FLAT_CASES_DIR)/flat_skewed.rpt \
+	    sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl 2>&1); tail -1 <<< "$$result"; \
+	    grep -q "^flat timing func SS: FAIL, .*clk port register port_flop/CLK [-+0-9.]* ps from the mean, over 50 ps" \
+	        <<< "$$result"
 
-.PHONY: own-checks own-layout own-slvt own-netlists own-flat-timing check-scripts-own
+# Instances by class and stage at both levels, from synthesis to the layout of CHECK_STAGE
+CELL_GROWTH_STAGES_placed := 1_floorplan 2_pdn 3_global 4_placed
+CELL_GROWTH_STAGES_final := $(CELL_GROWTH_STAGES_placed) 5_clock 6_global_route 7_route 8_finish 9_eco
+
+own-cell-growth:
+	@mkdir -p $(CHECK_DIR)
+	@for level in dlc_slice dlc_top; do \
+	    log=$(CHECK_DIR)/cell_growth_$$level.log; \
+	    LEVEL=$$level PNR_DIR=build/$$level/pnr SYNTH_NETLIST=build/$$level/synth/$$level.v \
+	        STAGES="$(CELL_GROWTH_STAGES_$(CHECK_STAGE))" TABLE=$(CHECK_DIR)/cell_growth_$$level.txt \
+	        $(LAYPNR) -no_init -no_splash -threads 1 -exit scripts/cell_growth.tcl > $$log 2>&1 \
+	        || { tail -25 $$log; exit 1; }; \
+	    tail -1 $$log; \
+	done
+
+# bad input: a level without its stage databases
+own-cell-growth-bad:
+	@mkdir -p build/checks/cases/cell_growth_empty
+	@result=$$(LEVEL=dlc_slice PNR_DIR=build/checks/cases/cell_growth_empty \
+	    SYNTH_NETLIST=build/dlc_slice/synth/dlc_slice.v TABLE=build/checks/cases/cell_growth_bad.txt \
+	    $(LAYPNR) -no_init -no_splash -threads 1 -exit scripts/cell_growth.tcl 2>&1); \
+	    status=$$?; grep "^cell growth\|^    " <<< "$$result"; \
+	    [ $$status -ne 0 ] && grep -q "^cell growth FAIL: .* missing" <<< "$$result"
+
+check-scripts-own: own-cell-growth-bad
+
+.PHONY: own-checks own-layout own-slvt own-netlists own-flat-timing check-scripts-own own-cell-growth own-cell-growth-bad
