@@ -639,6 +639,23 @@ therefore moved onto the register tree after clock-tree synthesis, and the layou
 the slice's final utilization, hold buffers included, between 51% and 55%. Counts leave out
 fill, tap and decap cells.
 
+The corrected size of the whole cache is therefore 4 x 19,853 + 32,083 = 111,495 cells as
+synthesized, in place of the 97,000 of the original estimate. Layout adds port buffers, scan
+enable buffers, repeaters, the clock trees and hold buffers. On the final layouts the counts are
+as follows (``make own-cell-growth CHECK_STAGE=final``, classes and causes in the cell growth
+record of the runs).
+
+=============  ===========  =======  =======  ===================================
+Level          Synthesized  Placed   Routed   Largest added class, routed
+=============  ===========  =======  =======  ===================================
+slice          19,843       23,372   26,870   repair buffers (3,330)
+top            32,071       43,594   53,069   repair and slew buffers (15,717)
+whole, x4      111,443      137,082  160,549
+=============  ===========  =======  =======  ===================================
+
+Synthesized counts here leave out the memories and the slices. The top's repeaters stand on the
+buses between the slices and the spine, which cross the channels.
+
 
 Names
 -----
@@ -680,7 +697,7 @@ Protocol models
 The message protocol between slice and top and the slice's lookup and install pipeline are
 model-checked in Murphi with Rumur (``make model``, outside CI). Each model has a ``FAULT``
 constant, and ``make model-faults`` rebuilds it with one rule of this specification removed at a
-time and requires a counterexample. The runs below used 8 threads.
+time and requires a counterexample. The runs below used 4 threads.
 
 The message model (model/messages.m) has one slice and one set with one way, two groups of two
 lines, two miss-merge entries of two read slots, one write-back queue entry, two requests
@@ -690,21 +707,41 @@ written only when ``wb_done`` is given. It checks that every response keeps per-
 returns the line as of its acceptance, that no group is in two entries or held while an entry
 for it is still open, that a clean line equals memory, that every message meets a state that
 expects it, and that from every state all requests can still be answered, which also rules out
-deadlock. It explores 765,937 states without error in about 10 s. Run once by hand with two ways and
+deadlock. It explores 765,937 states without error in 10 s. Run once by hand with two ways and
 three groups it explored 15,755,194 states without error in 585 s, most of them spent on the
 liveness pass, and with three requests outstanding it had not finished after 15 minutes.
 
-The pipeline model (model/pipeline.m) takes one rule a clock cycle. It has two sets, two ways in
-one tag row, groups 0 to 2 in set 0 and group 3 in set 1, the tag rows, pseudo-LRU bits, data
-macros, forwarding register, eviction line buffer and two install slots, and the stalls, issue
-rule and bypass given under Hit pipeline and Slice and top messages. The top answers a miss in
-the cycle after it takes it and takes one message a cycle, while fill time, gaps between install
-beats, commit time and ``rsp_ready`` are free. It checks read data, that a group is in at most
-one way, that an offered group is not held, that a clean line equals memory, that no data macro
-is used twice in a cycle and that no answer, beat or commit comes unexpected. With five
-requests in a run it explores 10,861,212 states without error in about 130 s, and the liveness
-pass, run with three requests because it is single-threaded, explores 197,172 states without
-error in about 25 s.
+The pipeline model (model/pipeline.m) takes one rule a clock cycle. It has the slice's three
+install slots, taken in turn, two ways in one tag row, groups 0 to 2 in set 0 and one group in
+every further set, the tag rows, pseudo-LRU bits, data macros, forwarding register and eviction
+line buffer, and the stalls, issue rule and bypass given under Hit pipeline and Slice and top
+messages. The top answers a miss in the cycle after it takes it and takes one message a cycle,
+while fill time, gaps between install beats, commit time and ``rsp_ready`` are free. It checks
+read data, that a group is in at most one way, that an offered group is not held, that a clean
+line equals memory, that no data macro is used twice in a cycle and that no answer, beat or
+commit comes unexpected.
+
+Three installs are in flight at once only with three sets (a slot holds its set until its tag
+write) and three merge entries (two granted installs hold theirs until the commit, and the third
+needs its own). With those, the state count grows about fifteen-fold with each request: 480,369
+states at three requests and 7,361,022 at four, so five would be about 110 million states and an
+hour on 4 threads. ``make model`` therefore checks the pipeline in two sizes. With the message
+model it took 9 min 0 s.
+
+==============  ====  =======  ========  ==========  ===========  ======  ====================
+Run             Sets  Entries  Requests  States      Rules fired  Time    Checks
+==============  ====  =======  ========  ==========  ===========  ======  ====================
+pipeline        3     3        4         7,361,022   23,453,680   187 s   safety
+pipeline_five   2     2        5         9,509,796   34,893,188   224 s   safety
+pipeline_live   3     3        3         480,369     1,210,040    83 s    safety and liveness
+==============  ====  =======  ========  ==========  ===========  ======  ====================
+
+The first size reaches three installs at once and a GRANT held back because two granted installs
+are uncommitted. The second cannot hold three installs, because two of them would share a set,
+but it keeps the five requests that the counterexample of P3 needs (two installs, two write hits
+and a read hit that holds the response output). ``make model-faults`` therefore runs P3 in the
+second size and the other pipeline faults in the first, and every fault of both models gave its
+counterexample (6 min 23 s in all).
 
 =====  =======================  ===================================================================
 Fault  Rule removed             Counterexample
@@ -738,10 +775,10 @@ M9     commit waits for the     A write misses and merges, the group installs be
        acknowledges             answered first.
 P1     forwarding register      Write hits to ways 0 and 1 of one set two cycles apart. The second
                                 writes its row without the first's dirty bit (R1).
-P2     drain before the         A lookup of group 3 misses and is held behind a busy response
-       install's tag read       output when the offer for group 3 is taken. Its miss reaches the
-                                top after the GRANT and allocates a second entry, which is offered
-                                while the group is held.
+P2     drain before the         A write to the offered group misses while the slice takes the
+       install's tag read       offer. The GRANT goes up while the offer is still clean, the top
+                                merges the write just ahead of it, and the group installs clean
+                                and loses the write.
 P3     tag read only when the   A write hit to way 1 reads its row while the write hit to way 0
        lookup stage will be     ahead of it stalls. It keeps the row across the stall and writes
        free                     it after the forwarding register has moved on, dropping way 0's
@@ -763,6 +800,8 @@ Writing the models forced these decisions, all of them stated above.
   take it, so one forwarding register is enough.
 * The victim way is reserved in every set.
 * The top's own answers leave in the order in which they were made.
+* A slot matches an offer's entry only while it is uncommitted, because an entry freed at its
+  commit can be offered again while the old install still waits for its tag write.
 
 The models leave out resets and the epoch, BIST, the register port and the TAP, which the
 reset and BIST bench runs cover. They have one slice, because slices share only the response
@@ -771,10 +810,10 @@ fill each as one event and the landing of a merged write as one step, reduces da
 number a line, and lets the two answer sources interleave freely, which is the response merge's
 worst case. The pipeline model reduces the top to the answer, offer, beat and commit timing
 that the slice sees, keeps one version a group instead of bytes, and has two install beats a
-group instead of eight. It is also stricter than the slice in three ways, which it therefore
-leaves unchecked. It has two install slots instead of three, it sends an install's beats only
-after the previous install's commit, and a second install on the same victim way waits for the
-first install's last beat before its read-out. The message model lets a write merge into an
-entry until its GRANT, where the top retries a write to an entry once it is offered. Neither
-model has four read slots, eight write-back entries or a depth beyond two, and neither checks
-the order of decompression requests, which is free.
+group instead of eight. It is also stricter than the slice in two ways, which it therefore
+leaves unchecked. It sends an install's beats only after the previous install's commit, and a
+second install on the same victim way waits for the first install's last beat before its
+read-out. The message model lets a write merge into an entry until its GRANT, where the top
+retries a write to an entry once it is offered. Neither model has four read slots or eight
+write-back entries, the message model has two merge entries and the pipeline model at most
+three, and neither checks the order of decompression requests, which is free.

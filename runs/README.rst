@@ -24,6 +24,9 @@ staging abstract                  top        GDS             +9.3      0        
 memories 0.54 um apart            top        GDS             +72.1     0         +9.0      0         0      61,290    closure.rst
 slice M5 at 2.7 um, no skew       slice      GDS             +7.8      0         +8.1      0         0      27,041    closure.rst
 memory grids, dense mesh          top        GDS             +51.4     0         +8.6      0         0      63,023    closure.rst
+clusters of 40 um, slice ECO      slice      GDS             +13.0     0         +8.1      0         0      26,870    third_pass.rst
+slice chains by clock gate        slice      global route    -83.8     -372.5    +8.4      0         --     26,101    cells.rst
+top at mean, gate chains, ECO     top        GDS             +54.3     0         +5.7      0         0      53,069    third_pass.rst
 ================================  =========  ==============  ========  ========  ========  ========  =====  ========  ===========================
 
 ``e`` marks an estimate by synthesis (wires by fan-out) or a crowded share at global route

@@ -19,16 +19,16 @@ dlc_top,bench_bist_tck_cycles,605
 dlc_top,bench_fill_cycles_per_group,8
 dlc_top,bench_hit_cycles_per_line,2
 dlc_top,bench_hit_latency_cycles,7
-dlc_top,cell_area_um2,8894.54
+dlc_top,cell_area_um2,8094.39
 dlc_top,core_area_um2,193167
 dlc_top,die_area_um2,193458
 dlc_top,excepted_endpoints,3227
 dlc_top,exceptions,22
-dlc_top,hold_slack_ns,0.008286
+dlc_top,hold_slack_ns,0.005596
 dlc_top,max_delays_ns,1
 dlc_top,period_ns,1
-dlc_top,power_mw,197.05
-dlc_top,setup_slack_ns,0.050066
+dlc_top,power_mw,196.496
+dlc_top,setup_slack_ns,0.076935
 dlc_top,synth_cells,32071
 dlc_top,timed_endpoints,118451
-dlc_top,wire_length_um,1.25836e+06
+dlc_top,wire_length_um,1.25892e+06
