@@ -3,18 +3,18 @@ dlc_slice,bench_bist_tck_cycles,605
 dlc_slice,bench_fill_cycles_per_group,8
 dlc_slice,bench_hit_cycles_per_line,2
 dlc_slice,bench_hit_latency_cycles,7
-dlc_slice,cell_area_um2,4257.01
+dlc_slice,cell_area_um2,4253.22
 dlc_slice,core_area_um2,30111.3
 dlc_slice,die_area_um2,30504.6
 dlc_slice,excepted_endpoints,12
 dlc_slice,exceptions,7
-dlc_slice,hold_slack_ns,0.006857
+dlc_slice,hold_slack_ns,0.005927
 dlc_slice,period_ns,1
-dlc_slice,power_mw,35.2371
-dlc_slice,setup_slack_ns,0.001932
+dlc_slice,power_mw,35.2362
+dlc_slice,setup_slack_ns,0.01695
 dlc_slice,synth_cells,19843
 dlc_slice,timed_endpoints,63721
-dlc_slice,wire_length_um,496949
+dlc_slice,wire_length_um,493139
 dlc_top,bench_bist_tck_cycles,605
 dlc_top,bench_fill_cycles_per_group,8
 dlc_top,bench_hit_cycles_per_line,2
