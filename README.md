@@ -10,12 +10,13 @@ on all 48 SRAMs and an IEEE 1149.1 TAP. The hardened slice `dlc_slice` is placed
 
 ![dlc_top, routed: four slices beside the spine, pins on the south edge](runs/dlc_top.png)
 
-**The design is not signed off.** Both levels are routed to GDS and have run the whole sign-off;
-the open items are listed under State below and in `signoff/pending`.
+**Both levels are signed off.** The whole sign-off of `dlc_slice` and then of `dlc_top` ends in
+SIGNOFF PASS on the layout of commit 175ae3f, and flat timing of the top with its four slices and
+every own check pass on the same layouts. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the layout of commit 2b91ade (RTL frozen at b6998cc); each names its run.
+Figures come from the layout of commit 175ae3f (RTL frozen at b6998cc); each names its run.
 Layout figures rest on the kit's typical-only SRAM views, derated 10%, and are estimates there.
 
 | target | specification | measured | run |
@@ -24,22 +25,27 @@ Layout figures rest on the kit's typical-only SRAM views, derated 10%, and are e
 | hit latency | 9 cycles at most | 7 (8 when a request meets a maintenance cycle) | bench `+test=workload` |
 | fill throughput | 8.0 cycles a group | 8.000 | bench `+test=workload` |
 | BIST through the TAP | 2,500 TCK cycles | 605 on RTL, 608 on the final netlist | bench `+test=bist`; `make own-bist CHECK_STAGE=final` |
-| sign-off slack, all modes at SS and FF | 0 ps | slice +1.9 ps setup, +6.9 ps hold; top +50.1 ps, +8.3 ps | whole sign-off of each level, runs/dlc_*_signoff.txt |
-| flat timing, top with four slices | 0 ps | setup +42.6 ps (SS); hold -6.5 ps (SS) and -11.1 ps (FF) at input ports | `make own-flat-timing CHECK_STAGE=final` |
-| SLVT share | 25% a level | slice 14.2%, top 9.0% | final layouts, `make own-slvt` |
+| sign-off slack, all modes at SS and FF | 0 ps | slice +17.0 ps setup, +5.9 ps hold; top +76.9 ps, +5.6 ps | whole sign-off of each level, runs/dlc_*_signoff.txt |
+| flat timing, top with four slices, all modes | 0 ps | setup +43.5 ps (SS), hold +5.6 ps (FF); every loaded net annotated | `make own-flat-timing CHECK_STAGE=final` |
+| port registers from the mean clock arrival | 50 ps | slice 29.8 ps, top 35.6 ps; flat netlist +42.8 ps (SS) | whole sign-off; flat timing |
+| clock pin slew at TT | 60 ps | slice 54.5 ps, top 41.5 ps | whole sign-off of each level |
+| SLVT share | 25% a level | slice 16.6%, top 5.4% | final layouts, `make own-slvt` |
+| die area | 30,505 um2 slice, 193,459 um2 top | 30,505 and 193,458 | whole sign-off, goals |
 | slice utilization | about 53% | 54.3% | final layout |
 | top aspect | about 1.5 | 539.136 x 358.830 um, 1.50 | final layout |
 | plain channels | 12 um at most | 11.8 um | layout check, final top |
-| scan chains | within 2% | 16 chains of 2,253 to 2,254 flops, all shift on the final netlist | layout check and `make own-scan-shift`, final top |
-| static IR drop | 1.8% top, 0.6% slice | slice 0.227%; top 1.57% (VDD), 1.68% (VSS) | whole sign-off of each level |
-| power, heavier workload | recorded | slice 35.2 mW (workload), 33.1 mW (BIST); top with its slices 197.0 mW (workload), 188.9 mW (BIST, summed by hand) | whole sign-off of each level; runs/power.rst |
-| size | 20,000 slice, 17,000 top | 19,853 and 32,083 synthesized | runs/synthesis.rst |
-| DRC and LVS | none | slice clean; top clean (0 router markers, 0 deck markers, LVS clean) | whole sign-off of each level |
+| scan chains | within 2% | 16 chains of 2,252 to 2,254 flops, all shift on the final netlist | layout check and `make own-scan-shift`, final top |
+| static IR drop | 1.8% top, 0.6% slice | slice 0.227%; top 1.52% (VDD), 1.68% (VSS) | whole sign-off of each level |
+| power, heavier workload | recorded | slice 35.2 mW, top with its slices 196.5 mW (workload) | whole sign-off of each level; runs/power.rst |
+| size, synthesized | 111,495 cells (corrected; 97,000 first estimate) | slice 19,843, top 32,071, whole 111,443 (memories and slices left out) | runs/cells.rst |
+| size, placed | 97,000 first estimate | slice 23,372, top 43,594, whole 137,082; routed 160,549 | `make own-cell-growth CHECK_STAGE=final`, runs/cells.rst |
+| DRC and LVS | none | both levels clean (0 router markers, 0 deck markers, LVS clean) | whole sign-off of each level |
 
 The top is nearly twice its estimated size: the merge table's written-byte masks, the
 up-channel receivers and the response merge account for most of it, and a merge table of four
 entries, the nearest to the estimate, cannot sustain a fill every eight cycles
-(runs/synthesis.rst). The specification carries the corrected size.
+(runs/synthesis.rst). The specification carries the corrected size. Layout adds a further 44%,
+mostly repeaters on the buses between the slices and the spine and hold buffers (runs/cells.rst).
 
 ## State
 
@@ -48,44 +54,54 @@ failing test.
 
 Closed:
 - The whole RTL at full size: four slices, all 48 SRAMs, `MERGE_DEPTH` 8, BIST, TAP and register
-  port. The testbench's twelve runs pass in Verilator and in the simulator, with 99.9% of lines and
+  port. The testbench's runs pass in Verilator and in the simulator, with 99.9% of lines and
   branches covered. Sign-off's mutant check passes on both levels.
 - The protocol models (`make model`) pass, and each rule taken out gives a counterexample that
   the bench's `counterexamples` run replays at the pins.
-- Both levels are placed, clocked, routed and streamed to GDS, and the slice's LEF and Liberty
-  views are written for each corner, each in a session of its own.
-- The slice's whole sign-off passes every check but one clock pin's slew: slack in all four modes
-  at SS and FF, port skew, IR drop (0.227%), DRC, LVS, equivalence, gate-level simulation and
-  crossings.
-- The top routes with no marker: the staging memories' abstract is read with its supply bars
-  clear of the pins, and the back-to-back memories stand apart (runs/closure.rst).
-- The top's whole sign-off passes every check but `levels`, which waits on the slice: slack in all
-  four modes at SS and FF, clocks and port skew, electrical (the scan enable's middle buffers), IR
-  drop (1.57% and 1.68% against 1.8%, with memory grids and a dense M8 and M9 mesh), routing, DRC,
-  LVS, equivalence, RTL comparison, gate-level simulation, crossings and structure.
+- Both levels are placed, clocked, routed, mended by a scripted ECO stage on the routed database
+  (runs/eco.rst) and streamed to GDS, and the slice's LEF and Liberty views are written for each
+  corner, each in a session of its own, with the slice's mean insertion delay beside them.
+- Both whole sign-off runs pass (runs/dlc_slice_signoff.txt, runs/dlc_top_signoff.txt). The
+  third layout pass (runs/third_pass.rst) bounded the clock trees' clusters at 40 um (the slice's
+  worst clock pin slew 66.2 to 54.5 ps), balanced the top's registers to the slices' mean
+  insertion instead of their latest register, and won back the slice's setup margin (+1.9 to
+  +17.0 ps at sign-off).
+- Flat timing of the top with its four slices passes in all four modes at SS and FF, with every
+  loaded net annotated and the top's port registers within 50 ps of the flat netlist's mean clock
+  arrival.
+- The cell growth from synthesis to routing is counted by class and stage (runs/cells.rst). Hold
+  buffers, the largest avoidable class, fell from 12,793 to 2,540 at the top, and the top from
+  63,023 routed cells to 53,069.
 - The own checks pass on the final layouts: layout targets, pin order and chains, SLVT share, the
   scan shift through all 16 chains and BIST through the TAP on the flat netlist (608 TCK cycles,
-  and a planted fault found), and the four-state reset check.
+  and a planted fault found), the four-state reset check and the cell count.
 - The power of both workloads is recorded; the functional workload is the heavier at both levels
   (runs/power.rst).
 
-Open, each in `signoff/pending`:
-- Slice clock slew: one register of 6,207, `u_input.ir_data[71]`, sees 66.2 ps at TT against 60
-  ps; the layout left it 47 um from its leaf buffer. A buffer beside it by ECO on the routed slice
-  is the fix, not run. The top's `levels` check fails for as long as the slice's run does.
-- Flat timing across the levels fails hold at input ports (-6.5 ps at SS, -11.1 ps at FF). The
-  budgets count from the mean clock arrival of all registers, and in the flat netlist that mean
-  takes in the slices' registers: the reference is a slice register clocked at 421 ps, against
-  578 ps at the top register that captures (func, SS). The top's tree is balanced to the slice's
-  latest register, as its view states it, not to its mean. 75 drivers had no parasitics in that
-  run.
+Open: nothing in `signoff/pending`.
 
-Known weaknesses: the slice's setup slack at sign-off is only +1.9 ps, since its clock tree no
-longer spends skew on the memory paths. Six slice mutants (3 of 30, and 3 of 20 in control
-logic) and three top mutants (1 of 30, 2 of 20) survive; the six slice survivors were worked
-through and change nothing at the pins, and the top's three were not examined. The
-pipeline model keeps two install slots where the slice has three (`doc/spec.rst`, Protocol
-models).
+Assumption to be confirmed: layout and sign-off of the top read a corrected copy of the kit's
+`fakeregfile_128x64` abstract, with its M4 supply bars 96 nm from the pins instead of 24 nm. On
+the kit's own abstract the top's router left 466 markers, sign-off's DRC 16 and LVS 3 shorts. The
+memory's supplier must confirm the clearance (doc/integration.rst, Staging memory abstract); the
+copy's generator stops when the kit's abstract changes.
+
+Known weaknesses:
+- Hold margins are thin: +5.9 ps (slice) and +5.6 ps (top, and flat) at FF. Flat timing reads
+  hold inside a block a few picoseconds worse than the block alone, and the slice keeps 8 ps in
+  its flow for that.
+- The top's port registers stand +42.8 ps from the flat netlist's mean clock arrival at SS,
+  against 50 ps.
+- The slice's setup limit is the `up_ready` fan-out to the 256 `up_data` registers, port registers
+  on a gated branch clocked about 40 ps before the mean.
+- 32 buffers drive nothing: 16 repair buffers at the top, and 4 buffers in each slice that
+  synthesis left on a tied-low net. They are dead cells (flat timing lists them, with 12 full
+  adders whose carry output is unused and the 30 unused input ports).
+- Six slice mutants (3 of 30, and 3 of 20 in control logic) and three top mutants (1 of 30, 2 of
+  20) survive sign-off's mutant check, which passes its bars at both levels. They have not yet
+  been proved equal to the design or killed by a test, so they stand open.
+- The pipeline model keeps two install slots where the slice has three (`doc/spec.rst`, Protocol
+  models).
 
 ## Repository
 
