@@ -112,8 +112,8 @@ Known weaknesses:
 | `tb/` | top-level testbench, reference model and neighbour models; `tb/models/` SRAM models |
 | `model/` | Murphi models of the slice-top messages and of the slice pipeline |
 | `constraints/` | SDC of each level in the modes `func`, `bist`, `shift` and `capture` |
-| `flow/` | layout scripts of each level: setup, floorplan, grid, placement and scan, clock tree, routing, finish, views |
-| `scripts/`, `checks.mk` | the project's own checks: SLVT share, layout targets and scan chains, flat timing, scan shift and BIST on the netlist |
+| `flow/` | layout scripts of each level: setup, floorplan, grid, placement and scan, clock tree, routing, finish, ECO, views |
+| `scripts/`, `checks.mk` | the project's own checks: SLVT share, layout targets and scan chains, flat timing, scan shift and BIST on the netlist, cell count by class |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and steps (`tools/README.rst`) |
 | `runs/` | run table and records, report excerpts, layout pictures |
