@@ -18,7 +18,7 @@ SLICE_GLOBAL_DEF := build/dlc_slice/pnr/3_global/dlc_slice.def
 test: ci
 
 ci: bench-check synth slvt pnr-ci equiv-placed early check-layout check-scripts check-scripts-own own-scan-shift-bad \
-    reset-check reset-check-bad
+    reset-check reset-check-bad mutant-proofs mutant-proofs-bad
 
 CI_CHECKS := lock,design,bench,coverage,mutants
 

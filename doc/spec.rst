@@ -725,8 +725,8 @@ Three installs are in flight at once only with three sets (a slot holds its set 
 write) and three merge entries (two granted installs hold theirs until the commit, and the third
 needs its own). With those, the state count grows about fifteen-fold with each request: 480,369
 states at three requests and 7,361,022 at four, so five would be about 110 million states and an
-hour on 4 threads. ``make model`` therefore checks the pipeline in two sizes. With the message
-model it took 9 min 0 s.
+hour on 4 threads, by that rate (not run). ``make model`` therefore checks the pipeline in two
+sizes. With the message model it took 9 min 0 s.
 
 ==============  ====  =======  ========  ==========  ===========  ======  ====================
 Run             Sets  Entries  Requests  States      Rules fired  Time    Checks

@@ -1,20 +1,21 @@
 # Protocol models, checked with Rumur outside CI (make model, make model-faults)
 
 MODEL_BUILD ?= build/spec/model
-MODEL_THREADS ?= 8
-MODEL_TIMEOUT ?= 300
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 600
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -O2 -mcx16
 
 # $(call model_run,NAME,SOURCE,SED EXPRESSIONS,EXPECT) builds NAME from SOURCE edited by
 # the sed expressions and runs it; EXPECT is pass or fail
+# The verifier takes its thread count when it is generated and ignores its command line.
 define model_run
 	mkdir -p $(MODEL_BUILD)
 	sed $(3) $(2) > $(MODEL_BUILD)/$(1).m
-	$(RUMUR) --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
-	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) --threads $(MODEL_THREADS) > $(MODEL_BUILD)/$(1).log 2>&1; \
+	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; \
 	status=$$?; \
 	grep -E '^	(No error found|[0-9]+ error|[0-9]+ states)' $(MODEL_BUILD)/$(1).log | sed 's/^/$(1): /'; \
 	if [ $$status -eq 124 ]; then echo "$(1): timed out"; exit 1; fi; \
@@ -27,10 +28,14 @@ endef
 
 .PHONY: model model-faults
 
+# the pipeline with two sets, two entries and five requests, where three installs never meet
+PIPELINE_FIVE := -e 's/^  SETS: 3;/  SETS: 2;/' -e 's/^  ENTRIES: 3;/  ENTRIES: 2;/' -e 's/^  REQUESTS: 4;/  REQUESTS: 5;/'
+
 model:
 	$(call model_run,messages,model/messages.m,-e '',pass)
 	$(call model_run,pipeline,model/pipeline.m,-e '/^liveness/Q',pass)
-	$(call model_run,pipeline_live,model/pipeline.m,-e 's/^  REQUESTS: 5;/  REQUESTS: 3;/',pass)
+	$(call model_run,pipeline_five,model/pipeline.m,-e '/^liveness/Q' $(PIPELINE_FIVE),pass)
+	$(call model_run,pipeline_live,model/pipeline.m,-e 's/^  REQUESTS: 4;/  REQUESTS: 3;/',pass)
 
 # every rule that a model checks, removed one at a time, must give a counterexample
 model-faults:
@@ -44,6 +49,6 @@ model-faults:
 	$(call model_run,messages_f9,model/messages.m,-e 's/^  FAULT: 0;/  FAULT: 9;/',fail)
 	$(call model_run,pipeline_f1,model/pipeline.m,-e 's/^  FAULT: 0;/  FAULT: 1;/',fail)
 	$(call model_run,pipeline_f2,model/pipeline.m,-e 's/^  FAULT: 0;/  FAULT: 2;/',fail)
-	$(call model_run,pipeline_f3,model/pipeline.m,-e 's/^  FAULT: 0;/  FAULT: 3;/',fail)
+	$(call model_run,pipeline_f3,model/pipeline.m,-e 's/^  FAULT: 0;/  FAULT: 3;/' $(PIPELINE_FIVE),fail)
 	$(call model_run,pipeline_f4,model/pipeline.m,-e 's/^  FAULT: 0;/  FAULT: 4;/',fail)
 	$(call model_run,pipeline_f5,model/pipeline.m,-e 's/^  FAULT: 0;/  FAULT: 5;/',fail)

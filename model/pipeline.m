@@ -1,12 +1,15 @@
 -- The slice's lookup and install pipeline, one rule a clock cycle
 
 const
-  SETS: 2;
+  -- Three installs in flight need three sets and three entries. make model also runs two sets,
+  -- two entries and five requests.
+  SETS: 3;
   WAYS: 2;
-  GROUPS: 4;
-  REQUESTS: 5;
+  GROUPS: SETS + 2;
+  REQUESTS: 4;
   WRITES: 2;
-  ENTRIES: 2;
+  ENTRIES: 3;
+  SLOTS: 3;
   BEATS: 2;
   UPQ: 3;
 
@@ -24,7 +27,8 @@ type
   group_t: 0..GROUPS-1;
   version_t: 0..WRITES;
   entry_t: 0..ENTRIES-1;
-  slot_t: 0..1;
+  slot_t: 0..SLOTS-1;
+  order_t: 0..1;
   kind_t: 0..3;
 
   request_t: record
@@ -127,7 +131,8 @@ var
   forward: forward_t;
 
   install: array [slot_t] of install_t;
-  grant_order: array [slot_t] of slot_t;
+  next_slot: slot_t;
+  grant_order: array [order_t] of slot_t;
   granted_count: 0..2;
   evict_valid: boolean;
   evict_group: group_t;
@@ -141,7 +146,7 @@ var
   entries: array [entry_t] of entry_rec_t;
   offer_valid: boolean;
   offer_entry: entry_t;
-  stream_order: array [slot_t] of entry_t;
+  stream_order: array [order_t] of entry_t;
   stream_count: 0..2;
 
   memory: array [group_t] of version_t;
@@ -150,9 +155,11 @@ var
   requests_left: 0..REQUESTS;
 
 
+-- groups 0 to 2 share set 0, and every other set holds one group
 function set_of(g: group_t): set_t;
 begin
-  if g = GROUPS - 1 then return 1; else return 0; endif;
+  if g < 3 then return 0; endif;
+  return g - 2;
 end;
 
 function set_busy(s: set_t): boolean;
@@ -194,10 +201,22 @@ begin
   return true;
 end;
 
+function uncommitted(k: slot_t): boolean;
+begin
+  return install[k].state != I_IDLE & install[k].state != I_TAG_WRITE;
+end;
+
+function before_grant(k: slot_t): boolean;
+begin
+  return install[k].state = I_TAKEN | install[k].state = I_VICTIM | install[k].state = I_READOUT
+         | install[k].state = I_GRANT;
+end;
+
+-- an entry freed at its commit can be offered again while its old install waits for its tag write
 function offer_taken(): boolean;
 begin
   for k: slot_t do
-    if install[k].state != I_IDLE & install[k].entry = offer_entry then return true; endif;
+    if uncommitted(k) & install[k].entry = offer_entry then return true; endif;
   endfor;
   return false;
 end;
@@ -305,6 +324,7 @@ startstate
   for k: slot_t do
     clear_install(k);
   endfor;
+  next_slot := 0;
   undefine grant_order;
   granted_count := 0;
   evict_valid := false;
@@ -550,6 +570,30 @@ begin
     endif;
   endif;
 
+  -- commit pulse for the oldest granted install, ahead of the grant rule so that it counts in
+  -- its own cycle
+  if commit_go then
+    e := stream_order[0];
+    k := grant_order[0];
+    assert install[k].state = I_COMMIT & install[k].entry = e "commit the slice does not expect";
+    install[k].state := I_TAG_WRITE;
+    if granted_count = 2 then
+      grant_order[0] := grant_order[1];
+    else
+      undefine grant_order[0];
+    endif;
+    undefine grant_order[1];
+    granted_count := granted_count - 1;
+    if stream_count = 2 then
+      stream_order[0] := stream_order[1];
+    else
+      undefine stream_order[0];
+    endif;
+    undefine stream_order[1];
+    stream_count := stream_count - 1;
+    free_entry(e);
+  endif;
+
   -- installs: victim read-out and grant
   for x: slot_t do
     if install[x].state = I_READOUT then
@@ -581,7 +625,7 @@ begin
           install[x].state := I_GRANT;
         endif;
       endif;
-    elsif install[x].state = I_GRANT & up_count + 2 <= UPQ then
+    elsif install[x].state = I_GRANT & up_count + 2 <= UPQ & granted_count < 2 then
       install[x].dirty := entries[install[x].entry].dirty;
       undefine m;
       m.kind := GRANT;
@@ -601,7 +645,7 @@ begin
     endif;
   endfor;
 
-  -- install beat and commit from the top, for the oldest granted install
+  -- install beat from the top, for the oldest granted install
   if beat_go then
     e := stream_order[0];
     assert granted_count > 0 "install beat the slice does not expect";
@@ -616,45 +660,25 @@ begin
       install[k].state := I_COMMIT;
     endif;
   endif;
-  if commit_go then
-    e := stream_order[0];
-    k := grant_order[0];
-    assert install[k].state = I_COMMIT & install[k].entry = e "commit the slice does not expect";
-    install[k].state := I_TAG_WRITE;
-    if granted_count = 2 then
-      grant_order[0] := grant_order[1];
-    else
-      undefine grant_order[0];
-    endif;
-    undefine grant_order[1];
-    granted_count := granted_count - 1;
-    if stream_count = 2 then
-      stream_order[0] := stream_order[1];
-    else
-      undefine stream_order[0];
-    endif;
-    undefine stream_order[1];
-    stream_count := stream_count - 1;
-    free_entry(e);
-  endif;
 
-  -- offer taken by the slice
+  -- offer taken by the slice into its next slot in turn
   if offer_valid & !offer_taken() then
-    other_busy := false;
+    other_busy := install[next_slot].state != I_IDLE;
     for x: slot_t do
       if install[x].state != I_IDLE & install[x].set = set_of(entries[offer_entry].group) then
         other_busy := true;
       endif;
-    endfor;
-    for x: slot_t do
-      if !other_busy & install[x].state = I_IDLE then
-        install[x].state := I_TAKEN;
-        install[x].entry := offer_entry;
-        install[x].group := entries[offer_entry].group;
-        install[x].set := set_of(entries[offer_entry].group);
+      if before_grant(x) then
         other_busy := true;
       endif;
     endfor;
+    if !other_busy then
+      install[next_slot].state := I_TAKEN;
+      install[next_slot].entry := offer_entry;
+      install[next_slot].group := entries[offer_entry].group;
+      install[next_slot].set := set_of(entries[offer_entry].group);
+      next_slot := (next_slot + 1) % SLOTS;
+    endif;
   endif;
 
   -- the top takes the head of the up channel
@@ -737,7 +761,7 @@ invariant "a group in at most one way"
 invariant "an offered group is not held"
   offer_valid -> forall s: set_t do forall w: way_t do
     !(tags[s][w].valid & tags[s][w].group = entries[offer_entry].group
-      & !exists k: slot_t do install[k].state != I_IDLE & install[k].entry = offer_entry endexists)
+      & !exists k: slot_t do uncommitted(k) & install[k].entry = offer_entry endexists)
   end end;
 
 invariant "clean line equals memory"

@@ -1,0 +1,178 @@
+Surviving mutants
+=================
+
+Sign-off's mutant check passed its bars at both levels in the whole sign-off runs of the second
+layout pass (runs/closure.rst), but nine mutants survived, six in the slice and three in the top.
+
+::
+
+   dlc_slice  all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   dlc_slice  control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   dlc_top    all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   dlc_top    control  90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+We traced each survivor to what it changes at the ports and registers. None changes a value that
+the interface defines, so no test written from the specification can catch one, and no test or
+testbench file was changed. Three change a module's output, but only where it carries no
+meaning: the slice's ``up_entry`` during an EVICT, slice 1's response beat while its valid is
+low, and the macros' inputs while their enables are low. Eight are proved to change nothing that is read, and
+one (mutant 100) is argued but not proved.
+
+How the proofs are made
+-----------------------
+
+``make mutant-proofs`` runs the proofs. ``make mutant-proofs-bad`` runs six of them against a
+mutant of the same logic that does change the pins, and the tag port proof without the top's side,
+and each of these must be refused (tools/README.rst). We
+tried the equivalence checker first, with the mutated RTL synthesized and proved against the RTL
+from a reset. It proved mutant 98, but it ends INCONCLUSIVE wherever the mutant's registers part
+from the design's and agree again only under a condition ("no relation between the registers was
+found"):
+
+==================================  ======  ============================
+Unit                                Mutant  Equivalence checker
+==================================  ======  ============================
+``dlc_bist_analyzer``               98      EQUIVALENT, 1 s
+``dlc_tap``                         20      INCONCLUSIVE after 451 s
+``dlc_slice``                       29      INCONCLUSIVE after 884 s
+slice response and response merge   108     INCONCLUSIVE after 557 s
+==================================  ======  ============================
+
+The other proofs therefore run in SymbiYosys with ABC's PDR, which stand in for the equivalence
+checker on them alone. A proof copies the RTL, adds to one module a shadow of the registers that
+the mutant changes, and asserts that the shadow agrees with the design wherever the rest of the
+design reads those registers. Until the first such read the mutant and the design run alike, so
+a proof that holds from a reset shows that the mutant changes nothing that is read. The clock
+gates become flip-flop enables for the model checker, and the memories read any data, which only
+widens what is checked.
+
+Four proofs take the whole slice and state as assumptions what the top drives into it. BIST
+starts only on a cache that has accepted no request since the core reset (interface, BIST start),
+so ``bist_run`` stays low once a lookup has reached the slice, and offers, install beats,
+commits and answers only follow lookups that the slice has taken. The receiver proof replaces the
+matcher, the staging port, the install streamer and the write-back queue by their handshake
+rules. An answer comes exactly two cycles after the matcher takes a miss (its compare and decide
+stages), and each unit takes only what is requested (``grant_taken``, ``merge_pick`` and
+``evict_taken`` are all gated by their requests). Every assumption is a rule of the interface or
+a line of the top's RTL, and none was proved on its own.
+
+Results
+-------
+
+=====  ===  ===================================  =======================================  ======================
+Level  No.  Change                               What it changes                          Proof, run time
+=====  ===  ===================================  =======================================  ======================
+slice  7    ``dlc_bist_ctrl.v:108``, active      After BIST is done and while             ``bist_7``, 0 s, and
+            set again after done                 ``bist_run`` is still high, the          ``bist_7_slice``,
+                                                 controller turns active for a cycle      28 s
+                                                 every seven, reads and writes nothing,
+                                                 and moves only the macros' inputs
+                                                 while their enables are low.
+slice  13   ``dlc_slice_up.v:87``,               The slice's ``up_entry`` during EVICT    ``up_13``, 1 s
+            ``up_entry[3]`` inverted at each     transfers. The top keeps the entry of
+            EVICT transfer                       every transfer but reads it only from a
+                                                 GRANT (``grant_entry`` under
+                                                 ``grant_taken``).
+slice  29   ``dlc_slice_install_slot.v:81``,     Nothing. A ninth row would need bank 0   ``slot_29``, 22 s
+            slot 2 reads out past eight rows     of the eviction buffer free, and bank 0
+                                                 holds the slot's own first beat until
+                                                 its EVICT sends it.
+slice  98   ``dlc_bist_analyzer.v:42``,          Nothing. ``addr_stage`` keeps its value  ``analyzer_98``, 1 s
+            ``addr_stage`` not cleared at a      at a start, and it is read only in the
+            start                                cycle after a check, which loads it.
+slice  100  ``dlc_slice_install_slot.v:103``,    Nothing, as argued below.                not proved
+            slot 1 decides its read-out on the
+            valid bit of way 2 or 3
+slice  106  ``dlc_slice_tag_port.v:83``, a       Nothing. That cycle is the first of a    ``tagport_106``, 29 s
+            lookup's tag read granted in a       walk, after a core reset or a BIST run,
+            walk cycle with no write             and no lookup waits then.
+top    20   ``dlc_tap_fsm.v:74``, capture_ir     Nothing. ``ir_shift`` is loaded with     ``tap_20``, 0 s
+            also in Update-DR                    0101 there, and every path to Shift-IR
+                                                 or Update-IR passes Capture-IR first.
+top    101  ``dlc_up_receiver.v:206``,           Nothing. A merged write's beats stand    ``receiver_101``, 6 s
+            receiver 2's ``write_line`` loads    at the head from the cycle before the
+            in every cycle but the acknowledge   acknowledge, and beat 1 follows beat 0,
+                                                 so the line is the write's whenever it
+                                                 is used.
+top    108  ``dlc_slice_response.v:68``, slice   Slice 1's response beat while its        ``response_108``, 5 s,
+            1's output register loads whenever   ``rsp_valid`` is low. The merge grants   ``merge_grant``, 9 s
+            it is free                           one source at a time and takes a beat
+                                                 only with its valid.
+=====  ===  ===================================  =======================================  ======================
+
+Run times are the model checker's as SymbiYosys reports them in whole seconds, or the equivalence
+checker's for mutant 98. Each proof's bad twin was refused, with a counterexample or
+NOT-EQUIVALENT, in 0 s to 72 s.
+
+Mutant 108 reaches the pins in one case. The merge's output register also loads during a core
+reset, so after a reset in mid-traffic ``rsp_data`` can hold slice 1's idle beat while
+``rsp_valid`` is low, where the interface leaves it undefined. We found this by reading the RTL
+and did not trace it in a run.
+
+Mutant 7 is of the kind that sign-off sets aside (a memory's pins while idle), but that analysis
+did not finish on the slice. ``bist_7`` shows on the controller alone that the mutant's controller
+differs from the design's only in ``active``, ``draining`` and the drain count, only while done is
+set, and that the march then stands at its end and reads and writes nothing. ``bist_7_slice``
+shows on the whole slice that while done is set no lookup has been taken since the core reset and
+the walk is stopped, and that the slice's own accesses then hold every macro enable low. The
+controller's other outputs feed the slice as in the design, and ``active`` only selects the BIST
+side of the macros' input multiplexers. In the top ``bist_run`` falls two cycles after the slices'
+done, so the mutant makes one such cycle a run. Proved in one step on the whole slice, the claim
+took 1,417 s with a weaker assertion on the shadow and had not finished after 30 minutes with the
+complete one.
+
+Mutant 29 needed the state of the eviction buffer spelled out before the model checker could
+close it. The banks below the read-out count are full, an eviction's unsent beats lie at or above
+the count, a dirty victim waits for its GRANT with all eight banks full and no eviction left, and
+only one slot is before its GRANT. With those asserted beside the claim the proof takes 22 s, and
+without them it had not finished after 30 minutes.
+
+Mutant 100 is argued. The mutant decides on the valid bit of way 2 or 3 where the design takes
+way 0 or 1, and the two differ only for a way that is dirty and not valid. No tag word that the
+slice writes has one. The walk writes zeros and BIST all zeros or all ones. An install writes its
+new way valid and the other way as it read it, after every earlier lookup of the set has written
+its dirty bit. A write hit sets the dirty bit of the way that it hit, in the row as it read it or
+as forwarded, and the forwarded row differs from the row read only by another write hit's dirty
+bit. No row is read after a core reset before the walk has written it. The model checker could
+not be made to show this. With memories that read any data it found runs in which two reads of
+one row disagree, which a memory cannot do. With one row of each tag memory kept as the macro
+holds it, and no group in two ways of a set taken from the top, PDR had not closed after 30
+minutes.
+
+Runs
+----
+
+.. code-block:: sh
+
+   make mutant-proofs
+   make mutant-proofs-bad
+
+The proofs took 2 min 1 s and their bad twins 2 min 37 s, on one thread each but for the
+equivalence checker's four::
+
+   analyzer_98: PASS, proved
+   tap_20: PASS, proved
+   up_13: PASS, proved
+   response_108: PASS, proved
+   merge_grant: PASS, proved
+   receiver_101: PASS, proved
+   tagport_106: PASS, proved
+   slot_29: PASS, proved
+   bist_7: PASS, proved
+   bist_7_slice: PASS, proved
+   analyzer_bad: PASS, refused as it must be
+   tap_bad: PASS, refused as it must be
+   up_bad: PASS, refused as it must be
+   response_bad: PASS, refused as it must be
+   receiver_bad: PASS, refused as it must be
+   tagport_bad: PASS, refused as it must be
+   slot_bad: PASS, refused as it must be
+
+Left open
+---------
+
+Mutant 100 is not proved. The proofs are of the RTL, and all but mutant 98 rest on the open model
+checker rather than the equivalence checker. The assumptions on the top's side were read from the
+interface and the top's RTL and were not proved. Sign-off's mutant check was not run again,
+because no test changed, so its survivors and percentages stand as above, and it takes no account
+of these proofs.

@@ -56,8 +56,9 @@ Closed:
 - The whole RTL at full size: four slices, all 48 SRAMs, `MERGE_DEPTH` 8, BIST, TAP and register
   port. The testbench's runs pass in Verilator and in the simulator, with 99.9% of lines and
   branches covered. Sign-off's mutant check passes on both levels.
-- The protocol models (`make model`) pass, and each rule taken out gives a counterexample that
-  the bench's `counterexamples` run replays at the pins.
+- The protocol models (`make model`) pass, the pipeline model with the slice's three install
+  slots in two sizes (doc/spec.rst, Protocol models), and each rule taken out gives a
+  counterexample that the bench's `counterexamples` run replays at the pins.
 - Both levels are placed, clocked, routed, mended by a scripted ECO stage on the routed database
   (runs/eco.rst) and streamed to GDS, and the slice's LEF and Liberty views are written for each
   corner, each in a session of its own, with the slice's mean insertion delay beside them.
@@ -97,11 +98,13 @@ Known weaknesses:
 - 32 buffers drive nothing: 16 repair buffers at the top, and 4 buffers in each slice that
   synthesis left on a tied-low net. They are dead cells (flat timing lists them, with 12 full
   adders whose carry output is unused and the 30 unused input ports).
-- Six slice mutants (3 of 30, and 3 of 20 in control logic) and three top mutants (1 of 30, 2 of
-  20) survive sign-off's mutant check, which passes its bars at both levels. They have not yet
-  been proved equal to the design or killed by a test, so they stand open.
-- The pipeline model keeps two install slots where the slice has three (`doc/spec.rst`, Protocol
-  models).
+- Nine mutants survive sign-off's mutant check, which passes its bars at both levels: six in the
+  slice and three in the top. None changes a value that the interface defines, so no test from
+  the specification can catch one. Eight are proved to change nothing that is read, one with the
+  equivalence checker and seven with an open model checker where the equivalence checker ended
+  undecided (`make mutant-proofs`, each with a mutant that it must refuse). Slice mutant 100 (a
+  read-out decided on the valid bit of the other way pair) is argued, not proved
+  (runs/mutants.rst). The proofs take the top's side of the interface as assumptions.
 
 ## Repository
 
@@ -122,14 +125,16 @@ Known weaknesses:
 ## Building
 
 The project needs the installed `signoff` command, which is its sign-off, OpenROAD with the
-ASAP7 platform under `$FLOW_HOME`, Verilator, KLayout, the Murphi model checker `rumur` (for
-`make model` only), and the four tools listed in `tools/README.rst`.
+ASAP7 platform under `$FLOW_HOME`, Verilator, KLayout, SymbiYosys with Yosys and ABC (for the
+mutant proofs), the Murphi model checker `rumur` (for `make model` only), and the four tools
+listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks on both levels, synthesis, the slice through global placement with its equivalence proof, early sign-off on both levels, and the own checks with their bad inputs |
+| `make ci` | the test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks on both levels, synthesis, the slice through global placement with its equivalence proof, early sign-off on both levels, the own checks with their bad inputs, and the mutant proofs |
 | `make bench` | every bench run in Verilator |
 | `make model` | the protocol models |
+| `make mutant-proofs` | proofs that the surviving mutants change nothing that is read, and their bad twins (`make mutant-proofs-bad`) |
 | `make synth`, `make place` | synthesis, and placement of both levels |
 | `make pnr-final` | both levels to GDS, with the slice's views |
 | `make signoff` | every level from synthesis to GDS, the whole sign-off of the slice and the top, and the own checks on the final layouts |
