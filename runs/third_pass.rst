@@ -105,6 +105,60 @@ them, and their gated branch is clocked about 40 ps before the mean. Threshold s
 enter: the ECO stage found no swap worth its price at +13.0 ps, and the slice uses SLVT on 16.6%
 of its cells (limit 25%).
 
+Worst 20 setup endpoints of the slice, one path each, on the flow's own extracted wires at SS in
+the functional mode, before (second pass, ``8_finish``) and after (third pass, ``9_eco``), in ps.
+Register names leave out the synthesis suffix.
+
+====  =====================  ======================================================  =======
+rank  startpoint             endpoint                                                slack
+====  =====================  ======================================================  =======
+1     up_ready               u_up.up_data[16]                                        +7.8
+2     u_lookup.lk_state[1]   g_data_ram[6].u_data_ram.u_macro/wd_in[8]               +9.2
+3     up_ready               u_up.up_data[1]                                         +10.0
+4     up_ready               u_up.up_data[3]                                         +10.9
+5     u_lookup.lk_state[1]   g_data_ram[4].u_data_ram.u_macro/wd_in[8]               +12.8
+6     rst_n                  g_data_ram[1].u_data_ram.u_analyzer.mismatch_stage[3]   +14.9
+7     rst_n                  g_data_ram[1].u_data_ram.u_analyzer.mismatch_stage[5]   +15.5
+8     rst_n                  g_data_ram[3].u_data_ram.u_analyzer.mismatch_stage[5]   +15.5
+9     rst_n                  g_data_ram[1].u_data_ram.u_analyzer.mismatch_stage[7]   +16.0
+10    rst_n                  g_data_ram[1].u_data_ram.u_analyzer.mismatch_stage[15]  +16.0
+11    rst_n                  g_data_ram[3].u_data_ram.u_analyzer.mismatch_stage[2]   +16.0
+12    rst_n                  g_data_ram[1].u_data_ram.u_analyzer.mismatch_stage[0]   +16.2
+13    rst_n                  g_data_ram[1].u_data_ram.u_analyzer.mismatch_stage[6]   +16.2
+14    rst_n                  g_data_ram[1].u_data_ram.u_analyzer.mismatch_stage[2]   +16.3
+15    rst_n                  g_data_ram[1].u_data_ram.u_analyzer.mismatch_stage[4]   +16.3
+16    rst_n                  g_data_ram[2].u_data_ram.u_analyzer.mismatch_stage[1]   +16.4
+17    rst_n                  g_data_ram[1].u_data_ram.u_analyzer.mismatch_stage[14]  +16.4
+18    rst_n                  g_data_ram[3].u_data_ram.u_analyzer.mismatch_stage[6]   +16.7
+19    rst_n                  g_data_ram[1].u_data_ram.u_analyzer.mismatch_stage[1]   +16.8
+20    rst_n                  g_data_ram[1].u_data_ram.u_analyzer.mismatch_stage[9]   +16.9
+====  =====================  ======================================================  =======
+
+====  =====================  ======================================================  =======
+rank  startpoint             endpoint                                                slack
+====  =====================  ======================================================  =======
+1     up_ready               u_up.up_data[43]                                        +13.0
+2     up_ready               u_up.up_data[16]                                        +13.9
+3     up_ready               u_up.up_data[91]                                        +14.7
+4     up_ready               u_up.up_data[103]                                       +19.3
+5     up_ready               u_up.up_data[70]                                        +22.1
+6     up_ready               u_up.up_data[48]                                        +24.2
+7     up_ready               u_up.up_data[20]                                        +24.5
+8     up_ready               u_up.up_data[8]                                         +25.5
+9     up_ready               u_up.up_data[55]                                        +26.0
+10    up_ready               u_up.up_data[3]                                         +26.2
+11    up_ready               u_up.up_data[79]                                        +26.2
+12    up_ready               u_up.up_data[50]                                        +26.9
+13    up_ready               u_up.up_data[54]                                        +29.5
+14    up_ready               u_up.up_data[94]                                        +29.6
+15    up_ready               u_up.up_data[4]                                         +30.3
+16    u_install.ins_valid_q  g_data_ram[1].u_data_ram.u_macro/addr_in[2]             +30.5
+17    up_ready               u_up.up_data[72]                                        +30.8
+18    up_ready               u_up.up_data[21]                                        +31.1
+19    up_ready               u_up.up_data[73]                                        +31.4
+20    up_ready               u_up.up_data[75]                                        +31.6
+====  =====================  ======================================================  =======
+
 Results
 -------
 
