@@ -4,7 +4,11 @@ PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PNR_FLOW := $(PNR_ROOT)/flow
 PNR_THREADS ?= 8
 LAYPNR ?= laypnr
-OPENROAD ?= openroad
+
+# laypnr's own commands under the names that the flow calls, sourced by every level's setup.tcl.  Exported,
+# so that any other rule that runs a layout script gets it too.
+PNR_HOOKS := $(PNR_ROOT)/tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 DLC_SLICE_NETLIST ?= $(PNR_ROOT)/build/dlc_slice/synth/dlc_slice.v
 DLC_SLICE_SDC ?= $(PNR_ROOT)/constraints/dlc_slice_func.sdc
@@ -34,7 +38,8 @@ PNR_SDC_FILES = $(wildcard $(dir $(1))$(2)*.sdc)
 define pnr_stage
 $(1)_$(2)_DB := $$($(1)_PNR)/$(2)/$(1).odb
 
-$$($(1)_PNR)/$(2)/inputs.sum: pnr-inputs-changed $(4) $(PNR_FLOW)/$(1)/$(3) $(PNR_FLOW)/$(1)/setup.tcl $(PNR_COMMON)
+$$($(1)_PNR)/$(2)/inputs.sum: pnr-inputs-changed $(4) $(PNR_FLOW)/$(1)/$(3) $(PNR_FLOW)/$(1)/setup.tcl $(PNR_COMMON) \
+    $(PNR_HOOKS)
 	@mkdir -p $$(@D)
 	@{ echo threads $(PNR_THREADS); $(LAYPNR) --version; \
 	   sha256sum $$(filter-out pnr-inputs-changed,$$^); } > $$@.new
@@ -42,7 +47,7 @@ $$($(1)_PNR)/$(2)/inputs.sum: pnr-inputs-changed $(4) $(PNR_FLOW)/$(1)/$(3) $(PN
 
 $$($(1)_PNR)/$(2)/$(1).odb: $$($(1)_PNR)/$(2)/inputs.sum
 	rm -f $$@ $$(@D)/$(1).def
-	cd $$(@D) && env PNR_OUT=$$(@D) PNR_BUILD=$$($(1)_PNR) $(5) \
+	cd $$(@D) && env PNR_OUT=$$(@D) PNR_BUILD=$$($(1)_PNR) PNR_HOOKS=$(PNR_HOOKS) $(5) \
 	    $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log run.log $(PNR_FLOW)/$(1)/$(3)
 endef
 
@@ -68,14 +73,9 @@ $(SLICE_LIB): $(dlc_slice_4_placed_DB)
 $(SLICE_CHAINS): $(dlc_slice_3_global_DB)
 
 # The staging memory's abstract, with its supply bars pulled back from its
-# pins, and the macro abstracts that each level's pictures and GDS read
+# pins (written by a rule in layout.mk)
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 STAGING_LEF := $(PNR_ROOT)/build/macros/fakeregfile_128x64.lef
-SLICE_MACRO_LEFS := $(KIT_LEF_DIR)/fakeram_256x128.lef $(KIT_LEF_DIR)/fakeram7_128x64.lef
-TOP_MACRO_LEFS := $(STAGING_LEF) $(KIT_LEF_DIR)/fakeregfile_64x64.lef
-
-$(STAGING_LEF): $(KIT_LEF_DIR)/fakeregfile_128x64.lef $(PNR_FLOW)/common/macro_abstract.tcl
-	tclsh $(PNR_FLOW)/common/macro_abstract.tcl $< $@ 0.096 0.048 88
 
 TOP_ENV = PNR_NETLIST=$(DLC_TOP_NETLIST) PNR_SDC=$(DLC_TOP_SDC) \
     PNR_SLICE_LEF=$(SLICE_LEF) PNR_SLICE_LIB=$(SLICE_LIB) PNR_SLICE_CHAINS=$(SLICE_CHAINS)
@@ -87,24 +87,16 @@ $(eval $(call pnr_stage,dlc_top,2_pdn,pdn.tcl,$(dlc_top_1_floorplan_DB) $(TOP_SD
 $(eval $(call pnr_stage,dlc_top,3_global,place.tcl,$(dlc_top_2_pdn_DB) $(TOP_SDC_INPUTS) $(TOP_SLICE_VIEWS) $(SLICE_CHAINS),$(TOP_ENV)))
 $(eval $(call pnr_stage,dlc_top,4_placed,legalize.tcl,$(dlc_top_3_global_DB) $(TOP_SDC_INPUTS) $(TOP_SLICE_VIEWS),$(TOP_ENV)))
 
-# Layout pictures, drawn by OpenROAD from the DEF
-$(SLICE_PNR)/4_placed/dlc_slice.png: $(dlc_slice_4_placed_DB) $(PNR_FLOW)/common/picture.tcl
-	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(@D)/dlc_slice.def PNR_PICTURE=$@ \
-	    PNR_EXTRA_LEFS="$(SLICE_MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
-$(TOP_PNR)/4_placed/dlc_top.png: $(dlc_top_4_placed_DB) $(PNR_FLOW)/common/picture.tcl
-	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(@D)/dlc_top.def PNR_PICTURE=$@ \
-	    PNR_EXTRA_LEFS="$(TOP_MACRO_LEFS) $(SLICE_LEF)" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
-
 .PHONY: dlc_slice-floorplan dlc_slice-pdn dlc_slice-global dlc_slice-placed
 .PHONY: dlc_top-floorplan dlc_top-pdn dlc_top-global dlc_top-placed pnr-placed pnr-ci
 dlc_slice-floorplan: $(dlc_slice_1_floorplan_DB)
 dlc_slice-pdn: $(dlc_slice_2_pdn_DB)
 dlc_slice-global: $(dlc_slice_3_global_DB)
-dlc_slice-placed: $(dlc_slice_4_placed_DB) $(SLICE_PNR)/4_placed/dlc_slice.png
+dlc_slice-placed: $(dlc_slice_4_placed_DB)
 dlc_top-floorplan: $(dlc_top_1_floorplan_DB)
 dlc_top-pdn: $(dlc_top_2_pdn_DB)
 dlc_top-global: $(dlc_top_3_global_DB)
-dlc_top-placed: $(dlc_top_4_placed_DB) $(TOP_PNR)/4_placed/dlc_top.png
+dlc_top-placed: $(dlc_top_4_placed_DB)
 pnr-placed: dlc_slice-placed dlc_top-placed
 
 # CI: the slice through global placement, which stops on an unconstrained
@@ -141,44 +133,17 @@ dlc_slice-final: $(dlc_slice_9_eco_DB)
 SLICE_VIEWS := $(PNR_ROOT)/build/dlc_slice/views
 SLICE_FINAL_DB := $(SLICE_PNR)/9_eco/dlc_slice.odb
 
-$(SLICE_VIEWS)/dlc_slice_%.lib: $(SLICE_FINAL_DB) $(PNR_FLOW)/dlc_slice/views.tcl $(DLC_SLICE_VIEWS_SDC) $(PNR_LATE_COMMON)
+$(SLICE_VIEWS)/dlc_slice_%.lib: $(SLICE_FINAL_DB) $(PNR_FLOW)/dlc_slice/views.tcl $(DLC_SLICE_VIEWS_SDC) $(PNR_LATE_COMMON) \
+    $(PNR_HOOKS)
 	@mkdir -p $(@D)
-	cd $(@D) && env PNR_OUT=$(@D) PNR_BUILD=$(SLICE_PNR) $(SLICE_ENV) PNR_VIEWS_SDC=$(DLC_SLICE_VIEWS_SDC) \
+	cd $(@D) && env PNR_OUT=$(@D) PNR_BUILD=$(SLICE_PNR) PNR_HOOKS=$(PNR_HOOKS) $(SLICE_ENV) PNR_VIEWS_SDC=$(DLC_SLICE_VIEWS_SDC) \
 	    PNR_VIEW_CORNER=$* $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit -log views_$*.log $(PNR_FLOW)/dlc_slice/views.tcl
 $(SLICE_VIEWS)/dlc_slice.lef $(SLICE_VIEWS)/dlc_slice_SS.clock: $(SLICE_VIEWS)/dlc_slice_SS.lib
 
-# GDS: the routed DEF streamed with the kit's layer map and the cells' layouts
-# merged in.  The kit's memories have no layout and stay black boxes.
-PNR_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-PNR_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-    $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-PNR_KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-PYTHON_EXE ?= python3
-MERGE_GDS = $(PYTHON_EXE) $(PNR_FLOW)/common/merge_gds.py --lyt $(PNR_LYT) --gds $(PNR_KIT_GDS) --allow-empty 'fake.*'
-
-$(PNR_ROOT)/build/dlc_slice/final.gds: $(SLICE_FINAL_DB) $(PNR_FLOW)/common/merge_gds.py
-	$(MERGE_GDS) --def $(PNR_ROOT)/build/dlc_slice/final.def --out $@ \
-	    --lef $(PNR_KIT_LEFS) $(SLICE_MACRO_LEFS)
-
-# Layout picture of the final slice
-$(SLICE_PNR)/9_eco/dlc_slice.png: $(SLICE_FINAL_DB) $(PNR_FLOW)/common/picture.tcl
-	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_ROOT)/build/dlc_slice/final.def PNR_PICTURE=$@ \
-	    PNR_EXTRA_LEFS="$(SLICE_MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
-
-# SLVT share of each stage from the tree on
-$(SLICE_PNR)/%/slvt.rpt: $(SLICE_PNR)/%/dlc_slice.odb $(PNR_ROOT)/scripts/slvt_share.tcl
-	tclsh $(PNR_ROOT)/scripts/slvt_share.tcl 25 $(@D)/dlc_slice.def | tee $@.new
-	mv $@.new $@
-
-.PHONY: dlc_slice-views dlc_slice-gds
+.PHONY: dlc_slice-views
 dlc_slice-views: $(foreach corner,SS TT FF,$(SLICE_VIEWS)/dlc_slice_$(corner).lib) $(SLICE_VIEWS)/dlc_slice.lef
-dlc_slice-gds: $(PNR_ROOT)/build/dlc_slice/final.gds $(SLICE_PNR)/9_eco/dlc_slice.png
-dlc_slice-final: $(SLICE_PNR)/9_eco/slvt.rpt
-dlc_slice-clock: $(SLICE_PNR)/5_clock/slvt.rpt
-dlc_slice-route: $(SLICE_PNR)/7_route/slvt.rpt
 
-# The top from the tree on times the slices by their final views, and its GDS
-# places the slice's own GDS four times.
+# The top from the tree on times the slices by their final views.
 TOP_LATE_ENV = $(TOP_ENV) PNR_SHIFT_SDC=$(DLC_TOP_SHIFT_SDC) PNR_SLICE_VIEWS=$(SLICE_VIEWS)
 TOP_LATE_INPUTS = $(TOP_SDC_INPUTS) $(PNR_LATE_COMMON) $(SLICE_VIEWS)/dlc_slice_SS.lib $(SLICE_VIEWS)/dlc_slice_FF.lib \
     $(SLICE_VIEWS)/dlc_slice.lef $(SLICE_VIEWS)/dlc_slice_SS.clock
@@ -191,25 +156,48 @@ $(eval $(call pnr_stage,dlc_top,9_eco,eco.tcl,$(dlc_top_8_finish_DB) $(TOP_LATE_
 
 TOP_FINAL_DB := $(TOP_PNR)/9_eco/dlc_top.odb
 
-$(PNR_ROOT)/build/dlc_top/final.gds: $(TOP_FINAL_DB) $(STAGING_LEF) $(PNR_ROOT)/build/dlc_slice/final.gds $(PNR_FLOW)/common/merge_gds.py
-	$(MERGE_GDS) --def $(PNR_ROOT)/build/dlc_top/final.def --out $@ \
-	    --lef $(PNR_KIT_LEFS) $(TOP_MACRO_LEFS) \
-	        $(SLICE_VIEWS)/dlc_slice.lef \
-	    --block dlc_slice=$(PNR_ROOT)/build/dlc_slice/final.gds
-
-$(TOP_PNR)/9_eco/dlc_top.png: $(TOP_FINAL_DB) $(PNR_FLOW)/common/picture.tcl
-	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_ROOT)/build/dlc_top/final.def PNR_PICTURE=$@ \
-	    PNR_EXTRA_LEFS="$(TOP_MACRO_LEFS) $(SLICE_VIEWS)/dlc_slice.lef" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
-
-$(TOP_PNR)/%/slvt.rpt: $(TOP_PNR)/%/dlc_top.odb $(PNR_ROOT)/scripts/slvt_share.tcl
-	tclsh $(PNR_ROOT)/scripts/slvt_share.tcl 25 $(@D)/dlc_top.def | tee $@.new
-	mv $@.new $@
-
-.PHONY: dlc_top-clock dlc_top-global-route dlc_top-route dlc_top-finish dlc_top-final dlc_top-gds pnr-final
-dlc_top-clock: $(dlc_top_5_clock_DB) $(TOP_PNR)/5_clock/slvt.rpt
+.PHONY: dlc_top-clock dlc_top-global-route dlc_top-route dlc_top-finish dlc_top-final pnr-final
+dlc_top-clock: $(dlc_top_5_clock_DB)
 dlc_top-global-route: $(dlc_top_6_global_route_DB)
-dlc_top-route: $(dlc_top_7_route_DB) $(TOP_PNR)/7_route/slvt.rpt
+dlc_top-route: $(dlc_top_7_route_DB)
 dlc_top-finish: $(dlc_top_8_finish_DB)
-dlc_top-final: $(TOP_FINAL_DB) $(TOP_PNR)/9_eco/slvt.rpt
-dlc_top-gds: $(PNR_ROOT)/build/dlc_top/final.gds $(TOP_PNR)/9_eco/dlc_top.png
-pnr-final: dlc_slice-final dlc_slice-views dlc_slice-gds dlc_top-final dlc_top-gds
+dlc_top-final: $(TOP_FINAL_DB)
+pnr-final: dlc_slice-final dlc_slice-views dlc_top-final
+
+# The flow's stop checks on small bad cases in tests/cases: each case must stop
+# laypnr with a non-zero exit and the check's own failure message.  The global
+# route logs are written here rather than kept in tests/cases, because the
+# first is an excerpt in laypnr's words.  The second has a line of a layout
+# that the overflow parse does not know.
+FLOW_BAD_DIR ?= $(PNR_ROOT)/build/flow_checks
+
+define flow_bad_case
+	@mkdir -p $(FLOW_BAD_DIR)/$(1)
+	@cd $(FLOW_BAD_DIR)/$(1) && env FLOW_CASE=$(1) PNR_OUT=$(FLOW_BAD_DIR)/$(1) PNR_HOOKS=$(PNR_HOOKS) \
+	    $(LAYPNR) -threads 1 -no_splash -exit -log run.log $(PNR_ROOT)/tests/cases/flow_checks.tcl > out.txt 2>&1; \
+	    status=$$?; grep -A3 "CHECK FAILED" out.txt; \
+	    [ $$status -ne 0 ] && grep -qF '$(2)' out.txt \
+	    || { echo "flow check case $(1) did not stop with: $(2)"; tail -5 out.txt; exit 1; }
+endef
+
+check-flow-bad: $(PNR_HOOKS)
+	$(call flow_bad_case,misspelt_port,CONSTRAINTS CHECK FAILED: constraints match nothing)
+	$(call flow_bad_case,misspelt_port_mode,CONSTRAINTS CHECK FAILED: func constraints match nothing)
+	$(call flow_bad_case,unconstrained_output,SETUP CHECK FAILED: check_setup found 1 unconstrained)
+	$(call flow_bad_case,setup_report_layout,SETUP CHECK FAILED: check_setup printed 2 lines that the check cannot read)
+	$(call flow_bad_case,bad_macros,MACROS CHECK FAILED: 5 macro placement faults)
+	$(call flow_bad_case,unconnected_supply,SUPPLIES CHECK FAILED: 1 supply pins unconnected)
+	$(call flow_bad_case,no_grid,SUPPLIES CHECK FAILED: the VDD grid is not connected)
+	@mkdir -p $(FLOW_BAD_DIR)/route_overflow $(FLOW_BAD_DIR)/route_log_unread
+	@printf '%s\n' '[INFO GRT-0752] Incremental routing of 4 nets left an overflow of 12. Rerouting them with the nets around the congestion, in up to 50 passes.' \
+	    '[WARNING GRT-9014] 2 gcell edges have more wires than free tracks. Detailed routing has to find their way.' \
+	    > $(FLOW_BAD_DIR)/route_overflow/global_route_update.rpt
+	@printf '%s\n' 'Overflow after the update: 2 tracks on 2 gcell edges.' \
+	    > $(FLOW_BAD_DIR)/route_log_unread/global_route_update.rpt
+	$(call flow_bad_case,route_overflow,GLOBAL_ROUTE CHECK FAILED: not ready for detailed routing)
+	$(call flow_bad_case,route_log_unread,GLOBAL_ROUTE CHECK FAILED: not ready for detailed routing)
+	$(call flow_bad_case,missing_drc_report,DRC CHECK FAILED: the router left no DRC report)
+
+check-scripts: check-flow-bad
+
+.PHONY: check-flow-bad
