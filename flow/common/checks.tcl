@@ -28,37 +28,41 @@ proc bounded_inputs {} {
 }
 
 proc check_timing_setup {} {
-    tee -variable findings [list check_setup -verbose -unconstrained_endpoints -no_clock \
-        -multiple_clock -loops -generated_clocks -clock_gating]
+    set findings [timing_setup_findings]
     set bounded [bounded_inputs]
     set faults {}
+    set unread {}
     set excused 0
-    set kind ""
-    foreach line [split $findings \n] {
-        if {[string trim $line] eq ""} {
+    foreach finding $findings {
+        lassign $finding kind count items
+        if {$kind eq "unread"} {
+            lappend unread {*}$items
             continue
         }
-        if {![string match " *" $line]} {
-            set kind $line
-            continue
+        if {[llength $items] != $count} {
+            lappend faults "$kind: $count stated, [llength $items] listed"
         }
-        set name [string trim $line]
-        if {[string match "*unconstrained endpoints*" $kind]} {
-            set pins [get_pins [string map {[ \\[ ] \\]} $name]]
-            set starts [get_fanin -to $pins -startpoints_only]
-            set free 0
-            foreach start $starts {
-                if {![get_property $start is_port]
-                    || [lsearch -exact $bounded [get_property $start name]] < 0} {
-                    incr free
+        foreach name $items {
+            if {$kind eq "unconstrained"} {
+                set pins [get_pins [string map {[ \\[ ] \\]} $name]]
+                set starts [get_fanin -to $pins -startpoints_only]
+                set free 0
+                foreach start $starts {
+                    if {![get_property $start is_port]
+                        || [lsearch -exact $bounded [get_property $start name]] < 0} {
+                        incr free
+                    }
+                }
+                if {[llength $starts] > 0 && $free == 0} {
+                    incr excused
+                    continue
                 }
             }
-            if {[llength $starts] > 0 && $free == 0} {
-                incr excused
-                continue
-            }
+            lappend faults "$kind $name"
         }
-        lappend faults "$kind $name"
+    }
+    if {[llength $unread] > 0} {
+        fail_check setup "check_setup printed [llength $unread] lines that the check cannot read" $unread
     }
     if {[llength $faults] > 0} {
         fail_check setup "check_setup found [llength $faults] unconstrained or unclocked items" $faults
@@ -146,8 +150,8 @@ proc check_supplies {nets args} {
     }
 
     foreach net $nets {
-        if {[catch {check_power_grid -net $net {*}$args} message]} {
-            fail_check supplies "the $net grid is not connected" [list $message]
+        if {[catch {check_power_grid -net $net {*}$args} connected] || $connected != 1} {
+            fail_check supplies "the $net grid is not connected" [list $connected]
         }
     }
     pass_check supplies "every supply pin connected, grids of [join $nets {, }] whole"

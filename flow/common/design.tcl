@@ -18,8 +18,9 @@ proc macro_lef {cell} {
     return $platform/lef/$cell.lef
 }
 
-proc read_platform {} {
-    global platform macro_cells extra_lefs extra_libs
+# Kit and macro abstracts, then those of the level's blocks
+proc read_platform_lefs {} {
+    global platform macro_cells extra_lefs
 
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {R L SL} {
@@ -31,15 +32,33 @@ proc read_platform {} {
     foreach lef $extra_lefs {
         read_lef $lef
     }
+}
 
-    # slow corner only: every stage up to the clock tree is judged at SS
+# Standard cells of one corner in three thresholds, then the macros
+proc corner_liberty {corner} {
+    global platform macro_cells
+
+    set files {}
     foreach vt {RVT LVT SLVT} {
-        foreach group {AO INVBUF OA SIMPLE SEQ} {
-            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+        foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$stamp.lib.gz
         }
+        lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     foreach cell $macro_cells {
-        read_liberty $platform/lib/NLDM/$cell.lib
+        lappend files $platform/lib/NLDM/$cell.lib
+    }
+    return $files
+}
+
+proc read_platform {} {
+    global extra_libs
+
+    read_platform_lefs
+
+    # slow corner only: every stage up to the clock tree is judged at SS
+    foreach file [corner_liberty SS] {
+        read_liberty $file
     }
     foreach lib $extra_libs {
         read_liberty $lib
@@ -49,12 +68,7 @@ proc read_platform {} {
 # Reads the constraints and stops on any command that matched no object.
 proc read_constraints {} {
     tee -variable sdc_messages [list read_sdc $::env(PNR_SDC)]
-    set misses {}
-    foreach line [split $sdc_messages \n] {
-        if {[regexp {not found|does nothing} $line]} {
-            lappend misses $line
-        }
-    }
+    set misses [constraint_misses $sdc_messages]
     if {[llength $misses] > 0} {
         fail_check constraints "constraints match nothing" $misses
     }

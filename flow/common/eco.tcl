@@ -53,8 +53,9 @@ proc start_eco {} {
 # Register clock pins further than `limit` um from the buffer that drives
 # them get a buffer of their own beside them.  The tree's clusters are
 # bounded in span, so this only finds a sink that legalization or a repair
-# moved away.  Clock gates and memories are left alone: a buffer ahead of a
-# gate delays its whole branch, which took 1,357 hold buffers in a trial.
+# moved away.  Clock gates and memories are left alone, because a buffer
+# ahead of a gate delays its whole branch and its paths then need hold
+# buffers.
 proc buffer_far_clock_sinks {limit cell} {
     set block [ord::get_db_block]
     set limit_dbu [ord::microns_to_dbu $limit]

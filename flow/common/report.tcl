@@ -41,12 +41,27 @@ proc area_summary {} {
         utilization_pct [format %.2f [expr {100.0 * ($cells + $taps + $macros) / $core_area}]]]
 }
 
-proc write_summary {path summary} {
-    set file [open $path w]
+proc write_summary {path summary {access w}} {
+    set file [open $path $access]
     dict for {key value} $summary {
         puts $file [format "%-18s %s" $key $value]
     }
     close $file
+}
+
+proc append_summary {path summary} {
+    write_summary $path $summary a
+}
+
+# One figure of a summary or of the slice's view notes, by its key
+proc report_figure {path key} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp -line "^$key\\s+(\\S+)" $text -> value]} {
+        error "$path states no $key"
+    }
+    return $value
 }
 
 proc macro_table {} {
@@ -124,14 +139,9 @@ proc report_congestion {} {
     close $file
     set usage ?
     set overflow ?
-    set crowded 0
     regexp {\nTotal\s+\d+\s+\d+\s+([\d.]+)%\s+\d+ /\s+\d+ /\s+(\d+)} $text -> usage overflow
-    regexp {([\d.]+)% of the die is above 100%} $text -> crowded
-    set file [open $results/summary.rpt a]
-    puts $file [format "%-18s %s" gr_usage_pct $usage]
-    puts $file [format "%-18s %s" gr_overflow $overflow]
-    puts $file [format "%-18s %s" gr_crowded_pct $crowded]
-    close $file
+    set crowded [global_route_crowding $text]
+    append_summary $results/summary.rpt [dict create gr_usage_pct $usage gr_overflow $overflow gr_crowded_pct $crowded]
     puts "global route: $usage% of the tracks used, overflow $overflow,\
         $crowded% of the die above what detailed routing fills"
 }

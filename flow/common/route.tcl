@@ -8,27 +8,25 @@ proc route_globally {} {
 
     tee -file $results/global_route.rpt [list global_route -verbose \
         -congestion_report_file $results/congestion_markers.rpt]
-    check_routability -report_file $results/crowded.rpt
+    report_crowding $results/crowded.rpt
     set file [open $results/global_route.rpt]
     set text [read $file]
     close $file
     set usage ?
     set overflow ?
-    set crowded 0
     regexp {\nTotal\s+\d+\s+\d+\s+([\d.]+)%\s+\d+ /\s+\d+ /\s+(\d+)} $text -> usage overflow
-    regexp {([\d.]+)% of the die is above 100%} $text -> crowded
+    set crowded [global_route_crowding $text]
     puts "global route: $usage% of the tracks used, overflow $overflow,\
         $crowded% of the die above what detailed routing fills"
     return [list $usage $overflow $crowded]
 }
 
 # Repairs on the global routes, with the routes updated for every cell that
-# moved or was added.  The routes' update moves hold too, so hold is repaired
-# once more on the updated routes.  The stage is judged on the updated
-# routes, whose overflow is returned with the share of the die that the
-# router expects to be above what detailed routing fills.  A full global
-# route after the repair judged other routes than those repaired on, and
-# read 100 ps less setup slack than the detailed route later gave.
+# moved or was added.  The update moves hold too, so hold is repaired once
+# more on the updated routes.  The stage is judged on these updated routes
+# rather than on a new global route, which would differ from the routes that
+# the repairs saw.  Returns the overflow of the updated routes and the share
+# of the die that the router expects to be above what detailed routing fills.
 proc repair_on_global_routes {setup_margin hold_margin} {
     global results
 
@@ -49,35 +47,19 @@ proc repair_on_global_routes {setup_margin hold_margin} {
     set file [open $results/global_route_update.rpt]
     set text [read $file]
     close $file
-    set overflow 0
-    foreach {whole edges tracks} [regexp -all -inline {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $text] {
-        set overflow $tracks
-    }
-    tee -variable routability [list check_routability -report_file $results/crowded.rpt]
-    set crowded ?
-    regexp {(\d+)% of the die asks for over 100%} $routability -> crowded
+    set overflow [updated_route_overflow $text]
+    set crowded [report_crowding $results/crowded.rpt]
     return [list $overflow $crowded]
 }
 
-# Reads a key of an earlier stage's summary
-proc stage_figure {stage key} {
-    set file [open $::env(PNR_BUILD)/$stage/summary.rpt]
-    set text [read $file]
-    close $file
-    if {![regexp -line "^$key\\s+(\\S+)" $text -> value]} {
-        error "$stage summary has no $key"
-    }
-    return $value
-}
-
-# Detailed routing starts only from a global route without overflow and with
-# setup nearly met.
-proc check_global_route {stage least_slack} {
-    set overflow [stage_figure $stage gr_overflow]
-    set slack [stage_figure $stage setup_wns_ps]
+# Detailed routing starts only from a global route with at most the given
+# gcell edges of overflow and with setup nearly met.
+proc check_global_route {stage least_slack {most_overflow 0}} {
+    set overflow [report_figure $::env(PNR_BUILD)/$stage/summary.rpt gr_overflow]
+    set slack [report_figure $::env(PNR_BUILD)/$stage/summary.rpt setup_wns_ps]
     set faults {}
-    if {$overflow ne "0"} {
-        lappend faults "global route overflow $overflow"
+    if {![string is integer -strict $overflow] || $overflow > $most_overflow} {
+        lappend faults "global route overflow $overflow, over $most_overflow"
     }
     if {$slack eq "" || $slack < $least_slack} {
         lappend faults "setup WNS $slack ps at global route, under $least_slack ps"
@@ -85,26 +67,32 @@ proc check_global_route {stage least_slack} {
     if {[llength $faults] > 0} {
         fail_check global_route "not ready for detailed routing" $faults
     }
-    pass_check global_route "no overflow, setup WNS $slack ps"
+    pass_check global_route "overflow $overflow, setup WNS $slack ps"
 }
 
-# Router markers of a routed design, by rule and layer
+# Router markers of a routed design, by rule and layer.  A clean route leaves
+# an empty report, so a missing report, or one with lines but no marker, stops
+# the stage.
 proc count_markers {report} {
     if {![file exists $report]} {
-        return 0
+        fail_check drc "the router left no DRC report at $report"
     }
     set file [open $report]
-    set count [regexp -all -line {^violation type:} [read $file]]
+    set text [read $file]
     close $file
+    set count [regexp -all -line {^violation type:} $text]
+    if {$count == 0 && [string trim $text] ne ""} {
+        fail_check drc "no marker read from a DRC report that is not empty ($report)"
+    }
     return $count
 }
 
 # Fill, final checks, the stage's database and, where `final` names a
 # folder, the final database and DEF there, and the parasitics that the views
-# and the stage's last timing are read from.  Plain fillers alone took
-# 430,000 cells in the slice, so the kit's decap cells go first, as in its
-# own flow; the router's check on the final wires shows whether any of them
-# meets a wire.
+# and the stage's last timing are read from.  The kit's decap cells go in
+# ahead of the plain fillers, as in the kit's own flow, because fillers alone
+# would add many times more cells.  The router's check on the final wires
+# shows whether any of them meets a wire.
 proc finish_layout {{final ""}} {
     global design results platform supply_nets allowed_orients
 
@@ -117,7 +105,7 @@ proc finish_layout {{final ""}} {
     check_placement -verbose
     check_supplies $supply_nets
     check_macros $allowed_orients
-    detailed_route -check_only -output_drc $results/final_drc.rpt
+    check_routed_drc $results/final_drc.rpt
     set markers [count_markers $results/final_drc.rpt]
 
     # The database and DEF are written ahead of extraction, which drops the
@@ -133,8 +121,6 @@ proc finish_layout {{final ""}} {
     write_spef $results/$design.spef
     read_spef $results/$design.spef
     set summary [report_scene_timing]
-    set file [open $results/summary.rpt a]
-    puts $file [format "%-18s %s" router_markers $markers]
-    close $file
+    append_summary $results/summary.rpt [dict create router_markers $markers]
     return $summary
 }

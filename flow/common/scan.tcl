@@ -159,9 +159,7 @@ proc clock_gate {flop} {
 # Keeps the registers behind each clock gate together, each group along its
 # own serpentine, the groups in the order of their mean place along the
 # given order.  The tree clocks each gate's branch at its own time, and a
-# scan link between two branches needs hold buffers for the difference: in
-# the first routed top, links between gates were 61% of the links and
-# carried 96% of the scan hold buffers.
+# scan link between two branches needs hold buffers for the difference.
 proc gate_order {flops} {
     set groups {}
     set places {}

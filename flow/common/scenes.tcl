@@ -6,37 +6,12 @@
 set scene_modes {func shift}
 set scene_corners {ss SS ff FF}
 
-proc corner_liberty {corner} {
-    global platform macro_cells
-
-    set files {}
-    foreach vt {RVT LVT SLVT} {
-        foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$stamp.lib.gz
-        }
-        lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    }
-    foreach cell $macro_cells {
-        lappend files $platform/lib/NLDM/$cell.lib
-    }
-    return $files
-}
-
 # The macros have a typical view only, so both corners read the same file,
 # which the constraints derate.  A block has a view of its own per corner.
 proc read_scene_libraries {block_libs} {
-    global platform macro_cells extra_lefs scene_corners
+    global scene_corners
 
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach cell $macro_cells {
-        read_lef [macro_lef $cell]
-    }
-    foreach lef $extra_lefs {
-        read_lef $lef
-    }
+    read_platform_lefs
 
     set libraries {}
     foreach {name corner} $scene_corners {
@@ -60,12 +35,7 @@ proc read_scene_libraries {block_libs} {
 # so the files are read after ::clock_tree_built is set.
 proc read_mode_constraints {mode sdc} {
     tee -variable sdc_messages [list read_sdc -mode $mode $sdc]
-    set misses {}
-    foreach line [split $sdc_messages \n] {
-        if {[regexp {not found|does nothing} $line]} {
-            lappend misses $line
-        }
-    }
+    set misses [constraint_misses $sdc_messages]
     if {[llength $misses] > 0} {
         fail_check constraints "$mode constraints match nothing" $misses
     }

@@ -23,27 +23,23 @@ puts "scan_en drives $trunks trunk buffers through $branches branch and $middles
 puts "[buffer_bare_ports BUFx4_ASAP7_75t_R {clk csr_clk tck scan_en}] ports buffered"
 
 # The repairs would take out a port buffer that they find does not pay for
-# itself, which left five ports bare in the first routed slice.
-set_opt_config -keep_port_buffers 1
+# itself, and sign-off needs one at every port.
+keep_port_buffers
 
 # Tree
 # One tree from the clk pin on the port edge.  Clock wires are estimated as
 # M5, where the tree is routed, rather than by the platform's average.  LVT
 # buffers keep the insertion delay short without adding to the SLVT share,
 # and the slew aim leaves room under the sign-off limit of 60 ps at the
-# typical corner.  A skew bound of 0 allows no skew on purpose: with 20,
-# the repairs spent skew on the memory-to-analyzer paths and clocked the BIST
-# analyzers' registers, which reach the ports, 55 to 65 ps after the mean of
-# the port registers, past the 50 ps that the ports allow.
-# Sink clusters span 40 um at most.  Left to the slew aim alone, the sparse
-# registers behind a clock gate went into clusters up to 90 um wide: one
-# register stood 47 um from its leaf buffer and saw 66 ps at TT after
-# routing, and the far clusters were clocked 70 ps after the mean, which took
-# hold buffers on the input ports and setup margin with them.
+# typical corner.  The skew bound is 0 so that the repairs cannot spend skew
+# on the memory-to-analyzer paths, which would clock the BIST analyzers'
+# registers, whose outputs reach the ports, late against the port registers.
+# Sink clusters span 40 um at most, because the sparse registers behind a
+# clock gate otherwise form wide clusters whose far sinks see slow edges and
+# late clocks.
 set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -no_inverters \
-    -max_skew 0 -max_slew 70 -sink_clustering_max_diameter 40
+build_clock_tree BUFx16f_ASAP7_75t_L $tree_buffers 0 70 40
 
 set attached [attach_clock_pins $memory_clocks BUFx6f_ASAP7_75t_L 1]
 foreach item $attached {
@@ -63,13 +59,12 @@ propagate_clocks
 estimate_parasitics -placement
 
 # Repair
-# Setup at SS with a margin for the routes, which cost up to 80 ps on the
-# long nets out of the memory channels, then hold at both corners with a
-# margin for the flat timing of the top, which reads hold inside a block a
-# few picoseconds worse than the block alone.  Each picosecond of hold margin
-# costs a buffer on hundreds of scan links, and the utilization may not pass
-# 55%, so the margin stays small.
-set_opt_config -area_per_period 5
+# Setup at SS with a margin for the routes on the long nets out of the memory
+# channels, then hold at both corners with a small margin for the flat timing
+# of the top, which reads hold inside a block a little worse than the block
+# alone.  The hold margin stays small because each picosecond of it costs a
+# buffer on hundreds of scan links.
+limit_repair_area 5
 repair_design
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 5

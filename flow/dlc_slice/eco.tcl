@@ -19,9 +19,8 @@ set clock_buffers [buffer_far_clock_sinks 40 BUFx6f_ASAP7_75t_L]
 # Repair
 # Setup by sizes and thresholds only, which keeps the wires of every other
 # net.  Hold is repaired only if an endpoint misses the margin that flat
-# timing of the top needs inside a block: the repair also pads every
-# endpoint that meets hold narrowly, which took 1,253 buffers in a trial
-# where none missed.
+# timing of the top needs inside a block, because the repair also pads every
+# endpoint that meets hold narrowly.
 repair_design
 repair_timing -setup -setup_margin 15 -sequence size,vt_swap
 if {[dict get $before hold_wns_ps] < 8} {

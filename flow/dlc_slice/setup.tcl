@@ -11,6 +11,7 @@ source $flow_dir/common/design.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
+source $::env(PNR_HOOKS)
 
 # M4 pins of the kit's memories stay on vertical edges only in these
 set allowed_orients {fakeram_256x128 {R0 MY} fakeram7_128x64 {R0 MY}}

@@ -5,13 +5,7 @@ source $flow_dir/common/scenes.tcl
 
 set corner $::env(PNR_VIEW_CORNER)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach cell $macro_cells {
-    read_lef [macro_lef $cell]
-}
+read_platform_lefs
 foreach file [corner_liberty $corner] {
     read_liberty $file
 }

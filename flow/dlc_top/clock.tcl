@@ -4,17 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/scenes.tcl
 source $flow_dir/common/clock.tcl
 
-# A figure that the slice's own timing run states beside its views
-proc view_figure {path key} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    if {![regexp -line "^$key\\s+(\\S+)" $text -> value]} {
-        error "$path states no $key"
-    }
-    return $value
-}
-
 # Mean arrival at a set of pins in one scene, midway between early and late
 proc mean_pin_arrival {pins scene} {
     set sum 0.0
@@ -58,8 +47,8 @@ puts "scan_en drives $trunks trunk buffers through $branches branch and $middles
 puts "[buffer_bare_ports BUFx4_ASAP7_75t_R {clk csr_clk tck scan_en}] ports buffered"
 
 # The repairs would take out a port buffer that they find does not pay for
-# itself, which left five ports bare in the first routed slice.
-set_opt_config -keep_port_buffers 1
+# itself, and sign-off needs one at every port.
+keep_port_buffers
 
 # Macro clock pins
 # The spine memories come off the clock before the tree is built and are hung
@@ -76,8 +65,7 @@ puts "detached [llength $memory_clocks] memory and [llength $slice_clocks] slice
 # slice, with sink clusters of 40 um at most.
 set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -no_inverters \
-    -max_skew 20 -max_slew 70 -sink_clustering_max_diameter 40
+build_clock_tree BUFx16f_ASAP7_75t_L $tree_buffers 20 70 40
 
 foreach item [attach_clock_pins $memory_clocks BUFx6f_ASAP7_75t_L 1] {
     puts "memory clock [lindex $item 0] from [lindex $item 1]"
@@ -88,8 +76,8 @@ foreach item [attach_clock_pins $memory_clocks BUFx6f_ASAP7_75t_L 1] {
 # centre, halfway between the south and north slices' clock pins.  There it
 # splits to four buffers at the spine's edges, one for each slice's pin, so
 # that all four branches are alike and the slices are clocked together.
-# Trunk buffers stand up to 110 um apart: with one every 60 um the trunk alone
-# took 300 ps.
+# Trunk buffers stand up to 110 um apart, since closer spacing makes the
+# trunk slower.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
@@ -150,16 +138,14 @@ detailed_placement
 # A slice's registers are clocked, on average, its mean insertion delay after
 # its pin, as the slice's own timing run states it beside its views.  Port
 # budgets count from the mean clock arrival, so in flat timing of the whole
-# design the top's port registers must stand near the slices' mean.  Balanced
-# to the slice's latest register (its view's clock tree path) instead, they
-# stood 135 ps late, and flat timing missed hold at the input ports.  The
-# top's registers are brought to the slices' mean by delay buffers ahead of
-# the root of their tree, one at a time until their mean arrival is within
-# 10 ps of the slices'.
+# design the top's port registers must stand near the slices' mean rather
+# than near the slice's latest register, which its view's clock tree path
+# gives.  Delay buffers go in ahead of the root of the top's register tree,
+# one at a time, until their mean arrival is within 10 ps of the slices'.
 set ::clock_tree_built 1
 propagate_clocks
 estimate_parasitics -placement
-set insertion [view_figure $views/dlc_slice_SS.clock mean_insertion_ps]
+set insertion [report_figure $views/dlc_slice_SS.clock mean_insertion_ps]
 set slice_pins [lmap item $slice_clocks {get_pins [[lindex $item 0] getName]/clk}]
 set slice_at [expr {[mean_pin_arrival $slice_pins func_ss] + $insertion}]
 set register_pins [all_registers -clock clk -clock_pins -edge_triggered]
@@ -182,8 +168,8 @@ puts [format "%d delay buffers ahead of the register tree; top registers at %.1f
 # Register port and TAP trees
 # In shift the tester pulses all three clocks together and paths between
 # their domains are timed as one clock, so the register port and TAP trees
-# are delayed at their pins to the core registers' mean arrival.  Left early
-# by the core tree's 350 ps, they took 9,600 hold buffers.
+# are delayed at their pins to the core registers' mean arrival.  Left early,
+# every path from them into the core domain would need hold buffers.
 foreach clock {csr_clk tck} {
     set port [$block findBTerm $clock]
     lassign [term_center [list port $clock]] x y
@@ -217,7 +203,7 @@ estimate_parasitics -placement
 
 # Repair
 # The hold margin is the 3 ps that the top's last stage keeps.
-set_opt_config -area_per_period 5
+limit_repair_area 5
 repair_design
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 3
@@ -232,9 +218,7 @@ check_macros $allowed_orients
 check_plain_channels dlc_slice
 
 save_stage
-set summary [report_scene_timing]
+report_scene_timing
 set slice_ss [expr {[mean_pin_arrival $slice_pins func_ss] + $insertion}]
-set file [open $results/summary.rpt a]
-puts $file [format "%-18s %.1f" slice_regs_ss_ps $slice_ss]
-puts $file [format "%-18s %.1f" top_regs_ss_ps [mean_pin_arrival $register_pins func_ss]]
-close $file
+append_summary $results/summary.rpt [dict create slice_regs_ss_ps [format %.1f $slice_ss] \
+    top_regs_ss_ps [format %.1f [mean_pin_arrival $register_pins func_ss]]]

@@ -37,7 +37,8 @@ proc strap_offset {centre start pitch} {
 }
 
 # Core grid
-# Rails and M5 to M7 straps for the spine's cells, as in the slice.
+# Rails and M5 to M7 straps for the spine's cells, of the slice's widths, with
+# M5 and M7 at twice the slice's pitch.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -18,10 +18,10 @@ global_placement -timing_driven -density 0.6
 # Scan chains
 # Chain i runs from scan_in[i] through a segment of top flops and a lockup
 # latch into chain i mod 4 of slice i / 4, whose scan_out is scan_out[i].
-# The flops behind each clock gate stay together: that takes the scan wire
-# from 20 to 37 mm, and links between gated branches from 6,670 to 139.  In
-# the slice the same order tripled its scan wire and crowded the global
-# route, so the slice keeps the plain serpentine.
+# The flops behind each clock gate stay together, which costs scan wire but
+# leaves few links between gated branches, each of which needs hold buffers.
+# The slice keeps the plain serpentine, because there the extra scan wire
+# crowds the global route.
 set slices [lsort -dictionary [macro_instances dlc_slice]]
 set slice_lengths {}
 set file [open $::env(PNR_SLICE_CHAINS)]

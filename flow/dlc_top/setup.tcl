@@ -13,6 +13,7 @@ source $flow_dir/common/design.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
+source $::env(PNR_HOOKS)
 
 # M4 pins of the kit's memories stay on vertical edges only in these, and the
 # east column of slices is the mirror of the west
