@@ -3,8 +3,6 @@
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLICE_RTL := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v))
 TOP_RTL := $(sort $(wildcard rtl/*/*.v))
-BENCH_FILES := tb/dlc_tb_pkg.sv $(filter-out tb/dlc_tb_pkg.sv tb/dlc_tb.sv,$(sort $(wildcard tb/*.sv))) tb/dlc_tb.sv \
-    $(sort $(wildcard tb/models/*.v))
 
 # Standard cells at SS in three thresholds, as synthesis reads them
 STD_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
@@ -42,6 +40,10 @@ empty :=
 comma := ,
 EQUIV_LIBS := $(subst $(empty) $(empty)',$(comma) ',$(foreach lib,$(STD_LIBS) $(SLICE_MACRO_LIBS),'$(lib)'))
 
+EQUIV_THREADS ?= 8
+
+# $(call equiv_job,FOLDER,NETLIST,REFERENCE OPTIONS[,fail]) passes on EQUIVALENT, or with fail only on
+# NOT EQUIVALENT and the checker's exit 1
 define equiv_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top dlc_slice $(foreach lib,$(STD_LIBS) $(SLICE_MACRO_LIBS),--lib $(lib)) $(3) \
@@ -64,9 +66,10 @@ define equiv_job
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
 	  echo "budget_wall_s: 1800"; \
-	  echo "threads: 8"; } > $(1)/job.yaml
+	  echo "threads: $(EQUIV_THREADS)"; } > $(1)/job.yaml
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	    grep -h "Verdict" eqcheck.log || tail -5 run.log; exit $$status
+	    grep -h "Verdict" eqcheck.log || tail -5 run.log; \
+	    $(if $(4),[ $$status -eq 1 ] && grep -q "Verdict: NOT-EQUIVALENT" eqcheck.log,exit $$status)
 endef
 
 equiv: build/dlc_slice/synth/dlc_slice.v
@@ -75,4 +78,16 @@ equiv: build/dlc_slice/synth/dlc_slice.v
 equiv-placed: build/dlc_slice/equiv/placed.v build/dlc_slice/synth/dlc_slice.v
 	$(call equiv_job,build/dlc_slice/equiv/placed,build/dlc_slice/equiv/placed.v,--remove-port scan_out)
 
-.PHONY: synth equiv equiv-placed
+# The same job must refuse the synthesized netlist with one output inverted.
+EQUIV_BAD_DIR ?= build/dlc_slice/equiv/bad
+
+equiv-bad: build/dlc_slice/synth/dlc_slice.v tests/cases/equiv_bad.sed
+	@mkdir -p $(EQUIV_BAD_DIR)
+	sed -f tests/cases/equiv_bad.sed build/dlc_slice/synth/dlc_slice.v > $(EQUIV_BAD_DIR)/dlc_slice_bad.v
+	@! cmp -s build/dlc_slice/synth/dlc_slice.v $(EQUIV_BAD_DIR)/dlc_slice_bad.v \
+	    || { echo "tests/cases/equiv_bad.sed changed nothing in the netlist"; exit 1; }
+	$(call equiv_job,$(EQUIV_BAD_DIR)/job,$(EQUIV_BAD_DIR)/dlc_slice_bad.v,,fail)
+
+ci: equiv-bad
+
+.PHONY: synth equiv equiv-placed equiv-bad
