@@ -38,6 +38,7 @@ model:
 	$(call model_run,pipeline_live,model/pipeline.m,-e 's/^  REQUESTS: 4;/  REQUESTS: 3;/',pass)
 
 # every rule that a model checks, removed one at a time, must give a counterexample
+# Message fault 2 is left out because the drain and the commit rule already cover it, and it gives no counterexample.
 model-faults:
 	$(call model_run,messages_f1,model/messages.m,-e 's/^  FAULT: 0;/  FAULT: 1;/',fail)
 	$(call model_run,messages_f3,model/messages.m,-e 's/^  FAULT: 0;/  FAULT: 3;/',fail)

@@ -2,7 +2,7 @@ Surviving mutants
 =================
 
 Sign-off's mutant check passed its bars at both levels in the whole sign-off runs of the second
-layout pass (runs/closure.rst), but nine mutants survived, six in the slice and three in the top.
+layout pass (the record "Second layout pass"), but nine mutants survived, six in the slice and three in the top.
 
 ::
 
@@ -21,9 +21,9 @@ one (mutant 100) is argued but not proved.
 How the proofs are made
 -----------------------
 
-``make mutant-proofs`` runs the proofs. ``make mutant-proofs-bad`` runs six of them against a
-mutant of the same logic that does change the pins, and the tag port proof without the top's side,
-and each of these must be refused (tools/README.rst). We
+``make mutant-proofs`` runs the proofs. ``make mutant-proofs-bad`` runs a bad twin of each of
+the ten proofs, and every twin must be refused (the tools page). Nine twins are mutants of the same
+logic that do change what is read, and the tenth is the tag port proof without the top's side. We
 tried the equivalence checker first, with the mutated RTL synthesized and proved against the RTL
 from a reset. It proved mutant 98, but it ends INCONCLUSIVE wherever the mutant's registers part
 from the design's and agree again only under a condition ("no relation between the registers was
@@ -55,6 +55,12 @@ rules. An answer comes exactly two cycles after the matcher takes a miss (its co
 stages), and each unit takes only what is requested (``grant_taken``, ``merge_pick`` and
 ``evict_taken`` are all gated by their requests). Every assumption is a rule of the interface or
 a line of the top's RTL, and none was proved on its own.
+
+The twins of the merge proof and the two proofs of mutant 7 were added last. ``merge_bad`` grants
+every waiting slice at once instead of the round-robin's pick. ``bist_bad`` and ``bist_slice_bad``
+no longer clear the controller's ``active`` when ``bist_run`` falls, so a run that ends in
+mid-march leaves the macros on the BIST side during the walk that follows. The model checker
+refused them at steps 2, 3 and 4 of their counterexamples.
 
 Results
 -------
@@ -102,7 +108,7 @@ top    108  ``dlc_slice_response.v:68``, slice   Slice 1's response beat while i
 
 Run times are the model checker's as SymbiYosys reports them in whole seconds, or the equivalence
 checker's for mutant 98. Each proof's bad twin was refused, with a counterexample or
-NOT-EQUIVALENT, in 0 s to 72 s.
+NOT-EQUIVALENT, in 0 s to 77 s.
 
 Mutant 108 reaches the pins in one case. The merge's output register also loads during a core
 reset, so after a reset in mid-traffic ``rsp_data`` can hold slice 1's idle beat while
@@ -147,8 +153,9 @@ Runs
    make mutant-proofs
    make mutant-proofs-bad
 
-The proofs took 2 min 1 s and their bad twins 2 min 37 s, on one thread each but for the
-equivalence checker's four::
+The run times in the table are from the first run. The proofs were run again once the last three
+twins were added, with the same verdicts as before, and took 2 min 2 s and their ten bad twins
+3 min 24 s, on one thread each but for the equivalence checker's four::
 
    analyzer_98: PASS, proved
    tap_20: PASS, proved
@@ -164,9 +171,12 @@ equivalence checker's four::
    tap_bad: PASS, refused as it must be
    up_bad: PASS, refused as it must be
    response_bad: PASS, refused as it must be
+   merge_bad: PASS, refused as it must be
    receiver_bad: PASS, refused as it must be
    tagport_bad: PASS, refused as it must be
    slot_bad: PASS, refused as it must be
+   bist_bad: PASS, refused as it must be
+   bist_slice_bad: PASS, refused as it must be
 
 Left open
 ---------

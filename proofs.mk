@@ -1,0 +1,32 @@
+# Proofs that the surviving mutants change nothing at the pins, and their bad twins
+
+MUTANT_PROOF_DIR ?= build/mutant_proofs
+
+# $(call mutant_proof_loop,SCRIPT,PROOFS) runs each proof into its own folder and fails if one fails
+define mutant_proof_loop
+	@status=0; for proof in $(2); do \
+	    tclsh $(1) $$proof $(MUTANT_PROOF_DIR)/$$proof > $(MUTANT_PROOF_DIR)/$$proof.log 2>&1 \
+	        || status=1; \
+	    tail -1 $(MUTANT_PROOF_DIR)/$$proof.log; \
+	done; exit $$status
+endef
+
+# model-checker proofs, where the equivalence checker ended INCONCLUSIVE
+MUTANT_MODEL_PROOFS := tap_20 up_13 response_108 merge_grant receiver_101 tagport_106 slot_29 bist_7 bist_7_slice
+
+# mutants that do change the pins, or a proof without its environment, which the proofs must refuse
+MUTANT_MODEL_PROOFS_BAD := tap_bad up_bad response_bad merge_bad receiver_bad tagport_bad slot_bad bist_bad \
+    bist_slice_bad
+
+mutant-proofs-model:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	$(call mutant_proof_loop,scripts/mutant_property.tcl,$(MUTANT_MODEL_PROOFS))
+
+mutant-proofs-model-bad:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	$(call mutant_proof_loop,scripts/mutant_property.tcl,$(MUTANT_MODEL_PROOFS_BAD))
+
+mutant-proofs: mutant-proofs-model
+mutant-proofs-bad: mutant-proofs-model-bad
+
+.PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-model mutant-proofs-model-bad
