@@ -1,9 +1,8 @@
-# Scan shift and BIST simulations of the flat dlc_top netlist in poppy
+# Own checks that run the simulator or the layout tool: scan shift and BIST on the flat netlist, cell growth by stage
 
 CHECK_STAGE ?= placed
 CHECK_DIR ?= build/checks/$(CHECK_STAGE)
 CHECK_SIM_DIR = $(CHECK_DIR)/sim
-CHECK_CHAINS_dlc_top ?= build/dlc_top/pnr/3_global/scan_chains.txt
 CHECK_SIM_THREADS ?= 4
 CHECK_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 CHECK_MACRO_MODELS := $(sort $(wildcard tb/models/*.v))
@@ -20,47 +19,164 @@ $(CHECK_SIM_DIR)/netlist.f: $(CHECK_DIR)/netlist/flavors.v
 	   for file in $(CHECK_MACRO_MODELS); do echo $$file; done; \
 	   for file in $(CHECK_CELL_MODELS); do echo "-v $$file"; done; } > $@
 
-# chain lengths from the top's chain definitions, which count each slice chain in
-chain_lengths = $$(awk '/^chain / {printf "+length%s=%s ", $$2, $$8}' $(1))
+# Chain definitions in STIL, traced through the top's layout and the slice's: the hand-off's from the final
+# layouts, and at CHECK_STAGE=placed the same from the placed ones
+HANDOFF_DIR ?= build/handoff
+SCAN_CASES_DIR ?= build/checks/cases
+SCAN_DEFINITIONS := $(HANDOFF_DIR)/dlc_top/dlc_top_scan.stil
+chain_definitions = TOP_DEF=$(word 1,$^) SLICE_DEF=$(word 2,$^) SLICE_LEF=$(word 3,$^) STIL=$@ \
+    $(CHECK_OPENROAD) scripts/chain_definitions.tcl > $(1) 2>&1; \
+    status=$$?; grep "^chain\|^FAIL" $(1); [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 
-own-scan-shift: $(CHECK_SIM_DIR)/netlist.f tests/scan_shift_tb.sv
-	$(call check_sim,$<,scan_shift_tb) tests/scan_shift_tb.sv $(call chain_lengths,$(CHECK_CHAINS_dlc_top)) \
+$(SCAN_DEFINITIONS): build/dlc_top/final.def build/dlc_slice/final.def build/dlc_slice/views/dlc_slice.lef \
+        scripts/chain_definitions.tcl scripts/read_views.tcl
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	@$(call chain_definitions,$(HANDOFF_DIR)/logs/dlc_top_scan.log)
+
+ifeq ($(CHECK_STAGE),final)
+CHECK_SCAN_DEFINITIONS := $(SCAN_DEFINITIONS)
+else
+CHECK_SCAN_DEFINITIONS := $(CHECK_DIR)/dlc_top_scan.stil
+
+$(CHECK_SCAN_DEFINITIONS): build/dlc_top/pnr/4_placed/dlc_top.def build/dlc_slice/pnr/4_placed/dlc_slice.def \
+        build/dlc_slice/pnr/2_pdn/dlc_slice.lef scripts/chain_definitions.tcl scripts/read_views.tcl
+	@mkdir -p $(@D)
+	@$(call chain_definitions,$(CHECK_DIR)/dlc_top_scan.log)
+endif
+
+scan-definitions: $(SCAN_DEFINITIONS)
+
+# The bench reads every scan cell that the definitions list by its name in the flat netlist.
+$(CHECK_SIM_DIR)/scan_cells.svh: $(CHECK_SCAN_DEFINITIONS) scripts/chain_patterns.py
+	@mkdir -p $(@D)
+	python3 scripts/chain_patterns.py $< $@ || { rm -f $@; exit 1; }
+
+own-scan-shift: $(CHECK_SIM_DIR)/netlist.f $(CHECK_SIM_DIR)/scan_cells.svh tests/scan_shift_tb.sv
+	$(call check_sim,$<,scan_shift_tb) +incdir+$(CHECK_SIM_DIR) tests/scan_shift_tb.sv \
 	    > $(CHECK_SIM_DIR)/scan_shift.log 2>&1; \
 	    status=$$?; grep "^chain \|^SCAN SHIFT" $(CHECK_SIM_DIR)/scan_shift.log; \
 	    [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(CHECK_SIM_DIR)/scan_shift.log
 
-own-bist: $(CHECK_SIM_DIR)/netlist.f tests/netlist_bist_tb.sv
-	$(call check_sim,$<,netlist_bist_tb) tests/netlist_bist_tb.sv > $(CHECK_SIM_DIR)/bist.log 2>&1; \
-	    status=$$?; grep "^macro \|^instruction \|^BIST_STATUS \|^results \|^FIGURE \|^NETLIST BIST" $(CHECK_SIM_DIR)/bist.log; \
+# BIST procedure for the tester, one TCK cycle a line, which the netlist BIST replays
+BIST_VECTORS := $(HANDOFF_DIR)/dlc_top/dlc_top_bist.vec
+BIST_RTL := $(sort $(wildcard rtl/*/*.v))
+
+$(BIST_VECTORS): scripts/bist_vectors.py $(BIST_RTL)
+	@mkdir -p $(@D)
+	@python3 scripts/bist_vectors.py -o $@ $(BIST_RTL)
+
+bist_replay = $(call check_sim,$(CHECK_SIM_DIR)/netlist.f,netlist_bist_tb) tests/netlist_bist_tb.sv +vectors=$(BIST_VECTORS)
+
+own-bist: $(CHECK_SIM_DIR)/netlist.f tests/netlist_bist_tb.sv $(BIST_VECTORS)
+	$(bist_replay) > $(CHECK_SIM_DIR)/bist.log 2>&1; \
+	    status=$$?; grep "^TDO \|^macro \|^the vectors \|not a vector\|^FIGURE \|^NETLIST BIST" $(CHECK_SIM_DIR)/bist.log; \
 	    [ $$status -eq 0 ] && grep -q "^NETLIST BIST PASS" $(CHECK_SIM_DIR)/bist.log
 
-# bad inputs: a small top whose chains break their definitions, and a tag macro of slice 2 with a stuck bit
-own-scan-shift-bad:
-	@mkdir -p build/checks/cases
+# bad input: a small top whose chains disagree with their definitions in five ways
+own-scan-shift-bad: tests/cases/scan_bad_top.stil tests/cases/scan_bad_top.v scripts/chain_patterns.py
+	@mkdir -p $(SCAN_CASES_DIR)
+	@python3 scripts/chain_patterns.py tests/cases/scan_bad_top.stil $(SCAN_CASES_DIR)/scan_cells.svh
 	@{ echo tests/cases/scan_bad_top.v; for file in $(CHECK_CELL_MODELS); do echo "-v $$file"; done; } \
-	    > build/checks/cases/scan_bad.f
-	@$(call check_sim,build/checks/cases/scan_bad.f,scan_shift_tb) tests/scan_shift_tb.sv \
-	    $(call chain_lengths,tests/cases/scan_bad_chains.txt) > build/checks/cases/scan_bad.log 2>&1; \
-	    grep "^chain \|^SCAN SHIFT" build/checks/cases/scan_bad.log; \
-	    grep -q "^SCAN SHIFT FAIL" build/checks/cases/scan_bad.log
+	    > $(SCAN_CASES_DIR)/scan_bad.f
+	@$(call check_sim,$(SCAN_CASES_DIR)/scan_bad.f,scan_shift_tb) +incdir+$(SCAN_CASES_DIR) tests/scan_shift_tb.sv \
+	    > $(SCAN_CASES_DIR)/scan_bad.log 2>&1; \
+	    grep "^chain \|^SCAN SHIFT" $(SCAN_CASES_DIR)/scan_bad.log; \
+	    for chain in 2 5 7 9 12; do \
+	        grep -q "^chain $$chain: " $(SCAN_CASES_DIR)/scan_bad.log || { echo "chain $$chain passed"; exit 1; }; \
+	    done; grep -q "^SCAN SHIFT FAIL: 5 of 16 chains" $(SCAN_CASES_DIR)/scan_bad.log
 
-own-bist-fault: $(CHECK_SIM_DIR)/netlist.f tests/netlist_bist_tb.sv
-	@$(call check_sim,$<,netlist_bist_tb) tests/netlist_bist_tb.sv +fault=29 > $(CHECK_SIM_DIR)/bist_fault.log 2>&1; \
-	    grep "^macro \|^NETLIST BIST" $(CHECK_SIM_DIR)/bist_fault.log; \
-	    grep -q "^NETLIST BIST FAIL: macro 29 failed" $(CHECK_SIM_DIR)/bist_fault.log
+# The definitions' writer refuses a top whose chains cannot be traced, and their reader definitions that
+# contradict themselves. Neither leaves a file behind.
+own-scan-definitions-bad:
+	@mkdir -p $(SCAN_CASES_DIR)
+	@rm -f $(SCAN_CASES_DIR)/chains_bad.stil $(SCAN_CASES_DIR)/scan_bad_definitions.svh
+	@result=$$(TOP_DEF=tests/cases/chains_bad_top.def SLICE_DEF=tests/cases/chains_bad_slice.def \
+	    SLICE_LEF=tests/cases/slice_abstract.lef STIL=$(SCAN_CASES_DIR)/chains_bad.stil \
+	    $(CHECK_OPENROAD) scripts/chain_definitions.tcl 2>&1); status=$$?; grep "^FAIL\|^chain" <<< "$$result"; \
+	    for fault in "slice chain 3 dangles" "the top has 15 scan inputs" "chain 1 dangles" "chain 2 loops" \
+	        "chain 3 ends on scan_out\[4\]" "chain 4 enters chain 3 of u_slice1"; do \
+	        grep -q "^FAIL $$fault" <<< "$$result" || { echo "no FAIL $$fault on tests/cases/chains_bad_top.def"; exit 1; }; \
+	    done; [ $$status -ne 0 ] && [ ! -e $(SCAN_CASES_DIR)/chains_bad.stil ]
+	@result=$$(python3 scripts/chain_patterns.py tests/cases/scan_bad_definitions.stil \
+	    $(SCAN_CASES_DIR)/scan_bad_definitions.svh 2>&1); status=$$?; echo "$$result"; \
+	    for fault in "chain0: ScanLength 3 but 2" "chain1: scan_in\[0\] belongs" "cell second is listed"; do \
+	        grep -q "^FAIL $$fault" <<< "$$result" || { echo "no FAIL $$fault on tests/cases/scan_bad_definitions.stil"; exit 1; }; \
+	    done; [ $$status -ne 0 ] && [ ! -e $(SCAN_CASES_DIR)/scan_bad_definitions.svh ]
 
-# A stuck bit in each of the 48 macros in turn must be reported as that macro's failure, and only that.
-own-bist-every-macro: $(CHECK_SIM_DIR)/netlist.f tests/netlist_bist_tb.sv
+check-scripts-own: own-scan-definitions-bad
+
+.PHONY: scan-definitions own-scan-definitions-bad
+
+# A planted fault must fail the replay and be read back as its macro and first failing row alone: a stuck read
+# bit in slice 2's tag macro of ways 2-3, then stuck cells at rows 37, 200 and 45 of a tag, a data and a
+# write-back macro.
+bist_fault = $(bist_replay) $(2) > $(CHECK_SIM_DIR)/bist_fault_$(1).log 2>&1; \
+    grep "^macro \|^NETLIST BIST" $(CHECK_SIM_DIR)/bist_fault_$(1).log; \
+    grep -q "^NETLIST BIST FAIL: $(3), [0-9]* mismatching TDO bits$$" $(CHECK_SIM_DIR)/bist_fault_$(1).log || status=1;
+
+own-bist-fault: $(CHECK_SIM_DIR)/netlist.f tests/netlist_bist_tb.sv $(BIST_VECTORS)
+	@status=0; \
+	$(call bist_fault,29,+fault=29,macro 29 failed at address 0) \
+	$(call bist_fault,29_row37,+fault=29 +fault_row=37,macro 29 failed at address 37) \
+	$(call bist_fault,13_row200,+fault=13 +fault_row=200,macro 13 failed at address 200) \
+	$(call bist_fault,46_row45,+fault=46 +fault_row=45,macro 46 failed at address 45) \
+	exit $$status
+
+# A stuck bit in each of the 48 macros in turn must be reported as that macro's failure at address 0, and only that.
+own-bist-every-macro: $(CHECK_SIM_DIR)/netlist.f tests/netlist_bist_tb.sv $(BIST_VECTORS)
 	@mkdir -p $(CHECK_SIM_DIR)/faults
 	@found=0; for macro in $$(seq 0 47); do \
 	    log=$(CHECK_SIM_DIR)/faults/macro_$$macro.log; \
-	    $(call check_sim,$<,netlist_bist_tb) tests/netlist_bist_tb.sv +fault=$$macro > $$log 2>&1; \
-	    if grep -q "^NETLIST BIST FAIL: macro $$macro failed, 0 other errors" $$log; then found=$$((found + 1)); \
+	    $(bist_replay) +fault=$$macro > $$log 2>&1; \
+	    if grep -q "^NETLIST BIST FAIL: macro $$macro failed at address 0, [0-9]* mismatching TDO bits$$" $$log; \
+	    then found=$$((found + 1)); \
 	    else echo "macro $$macro: $$(grep '^NETLIST BIST' $$log || tail -1 $$log)"; fi; \
 	done; \
 	if [ $$found -eq 48 ]; then echo "BIST FAULTS PASS: a stuck bit in each of the 48 macros is reported for that macro alone"; \
 	else echo "BIST FAULTS FAIL: $$found of 48 planted faults reported for their own macro alone"; exit 1; fi
 
+# The vector generator must refuse a TAP whose BIST_RESULT instruction code is missing.
+own-bist-vectors-bad:
+	@mkdir -p $(CHECK_DIR)/cases
+	@rm -f $(CHECK_DIR)/cases/bist_bad.vec
+	@sed '/localparam.*BIST_RESULT/d' rtl/common/dlc_tap.v > $(CHECK_DIR)/cases/bist_bad_tap.v
+	@result=$$(python3 scripts/bist_vectors.py -o $(CHECK_DIR)/cases/bist_bad.vec \
+	    $(filter-out rtl/common/dlc_tap.v,$(BIST_RTL)) $(CHECK_DIR)/cases/bist_bad_tap.v 2>&1); status=$$?; \
+	    echo "$$result"; [ $$status -ne 0 ] && [ ! -e $(CHECK_DIR)/cases/bist_bad.vec ] && \
+	    grep -q "no localparam BIST_RESULT in module dlc_tap" <<< "$$result"
+
+check-scripts-own: own-bist-vectors-bad
+
+.PHONY: own-bist-vectors-bad
+
 check-scripts-own: own-scan-shift-bad
 
 .PHONY: own-scan-shift own-bist own-scan-shift-bad own-bist-fault own-bist-every-macro
+
+# Instances by class and stage at both levels, from synthesis to the layout of CHECK_STAGE
+CELL_GROWTH_STAGES_placed := 1_floorplan 2_pdn 3_global 4_placed
+CELL_GROWTH_STAGES_final := $(CELL_GROWTH_STAGES_placed) 5_clock 6_global_route 7_route 8_finish 9_eco
+
+own-cell-growth:
+	@mkdir -p $(CHECK_DIR)
+	@for level in dlc_slice dlc_top; do \
+	    log=$(CHECK_DIR)/cell_growth_$$level.log; \
+	    LEVEL=$$level PNR_DIR=build/$$level/pnr SYNTH_NETLIST=build/$$level/synth/$$level.v \
+	        STAGES="$(CELL_GROWTH_STAGES_$(CHECK_STAGE))" TABLE=$(CHECK_DIR)/cell_growth_$$level.txt \
+	        $(LAYPNR) -no_init -no_splash -threads 1 -exit scripts/cell_growth.tcl > $$log 2>&1 \
+	        || { tail -25 $$log; exit 1; }; \
+	    tail -1 $$log; \
+	done
+
+# bad input: a level without its stage databases
+own-cell-growth-bad:
+	@mkdir -p build/checks/cases/cell_growth_empty
+	@result=$$(LEVEL=dlc_slice PNR_DIR=build/checks/cases/cell_growth_empty \
+	    SYNTH_NETLIST=build/dlc_slice/synth/dlc_slice.v TABLE=build/checks/cases/cell_growth_bad.txt \
+	    $(LAYPNR) -no_init -no_splash -threads 1 -exit scripts/cell_growth.tcl 2>&1); \
+	    status=$$?; grep "^cell growth\|^    " <<< "$$result"; \
+	    [ $$status -ne 0 ] && grep -q "^cell growth FAIL: .* missing" <<< "$$result"
+
+check-scripts-own: own-cell-growth-bad
+
+.PHONY: own-cell-growth own-cell-growth-bad
