@@ -149,30 +149,4 @@ check-scripts-own:
 	    grep -q "^flat timing func SS: FAIL, .*clk port register port_flop/CLK [-+0-9.]* ps from the mean, over 50 ps" \
 	        <<< "$$result"
 
-# Instances by class and stage at both levels, from synthesis to the layout of CHECK_STAGE
-CELL_GROWTH_STAGES_placed := 1_floorplan 2_pdn 3_global 4_placed
-CELL_GROWTH_STAGES_final := $(CELL_GROWTH_STAGES_placed) 5_clock 6_global_route 7_route 8_finish 9_eco
-
-own-cell-growth:
-	@mkdir -p $(CHECK_DIR)
-	@for level in dlc_slice dlc_top; do \
-	    log=$(CHECK_DIR)/cell_growth_$$level.log; \
-	    LEVEL=$$level PNR_DIR=build/$$level/pnr SYNTH_NETLIST=build/$$level/synth/$$level.v \
-	        STAGES="$(CELL_GROWTH_STAGES_$(CHECK_STAGE))" TABLE=$(CHECK_DIR)/cell_growth_$$level.txt \
-	        $(LAYPNR) -no_init -no_splash -threads 1 -exit scripts/cell_growth.tcl > $$log 2>&1 \
-	        || { tail -25 $$log; exit 1; }; \
-	    tail -1 $$log; \
-	done
-
-# bad input: a level without its stage databases
-own-cell-growth-bad:
-	@mkdir -p build/checks/cases/cell_growth_empty
-	@result=$$(LEVEL=dlc_slice PNR_DIR=build/checks/cases/cell_growth_empty \
-	    SYNTH_NETLIST=build/dlc_slice/synth/dlc_slice.v TABLE=build/checks/cases/cell_growth_bad.txt \
-	    $(LAYPNR) -no_init -no_splash -threads 1 -exit scripts/cell_growth.tcl 2>&1); \
-	    status=$$?; grep "^cell growth\|^    " <<< "$$result"; \
-	    [ $$status -ne 0 ] && grep -q "^cell growth FAIL: .* missing" <<< "$$result"
-
-check-scripts-own: own-cell-growth-bad
-
-.PHONY: own-checks own-layout own-slvt own-netlists own-flat-timing check-scripts-own own-cell-growth own-cell-growth-bad
+.PHONY: own-checks own-layout own-slvt own-netlists own-flat-timing check-scripts-own

@@ -5,7 +5,7 @@ This document gives what ``dlc_top`` shows at its ports and registers, so that t
 verified from it alone. The cache answers line reads and writes from the arbiter, sends a
 decompression request for each group that misses, takes the group back on the fill channel,
 and sends dirty groups to the compression engine on the write-back channel. A register port
-on its own clock and an IEEE 1149.1 TAP complete it. The specification (doc/spec.rst) explains
+on its own clock and an IEEE 1149.1 TAP complete it. The specification explains
 how the cache works inside.
 
 A byte address is 40 bits. A line is 64 bytes and a group 256 bytes, four lines. The group
@@ -263,6 +263,50 @@ running, and drops ``req_ready`` and ``fill_ready``. When every macro is done, r
 done and fail are set, the slices walk their tags, and ``req_ready`` and ``fill_ready`` rise
 again. A run takes 2,560 core cycles of March C- plus the crossings. Dropping the start request
 never stops a run.
+
+BIST on a tester
+~~~~~~~~~~~~~~~~
+
+The hand-off carries the whole BIST session as a vector file (``dlc_top_bist.vec``), written
+from the RTL by the build. Each line is one TCK cycle and gives ``trst_n``, ``tap_tms``,
+``tap_tdi`` and the expected ``tap_tdo`` as 0, 1 or X. The inputs change at the falling edge of
+``tck`` and ``tap_tdo`` is compared at the rising edge, except where the file says X. The header
+lists the conditions: ``clk`` at 1.0 ns and ``csr_clk`` at 10 ns from the first line, ``rst_n``
+and ``csr_rst_n`` driven with ``trst_n``, ``test_mode`` and ``scan_en`` low, and no request,
+fill or register access. A comment marks the first cycle of every step and of every macro's
+field.
+
+=================  ==========  ==================================================================
+Step               TCK cycles  Expected ``tap_tdo``
+=================  ==========  ==================================================================
+Reset              1 to 10     X, with ``trst_n`` low for four cycles
+IDCODE             11 to 47    0x0DC10001 from cycle 14 on, the version bits 31:28 X
+BIST_CTRL          48 to 63    ``0101`` from Shift-IR, then the start request as 0
+Wait               64 to 325   X, 262 cycles in Run-Test/Idle
+BIST_STATUS        326 to 344  ``0101``, then running 0, done 1, fail_any 0 and refused 0 at
+                               cycles 339 to 342
+BIST_RESULT        345 to 791  ``0101``, then 432 zeros, BIST_RESULT bit *i* at cycle 358 + *i*
+Test-Logic-Reset   792 to 796  X
+=================  ==========  ==================================================================
+
+A tester cannot poll BIST_STATUS, so the wait is fixed. With the 5 drain cycles and about 16
+cycles of crossings and handshake, a run on the 256-row macros takes 2,581 core cycles, or 129
+TCK cycles at 1.0 ns. The wait is twice that plus 3 cycles for the TCK synchronizers, so it
+covers a run with ``clk`` slowed to 2 ns. On the final netlist the shortest wait that passed was
+118 cycles.
+
+The fields of BIST_RESULT fall in cycle order, so macro *k*'s first failing address takes cycles
+358 + 9k to 365 + 9k, bit 0 first, and its fail bit cycle 366 + 9k. A good part matches every
+compared bit. A failing part shows fail_any as 1 at cycle 341, and every failing macro shows its
+fail bit as 1 and its first failing address in the eight cycles before. The mismatching cycles
+of the result read therefore name the macro and its row. For example, a cell of row 37 stuck at
+0 in macro 29 (slice 2, tag macro of ways 2 and 3) gives mismatches at cycles 341, 619, 621, 624
+and 627. Cycle 627 is the fail bit of macro 29, and cycles 619, 621 and 624 are its address bits
+0, 2 and 5, so the first failing address is 37.
+
+A run that has not finished by the status read shows running 1 and done 0 at cycles 339 and
+340, and its result is not defined. A refused start shows refused 1 at cycle 342. With these
+vectors that means the part took a request after its reset.
 
 
 Where requests meet

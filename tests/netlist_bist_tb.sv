@@ -1,21 +1,16 @@
-// Memory BIST of every macro of the dlc_top netlist, started and read back through the TAP alone
+// Memory BIST of every macro of the dlc_top netlist, replayed from the tester's TAP vectors
 `timescale 1ns/1ps
 
 module netlist_bist_tb;
     localparam int MACROS = 48;
-    localparam int RESULT_BITS = 9 * MACROS;
+    localparam int FIELD_BITS = 9;
+    localparam int RESULT_BITS = FIELD_BITS * MACROS;
     localparam int TCK_LIMIT = 2500;
-
-    localparam logic [3:0] IR_CAPTURE = 4'b0101;
-    localparam logic [3:0] BIST_CTRL = 4'b1000;
-    localparam logic [3:0] BIST_STATUS = 4'b1001;
-    localparam logic [3:0] BIST_RESULT = 4'b1010;
+    localparam int MISMATCHES_SHOWN = 16;
 
     logic clk = 1'b0;
     logic csr_clk = 1'b0;
     logic tck = 1'b0;
-    logic rst_n = 1'b0;
-    logic csr_rst_n = 1'b0;
     logic trst_n = 1'b0;
     logic tap_tms = 1'b1;
     logic tap_tdi = 1'b0;
@@ -25,10 +20,11 @@ module netlist_bist_tb;
     always #5 csr_clk = ~csr_clk;
     always #10 tck = ~tck;
 
-    // Functional mode with every functional input quiet, so the cache accepts the start
+    // Functional mode with every functional input quiet, so the cache accepts the start. The vectors carry
+    // trst_n alone, and the core and register port resets follow it.
     dlc_top dut (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (trst_n),
         .req_valid  (1'b0),
         .req_write  (1'b0),
         .req_addr   (40'd0),
@@ -44,7 +40,7 @@ module netlist_bist_tb;
         .wb_ready   (1'b1),
         .wb_done    (1'b0),
         .csr_clk    (csr_clk),
-        .csr_rst_n  (csr_rst_n),
+        .csr_rst_n  (trst_n),
         .csr_req    (1'b0),
         .csr_write  (1'b0),
         .csr_addr   (8'd0),
@@ -60,113 +56,6 @@ module netlist_bist_tb;
         .scan_out   ()
     );
 
-    // Planted fault: +fault=K holds one read data bit of macro K at 0, which March C- must find at
-    // address 0, its first read of ones. Macro K is numbered as in the BIST result.
-    int fault = -1;
-
-    initial begin
-        if ($value$plusargs("fault=%d", fault)) begin
-            case (fault)
-                0: force dut.u_slice0.\g_data_ram[0].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                1: force dut.u_slice0.\g_data_ram[1].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                2: force dut.u_slice0.\g_data_ram[2].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                3: force dut.u_slice0.\g_data_ram[3].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                4: force dut.u_slice0.\g_data_ram[4].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                5: force dut.u_slice0.\g_data_ram[5].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                6: force dut.u_slice0.\g_data_ram[6].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                7: force dut.u_slice0.\g_data_ram[7].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                8: force dut.u_slice0.\u_tag_ram0.u_macro .rd_out[5] = 1'b0;
-                9: force dut.u_slice0.\u_tag_ram1.u_macro .rd_out[5] = 1'b0;
-                10: force dut.u_slice1.\g_data_ram[0].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                11: force dut.u_slice1.\g_data_ram[1].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                12: force dut.u_slice1.\g_data_ram[2].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                13: force dut.u_slice1.\g_data_ram[3].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                14: force dut.u_slice1.\g_data_ram[4].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                15: force dut.u_slice1.\g_data_ram[5].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                16: force dut.u_slice1.\g_data_ram[6].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                17: force dut.u_slice1.\g_data_ram[7].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                18: force dut.u_slice1.\u_tag_ram0.u_macro .rd_out[5] = 1'b0;
-                19: force dut.u_slice1.\u_tag_ram1.u_macro .rd_out[5] = 1'b0;
-                20: force dut.u_slice2.\g_data_ram[0].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                21: force dut.u_slice2.\g_data_ram[1].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                22: force dut.u_slice2.\g_data_ram[2].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                23: force dut.u_slice2.\g_data_ram[3].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                24: force dut.u_slice2.\g_data_ram[4].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                25: force dut.u_slice2.\g_data_ram[5].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                26: force dut.u_slice2.\g_data_ram[6].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                27: force dut.u_slice2.\g_data_ram[7].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                28: force dut.u_slice2.\u_tag_ram0.u_macro .rd_out[5] = 1'b0;
-                29: force dut.u_slice2.\u_tag_ram1.u_macro .rd_out[5] = 1'b0;
-                30: force dut.u_slice3.\g_data_ram[0].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                31: force dut.u_slice3.\g_data_ram[1].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                32: force dut.u_slice3.\g_data_ram[2].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                33: force dut.u_slice3.\g_data_ram[3].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                34: force dut.u_slice3.\g_data_ram[4].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                35: force dut.u_slice3.\g_data_ram[5].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                36: force dut.u_slice3.\g_data_ram[6].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                37: force dut.u_slice3.\g_data_ram[7].u_data_ram.u_macro .rd_out[5] = 1'b0;
-                38: force dut.u_slice3.\u_tag_ram0.u_macro .rd_out[5] = 1'b0;
-                39: force dut.u_slice3.\u_tag_ram1.u_macro .rd_out[5] = 1'b0;
-                40: force dut.\u_stage_buffer.g_macro[0].u_ram.u_macro .rdata_out[5] = 1'b0;
-                41: force dut.\u_stage_buffer.g_macro[1].u_ram.u_macro .rdata_out[5] = 1'b0;
-                42: force dut.\u_stage_buffer.g_macro[2].u_ram.u_macro .rdata_out[5] = 1'b0;
-                43: force dut.\u_stage_buffer.g_macro[3].u_ram.u_macro .rdata_out[5] = 1'b0;
-                44: force dut.\u_writeback_queue.g_macro[0].u_ram.u_macro .rdata_out[5] = 1'b0;
-                45: force dut.\u_writeback_queue.g_macro[1].u_ram.u_macro .rdata_out[5] = 1'b0;
-                46: force dut.\u_writeback_queue.g_macro[2].u_ram.u_macro .rdata_out[5] = 1'b0;
-                47: force dut.\u_writeback_queue.g_macro[3].u_ram.u_macro .rdata_out[5] = 1'b0;
-                default: begin
-                    $display("NETLIST BIST FAIL: there is no macro %0d to plant a fault in", fault);
-                    $finish;
-                end
-            endcase
-        end
-    end
-
-    // TAP master: TMS and TDI change on the falling edge of tck, TDO is taken on the rising edge.
-    bit counting = 1'b0;
-    int tck_cycles = 0;
-    int errors = 0;
-
-    task automatic step(input logic tms, input logic tdi, output logic tdo);
-        @(negedge tck);
-        tap_tms = tms;
-        tap_tdi = tdi;
-        @(posedge tck);
-        tdo = tap_tdo;
-        if (counting) begin
-            tck_cycles++;
-        end
-    endtask
-
-    // From Run-Test/Idle through Capture, Shift (bit 0 first) and Update back to Run-Test/Idle
-    task automatic scan(input bit instruction, input int length, input logic [RESULT_BITS-1:0] value,
-                        output logic [RESULT_BITS-1:0] captured);
-        logic tdo;
-        captured = '0;
-        step(1'b1, 1'b0, tdo);
-        if (instruction) begin
-            step(1'b1, 1'b0, tdo);
-        end
-        step(1'b0, 1'b0, tdo);
-        step(1'b0, 1'b0, tdo);
-        for (int position = 0; position < length; position++) begin
-            step(position == length - 1, value[position], tdo);
-            captured[position] = tdo;
-        end
-        step(1'b1, 1'b0, tdo);
-        step(1'b0, 1'b0, tdo);
-    endtask
-
-    task automatic load_instruction(input logic [3:0] code);
-        logic [RESULT_BITS-1:0] captured;
-        scan(1'b1, 4, RESULT_BITS'(code), captured);
-        if (captured[3:0] !== IR_CAPTURE) begin
-            $display("instruction register captured %b, expected %b", captured[3:0], IR_CAPTURE);
-            errors++;
-        end
-    endtask
-
     function automatic string macro_name(int k);
         if (k < 40) begin
             int m = k % 10;
@@ -181,87 +70,337 @@ module netlist_bist_tb;
         return $sformatf("write-back %0d", k - 44);
     endfunction
 
+    function automatic int macro_rows(int k);
+        if (k < 40) begin
+            return (k % 10 < 8) ? 256 : 128;
+        end
+        return (k < 44) ? 128 : 64;
+    endfunction
+
+    // Planted faults, with macro K numbered as in the BIST result. +fault=K holds read data bit 5 of macro K at
+    // 0, which March C- finds at address 0, its first read of ones. +fault=K +fault_row=A makes bit 5 of row A
+    // alone a cell stuck at 0, which the march first reads as 1 at address A.
+    int fault = -1;
+    int fault_row = -1;
+    int errors = 0;
+
+    task automatic plant_fault();
+        void'($value$plusargs("fault_row=%d", fault_row));
+        if ($value$plusargs("fault=%d", fault)) begin
+            if (fault < 0 || fault >= MACROS) begin
+                $display("there is no macro %0d to plant a fault in", fault);
+                fault = -1;
+                errors++;
+            end else if (fault_row >= macro_rows(fault)) begin
+                $display("macro %0d has no row %0d", fault, fault_row);
+                fault = -1;
+                errors++;
+            end else if (fault_row < 0) begin
+                case (fault)
+                    0: force dut.u_slice0.\g_data_ram[0].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    1: force dut.u_slice0.\g_data_ram[1].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    2: force dut.u_slice0.\g_data_ram[2].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    3: force dut.u_slice0.\g_data_ram[3].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    4: force dut.u_slice0.\g_data_ram[4].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    5: force dut.u_slice0.\g_data_ram[5].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    6: force dut.u_slice0.\g_data_ram[6].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    7: force dut.u_slice0.\g_data_ram[7].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    8: force dut.u_slice0.\u_tag_ram0.u_macro .rd_out[5] = 1'b0;
+                    9: force dut.u_slice0.\u_tag_ram1.u_macro .rd_out[5] = 1'b0;
+                    10: force dut.u_slice1.\g_data_ram[0].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    11: force dut.u_slice1.\g_data_ram[1].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    12: force dut.u_slice1.\g_data_ram[2].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    13: force dut.u_slice1.\g_data_ram[3].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    14: force dut.u_slice1.\g_data_ram[4].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    15: force dut.u_slice1.\g_data_ram[5].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    16: force dut.u_slice1.\g_data_ram[6].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    17: force dut.u_slice1.\g_data_ram[7].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    18: force dut.u_slice1.\u_tag_ram0.u_macro .rd_out[5] = 1'b0;
+                    19: force dut.u_slice1.\u_tag_ram1.u_macro .rd_out[5] = 1'b0;
+                    20: force dut.u_slice2.\g_data_ram[0].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    21: force dut.u_slice2.\g_data_ram[1].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    22: force dut.u_slice2.\g_data_ram[2].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    23: force dut.u_slice2.\g_data_ram[3].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    24: force dut.u_slice2.\g_data_ram[4].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    25: force dut.u_slice2.\g_data_ram[5].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    26: force dut.u_slice2.\g_data_ram[6].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    27: force dut.u_slice2.\g_data_ram[7].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    28: force dut.u_slice2.\u_tag_ram0.u_macro .rd_out[5] = 1'b0;
+                    29: force dut.u_slice2.\u_tag_ram1.u_macro .rd_out[5] = 1'b0;
+                    30: force dut.u_slice3.\g_data_ram[0].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    31: force dut.u_slice3.\g_data_ram[1].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    32: force dut.u_slice3.\g_data_ram[2].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    33: force dut.u_slice3.\g_data_ram[3].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    34: force dut.u_slice3.\g_data_ram[4].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    35: force dut.u_slice3.\g_data_ram[5].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    36: force dut.u_slice3.\g_data_ram[6].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    37: force dut.u_slice3.\g_data_ram[7].u_data_ram.u_macro .rd_out[5] = 1'b0;
+                    38: force dut.u_slice3.\u_tag_ram0.u_macro .rd_out[5] = 1'b0;
+                    39: force dut.u_slice3.\u_tag_ram1.u_macro .rd_out[5] = 1'b0;
+                    40: force dut.\u_stage_buffer.g_macro[0].u_ram.u_macro .rdata_out[5] = 1'b0;
+                    41: force dut.\u_stage_buffer.g_macro[1].u_ram.u_macro .rdata_out[5] = 1'b0;
+                    42: force dut.\u_stage_buffer.g_macro[2].u_ram.u_macro .rdata_out[5] = 1'b0;
+                    43: force dut.\u_stage_buffer.g_macro[3].u_ram.u_macro .rdata_out[5] = 1'b0;
+                    44: force dut.\u_writeback_queue.g_macro[0].u_ram.u_macro .rdata_out[5] = 1'b0;
+                    45: force dut.\u_writeback_queue.g_macro[1].u_ram.u_macro .rdata_out[5] = 1'b0;
+                    46: force dut.\u_writeback_queue.g_macro[2].u_ram.u_macro .rdata_out[5] = 1'b0;
+                    47: force dut.\u_writeback_queue.g_macro[3].u_ram.u_macro .rdata_out[5] = 1'b0;
+                endcase
+            end
+        end else if (fault_row >= 0) begin
+            $display("+fault_row needs +fault");
+            errors++;
+        end
+    endtask
+
+    // The stuck cell is cleared at every falling clk edge, after a write and before the next read of the row.
+    always @(negedge clk) begin
+        if (fault >= 0 && fault_row >= 0) begin
+            case (fault)
+                0: dut.u_slice0.\g_data_ram[0].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                1: dut.u_slice0.\g_data_ram[1].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                2: dut.u_slice0.\g_data_ram[2].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                3: dut.u_slice0.\g_data_ram[3].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                4: dut.u_slice0.\g_data_ram[4].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                5: dut.u_slice0.\g_data_ram[5].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                6: dut.u_slice0.\g_data_ram[6].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                7: dut.u_slice0.\g_data_ram[7].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                8: dut.u_slice0.\u_tag_ram0.u_macro .memory[fault_row][5] = 1'b0;
+                9: dut.u_slice0.\u_tag_ram1.u_macro .memory[fault_row][5] = 1'b0;
+                10: dut.u_slice1.\g_data_ram[0].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                11: dut.u_slice1.\g_data_ram[1].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                12: dut.u_slice1.\g_data_ram[2].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                13: dut.u_slice1.\g_data_ram[3].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                14: dut.u_slice1.\g_data_ram[4].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                15: dut.u_slice1.\g_data_ram[5].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                16: dut.u_slice1.\g_data_ram[6].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                17: dut.u_slice1.\g_data_ram[7].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                18: dut.u_slice1.\u_tag_ram0.u_macro .memory[fault_row][5] = 1'b0;
+                19: dut.u_slice1.\u_tag_ram1.u_macro .memory[fault_row][5] = 1'b0;
+                20: dut.u_slice2.\g_data_ram[0].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                21: dut.u_slice2.\g_data_ram[1].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                22: dut.u_slice2.\g_data_ram[2].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                23: dut.u_slice2.\g_data_ram[3].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                24: dut.u_slice2.\g_data_ram[4].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                25: dut.u_slice2.\g_data_ram[5].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                26: dut.u_slice2.\g_data_ram[6].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                27: dut.u_slice2.\g_data_ram[7].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                28: dut.u_slice2.\u_tag_ram0.u_macro .memory[fault_row][5] = 1'b0;
+                29: dut.u_slice2.\u_tag_ram1.u_macro .memory[fault_row][5] = 1'b0;
+                30: dut.u_slice3.\g_data_ram[0].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                31: dut.u_slice3.\g_data_ram[1].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                32: dut.u_slice3.\g_data_ram[2].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                33: dut.u_slice3.\g_data_ram[3].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                34: dut.u_slice3.\g_data_ram[4].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                35: dut.u_slice3.\g_data_ram[5].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                36: dut.u_slice3.\g_data_ram[6].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                37: dut.u_slice3.\g_data_ram[7].u_data_ram.u_macro .memory[fault_row][5] = 1'b0;
+                38: dut.u_slice3.\u_tag_ram0.u_macro .memory[fault_row][5] = 1'b0;
+                39: dut.u_slice3.\u_tag_ram1.u_macro .memory[fault_row][5] = 1'b0;
+                40: dut.\u_stage_buffer.g_macro[0].u_ram.u_macro .memory[fault_row][5] = 1'b0;
+                41: dut.\u_stage_buffer.g_macro[1].u_ram.u_macro .memory[fault_row][5] = 1'b0;
+                42: dut.\u_stage_buffer.g_macro[2].u_ram.u_macro .memory[fault_row][5] = 1'b0;
+                43: dut.\u_stage_buffer.g_macro[3].u_ram.u_macro .memory[fault_row][5] = 1'b0;
+                44: dut.\u_writeback_queue.g_macro[0].u_ram.u_macro .memory[fault_row][5] = 1'b0;
+                45: dut.\u_writeback_queue.g_macro[1].u_ram.u_macro .memory[fault_row][5] = 1'b0;
+                46: dut.\u_writeback_queue.g_macro[2].u_ram.u_macro .memory[fault_row][5] = 1'b0;
+                47: dut.\u_writeback_queue.g_macro[3].u_ram.u_macro .memory[fault_row][5] = 1'b0;
+            endcase
+        end
+    end
+
+    // TAP state, followed from TMS to find the result read in the TDO stream
+    typedef enum {
+        TEST_LOGIC_RESET, RUN_TEST_IDLE,
+        SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+        SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+    } tap_state_t;
+
+    function automatic tap_state_t next_state(tap_state_t state, logic tms);
+        case (state)
+            TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+            RUN_TEST_IDLE:    return tms ? SELECT_DR : RUN_TEST_IDLE;
+            SELECT_DR:        return tms ? SELECT_IR : CAPTURE_DR;
+            CAPTURE_DR:       return tms ? EXIT1_DR : SHIFT_DR;
+            SHIFT_DR:         return tms ? EXIT1_DR : SHIFT_DR;
+            EXIT1_DR:         return tms ? UPDATE_DR : PAUSE_DR;
+            PAUSE_DR:         return tms ? EXIT2_DR : PAUSE_DR;
+            EXIT2_DR:         return tms ? UPDATE_DR : SHIFT_DR;
+            SELECT_IR:        return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+            CAPTURE_IR:       return tms ? EXIT1_IR : SHIFT_IR;
+            SHIFT_IR:         return tms ? EXIT1_IR : SHIFT_IR;
+            EXIT1_IR:         return tms ? UPDATE_IR : PAUSE_IR;
+            PAUSE_IR:         return tms ? EXIT2_IR : PAUSE_IR;
+            EXIT2_IR:         return tms ? UPDATE_IR : SHIFT_IR;
+            default:          return tms ? SELECT_DR : RUN_TEST_IDLE;
+        endcase
+    endfunction
+
+    function automatic bit parse_bit(string text, bit allow_x, output logic value);
+        if (text == "0" || text == "1") begin
+            value = (text == "1");
+            return 1'b1;
+        end
+        value = 1'bx;
+        return allow_x && (text == "X");
+    endfunction
+
+    // Replay: the inputs of each line are applied at the falling edge of tck and TDO is compared at the rising
+    // edge, wherever the line expects 0 or 1.
     initial begin
-        logic [RESULT_BITS-1:0] captured;
-        logic [3:0] status;
+        string vectors;
+        string line;
+        string trst_text;
+        string tms_text;
+        string tdi_text;
+        string tdo_text;
+        string extra_text;
+        int file;
+        int fields;
+        int line_number;
+        int tck_cycles;
+        int compared;
+        int mismatches;
+        logic trst_value;
+        logic tms_value;
+        logic tdi_value;
+        logic tdo_expected;
         logic tdo;
-        bit running_seen;
-        int polls;
+        tap_state_t state;
+        logic [RESULT_BITS-1:0] shifted;
+        logic [RESULT_BITS-1:0] result;
+        int shift_length;
+        int shift_last;
+        bit result_read;
+        int scan_start;
+        int first_load;
+        int last_result_bit;
         int failures;
         string failed;
 
-        // Resets, then Test-Logic-Reset and Run-Test/Idle
-        repeat (4) @(posedge tck);
-        trst_n = 1'b1;
-        csr_rst_n = 1'b1;
-        rst_n = 1'b1;
-        repeat (5) step(1'b1, 1'b0, tdo);
-        step(1'b0, 1'b0, tdo);
+        plant_fault();
+        if (!$value$plusargs("vectors=%s", vectors)) begin
+            $display("NETLIST BIST FAIL: no vector file, give +vectors=FILE");
+            $finish;
+        end
+        file = $fopen(vectors, "r");
+        if (file == 0) begin
+            $display("NETLIST BIST FAIL: cannot open %s", vectors);
+            $finish;
+        end
 
-        // Start
-        counting = 1'b1;
-        load_instruction(BIST_CTRL);
-        scan(1'b0, 1, RESULT_BITS'(1), captured);
-
-        // Status until done: {refused, fail_any, done, running}
-        load_instruction(BIST_STATUS);
-        running_seen = 1'b0;
-        status = '0;
-        for (polls = 1; tck_cycles < TCK_LIMIT; polls++) begin
-            scan(1'b0, 4, '0, captured);
-            status = captured[3:0];
-            running_seen |= (status[0] === 1'b1);
-            if (status[1] === 1'b1 || status[3] === 1'b1 || $isunknown(status)) begin
+        while (errors == 0 && $fgets(line, file) > 0) begin
+            line_number++;
+            if (line.getc(line.len() - 1) == "\n") begin
+                line = line.substr(0, line.len() - 2);
+            end
+            trst_text = "";
+            fields = $sscanf(line, "%s %s %s %s %s", trst_text, tms_text, tdi_text, tdo_text, extra_text);
+            if (fields <= 0 || trst_text.getc(0) == "#") begin
+                continue;
+            end
+            if (fields != 4 || !parse_bit(trst_text, 1'b0, trst_value) || !parse_bit(tms_text, 1'b0, tms_value)
+                    || !parse_bit(tdi_text, 1'b0, tdi_value) || !parse_bit(tdo_text, 1'b1, tdo_expected)) begin
+                $display("%s line %0d is not a vector: %s", vectors, line_number, line);
+                errors++;
                 break;
             end
+
+            @(negedge tck);
+            trst_n = trst_value;
+            tap_tms = tms_value;
+            tap_tdi = tdi_value;
+            @(posedge tck);
+            tdo = tap_tdo;
+            tck_cycles++;
+
+            // Compare
+            if (!$isunknown(tdo_expected)) begin
+                compared++;
+                if (tdo !== tdo_expected) begin
+                    mismatches++;
+                    if (mismatches <= MISMATCHES_SHOWN) begin
+                        $display("TDO mismatch at TCK cycle %0d (line %0d): %b, expected %b", tck_cycles, line_number,
+                                 tdo, tdo_expected);
+                    end
+                end
+            end
+
+            // Result read and the span from the first instruction load to its last bit
+            if (!trst_value) begin
+                state = TEST_LOGIC_RESET;
+                continue;
+            end
+            case (state)
+                CAPTURE_DR: shift_length = 0;
+                SHIFT_DR: begin
+                    if (shift_length < RESULT_BITS) begin
+                        shifted[shift_length] = tdo;
+                    end
+                    shift_length++;
+                    shift_last = tck_cycles;
+                end
+                UPDATE_DR: begin
+                    if (shift_length == RESULT_BITS) begin
+                        result = shifted;
+                        result_read = 1'b1;
+                        last_result_bit = shift_last;
+                    end
+                end
+                SELECT_IR: begin
+                    if (!tms_value && first_load == 0) begin
+                        first_load = scan_start;
+                    end
+                end
+                default: ;
+            endcase
+            if (tms_value && (state == RUN_TEST_IDLE || state == UPDATE_DR || state == UPDATE_IR)) begin
+                scan_start = tck_cycles;
+            end
+            state = next_state(state, tms_value);
         end
-        if (status[1] !== 1'b1) begin
-            $display("BIST_STATUS reads %b after %0d polls and %0d TCK cycles", status, polls, tck_cycles);
-            errors++;
-        end
-        if (status[3] !== 1'b0) begin
-            $display("the start was refused (BIST_STATUS %b)", status);
-            errors++;
-        end
-        if (!running_seen && polls > 1) begin
-            $display("BIST_STATUS never showed BIST running");
-            errors++;
-        end
+        $fclose(file);
 
         // Results, bit 0 first: macro k in bits 9k+8:9k as {fail, first failing address}
-        load_instruction(BIST_RESULT);
-        scan(1'b0, RESULT_BITS, '0, captured);
-        counting = 1'b0;
-
-        failures = 0;
-        failed = "";
-        for (int k = 0; k < MACROS; k++) begin
-            logic [8:0] result;
-            result = captured[9 * k +: 9];
-            if (result[8] !== 1'b0) begin
-                failures++;
-                $display("macro %0d (%s): result %b, first failing address %0d", k, macro_name(k),
-                         result[8], result[7:0]);
-                failed = {failed, (failures > 1) ? ", " : "", $sformatf("%0d", k)};
+        if (result_read) begin
+            for (int k = 0; k < MACROS; k++) begin
+                logic [FIELD_BITS-1:0] field;
+                field = result[FIELD_BITS * k +: FIELD_BITS];
+                if (field[FIELD_BITS-1] !== 1'b0) begin
+                    failures++;
+                    if ($isunknown(field)) begin
+                        $display("macro %0d (%s): result %b is unknown", k, macro_name(k), field);
+                        failed = {failed, $sformatf("macro %0d unknown, ", k)};
+                    end else begin
+                        $display("macro %0d (%s): fail, first failing address %0d", k, macro_name(k),
+                                 field[FIELD_BITS-2:0]);
+                        failed = {failed, $sformatf("macro %0d failed at address %0d, ", k, field[FIELD_BITS-2:0])};
+                    end
+                end
             end
+        end else if (errors == 0) begin
+            $display("the vectors read no BIST_RESULT of %0d bits", RESULT_BITS);
+            errors++;
         end
-        if (status[2] !== (failures > 0)) begin
-            $display("BIST_STATUS fail bit %b does not agree with %0d failing results", status[2], failures);
+        if (compared == 0 && errors == 0) begin
+            $display("the vectors compare no TDO bit");
             errors++;
         end
         if (tck_cycles > TCK_LIMIT) begin
-            $display("results read back after %0d TCK cycles, over the limit of %0d", tck_cycles, TCK_LIMIT);
+            $display("the vectors take %0d TCK cycles, over the limit of %0d", tck_cycles, TCK_LIMIT);
             errors++;
         end
 
-        $display("FIGURE bist_tck_cycles %0d", tck_cycles);
-        if (failures == 0 && errors == 0) begin
-            $display("NETLIST BIST PASS: %0d macros pass, started and read back through the TAP in %0d TCK cycles (limit %0d, %0d status polls)",
-                     MACROS, tck_cycles, TCK_LIMIT, polls);
-        end else if (failures > 0) begin
-            $display("NETLIST BIST FAIL: macro %s failed, %0d other errors, %0d TCK cycles", failed, errors, tck_cycles);
+        if (result_read && first_load > 0) begin
+            $display("FIGURE bist_tck_cycles %0d", last_result_bit - first_load + 1);
+        end
+        if (errors == 0 && mismatches == 0 && failures == 0) begin
+            $display("NETLIST BIST PASS: %0d macros pass, %0d TDO bits compared over %0d TCK cycles (limit %0d)",
+                     MACROS, compared, tck_cycles, TCK_LIMIT);
+        end else if (errors == 0) begin
+            $display("NETLIST BIST FAIL: %s%0d mismatching TDO bits", failed, mismatches);
         end else begin
-            $display("NETLIST BIST FAIL: %0d errors, %0d TCK cycles", errors, tck_cycles);
+            $display("NETLIST BIST FAIL: %s%0d mismatching TDO bits, %0d other errors", failed, mismatches, errors);
         end
         $finish;
     end

@@ -1,19 +1,21 @@
-// Scan shift through every chain of the dlc_top netlist
+// Scan shift through every chain of the dlc_top netlist, against the chain definitions
 `timescale 1ns/1ps
 
 module scan_shift_tb;
-    localparam int CHAINS = 16;
-    localparam int ALTERNATING = 64;
-    localparam int WALK_PERIOD = 23;
+    // chains, cells, shift timing and held inputs from the definitions
+    `include "scan_cells.svh"
+
+    localparam int SEQUENCE_LENGTH = 65535;
+    localparam int SNAPSHOTS = 16;
+    localparam int UNLOAD_EXTRA = 64;
 
     logic clock = 1'b0;
-    logic [CHAINS-1:0] scan_in = '0;
-    wire [CHAINS-1:0] scan_out;
+    logic [15:0] scan_in = '0;
+    wire [15:0] scan_out;
 
-    // Shift mode: every clock at 10 ns and in phase, resets held, functional inputs quiet
     dlc_top dut (
         .clk        (clock),
-        .rst_n      (1'b0),
+        .rst_n      (HELD_rst_n),
         .req_valid  (1'b0),
         .req_write  (1'b0),
         .req_addr   (40'd0),
@@ -29,43 +31,42 @@ module scan_shift_tb;
         .wb_ready   (1'b0),
         .wb_done    (1'b0),
         .csr_clk    (clock),
-        .csr_rst_n  (1'b0),
+        .csr_rst_n  (HELD_csr_rst_n),
         .csr_req    (1'b0),
         .csr_write  (1'b0),
         .csr_addr   (8'd0),
         .csr_wdata  (32'd0),
         .tck        (clock),
-        .trst_n     (1'b0),
-        .tap_tms    (1'b1),
+        .trst_n     (HELD_trst_n),
+        .tap_tms    (HELD_tap_tms),
         .tap_tdi    (1'b0),
-        .test_mode  (1'b1),
-        .scan_en    (1'b1),
+        .test_mode  (HELD_test_mode),
+        .scan_en    (HELD_scan_en),
         .scan_in    (scan_in),
         .scan_out   (scan_out)
     );
 
-    int length [CHAINS];
-    int longest;
-    int pattern_bits;
-    int steps;
-    logic observed [CHAINS][];
+    // Each chain shifts its own stretch of one maximal-length sequence of degree 16. Chains start a sixteenth of
+    // the period apart, so the 16 bits that a cell holds over 16 successive loads name that cell alone, and a
+    // cell out of order, on another chain or read at the wrong polarity cannot match its definition.
+    bit [SEQUENCE_LENGTH-1:0] sequence_bits;
+    int spacing;
 
-    // Alternating bits, then a walking one whose phase differs from chain to chain, so that
-    // a wrong length, a lost inversion or two crossed chains all show.
-    function automatic logic pattern(int chain, int bit_index);
-        if (bit_index < ALTERNATING) begin
-            return bit_index[0];
-        end
-        return ((bit_index - ALTERNATING) % WALK_PERIOD) == chain;
+    function automatic logic stream(int chain, int step);
+        return sequence_bits[(chain * spacing + step) % SEQUENCE_LENGTH];
     endfunction
 
-    // The delay and polarity at which a chain's output matches the pattern, or -1
-    function automatic int matching_delay(int chain, output logic inverted);
-        for (int delay = 0; delay + pattern_bits <= steps; delay++) begin
+    logic observed [CHAINS][];
+    int cell_misses [CELLS];
+    int cell_inverted [CELLS];
+
+    // The delay and polarity at which a chain's output follows its input, or -1
+    function automatic int matching_delay(int chain, int steps, output logic inverted);
+        for (int delay = 0; delay + UNLOAD_EXTRA <= steps; delay++) begin
             for (int polarity = 0; polarity < 2; polarity++) begin
                 bit matched = 1'b1;
-                for (int n = 0; n < pattern_bits && matched; n++) begin
-                    if (observed[chain][n + delay] !== (pattern(chain, n) ^ polarity[0])) begin
+                for (int step = delay; step < steps && matched; step++) begin
+                    if (observed[chain][step] !== (stream(chain, step - delay) ^ polarity[0])) begin
                         matched = 1'b0;
                     end
                 end
@@ -80,72 +81,110 @@ module scan_shift_tb;
     endfunction
 
     initial begin
+        logic [15:0] state;
+        int steps;
         int failed;
-        string lengths;
+        int shortest;
 
-        // chain lengths from the chain definitions
-        longest = 0;
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
-                $display("SCAN SHIFT FAIL: no length for chain %0d (+length%0d=N)", chain, chain);
-                $finish;
-            end
-            longest = (length[chain] > longest) ? length[chain] : longest;
+        state = 16'h0001;
+        for (int bit_index = 0; bit_index < SEQUENCE_LENGTH; bit_index++) begin
+            sequence_bits[bit_index] = state[0];
+            state = {state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]};
         end
-        pattern_bits = longest + 2 * ALTERNATING;
-        steps = pattern_bits + longest + 1;
+        spacing = SEQUENCE_LENGTH / CHAINS;
+        if (LONGEST > spacing) begin
+            $display("SCAN SHIFT FAIL: chains of %0d cells are too long for codes %0d apart", LONGEST, spacing);
+            $finish;
+        end
+
+        steps = LONGEST + SNAPSHOTS + UNLOAD_EXTRA;
         for (int chain = 0; chain < CHAINS; chain++) begin
             observed[chain] = new[steps];
         end
 
-        // Each step samples the outputs after the falling edge, sets the inputs and clocks once.
+        // shift
+        // After n rising edges cell k of a chain holds the bit applied at step n - 1 - k, at the polarity that
+        // its marks give. The cells are read at the strobe, once LONGEST edges have filled every chain.
         for (int step = 0; step < steps; step++) begin
-            #2;
+            clock = 1'b0;
+            #(INPUT_TIME);
             for (int chain = 0; chain < CHAINS; chain++) begin
-                observed[chain][step] = scan_out[chain];
-                scan_in[chain] = (step < pattern_bits) ? pattern(chain, step) : 1'b0;
+                scan_in[SCAN_IN_BIT[chain]] = stream(chain, step);
             end
-            #3 clock = 1'b1;
-            #5 clock = 1'b0;
-        end
-
-        // Every SDFH shifts through QN, so a chain of N flops inverts when N is odd.
-        failed = 0;
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            logic expect_inverted;
-            bit correct;
-            expect_inverted = length[chain][0];
-            correct = 1'b1;
-            for (int n = 0; n < pattern_bits; n++) begin
-                if (observed[chain][n + length[chain]] !== (pattern(chain, n) ^ expect_inverted)) begin
-                    correct = 1'b0;
+            #(STROBE_TIME - INPUT_TIME);
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                observed[chain][step] = scan_out[SCAN_OUT_BIT[chain]];
+            end
+            if (step >= LONGEST && step < LONGEST + SNAPSHOTS) begin
+                for (int chain = 0; chain < CHAINS; chain++) begin
+                    for (int position = 0; position < LENGTH[chain]; position++) begin
+                        int index;
+                        logic expected;
+                        index = FIRST_CELL[chain] + position;
+                        expected = stream(chain, step - 1 - position) ^ CELL_INVERTED[index];
+                        if (cell_bit[index] !== expected) begin
+                            cell_misses[index]++;
+                            cell_inverted[index] += (cell_bit[index] === !expected);
+                        end
+                    end
                 end
             end
-            if (!correct) begin
+            #(CLOCK_RISE - STROBE_TIME) clock = 1'b1;
+            #(PERIOD - CLOCK_RISE);
+        end
+
+        // Every chain must unload after exactly its length, at its inversion, and every cell must have held its
+        // bit at every load.
+        failed = 0;
+        shortest = LONGEST;
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            int misplaced;
+            int first;
+            bit unloaded;
+            shortest = (LENGTH[chain] < shortest) ? LENGTH[chain] : shortest;
+            unloaded = 1'b1;
+            for (int step = LENGTH[chain]; step < steps; step++) begin
+                if (observed[chain][step] !== (stream(chain, step - LENGTH[chain]) ^ INVERSION[chain])) begin
+                    unloaded = 1'b0;
+                end
+            end
+            misplaced = 0;
+            first = -1;
+            for (int position = 0; position < LENGTH[chain]; position++) begin
+                if (cell_misses[FIRST_CELL[chain] + position] > 0) begin
+                    misplaced++;
+                    first = (first < 0) ? position : first;
+                end
+            end
+            if (!unloaded) begin
                 logic inverted;
                 int delay;
-                delay = matching_delay(chain, inverted);
-                failed++;
+                delay = matching_delay(chain, steps, inverted);
                 if (delay < 0) begin
-                    $display("chain %0d: the pattern does not arrive at scan_out[%0d] (expected after %0d shifts%s)",
-                             chain, chain, length[chain], expect_inverted ? ", inverted" : "");
+                    $display("chain %0d: scan_out[%0d] does not follow scan_in[%0d] (defined: %0d cells%s)", chain,
+                             SCAN_OUT_BIT[chain], SCAN_IN_BIT[chain], LENGTH[chain],
+                             INVERSION[chain] ? ", inverted" : "");
                 end else begin
-                    $display("chain %0d: the pattern arrives after %0d shifts%s, expected after %0d%s",
-                             chain, delay, inverted ? ", inverted" : "", length[chain],
-                             expect_inverted ? ", inverted" : "");
+                    $display("chain %0d: unloads after %0d shifts%s, defined as %0d cells%s", chain, delay,
+                             inverted ? ", inverted" : "", LENGTH[chain], INVERSION[chain] ? ", inverted" : "");
                 end
             end
+            if (misplaced > 0) begin
+                int index;
+                index = FIRST_CELL[chain] + first;
+                $display("chain %0d: %0d of %0d cells do not hold their defined bits, first cell %0d %s (%s)", chain,
+                         misplaced, LENGTH[chain], first, cell_name(index),
+                         (cell_inverted[index] == SNAPSHOTS) ? "inverted against its definition" :
+                         $sformatf("wrong at %0d of %0d loads", cell_misses[index], SNAPSHOTS));
+            end
+            failed += (!unloaded || misplaced > 0);
         end
 
-        lengths = "";
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            lengths = {lengths, (chain > 0) ? " " : "", $sformatf("%0d", length[chain])};
-        end
         if (failed == 0) begin
-            $display("SCAN SHIFT PASS: %0d chains of %s flops shift %0d pattern bits in %0d cycles", CHAINS, lengths,
-                     pattern_bits, steps);
+            $display("SCAN SHIFT PASS: %0d chains of %0d to %0d cells as %s defines them, each of the %0d cells held its bit at %0d loads and every chain unloaded after its length at its inversion (%0d shifts)",
+                     CHAINS, shortest, LONGEST, DEFINITIONS, CELLS, SNAPSHOTS, steps);
         end else begin
-            $display("SCAN SHIFT FAIL: %0d of %0d chains (lengths %s)", failed, CHAINS, lengths);
+            $display("SCAN SHIFT FAIL: %0d of %0d chains differ from their definitions", failed, CHAINS);
         end
         $finish;
     end
