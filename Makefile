@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 all: synth
 
 include $(sort $(wildcard tools/*.mk))
-include checks.mk
+include $(sort $(wildcard *.mk))
 -include model/model.mk
 
 # the slice's last stage in CI, written by the layout flow
@@ -64,16 +64,29 @@ place: pnr-placed
 
 # Every level from synthesis to GDS, the whole sign-off of the slice and then the top, and the own checks on
 # the final layouts; every step runs, and any failure fails the target.
+SIGNOFF_FLAGS ?=
+
 signoff: synth pnr-final
 	status=0; \
 	tail -n +3 signoff/dlc_top_bumps.toml | cmp -s - build/dlc_top/pnr/2_pdn/power_sources.toml \
 	    || { echo "signoff/dlc_top_bumps.toml differs from the grid stage's bumps"; status=1; }; \
-	signoff run signoff/dlc_slice.toml || status=1; \
-	signoff run signoff/dlc_top.toml || status=1; \
+	signoff run signoff/dlc_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dlc_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks own-bist-fault reset-check CHECK_STAGE=final || status=1; \
 	exit $$status
+
+# A release from a clean checkout: the whole sign-off with its figures recorded, the release bars on both levels,
+# which compare every figure with that record, and the hand-off views. Each step's log stays in build/release.
+RELEASE_DIR := build/release
+
+release:
+	@mkdir -p $(RELEASE_DIR)
+	$(MAKE) signoff SIGNOFF_FLAGS=--record 2>&1 | tee $(RELEASE_DIR)/signoff.log; exit $${PIPESTATUS[0]}
+	signoff run signoff/dlc_slice.toml --release 2>&1 | tee $(RELEASE_DIR)/release_dlc_slice.log; exit $${PIPESTATUS[0]}
+	signoff run signoff/dlc_top.toml --release 2>&1 | tee $(RELEASE_DIR)/release_dlc_top.log; exit $${PIPESTATUS[0]}
+	$(MAKE) handoff 2>&1 | tee $(RELEASE_DIR)/handoff.log; exit $${PIPESTATUS[0]}
 
 clean:
 	rm -rf build/dlc_slice build/dlc_top build/signoff build/signoff_ci_slice build/signoff_ci_top
 
-.PHONY: all test ci bench-check early slvt check-layout check-scripts place signoff clean model
+.PHONY: all test ci bench-check early slvt check-layout check-scripts place signoff release clean model

@@ -1,9 +1,9 @@
 latten-dlc design review
 ========================
 
-The plan was reviewed against the Statement of Work before design work began, by reviewers who
-had no part in it and worked concrete cases through it. Rows R1 to R14 are the faults they
-showed. Rows A to F are cases settled in a second review of the plan, and rows M and P are
+The specification was reviewed before design work began, with concrete cases worked through
+it. Rows R1 to R14 are the faults that the review showed. Rows A to F are cases settled in a
+second review, and rows M and P are
 counterexamples that the protocol models found when one rule was left out (specification,
 Protocol models). Every fix is in the specification. Bench runs are named by their ``+test``
 argument, and bench cases by the name that they print within ``+test=directed`` or

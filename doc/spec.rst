@@ -13,8 +13,7 @@ signed at the fast corner. It has two levels. ``dlc_slice`` is a hardened partit
 times. ``dlc_top`` holds the four slices, the request router and response merge, the miss-merge
 table and its matcher, the write-back queue, the fill staging and write-back buffers, the
 register port, the BIST sequencer and the TAP. What is seen at the ports and registers is
-specified in the interface document (doc/interface.rst), and the chip-level view in the
-integration notes (doc/integration.rst).
+specified in the interface document, and the chip-level view in the integration notes.
 
 
 Address map and storage
@@ -464,15 +463,16 @@ done and the slices have walked their tags again, ``req_ready`` and ``fill_ready
 A full BIST session through the TAP counts about 16 TCK cycles to load BIST_CTRL and write 1,
 128 TCK cycles of run (2,560 core cycles at 20 ns a TCK cycle), about 20 to poll BIST_STATUS,
 and about 450 to load BIST_RESULT and shift its 432 bits, so about 620 TCK cycles against the
-specification's limit of 2,500.
+specification's limit of 2,500. The testbench's ``bist`` run measures 605 on the RTL, and the
+netlist BIST check 608 on the final netlist.
 
 
 Floorplan
 ---------
 
 The slice's macros cover 11,958 um², 8 data macros of 16.72 x 84.0 um (1,404.5 um² each) and 2
-tag macros of 16.72 x 21.6 um (361.2 um² each). Synthesis gives 19,853 cells, which take
-about 4,000 um² as placed, with scan flip-flops in place of the flip-flops and with taps.
+tag macros of 16.72 x 21.6 um (361.2 um² each). Synthesis gives 19,843 standard cells, which
+take about 4,000 um² as placed, with scan flip-flops in place of the flip-flops and with taps.
 At 53% utilization, counted as cells, taps and macros over the core area, the core is
 (11,958 + 4,000) / 0.53 = 30,100 um², about 173 um square. The width is rounded up to the
 1.728 um step at which the vertical tracks and the sites repeat, with one more step on the east
@@ -498,7 +498,7 @@ corners stand on the 0.192 um step at which the M4 and M6 tracks repeat, which m
 channel 11.8 um, and one row inside the north and the south edge makes the top 358.830 um tall.
 At 1.5 to 1, rounded up to the 1.728 um step, it is 539.136 um wide. That leaves a spine of
 539.136 - 2 x 176.256 = 186.6 um between the columns. The spine holds the top's logic (31,715
-cells, about 5,300 um²) and its eight macros (2,060 um²) on about 67,000 um², so it is sized by
+cells at the first trial synthesis, about 5,300 um²) and its eight macros (2,060 um²) on about 67,000 um², so it is sized by
 the aspect ratio and by routing, not by area. It carries about 1,350 nets to each slice's port
 edge and the 1,320 pins. The fill staging buffer stands next to the fill pins and the
 write-back buffer next to the write-back pins. Every pin is on the south edge at the foot of
@@ -601,7 +601,7 @@ Size
 The specification estimates 20,000 cells a slice and 17,000 at the top, 37,000 unique and
 97,000 as placed, and sets ``MERGE_DEPTH`` (planned 8, 4 to 16 accepted) after trial
 synthesis. Outstanding decompressions, and so miss bandwidth, follow the depth. Synthesis gives
-19,853 cells for the slice, as estimated. Trial synthesis of the top gave these
+19,843 standard cells for the slice, as estimated. Trial synthesis of the top gave these
 counts, with the fill figure that the testbench measured at the depths it ran.
 
 ===============  ==========  =====================================
@@ -616,21 +616,21 @@ Depth 4 comes nearest the estimate, but four decompressions in flight cannot sus
 every eight cycles, so the depth stays at 8 and the top is about 31,700 cells, not 17,000. Of
 its 11,250 flip-flops the written-byte masks of the miss-merge table hold 2,048 (256 an entry),
 the four up-channel receivers 2,776 (each a two-entry queue of 336-bit transfers) and the
-response merge 1,683, and these three are the largest parts of the top. The cache is then
-19,853 + 31,715 = 51,568 cells unique and 4 x 19,853 + 31,715 = 111,127 with the slice placed
-four times, before hold repair. The depth-8 fill figures were measured with reads spread over
+response merge 1,683, and these three are the largest parts of the top. At that trial, counting
+macros and slice instances, the cache was 19,853 + 31,715 = 51,568 instances unique and
+4 x 19,853 + 31,715 = 111,127 with the slice placed four times, before hold repair. The depth-8 fill figures were measured with reads spread over
 the four lines of their groups. An attached read is answered as its line passes in the install
 stream, so line 3 is answered six cycles after line 0, and an exact eight-cycle pipeline then
 measures 8 + 6/15 = 8.40 to one slice. The definition under Names removes that offset. The
 spread figure then read 8.13, because a GRANT waited in its receiver's queue behind a read miss
 until the matcher answered the read. Letting a read miss leave the queue when the matcher takes
-it brought both figures to 8.00, and the top to 32,083 cells.
+it brought both figures to 8.00, and the top to 32,071 standard cells at the RTL freeze.
 
 =========  ==================  ======  ============  ===================
 Level      Cells, synthesized  Macros  Macro inputs  Hold buffers, worst
 =========  ==================  ======  ============  ===================
-slice      19,853              10      1,250         about 6,000
-top        31,715              8       1,144         about 5,700
+slice      19,843              10      1,250         about 6,000
+top        32,071              8       1,144         about 5,700
 =========  ==================  ======  ============  ===================
 
 Every macro input has a 50 ps hold check, and hold repair on this kit took about five buffers an
@@ -639,8 +639,11 @@ therefore moved onto the register tree after clock-tree synthesis, and the layou
 the slice's final utilization, hold buffers included, between 51% and 55%. Counts leave out
 fill, tap and decap cells.
 
-The corrected size of the whole cache is therefore 4 x 19,853 + 32,083 = 111,495 cells as
-synthesized, in place of the 97,000 of the original estimate. Layout adds port buffers, scan
+Counted as instances, with the ten macros in each slice and the eight macros and four slice
+instances in the top, the slice has 19,853 and the top 32,083. The corrected size of the whole
+cache is therefore 4 x 19,853 + 32,083 = 111,495 instances as synthesized, or 111,443 standard
+cells with the 48 macros and the four slice instances left out, in place of the 97,000 of the
+original estimate. Layout adds port buffers, scan
 enable buffers, repeaters, the clock trees and hold buffers. On the final layouts the counts are
 as follows (``make own-cell-growth CHECK_STAGE=final``, classes and causes in the cell growth
 record of the runs).
@@ -740,8 +743,8 @@ The first size reaches three installs at once and a GRANT held back because two 
 are uncommitted. The second cannot hold three installs, because two of them would share a set,
 but it keeps the five requests that the counterexample of P3 needs (two installs, two write hits
 and a read hit that holds the response output). ``make model-faults`` therefore runs P3 in the
-second size and the other pipeline faults in the first, and every fault of both models gave its
-counterexample (6 min 23 s in all).
+second size and the other pipeline faults in the first, and every fault of both models but M2 gave
+its counterexample (6 min 23 s in all).
 
 =====  =======================  ===================================================================
 Fault  Rule removed             Counterexample

@@ -26,8 +26,13 @@ slice M5 at 2.7 um, no skew       slice      GDS             +7.8      0        
 memory grids, dense mesh          top        GDS             +51.4     0         +8.6      0         0      63,023    closure.rst
 clusters of 40 um, slice ECO      slice      GDS             +13.0     0         +8.1      0         0      26,870    third_pass.rst
 slice chains by clock gate        slice      global route    -83.8     -372.5    +8.4      0         --     26,101    cells.rst
-top at mean, gate chains, ECO     top        GDS             +54.3     0         +5.7      0         0      53,069    third_pass.rst
+top at mean, gate chains, ECO     top        GDS             +54.3     0         +5.7      1         0      53,069    third_pass.rst
 ================================  =========  ==============  ========  ========  ========  ========  =====  ========  ===========================
 
 ``e`` marks an estimate by synthesis (wires by fan-out) or a crowded share at global route
 rather than overflow. ``DRC`` is the router's marker count on the routed database.
+
+Until the flow's overflow reader was made strict, it matched none of the router's messages and read
+0 at every global route, so the overflow column above is a measurement only where the log was read
+again. The logs of the last layout show one gcell edge over capacity at the top's global route and
+none at the slice's. Detailed routing leaves no marker at either level.

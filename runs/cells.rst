@@ -215,7 +215,7 @@ cheap way around them while the flat timing still misses hold at the top's input
 Third layout pass
 -----------------
 
-The third layout pass (``runs/third_pass.rst``) took the causes above in turn. Chains ordered by
+The third layout pass, in its own record, took the causes above in turn. Chains ordered by
 clock gate at the top, the top's registers clocked at the slices' mean insertion, and a hold
 margin of 3 ps at the top's routed stage (the 8 ps stays in the slice, for flat timing) took the
 top's hold buffers from 12,793 to 2,540. The bounded clock clusters took the slice's from 2,129 to

@@ -97,8 +97,9 @@ buffers.
 Results
 -------
 
-Both levels then ran the whole sign-off (excerpts in dlc_slice_signoff.txt and
-dlc_top_signoff.txt):
+Both levels then ran the whole sign-off. The excerpts of these runs were later replaced in the
+run folder by those of the third pass, so their figures are kept here. Port skew is the report's
+figure, the worst over modes and corners:
 
 ==========  ==========  ==========  ==========  ========  ========  ==================
 Level       Setup       Hold        Port skew   Router    DRC       IR drop (share)
@@ -129,3 +130,6 @@ Own checks on the final layouts of this pass (``make own-layout own-slvt own-sca
 own-bist-fault CHECK_STAGE=final``) pass: layout targets, chains and pin order at both levels,
 SLVT 14.2% (slice) and 9.0% (top), the scan shift through all 16 chains of the flat netlist, and
 BIST through the TAP on all 48 memories in 608 TCK cycles, with a planted fault in memory 29 found.
+
+The own estimates and the own timing run named above were one-off scripts and are not kept in the
+repository; only sign-off's figures are kept as results.

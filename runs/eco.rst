@@ -38,7 +38,7 @@ marker. Two things in that run were wrong and are now left out:
 Final layouts
 -------------
 
-The tree now bounds its clusters at 40 um (``runs/third_pass.rst``), and the stage finds no far
+The tree now bounds its clusters at 40 um (the record "Third layout pass"), and the stage finds no far
 sink at either level.
 
 =====================  ================  ================
@@ -59,5 +59,4 @@ missed 8 ps, so the stage changed nothing and wrote the routed layout as the fin
 top the design repair found one long wire and 24 nets into or over the slices whose edges it
 sharpened, with 26 buffers in 25 nets. The 52 nets touched were routed again, and the router's
 first pass left 6 markers that its next passes cleared. Setup and hold were unchanged by it.
-Sign-off's DRC and LVS on both final layouts are clean (``runs/dlc_slice_signoff.txt``,
-``runs/dlc_top_signoff.txt``).
+Sign-off's DRC and LVS on both final layouts are clean (the sign-off excerpts of both levels in the run folder).

@@ -1,7 +1,7 @@
 Placement of both levels
 ========================
 
-Both levels were floorplanned from the plan, scan-swapped, placed globally, stitched by location
+Both levels were floorplanned from the specification, scan-swapped, placed globally, stitched by location
 and legalized on the first trial netlists (slice 20,126 cells, top 31,743 with the slices as
 blocks). Timing is at SS with 5% derates and 30 ps uncertainty, ideal clocks and wires estimated
 from placement.
@@ -20,7 +20,9 @@ Macro channels. The first slice run held the 12 um channels between facing data 
 placement density, to keep room for the wires that leave the macro rows on M6 (review finding
 R10). The placer then left the channels empty and put the wrapper logic east of the macros, so
 every macro pin had a long wire and 27% of the die was crowded at global route. With the
-channels open, the wrappers' BIST muxes, analyzers and the first way-mux stage moved into them:
+channels open, the wrappers' BIST muxes, analyzers and the first way-mux stage moved into them.
+This comparison was made on the earlier slice netlist of that trial, before the figures of the
+table above:
 
 ================  =============  ============  =========
 Channels          Wire length    Crowded area  Setup WNS

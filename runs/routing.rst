@@ -22,7 +22,8 @@ top       7_route         161 s   +89.6 ps   +9.5 ps               466       3.9
 top       8_finish        23 s    +88.7 ps   +9.5 ps               466       3.9%    68.7%
 ========  ==============  ======  =========  ==========  ========  ========  ======  ==========
 
-TNS is zero from the clock tree on at both levels. The placed slice has 26,467 cells and the top
+The overflow column was read by a pattern that matched none of the router's messages, so its zeros
+are not measurements (see the run table). TNS is zero from the clock tree on at both levels. The placed slice has 26,467 cells and the top
 57,416 (slices counted as one cell each).
 
 Clock trees
@@ -74,8 +75,8 @@ Aligning the memories' pins to the M5 tracks made it worse (1,467 markers) and w
 Sign-off
 --------
 
-Both whole runs were made on these layouts (excerpts in dlc_slice_signoff.txt and
-dlc_top_signoff.txt). Slack passes in every mode and corner at both levels:
+Both whole runs were made on these layouts. Their excerpts were later replaced in the run
+folder by those of the third pass, so the figures are kept here. Slack passes in every mode and corner at both levels:
 
 ==========  ==========  ==========  ===========  ==========  ========  ========  =============
 Level       Setup       Hold        Clock skew   Port skew   Router    DRC       IR drop

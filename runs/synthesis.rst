@@ -13,11 +13,11 @@ cells, the hold muxes of wide registers with an enable.
 
 We moved the wide data registers of the top (up-channel slots, response buffers, fill and
 write-back registers) behind the clock-gate wrapper, one gate a bank, as the slice already did.
-That removed about 11,000 enable muxes and brought the top to 31,755 cells. The slice's worst
+That removed about 11,000 enable muxes and brought the top to about 31,700 cells. The slice's worst
 estimated path was ``up_ready`` into the up-channel register enables (-208 ps by synthesis's
 fan-out estimate); placement met it with 38 ps to spare, so it was left as it is.
 
-The plan sets ``MERGE_DEPTH`` from trial synthesis to come nearest 17,000 cells at the top, within
+The specification sets ``MERGE_DEPTH`` from trial synthesis to come nearest 17,000 cells at the top, within
 4 to 16. Outstanding decompressions follow the depth, so each depth was also run through the
 bench's workload run with the default changed in a copy of the RTL.
 

@@ -1,10 +1,10 @@
 Third layout pass: clock clusters, flat timing, cell count and margin
 =====================================================================
 
-This pass took the open items of the second (``runs/closure.rst``) on the RTL frozen at b6998cc.
+This pass took the open items of the second (the record "Second layout pass") on the RTL frozen at b6998cc.
 Synthesis was not run again, since neither the RTL nor its script changed. Both levels were laid
 out again from the clock stage (the slice) and from the floorplan (the top), and each level now
-ends in the ECO stage of ``runs/eco.rst``.
+ends in the ECO stage (record "ECO stage").
 
 Clock clusters
 --------------
@@ -75,9 +75,9 @@ layout, copied aside before it was rebuilt.
 Cell count
 ----------
 
-The growth from synthesis to the routed layout is counted by class and stage in
-``runs/cells.rst``. Hold buffers were the largest class that the layout adds, 12,793 in the routed
-top. Three causes were fixed: the chains crossed clock gates at every second link (the top's chains
+The growth from synthesis to the routed layout is counted by class and stage in the record "Cell
+growth from synthesis to the routed layout". Hold buffers were the largest class that the layout
+adds, 12,793 in the routed top. Three causes were fixed: the chains crossed clock gates at every second link (the top's chains
 now keep each gate's flops together), the top's routed stage padded hold to 8 ps where only 145
 endpoints missed (the top keeps 3 ps, the slice its 8 ps for flat timing), and the top's registers
 stood 83 ps after the slices' mean (now balanced to it, see above). The top's hold buffers fell to
@@ -162,8 +162,7 @@ rank  startpoint             endpoint                                           
 Results
 -------
 
-Both whole sign-off runs pass on the final layouts (``runs/dlc_slice_signoff.txt``,
-``runs/dlc_top_signoff.txt``).
+Both whole sign-off runs pass on the final layouts (the sign-off excerpts of both levels in the run folder).
 
 ==========================  ================  ================  ================  ================
 sign-off figure             slice, 2nd pass   slice, 3rd pass   top, 2nd pass     top, 3rd pass
@@ -172,7 +171,7 @@ verdict                     FAIL (clocks)     PASS              FAIL (levels)   
 setup slack, SS             +1.9 ps           +17.0 ps          +50.1 ps          +76.9 ps
 hold slack, FF              +6.9 ps           +5.9 ps           +8.3 ps           +5.6 ps
 clock pin slew, TT          66.2 ps           54.5 ps           45.2 ps           41.5 ps
-port skew, func SS          44.4 ps           29.8 ps           24.1 ps           35.6 ps
+port skew, func SS item     44.4 ps           29.8 ps           24.1 ps           35.6 ps
 IR drop, worst net          0.227%            0.227%            1.68%             1.68%
 power, workload             35.24 mW          35.24 mW          197.05 mW         196.5 mW
 cells routed                27,041            26,870            63,023            53,069
@@ -184,4 +183,4 @@ slice's routed stage keeps 8 ps on its own wires and sign-off reads 5.9 ps, and 
 3 ps. Flat timing reads the same +5.6 ps as the top alone.
 
 Not run in this pass: synthesis (unchanged inputs), a placement sweep, and any change to the
-RTL. The slice's scan chains keep the serpentine order (``runs/cells.rst``).
+RTL. The slice's scan chains keep the serpentine order (the record "Cell growth from synthesis to the routed layout").

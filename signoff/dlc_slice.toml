@@ -83,8 +83,8 @@ reason = "test_mode is set by the tester before a test and held for all of it"
 power_run = "test=workload"
 
 [power]
-# The functional workload draws more than BIST at both levels (runs/power.rst), so IR drop is judged
-# on it. Pass -D power_run=test=bist to measure BIST.
+# The functional workload draws more than BIST at both levels (record "Power of the workload and BIST
+# runs"), so IR drop is judged on it. Pass -D power_run=test=bist to measure BIST.
 workload = "$power_run"
 # The kit's Liberty gives each macro 1.345 pJ on every clock edge and 128.9 uW of leakage. With its clock running
 # at 1 GHz a single-port macro draws 2 x 1.345 pJ x 1 GHz + 0.129 mW = 2.82 mW before any pin toggles. Each

@@ -130,8 +130,8 @@ reason = "TRST clears the TAP state machine, instruction register and BIST start
 power_run = "test=workload"
 
 [power]
-# The functional workload draws more than BIST at both levels (runs/power.rst), so IR drop is judged
-# on it. Pass -D power_run=test=bist to measure BIST.
+# The functional workload draws more than BIST at both levels (record "Power of the workload and BIST
+# runs"), so IR drop is judged on it. Pass -D power_run=test=bist to measure BIST.
 workload = "$power_run"
 # The kit's Liberty gives each macro 1.345 pJ on every clock edge and 128.9 uW of leakage. With both clocks
 # running at 1 GHz a two-port macro draws 2 x 2 x 1.345 pJ x 1 GHz + 0.129 mW = 5.51 mW before any pin toggles,
