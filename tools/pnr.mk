@@ -55,7 +55,7 @@ dlc_slice_PNR := $(SLICE_PNR)
 dlc_top_PNR := $(TOP_PNR)
 
 SLICE_ENV = PNR_NETLIST=$(DLC_SLICE_NETLIST) PNR_SDC=$(DLC_SLICE_SDC)
-SLICE_SDC_INPUTS = $(call PNR_SDC_FILES,$(DLC_SLICE_SDC),dlc_slice)
+SLICE_SDC_INPUTS = $(filter-out %_views.sdc,$(call PNR_SDC_FILES,$(DLC_SLICE_SDC),dlc_slice))
 
 $(eval $(call pnr_stage,dlc_slice,1_floorplan,floorplan.tcl,$(DLC_SLICE_NETLIST) $(SLICE_SDC_INPUTS),$(SLICE_ENV)))
 $(eval $(call pnr_stage,dlc_slice,2_pdn,pdn.tcl,$(dlc_slice_1_floorplan_DB) $(SLICE_SDC_INPUTS),$(SLICE_ENV)))
@@ -79,7 +79,7 @@ STAGING_LEF := $(PNR_ROOT)/build/macros/fakeregfile_128x64.lef
 
 TOP_ENV = PNR_NETLIST=$(DLC_TOP_NETLIST) PNR_SDC=$(DLC_TOP_SDC) \
     PNR_SLICE_LEF=$(SLICE_LEF) PNR_SLICE_LIB=$(SLICE_LIB) PNR_SLICE_CHAINS=$(SLICE_CHAINS)
-TOP_SDC_INPUTS = $(call PNR_SDC_FILES,$(DLC_TOP_SDC),dlc_top)
+TOP_SDC_INPUTS = $(filter-out %_views.sdc,$(call PNR_SDC_FILES,$(DLC_TOP_SDC),dlc_top))
 TOP_SLICE_VIEWS = $(SLICE_LEF) $(SLICE_LIB)
 
 $(eval $(call pnr_stage,dlc_top,1_floorplan,floorplan.tcl,$(DLC_TOP_NETLIST) $(TOP_SDC_INPUTS) $(TOP_SLICE_VIEWS) $(STAGING_LEF) $(PNR_FLOW)/dlc_top/pin_order.txt,$(TOP_ENV)))
