@@ -76,7 +76,8 @@ signoff: synth pnr-final
 	exit $$status
 
 # A release from a clean checkout: the whole sign-off with its figures recorded, the release bars on both levels,
-# which compare every figure with that record, and the hand-off views. Each step's log stays in build/release.
+# which compare every figure with that record, the hand-off views and their measurements. Each step's log stays
+# in build/release.
 RELEASE_DIR := build/release
 
 release:
@@ -84,7 +85,7 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record 2>&1 | tee $(RELEASE_DIR)/signoff.log; exit $${PIPESTATUS[0]}
 	signoff run signoff/dlc_slice.toml --release 2>&1 | tee $(RELEASE_DIR)/release_dlc_slice.log; exit $${PIPESTATUS[0]}
 	signoff run signoff/dlc_top.toml --release 2>&1 | tee $(RELEASE_DIR)/release_dlc_top.log; exit $${PIPESTATUS[0]}
-	$(MAKE) handoff 2>&1 | tee $(RELEASE_DIR)/handoff.log; exit $${PIPESTATUS[0]}
+	$(MAKE) -k handoff handoff-clocks handoff-compare 2>&1 | tee $(RELEASE_DIR)/handoff.log; exit $${PIPESTATUS[0]}
 
 clean:
 	rm -rf build/dlc_slice build/dlc_top build/signoff build/signoff_ci_slice build/signoff_ci_top

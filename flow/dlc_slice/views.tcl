@@ -16,7 +16,12 @@ read_db $::env(PNR_BUILD)/9_eco/$design.odb
 # path gives the top the slice's insertion delay.
 read_sdc $::env(PNR_VIEWS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(PNR_BUILD)/9_eco/$design.spef
+# The hand-off names its own extraction of the same layout in PNR_VIEW_SPEF.
+if {[info exists ::env(PNR_VIEW_SPEF)]} {
+    read_spef $::env(PNR_VIEW_SPEF)
+} else {
+    read_spef $::env(PNR_BUILD)/9_eco/$design.spef
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
 
 # Mean insertion delay

@@ -1,0 +1,126 @@
+Hand-off views against the final layouts
+========================================
+
+The views are built from the final layouts of the third layout pass, and the chip will time and
+clock ``dlc_top`` by them. These runs hold them against the flat netlists of both levels with
+sign-off's extracted parasitics.
+
+
+Liberty against flat timing
+---------------------------
+
+``make handoff-compare`` times the top's Liberty model and the flat top with its four slices at
+every port, each in its own sta session, with the clocks and loads of the views' constraints,
+propagated clocks and each clock kept apart from the others. Both sides get the same input slew,
+18 ps at SS and 8.5 ps at FF (what the port budgets' ``BUFx4`` driver gives into a 2 fF port), and
+the budgets' 5 fF load. For every input we take the setup requirement, counted back from the next
+rising edge of its clock, and the hold requirement, and for every output the latest and earliest
+clock-to-output time, each for a rising and a falling port. The limit is 5 ps on every arc, and a
+positive difference means the model gives the larger figure. The run takes about four minutes, and
+each flat session needs 2.2 GB.
+
+The check fails at both corners on 9 of 10,300 arcs. Its worst lines:
+
+======  ===================  =====  ====  ========  =============  =======  ====  ========  =======
+corner  kind                 arcs   over  worst ps  port           clock    edge  Liberty   flat
+======  ===================  =====  ====  ========  =============  =======  ====  ========  =======
+SS      setup                1283   1     +10.2     tap_tms        tck      fall  -138.6    -148.8
+SS      hold                 1283   5     +18.0     csr_wdata[2]   csr_clk  fall  311.5     293.5
+SS      clock to output max  1292   0     +1.6      scan_out[12]   clk      rise  819.7     818.2
+SS      clock to output min  1292   0     -1.3      rsp_data[235]  clk      fall  585.3     586.6
+FF      setup                1283   1     +5.5      tap_tms        tck      fall  -111.5    -117.0
+FF      hold                 1283   2     +9.1      csr_wdata[2]   csr_clk  fall  196.2     187.1
+FF      clock to output max  1292   0     +0.6      req_ready      clk      fall  451.3     450.7
+FF      clock to output min  1292   0     -1.1      scan_out[12]   clk      fall  485.7     486.8
+======  ===================  =====  ====  ========  =============  =======  ====  ========  =======
+
+**Extraction.** The first run failed on two thirds of the arcs. The model was then written from the
+layout's own extraction, the SPEF of the ECO stage, while flat timing reads sign-off's. Both use
+the kit's rules, but sign-off sets the cut layers' resistance before it extracts and the ECO stage
+does not. Over the top the ECO stage's file holds 224.7 pF of wire capacitance against sign-off's
+211.4 pF, and 1% less resistance. Nearly every register port moved by the same few picoseconds: at
+SS the request inputs needed 8.8 ps more setup on average in the model and 7.7 ps less hold, and
+the write-back outputs left 5.8 ps earlier. The model was therefore optimistic for the neighbours'
+hold at our inputs (by up to 13.5 ps) and for their setup at our outputs (by up to 14.1 ps).
+
+We split the differences by timing two more sides with the same script, the flat netlist on the ECO
+stage's extraction, and the top with its slices by their Liberty views on that extraction, which is
+what the model writer sees. The first left 7 arcs over the limit at SS and 3 at FF, and the second
+matched flat timing within 1.2 ps at both corners, so the slices' views took no part. The views are
+now written from the hand-off's own extraction, which sets the cut layers' resistance from the
+platform's RC settings and gives exactly sign-off's file (the same 211.4 pF). That leaves the group
+below.
+
+==========================  ============  ================================  ============  ==========================================
+views written from          SS over 5 ps  SS worst                          FF over 5 ps  FF worst
+==========================  ============  ================================  ============  ==========================================
+the ECO stage's extraction  3190          +23.7 ps, setup ``req_data[68]``  3739          -14.8 ps, clock to output ``scan_out[14]``
+the hand-off's extraction   6             +18.0 ps, hold ``csr_wdata[2]``   3             +9.1 ps, hold ``csr_wdata[2]``
+==========================  ============  ================================  ============  ==========================================
+
+**One signal on two inputs of a gate.** The remaining arcs are on ``csr_wdata[1]``,
+``csr_wdata[2]``, ``tap_tms`` and ``wb_done``, and the same ports are the only ones that differ by
+more than 3 ps between the model and the top with its slices by views on the same wires (with
+``req_write`` there as well). Each of their paths crosses a gate that takes one signal on two
+inputs: an ``AO332x1`` or ``OA332x1``/``OA331x1`` with ``A2`` and ``A3`` on one net, or an ``AO32x1``
+with a signal and its inverse. The layout tool times such a gate differently from sign-off's timer,
+and the model follows the layout tool. At 20 ps of slew its own report of the ``csr_wdata[2]`` hold
+path runs through ``_44183_`` (``A2`` and ``A3`` on ``port_buffer_45_net``) at 23.5 ps for the gate
+and -312.74 ps of slack, exactly the model's table entry. Sign-off's timer gives the same arc
+41.2 ps and finds the worst hold at ``config_retry_wait[2]`` instead. Every arc of this group makes
+the model ask for more setup or hold than flat timing does, so it errs on the safe side, by up to
+18.0 ps at SS and 9.1 ps at FF. It would go only with the tied inputs, which synthesis of the frozen
+RTL put there.
+
+The check stays FAIL. Not compared: the TT model, the model's tables away from the one slew and
+load used here, and mode-dependent timing, since the model has no mode.
+
+
+Clock insertion
+---------------
+
+``make handoff-clocks`` reads the slice alone and the flat top in the functional mode at SS and FF,
+with sign-off's extraction and the clocks propagated. Each register counts midway between its early
+and late arrival at its active edge, as for the port budgets, and arrivals count from the clock
+port: the constraints' driving cell on the port (25.3 ps at the slice's ``clk``, 3 to 5 ps at the
+top's at SS) is taken off. Clock gates and dividers are not counted, and memories are listed
+apart.
+
+=========  =======  ==========  =====  ===============================  ===============================
+level      clock    sinks       count  SS earliest / mean / latest, ps  FF earliest / mean / latest, ps
+=========  =======  ==========  =====  ===============================  ===============================
+dlc_slice  clk      registers   6203   170.8 / 186.3 / 217.6            97.2 / 108.3 / 133.2
+dlc_slice  clk      memories    10     148.5 / 191.5 / 214.7            81.4 / 110.5 / 125.4
+dlc_top    clk      registers   35507  397.1 / 420.4 / 464.8            249.9 / 270.8 / 303.8
+dlc_top    clk      of the top  10695  416.0 / 427.6 / 464.8            249.9 / 262.5 / 283.7
+dlc_top    clk      of slices   24812  397.1 / 417.3 / 453.3            258.9 / 274.3 / 303.8
+dlc_top    clk      memories    48     374.7 / 419.8 / 450.6            242.1 / 272.0 / 296.2
+dlc_top    csr_clk  registers   69     427.2 / 428.0 / 428.7            247.0 / 247.6 / 248.2
+dlc_top    tck      registers   490    385.3 / 389.4 / 413.5            238.1 / 243.3 / 252.3
+=========  =======  ==========  =====  ===============================  ===============================
+
+The slice's views stage states its mean insertion beside its timing views, 180.5 ps at SS and
+110.1 ps at FF on the hand-off's extraction. That stage times the pin with an ideal clock edge and
+without derates, and our figures differ from it by +5.8 ps and -1.8 ps. We did not separate the
+two causes.
+
+A neighbour's clock is balanced to the mean arrival at the registers that its interface touches,
+those that the group's inputs reach or that reach its outputs through logic alone:
+
+==========  =======  =========  =================  =================
+group       clock    registers  SS mean (offset)   FF mean (offset)
+==========  =======  =========  =================  =================
+request     clk      680        424.1 (+3.6)       265.9 (-4.9)
+response    clk      296        429.4 (+9.0)       265.4 (-5.4)
+fill        clk      268        427.3 (+6.9)       259.3 (-11.5)
+write-back  clk      396        425.7 (+5.3)       265.2 (-5.5)
+miss        clk      45         446.7 (+26.3)      271.6 (+0.8)
+registers   csr_clk  60         428.0 (+0.1)       247.6 (+0.0)
+TAP         tck      11         395.5 (+6.1)       243.9 (+0.6)
+==========  =======  =========  =================  =================
+
+The offset is from the mean of all the clock's registers, which the port budgets count from. The
+write-back data also leaves four write-back buffer memories directly, clocked at 409.2 ps (SS) and
+249.6 ps (FF). The miss registers stand 26.3 ps after the mean at SS and 0.8 ps at FF, so the
+neighbour on that channel may balance to their own mean instead. All four runs pass. The slice takes
+about a minute and the flat top about six, four sessions at a time.
