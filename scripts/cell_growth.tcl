@@ -1,6 +1,4 @@
 # Instances of a level by class, after synthesis and at every layout stage
-# LEVEL, PNR_DIR (the level's stage folders), SYNTH_NETLIST and TABLE from the environment, and STAGES where
-# the layout has not reached its last stage
 
 set stages {1_floorplan 2_pdn 3_global 4_placed 5_clock 6_global_route 7_route 8_finish 9_eco}
 if {[info exists ::env(STAGES)]} {

@@ -1,6 +1,4 @@
 # Placed design and flow settings against the floorplan and scan targets of a level
-# LEVEL and DEF from the environment, at the top SLICE_LEF and SLICE_CHAINS (the slice's chain definitions), and
-# CHAINS where the level's chain definitions are not the flow's
 
 source [file join [file dirname [info script]] read_views.tcl]
 set level $::env(LEVEL)

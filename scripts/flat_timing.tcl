@@ -1,6 +1,4 @@
 # Flat timing of dlc_top with its four slices, one mode at one corner
-# MODE, CORNER (SS or FF), TOP_NETLIST, SLICE_NETLIST, TOP_SPEF, SLICE_SPEF, TREE (1 once the clock tree is
-# built), PARASITICS (where the SPEF comes from) and REPORT from the environment
 
 set mode $::env(MODE)
 set corner $::env(CORNER)

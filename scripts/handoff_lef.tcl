@@ -286,6 +286,21 @@ if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
     }
     result [expr {$first eq ""}] pin_order \
         "[expr {$first eq "" ? "every pin in the order of the table" : "$misplaced pins out of order, $first"}]"
+
+    # where each group lies along the edge, for the integration notes
+    if {$first eq ""} {
+        set origin [lindex [$instance getLocation] 0]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set sorted [lsort -integer -index 0 $along]
+        set next 0
+        foreach group $groups {
+            lassign $group name signals pins
+            set west [expr {([lindex $sorted $next 0] / 2.0 - $origin) / $dbu}]
+            set east [expr {([lindex $sorted [expr {$next + $pins - 1}] 0] / 2.0 - $origin) / $dbu}]
+            puts [format "group %-10s %4d pins, centres at %.3f to %.3f um from the west edge" $name $pins $west $east]
+            incr next $pins
+        }
+    }
 }
 
 finish

@@ -1,5 +1,4 @@
 # Wire parasitics of a placed level, estimated from placement, as SPEF
-# LEVEL, DEF and SPEF from the environment, and at the top SLICE_LEF and SLICE_LIB
 
 source [file join [file dirname [info script]] read_views.tcl]
 set level $::env(LEVEL)

@@ -1,16 +1,4 @@
-# Writes a run-time copy of a memory abstract whose M4 supply bars reach
-# toward its signal pins past the memory's own M4 obstruction.
-#
-# usage: tclsh macro_abstract.tcl KIT_LEF OUT_LEF PIN_EDGE_CLEARANCE KIT_START KIT_BARS
-#
-# The kit's fakeregfile_128x64 starts its 88 bars at x = 48 nm, 24 nm from
-# the M4 pins at its west edge, and its obstruction 76 nm from them.  The
-# tech LEF asks 72 nm between a 96 nm bar and any wire, so no wire can reach
-# those pins without a spacing marker.  The copy starts the bars at the
-# clearance given (96 nm, as in the kit's fakeregfile_64x64) and changes
-# nothing else.  The copy is an assumption about the memory that its
-# supplier must confirm, so it is written only while the kit's abstract is
-# exactly as described: KIT_BARS supply bars, each starting at KIT_START.
+# Run-time copy of a memory abstract with its M4 supply bars moved back from the signal pins
 
 lassign $argv source target clearance kit_start kit_bars
 
@@ -42,6 +30,8 @@ foreach line [split $text \n] {
     lappend out $line
 }
 
+# The copy is an assumption about the memory that its supplier must confirm, so it is written only while the
+# kit's abstract is exactly the one it was made for: KIT_BARS supply bars, each starting at KIT_START.
 if {$bars != $kit_bars || [llength $unexpected] > 0 || $trimmed == 0} {
     puts stderr "macro_abstract: $source is not the abstract that the copy assumes:\
         $bars supply bars (expected $kit_bars, all at x = $kit_start um), $trimmed inside $clearance um\

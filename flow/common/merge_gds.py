@@ -1,13 +1,4 @@
-"""Streams a routed DEF to GDS with KLayout and merges the cells' layouts into it.
-
-usage: merge_gds.py --lyt TECH.lyt --def DESIGN.def --out OUT.gds --lef L.lef ... --gds CELLS.gds ...
-                    [--block NAME=BLOCK.gds ...] [--allow-empty REGEX]
-
-Standard cells take their layout from the kit's GDS files. A hardened block (--block) takes the top cell of
-its own GDS, whose standard cells are mapped onto the kit's cells by name and whose other cells (vias) are
-copied under the block's name, so that they cannot clash with the top's own. A cell left without layout
-stops the merge unless its name matches --allow-empty.
-"""
+"""Streams a routed DEF to GDS and merges the cells' layouts into it."""
 
 import argparse
 import re
@@ -81,6 +72,8 @@ def fill_cells(layout, top, macros, library):
     return filled
 
 
+# A hardened block's standard cells map onto the kit's cells by name, and its other cells (vias) are copied
+# under the block's name so that they cannot clash with the top's own.
 def place_block(layout, name, path, library):
     if not layout.has_cell(name):
         sys.exit(f"merge_gds: the design has no instance of {name}")
@@ -151,7 +144,10 @@ def main():
     out = db.Layout()
     out.dbu = layout.dbu
     out.create_cell(top.name).copy_tree(top)
-    out.write(args.out)
+    # no timestamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    out.write(args.out, options)
     print(f"merge_gds: wrote {args.out}, top {top.name}, {len(filled)} cells laid, "
           f"{len(empty)} left as black boxes ({', '.join(empty) or 'none'})")
 
