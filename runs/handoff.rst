@@ -6,6 +6,72 @@ clock ``dlc_top`` by them. These runs hold them against the flat netlists of bot
 sign-off's extracted parasitics.
 
 
+Views and read-back
+-------------------
+
+``make handoff`` took 15 minutes from an empty folder, four sessions at a time. It wrote 26 views
+and read every one back (the summary of the read-back)::
+
+   dlc_slice_SS.lib         PASS  cell dlc_slice, 1346 pins as the netlist's ports, 2692 arcs
+   dlc_slice_SS.spef        PASS  every loaded net annotated, 6 drivers without a load
+   dlc_top.gds              PASS  top cell dlc_top, 324 cells, dlc_slice merged and placed 4 times, drawn within the abstract's 539.136 x 358.83 um
+   dlc_top.lef              PASS  read by the placer, one instance placed, every check passed
+   dlc_top.v                PASS  53081 instances, 4 dlc_slice linked to dlc_slice_SS.lib, linked at SS, TT and FF
+   dlc_top_func.sdc         PASS  SS setup 72.1 ps, hold 14.0 ps; TT setup 217.9 ps, hold 10.8 ps; FF setup 268.5 ps, hold 5.6 ps
+   hand-off read-back PASS: 26 of 26 views read by the tools that use them
+
+The first build took its SPEF from the ECO stage of the layout, and the top's model was written on
+it. That extraction sets no resistance on the cut layers, and the hand-off's timing read the top's
+func setup at SS as 54.1 ps against sign-off's 76.9 ps. The hand-off now extracts the final DEF
+itself with the kit's rules and the via resistances of the platform's RC settings. Its SPEF equals
+sign-off's apart from the date line (compared with ``diff`` on the slice), and the top's setup
+reads 72.1 ps. The rest of the difference is the reference register of the port budgets, which
+the hand-off's SDC fixes at SS and sign-off chooses again at each corner. The layout stages keep
+their own extraction, so the slice's views that the top's layout read are unchanged.
+
+The LEF read-back places the top in a scratch design, checks all 1,320 signal pins on the south
+edge in the order of the integration notes' table and prints where each group lies. With two bits
+of ``req_addr`` swapped in a small abstract it fails on that alone (``make handoff-bad``)::
+
+   FAIL pin_order: 2 pins out of order, pin 4 from the west is req_addr[2], the table has req_addr[1]
+
+
+Test hand-off
+-------------
+
+The chain definitions are traced from the final DEFs of both levels, through buffers, scan
+flip-flops, lockup latches and each slice's own chains. The scan shift check on the final netlist
+reads the same file, loads every chain 16 times with a pseudo-random sequence and checks each
+listed cell and each unload::
+
+   chain definitions PASS: 16 chains of 2252 to 2254 cells, 36056 in all, 34 lockup latches
+   SCAN SHIFT PASS: 16 chains of 2252 to 2254 cells as dlc_top_scan.stil defines them, each of the
+   36056 cells held its bit at 16 loads and every chain unloaded after its length at its inversion (2334 shifts)
+
+The order matches the chain files that the placement stage wrote at stitching, cell for cell. A
+copy of the file with two cells swapped in one chain, one inversion mark dropped, one chain's
+inversion flipped and one cell moved between chains failed on exactly those five chains; that copy
+was made by hand and is not kept. The kept bad cases are a small netlist whose definition is wrong
+in five ways, and two small layouts whose chains dangle, loop, end on the wrong port or miss a
+slice chain, which the tracer refuses.
+
+The BIST vector file is 796 TCK cycles: reset, IDCODE, the start, a fixed wait of 262 cycles, the
+status and the 432 result bits. Its generator reads the instruction codes and register lengths
+from the TAP's RTL and stops if one is missing. The wait is twice the run's 2,581 core cycles at
+20 core cycles a TCK cycle, plus three for the synchronizers; on the final netlist the shortest
+wait that passed was 118 cycles. Replayed on the final netlist, every compared TDO bit matches,
+and four planted faults each fail the file and are read back::
+
+   NETLIST BIST PASS: 48 macros pass, 477 TDO bits compared over 796 TCK cycles (limit 2500)
+   +fault=29                 macro 29 failed at address 0, 2 mismatching TDO bits
+   +fault=29 +fault_row=37   macro 29 failed at address 37, 5 mismatching TDO bits
+   +fault=13 +fault_row=200  macro 13 failed at address 200, 5 mismatching TDO bits
+   +fault=46 +fault_row=45   macro 46 failed at address 45, 6 mismatching TDO bits
+
+A stuck bit in each of the 48 macros in turn is reported for that macro alone
+(``make own-bist-every-macro``, 6 minutes).
+
+
 Liberty against flat timing
 ---------------------------
 
