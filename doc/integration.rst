@@ -23,7 +23,7 @@ File                      Corners     Contents
 ``LEVEL.gds``             all         layout of the final database, the top with the four slices merged
 ``LEVEL.lef``             all         abstract with the signal pins as placed, the supply pins on the
                                       top supply layer and every layer in use blocked over the block
-``LEVEL_CORNER.lib``      SS, TT, FF  timing model of the routed block
+``LEVEL_CORNER.lib``      SS, TT, FF  timing model of the routed block, with the LEF's footprint as area
 ``LEVEL.v``               all         scan-inserted netlist of the final database without fill, decap
                                       and tap cells, the top instantiating ``dlc_slice``
 ``LEVEL_CORNER.spef``     SS, TT, FF  parasitics of the final layout
@@ -377,5 +377,3 @@ Open items
 - Hold margins are thin at FF, +5.9 ps in the slice and +5.6 ps at the top, also in flat timing.
 - The top's timing model asks for up to 18 ps more setup or hold than flat timing on nine arcs of
   ``csr_wdata[1]``, ``csr_wdata[2]``, ``tap_tms`` and ``wb_done``. It errs on the safe side.
-- The Liberty models give the area of their cells (slice 15,949 um², top 73,907 um²), not the
-  footprint. The footprint is the LEF's.

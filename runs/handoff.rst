@@ -3,13 +3,15 @@ Hand-off views against the final layouts
 
 The views are built from the final layouts of the third layout pass, and the chip will time and
 clock ``dlc_top`` by them. These runs hold them against the flat netlists of both levels with
-sign-off's extracted parasitics.
+sign-off's extracted parasitics. They were made on the layouts of commit 175ae3f, which commit
+2ff8bae rebuilt with the same final DEFs, in the order ``make own-checks own-bist-fault
+CHECK_STAGE=final``, ``make handoff`` and ``make handoff-clocks handoff-compare``.
 
 
 Views and read-back
 -------------------
 
-``make handoff`` took 15 minutes from an empty folder, four sessions at a time. It wrote 26 views
+``make handoff`` took 15 to 17 minutes from an empty folder, four sessions at a time. It wrote 26 views
 and read every one back (the summary of the read-back)::
 
    dlc_slice_SS.lib         PASS  cell dlc_slice, 1346 pins as the netlist's ports, 2692 arcs
@@ -63,10 +65,13 @@ wait that passed was 118 cycles. Replayed on the final netlist, every compared T
 and four planted faults each fail the file and are read back::
 
    NETLIST BIST PASS: 48 macros pass, 477 TDO bits compared over 796 TCK cycles (limit 2500)
-   +fault=29                 macro 29 failed at address 0, 2 mismatching TDO bits
-   +fault=29 +fault_row=37   macro 29 failed at address 37, 5 mismatching TDO bits
-   +fault=13 +fault_row=200  macro 13 failed at address 200, 5 mismatching TDO bits
-   +fault=46 +fault_row=45   macro 46 failed at address 45, 6 mismatching TDO bits
+   NETLIST BIST FAIL: macro 29 failed at address 0, 2 mismatching TDO bits
+   NETLIST BIST FAIL: macro 29 failed at address 37, 5 mismatching TDO bits
+   NETLIST BIST FAIL: macro 13 failed at address 200, 5 mismatching TDO bits
+   NETLIST BIST FAIL: macro 46 failed at address 45, 6 mismatching TDO bits
+
+The four failures are, in turn, a stuck read bit and stuck cells at rows 37, 200 and 45
+(``make own-bist-fault``).
 
 A stuck bit in each of the 48 macros in turn is reported for that macro alone
 (``make own-bist-every-macro``, 6 minutes).

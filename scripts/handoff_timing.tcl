@@ -120,8 +120,8 @@ if {$model eq ""} {
     }
 }
 set lib_passed [expr {[llength $lib_faults] == 0}]
-verdict [file tail $lib_file] $lib_passed [expr {$lib_passed ? "cell $level, [dict size $pins] pins as the\
-    netlist's ports, $arcs arcs" : "[llength $lib_faults] faults: [join [lrange $lib_faults 0 4] {; }]"}]
+verdict [file tail $lib_file] $lib_passed [expr {$lib_passed ? "cell $level, area [format %.1f [get_property $model area]] um2,\
+    [dict size $pins] pins as the netlist's ports, $arcs arcs" : "[llength $lib_faults] faults: [join [lrange $lib_faults 0 4] {; }]"}]
 
 # parasitics
 # A driver without a load has no wire and needs no parasitics: an unused input or a pin left open. Any other
