@@ -80,9 +80,9 @@ $(HANDOFF_DIR)/$(1)/$(1).lef: $(2)/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib $(HANDOFF_DIR)/$(1)/$(1).lef scripts/liberty_footprint.tcl
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	tclsh scripts/liberty_footprint.tcl $$< $(HANDOFF_DIR)/$(1)/$(1).lef $$@ || { rm -f $$@; exit 1; }
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_DIR)/$(1)/extracted.spef
 	cp $$< $$@
@@ -143,7 +143,7 @@ handoff-readback: handoff-views
 	    exit $${PIPESTATUS[0]}
 
 # The LEF read-back must refuse an abstract of a small top whose pins req_addr[1] and req_addr[2] are swapped,
-# and find nothing else wrong with it.
+# and find nothing else wrong with it, and the footprint must not be set on a model of another cell.
 handoff-bad:
 	@mkdir -p $(HANDOFF_READBACK)/bad
 	@result=$$(LEVEL=dlc_top LEF=tests/cases/handoff_swapped_top.lef NETLIST=tests/cases/handoff_small_top.v \
@@ -152,6 +152,9 @@ handoff-bad:
 	    grep "^PASS \|^FAIL \|^view " <<< "$$result"; \
 	    [ $$status -ne 0 ] && grep -q "^FAIL pin_order: 2 pins out of order" <<< "$$result" \
 	        && [ $$(grep -c "^FAIL " <<< "$$result") -eq 1 ]
+	@result=$$(tclsh scripts/liberty_footprint.tcl tests/cases/ports_small.lib tests/cases/handoff_swapped_top.lef \
+	    $(HANDOFF_READBACK)/bad/footprint.lib 2>&1); status=$$?; echo "$$result"; \
+	    [ $$status -ne 0 ] && grep -q "no area of cell dlc_top" <<< "$$result"
 
 # The scan chain definitions and the BIST procedure of the top are written by their own rules.
 handoff: handoff-readback handoff-bad $(HANDOFF_DIR)/dlc_top/dlc_top_scan.stil $(HANDOFF_DIR)/dlc_top/dlc_top_bist.vec
