@@ -96,10 +96,10 @@ Outline and pins
 The block is a rectangle of 539.136 x 358.830 um with its origin at the south-west corner. It
 routes signals on M1 to M7 and carries its power grid on M8 and M9. The slices inside are hard
 partitions of 176.256 x 173.070 um, routed on M1 to M6 with their supply pins on M7, and the
-plain channels between them are 11.8 um wide. Every signal pin stands on
-the south edge at the foot of the spine, 84 nm (M5) or 70 nm (M7) deep, the two layers
-alternating from pin to pin. The groups lie as follows along the edge (pin centres, from the LEF
-read-back of ``make handoff`` on the final layout).
+plain channels between them are 11.8 um wide. Every signal pin stands on the south edge at the
+foot of the spine, 84 nm (M5) or 70 nm (M7) deep, the two layers alternating from pin to pin. The
+groups lie as follows along the edge (pin centres, from the LEF read-back of ``make handoff`` on
+the final layout).
 
 ==========  ====  ======================
 Group       Pins  From the west edge, um
