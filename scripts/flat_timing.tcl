@@ -6,21 +6,7 @@ set label "flat timing $mode $corner"
 set platform $::env(FLOW_HOME)/platforms/asap7
 set constraints [file join [file dirname [info script]] .. constraints]
 
-proc give_up {text} {
-    puts "$::label: FAIL, $text"
-    exit 1
-}
-
-# Output of a script run at the top level, as text
-proc capture {script} {
-    sta::redirect_string_begin
-    set failed [catch {uplevel #0 $script} result]
-    set text [sta::redirect_string_end]
-    if {$failed} {
-        give_up "$result"
-    }
-    return $text
-}
+source [file join [file dirname [info script]] sta_common.tcl]
 
 foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF} {
     if {![file exists $::env($name)]} {
