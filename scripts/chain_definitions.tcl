@@ -96,40 +96,7 @@ proc next_elements {net} {
     return $found
 }
 
-# Clock port of a block that drives a net, through buffers, inverters and clock gates, or ""
-proc clock_root {block net} {
-    set key "[$block getName] [$net getName]"
-    if {[dict exists $::clock_roots $key]} {
-        return [dict get $::clock_roots $key]
-    }
-    set root ""
-    set walk $net
-    for {set depth 0} {$depth < 64 && $walk ne "NULL"} {incr depth} {
-        set bterms [$walk getBTerms]
-        if {[llength $bterms] > 0} {
-            set root [[lindex $bterms 0] getName]
-            break
-        }
-        set next "NULL"
-        foreach iterm [$walk getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-                foreach pin {CLK A} {
-                    set input [$inst findITerm $pin]
-                    if {$input ne "NULL"} {
-                        set next [$input getNet]
-                        break
-                    }
-                }
-                break
-            }
-        }
-        set walk $next
-    }
-    dict set ::clock_roots $key $root
-    return $root
-}
-set clock_roots {}
+source [file join [file dirname [info script]] clock_root.tcl]
 
 proc inst_clock {block inst} {
     set iterm [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]

@@ -383,39 +383,7 @@ proc chain_definitions {path} {
     return $chains
 }
 
-# Clock port that drives a net, through buffers, inverters and clock gates
-proc clock_root {net} {
-    set start $net
-    if {[dict exists $::clock_roots $start]} {
-        return [dict get $::clock_roots $start]
-    }
-    set root ""
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set bterms [$net getBTerms]
-        if {[llength $bterms] > 0} {
-            set root [[lindex $bterms 0] getName]
-            break
-        }
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-                foreach pin {CLK A} {
-                    set input [$inst findITerm $pin]
-                    if {$input ne "NULL"} {
-                        set next [$input getNet]
-                        break
-                    }
-                }
-                break
-            }
-        }
-        set net $next
-    }
-    dict set ::clock_roots $start $root
-    return $root
-}
-set clock_roots {}
+source [file join [file dirname [info script]] clock_root.tcl]
 
 proc inst_clock {inst} {
     set pin [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
@@ -423,7 +391,7 @@ proc inst_clock {inst} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         return ""
     }
-    return [clock_root [$iterm getNet]]
+    return [clock_root $::block [$iterm getNet]]
 }
 
 # Chain elements that a net reaches through buffers and inverters: {kind object pin inverters}
