@@ -15,9 +15,9 @@ on all 48 SRAMs and an IEEE 1149.1 TAP. The hardened slice `dlc_slice` is placed
 Figures come from the layouts of the third layout pass, built by commit 175ae3f on the RTL frozen
 at b6998cc. Every later commit rebuilds the same final DEFs byte for byte, which a clean
 checkout of commit f2acfbb and a rebuild after the layout scripts' rework (commit 2ff8bae) both
-showed. Release
-1.0 is not made yet, so no figure names a release commit. Layout figures rest on the kit's
-typical-only SRAM views, derated 10%, and are estimates there.
+showed. Release 1.0 is not made yet, so no figure names a release commit. Layout figures rest on
+the kit's typical-only SRAM views, derated 10%, and are estimates there. The hand-off's
+figures come from its runs at commit 45f99e6 on the same layouts.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -71,9 +71,9 @@ Closed:
 Open:
 - Release 1.0: `make release` from a clean checkout of the release commit and the tag `v1.0` are
   not made yet. A clean checkout of commit f2acfbb rebuilt both final DEFs byte for byte, passed
-  `make signoff` in 130 minutes and then `signoff run --release` on both levels (run record "Sign-off
-  from a clean checkout"). The whole release takes about four hours, so it must start early in a
-  session.
+  `make signoff` in 130 minutes and then `signoff run --release` on both levels (run record
+  "Sign-off from a clean checkout"). The whole release takes about four hours, so it must start
+  early in a session.
 - The top's timing model asks for up to 18 ps more setup or hold than flat timing on 9 of 10,300
   port arcs, all on gates that take one signal on two inputs, so `make handoff-compare` stays
   FAIL with that explanation (run record "Hand-off views against the final layouts").
