@@ -20,11 +20,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Every slice input is captured by a flip-flop at the pin and every output leaves one, and the top registers
-# each signal to or from a slice in the spine. A port path is therefore a spine flip-flop, up to about 350 um of
-# spine and channel route, and the slice's own port stage. The route is the long part, so the top gets 60% of the
-# period (600 ps at 1 GHz) and the slice keeps 40% for its pin buffer and flip-flop, on inputs and outputs alike.
-# The top is held to the same split when it is timed against the slice's views.
+# The top's spine route takes 60% of the period on every slice port, as the specification derives.
 set outside [expr {0.6 * $core_period}]
 
 # lookup requests
@@ -64,9 +60,8 @@ set_input_delay {*}$core -max $outside [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # scan
-# Outside shift scan_out is cut (see the mode files). In shift the lockup latch ahead of each scan_out opens on the
-# falling edge, so the slice needs half the period and a little more for its output. The top's own scan_out
-# budget is 40% of the shift period, which leaves it about 5% for the spine, so the slice's output keeps 55%.
+# Outside shift scan_out is cut (see the mode files). In shift the slice's scan_out keeps 55% of the period,
+# because the lockup latch ahead of it opens on the falling edge.
 set_input_delay {*}$core -max $outside [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports scan_out*]

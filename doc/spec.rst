@@ -594,6 +594,17 @@ inside the slice and every top register that talks to a slice is one cycle away,
 port budgets follow from the top's placement and are not locked. SLVT cells stay at or below
 25% of the cells at each level.
 
+The slice's own port budgets split each slice port path between the top and the slice. Every
+slice input is captured by a flip-flop at the pin and every output leaves one, and the top
+registers each signal to or from a slice in the spine. A port path is therefore a spine
+flip-flop, up to about 350 um of spine and channel route, and the slice's own port stage. The
+route is the long part, so the top gets 60% of the period (600 ps at 1 GHz) and the slice keeps
+40% for its pin buffer and flip-flop, on inputs and outputs alike. The top is held to the same
+split when it is timed against the slice's views. In shift the lockup latch ahead of each slice
+``scan_out`` opens on the falling edge, so the slice needs half the period and a little more for
+that output. The top's own ``scan_out`` budget of 40% of the shift period leaves the top about
+5% for the spine, so the slice's ``scan_out`` keeps 55%.
+
 
 Size
 ----
