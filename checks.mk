@@ -77,12 +77,12 @@ flat_spef = $(CHECK_FINAL_SPEF_$(1)_$(2))
 else
 flat_spef = $(FLAT_DIR)/$(1).spef
 
-$(FLAT_DIR)/dlc_slice.spef: $(CHECK_DEF_dlc_slice) scripts/placed_parasitics.tcl
+$(FLAT_DIR)/dlc_slice.spef: $(CHECK_DEF_dlc_slice) scripts/placed_parasitics.tcl scripts/kit_libraries.tcl
 	@mkdir -p $(@D)
 	LEVEL=dlc_slice DEF=$< SPEF=$@ $(CHECK_OPENROAD) scripts/placed_parasitics.tcl > $(@D)/dlc_slice_spef.log 2>&1 \
 	    || { tail -20 $(@D)/dlc_slice_spef.log; rm -f $@; exit 1; }
 
-$(FLAT_DIR)/dlc_top.spef: $(CHECK_DEF_dlc_top) $(CHECK_SLICE_LEF) $(CHECK_SLICE_LIB) scripts/placed_parasitics.tcl
+$(FLAT_DIR)/dlc_top.spef: $(CHECK_DEF_dlc_top) $(CHECK_SLICE_LEF) $(CHECK_SLICE_LIB) scripts/placed_parasitics.tcl scripts/kit_libraries.tcl
 	@mkdir -p $(@D)
 	LEVEL=dlc_top DEF=$< SLICE_LEF=$(CHECK_SLICE_LEF) SLICE_LIB=$(CHECK_SLICE_LIB) SPEF=$@ \
 	    $(CHECK_OPENROAD) scripts/placed_parasitics.tcl > $(@D)/dlc_top_spef.log 2>&1 \

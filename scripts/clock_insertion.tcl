@@ -5,19 +5,12 @@
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set label "clock insertion $level $corner"
-set platform $::env(FLOW_HOME)/platforms/asap7
 
 source [file join [file dirname [info script]] sta_common.tcl]
 
 # libraries
-foreach vt {RVT LVT SLVT} {
-    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$stamp.lib.gz
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
+foreach file [kit_libraries $corner {dlc_slice dlc_top}] {
+    read_liberty $file
 }
 
 # netlists and parasitics, the slice's once for each instance

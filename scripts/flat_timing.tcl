@@ -3,7 +3,6 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set label "flat timing $mode $corner"
-set platform $::env(FLOW_HOME)/platforms/asap7
 set constraints [file join [file dirname [info script]] .. constraints]
 
 source [file join [file dirname [info script]] sta_common.tcl]
@@ -16,14 +15,8 @@ foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF} {
 
 # libraries
 # The macros have a typical view only, which both corners read and the derates below widen.
-foreach vt {RVT LVT SLVT} {
-    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$stamp.lib.gz
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
+foreach file [kit_libraries $corner {dlc_slice dlc_top}] {
+    read_liberty $file
 }
 
 # netlists, the slice's once for its four instances

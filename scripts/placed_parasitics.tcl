@@ -1,22 +1,16 @@
 # Wire parasitics of a placed level, estimated from placement, as SPEF
 
 source [file join [file dirname [info script]] read_views.tcl]
+source [file join [file dirname [info script]] kit_libraries.tcl]
 set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # libraries at SS, which give the pin capacitances that the estimate leaves out
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
-    }
+foreach file [kit_libraries SS $level] {
+    read_liberty $file
 }
-set macros {fakeram_256x128 fakeram7_128x64}
 if {$level eq "dlc_top"} {
-    set macros {fakeregfile_128x64 fakeregfile_64x64}
     read_liberty $::env(SLICE_LIB)
-}
-foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
 }
 
 read_views $level $::env(DEF)

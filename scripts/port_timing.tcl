@@ -66,15 +66,8 @@ if {$side eq "liberty"} {
         }
     }
 } elseif {$side eq "flat"} {
-    set platform $::env(FLOW_HOME)/platforms/asap7
-    foreach vt {RVT LVT SLVT} {
-        foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$stamp.lib.gz
-        }
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    }
-    foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
-        read_liberty $platform/lib/NLDM/$macro.lib
+    foreach file [kit_libraries $corner {dlc_slice dlc_top}] {
+        read_liberty $file
     }
 
     set slice_spef ""

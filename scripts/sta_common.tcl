@@ -1,5 +1,7 @@
 # Procedures shared by the timer sessions of the own checks; each session sets ::label first
 
+source [file join [file dirname [info script]] kit_libraries.tcl]
+
 proc give_up {text} {
     puts "$::label: FAIL, $text"
     exit 1
