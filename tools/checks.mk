@@ -168,14 +168,25 @@ own-cell-growth:
 	    tail -1 $$log; \
 	done
 
-# bad input: a level without its stage databases
-own-cell-growth-bad:
-	@mkdir -p build/checks/cases/cell_growth_empty
-	@result=$$(LEVEL=dlc_slice PNR_DIR=build/checks/cases/cell_growth_empty \
-	    SYNTH_NETLIST=build/dlc_slice/synth/dlc_slice.v TABLE=build/checks/cases/cell_growth_bad.txt \
+# Bad inputs: a level without its stage databases, and a floorplan with one instance that fits no class
+CELL_GROWTH_CASES := build/checks/cases/cell_growth
+
+own-cell-growth-bad: build/dlc_slice/pnr/1_floorplan/dlc_slice.odb tests/cases/cell_growth_stray.tcl
+	@mkdir -p $(CELL_GROWTH_CASES)/empty $(CELL_GROWTH_CASES)/stray/1_floorplan
+	@result=$$(LEVEL=dlc_slice PNR_DIR=$(CELL_GROWTH_CASES)/empty \
+	    SYNTH_NETLIST=build/dlc_slice/synth/dlc_slice.v TABLE=$(CELL_GROWTH_CASES)/empty.txt \
 	    $(LAYPNR) -no_init -no_splash -threads 1 -exit scripts/cell_growth.tcl 2>&1); \
 	    status=$$?; grep "^cell growth\|^    " <<< "$$result"; \
 	    [ $$status -ne 0 ] && grep -q "^cell growth FAIL: .* missing" <<< "$$result"
+	@SOURCE_DB=$< TARGET_DB=$(CELL_GROWTH_CASES)/stray/1_floorplan/dlc_slice.odb \
+	    $(LAYPNR) -no_init -no_splash -threads 1 -exit tests/cases/cell_growth_stray.tcl \
+	    > $(CELL_GROWTH_CASES)/stray.log 2>&1 || { tail -20 $(CELL_GROWTH_CASES)/stray.log; exit 1; }
+	@result=$$(LEVEL=dlc_slice PNR_DIR=$(CELL_GROWTH_CASES)/stray STAGES=1_floorplan \
+	    SYNTH_NETLIST=build/dlc_slice/synth/dlc_slice.v TABLE=$(CELL_GROWTH_CASES)/stray.txt \
+	    $(LAYPNR) -no_init -no_splash -threads 1 -exit scripts/cell_growth.tcl 2>&1); \
+	    status=$$?; grep "^cell growth\|^    " <<< "$$result"; \
+	    [ $$status -ne 0 ] && grep -q "^cell growth FAIL: 1 instances of dlc_slice in no class" <<< "$$result" \
+	    && grep -q "^    1_floorplan: stray_0 (BUFx2_ASAP7_75t_R)" <<< "$$result"
 
 check-scripts-own: own-cell-growth-bad
 

@@ -94,7 +94,7 @@ $(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_LAYOUT_$(1))/$(1).odb scripts/handoff_netl
 
 # Each mode's constraints with the sourced files and the tree-built budgets resolved on the netlist
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_SS.spef $(3) \
-        $(filter-out %_views.sdc,$(wildcard constraints/$(1)_*.sdc)) scripts/handoff_sdc.tcl scripts/handoff_libraries.tcl
+        $(filter-out %_views.sdc,$(wildcard constraints/$(1)_*.sdc)) scripts/handoff_sdc.tcl scripts/handoff_libraries.tcl scripts/kit_libraries.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	LEVEL=$(1) MODE=$$* HANDOFF_DIR=$(HANDOFF_DIR) SDC=$$@ $(HANDOFF_STA) scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; rm -f $$@; exit 1; }
