@@ -1,4 +1,4 @@
-# latten-dlc build: synthesis, layout, checks and sign-off of dlc_slice and dlc_top
+# latten-dlc build
 
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
@@ -9,11 +9,10 @@ include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard *.mk))
 -include model/model.mk
 
-# the slice's last stage in CI, written by the layout flow
+# slice's last CI stage
 SLICE_GLOBAL_DEF := build/dlc_slice/pnr/3_global/dlc_slice.def
 
-# CI: sign-off's source checks on both levels, the slice through global placement with its equivalence,
-# early sign-off on both levels, and the project's own checks
+# CI
 
 test: ci
 
@@ -30,7 +29,7 @@ early: pnr-ci build/dlc_top/synth/dlc_top.v
 	signoff run signoff/dlc_slice.toml --early $(SLICE_GLOBAL_DEF)
 	signoff run signoff/dlc_top.toml --early build/dlc_top/synth/dlc_top.v
 
-# netlist of the slice's last placement stage for the equivalence check, without the scan outputs
+# placed slice netlist for equivalence
 build/dlc_slice/equiv/placed.v: $(dlc_slice_3_global_DB) scripts/placed_netlist.tcl scripts/read_views.tcl
 	@mkdir -p $(@D)
 	LEVEL=dlc_slice DEF=$(SLICE_GLOBAL_DEF) NETLIST=$@ DROP_PORTS=scan_out \
@@ -62,8 +61,7 @@ check-scripts:
 
 place: pnr-placed
 
-# Every level from synthesis to GDS, the whole sign-off of the slice and then the top, and the own checks on
-# the final layouts; every step runs, and any failure fails the target.
+# full sign-off of both levels
 SIGNOFF_FLAGS ?=
 
 signoff: synth pnr-final
@@ -75,9 +73,7 @@ signoff: synth pnr-final
 	$(MAKE) -k own-checks own-bist-fault reset-check CHECK_STAGE=final || status=1; \
 	exit $$status
 
-# A release from a clean checkout: the whole sign-off with its figures recorded, the release bars on both levels,
-# which compare every figure with that record, the hand-off views and their measurements. Each step's log stays
-# in build/release.
+# release from a clean checkout
 RELEASE_DIR := build/release
 
 release:

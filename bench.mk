@@ -1,11 +1,11 @@
-# Testbench of dlc_top: sources, run list and the two-state runs in Verilator, as sign-off builds them
+# dlc_top testbench
 
 BENCH_DIR := build/bench
 BENCH_SOURCES := tb/dlc_tb_pkg.sv tb/dlc_ref_model.sv tb/dlc_arbiter_model.sv tb/dlc_decomp_model.sv \
     tb/dlc_comp_model.sv tb/dlc_csr_driver.sv tb/dlc_tap_driver.sv tb/dlc_port_checker.sv tb/dlc_tb.sv
 BENCH_RTL := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v)) $(sort $(wildcard tb/models/*.v))
 
-# the kit's models of the cells that the RTL instantiates, read where they are installed
+# kit cell models
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # source lists for the simulator
@@ -19,15 +19,14 @@ $(BENCH_DIR)/reset_files.f: tb/dlc_reset_tb.sv $(BENCH_RTL)
 
 bench-files: $(BENCH_DIR)/files.f $(BENCH_DIR)/reset_files.f
 
-# one run for each plusargs entry of the bench in design.json, with the core clock's period last
+# run list from design.json
 BENCH_LIST ?= design.json
 BENCH_PERIOD := +period_ns=1
 bench_runs = python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" $(BENCH_LIST)
 
-# $(call bench_loop,FOLDER,COMMAND) runs COMMAND once for each entry of the run list.
+# $(call bench_loop,FOLDER,COMMAND)
 # The list is read before the loop, because a list that cannot be read or holds no entry would otherwise
-# pass with no run at all. A run passes when its last line of its own is BENCH PASS, and the simulator's
-# closing report is skipped.
+# pass with no run at all.
 define bench_loop
 	@mkdir -p $(BENCH_DIR)/$(1)
 	@runs=$$($(bench_runs)) || { echo "FAIL  no run list in $(BENCH_LIST)"; exit 1; }; \

@@ -1,4 +1,4 @@
-# Layout outputs besides the stages: the staging memory's abstract, pictures, GDS and SLVT shares
+# layout views and reports
 
 OPENROAD ?= openroad
 
@@ -6,11 +6,11 @@ OPENROAD ?= openroad
 $(STAGING_LEF): $(KIT_LEF_DIR)/fakeregfile_128x64.lef $(PNR_FLOW)/common/macro_abstract.tcl
 	tclsh $(PNR_FLOW)/common/macro_abstract.tcl $< $@ 0.096 0.048 88
 
-# macro abstracts that each level's pictures and GDS read
+# macro abstracts per level
 SLICE_MACRO_LEFS := $(KIT_LEF_DIR)/fakeram_256x128.lef $(KIT_LEF_DIR)/fakeram7_128x64.lef
 TOP_MACRO_LEFS := $(STAGING_LEF) $(KIT_LEF_DIR)/fakeregfile_64x64.lef
 
-# Layout pictures, drawn by OpenROAD from the DEF
+# layout pictures
 $(SLICE_PNR)/4_placed/dlc_slice.png: $(dlc_slice_4_placed_DB) $(PNR_FLOW)/common/picture.tcl
 	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(@D)/dlc_slice.def PNR_PICTURE=$@ \
 	    PNR_EXTRA_LEFS="$(SLICE_MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
@@ -25,9 +25,7 @@ $(TOP_PNR)/9_eco/dlc_top.png: $(TOP_FINAL_DB) $(PNR_FLOW)/common/picture.tcl
 	cd $(@D) && env QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_ROOT)/build/dlc_top/final.def PNR_PICTURE=$@ \
 	    PNR_EXTRA_LEFS="$(TOP_MACRO_LEFS) $(SLICE_VIEWS)/dlc_slice.lef" $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/common/picture.tcl
 
-# GDS: the routed DEF streamed with the kit's layer map and the cells' layouts
-# merged in.  The kit's memories have no layout and stay black boxes, and the
-# top's GDS places the slice's own GDS four times.
+# The kit's memories have no layout and stay black boxes in the GDS.
 PNR_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 PNR_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -45,7 +43,7 @@ $(PNR_ROOT)/build/dlc_top/final.gds: $(TOP_FINAL_DB) $(STAGING_LEF) $(PNR_ROOT)/
 	        $(SLICE_VIEWS)/dlc_slice.lef \
 	    --block dlc_slice=$(PNR_ROOT)/build/dlc_slice/final.gds
 
-# SLVT share of each stage from the tree on
+# SLVT share per stage
 $(SLICE_PNR)/%/slvt.rpt: $(SLICE_PNR)/%/dlc_slice.odb $(PNR_ROOT)/scripts/slvt_share.tcl
 	tclsh $(PNR_ROOT)/scripts/slvt_share.tcl 25 $(@D)/dlc_slice.def | tee $@.new
 	mv $@.new $@

@@ -1,8 +1,8 @@
-# Proofs that the surviving mutants change nothing at the pins, and their bad twins
+# surviving mutant proofs
 
 MUTANT_PROOF_DIR ?= build/mutant_proofs
 
-# $(call mutant_proof_loop,SCRIPT,PROOFS) runs each proof into its own folder and fails if one fails
+# $(call mutant_proof_loop,SCRIPT,PROOFS)
 define mutant_proof_loop
 	@status=0; for proof in $(2); do \
 	    tclsh $(1) $$proof $(MUTANT_PROOF_DIR)/$$proof > $(MUTANT_PROOF_DIR)/$$proof.log 2>&1 \
@@ -14,7 +14,7 @@ endef
 # model-checker proofs, where the equivalence checker ended INCONCLUSIVE
 MUTANT_MODEL_PROOFS := tap_20 up_13 response_108 merge_grant receiver_101 tagport_106 slot_29 bist_7 bist_7_slice
 
-# mutants that do change the pins, or a proof without its environment, which the proofs must refuse
+# bad twins, which must fail
 MUTANT_MODEL_PROOFS_BAD := tap_bad up_bad response_bad merge_bad receiver_bad tagport_bad slot_bad bist_bad \
     bist_slice_bad
 

@@ -10,7 +10,7 @@ TCK_PERIOD_NS = 20.0
 CLK_PERIOD_NS = 1.0
 TCK_LIMIT = 2500
 
-# March C- makes ten operations on every row.
+# March C- operations per row
 MARCH_OPERATIONS = 10
 
 # Core cycles around the march: the start request's synchronizer and the sequencer's flops on the way in, the
@@ -23,10 +23,10 @@ WAIT_MARGIN = 2.0
 # Two synchronizer flops in the TCK domain and one cycle for the unknown phase of done against TCK.
 TCK_SYNC_CYCLES = 3
 
-# Version field of IDCODE, which changes with each revision of the part
+# IDCODE version field
 IDCODE_PART_BITS = range(28, 32)
 
-# Status flags of a good part after a finished run
+# good part's status flags
 STATUS_AFTER_RUN = {"refused_seen": 0, "fail_any": 0, "done_seen": 1, "running_seen": 0}
 
 TRANSITIONS = {

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Simulation models of the LVT and SLVT cells that netlists use: cell_flavors.tcl OUTPUT NETLIST...
+# LVT and SLVT simulation models
 
 if {[llength $argv] < 2} {
     puts stderr "usage: cell_flavors.tcl OUTPUT NETLIST..."

@@ -1,4 +1,4 @@
-# Instances of a level by class, after synthesis and at every layout stage
+# instance classes by stage
 
 set stages {1_floorplan 2_pdn 3_global 4_placed 5_clock 6_global_route 7_route 8_finish 9_eco}
 if {[info exists ::env(STAGES)]} {
@@ -29,8 +29,7 @@ set class_labels {
     other         "other"
 }
 
-# Instances that the layout adds are known by the names that the flow and
-# the repairs give them, tried in this order.
+# layout-added names, tried in order
 set name_classes {
     scan_lockup_*  lockups
     scan_en_*      scan_enable
@@ -51,7 +50,7 @@ set name_classes {
     clone*         remapped
 }
 
-# The hardened partitions placed in a level, as against its memories
+# hardened partitions
 set partition_cells {dlc_slice}
 
 set path_labels {
@@ -79,7 +78,7 @@ proc stage_db {stage} {
     return [file join $::env(PNR_DIR) $stage $::env(LEVEL).odb]
 }
 
-# Instance names and cells of the synthesized netlist
+# synthesized instances
 proc read_synthesis {path} {
     set file [open $path]
     set cells {}
@@ -96,8 +95,7 @@ proc read_synthesis {path} {
     return $cells
 }
 
-# Cells by kind first, then the synthesized instances by name, then the
-# names that the layout gives
+# class of one instance
 proc classify {name cell is_block original} {
     if {$is_block} {
         return blocks
@@ -151,8 +149,7 @@ proc signal_nets {inst direction} {
     return $nets
 }
 
-# What starts the paths into a net, through any logic: slice pins, ports and
-# registers.  Loops are cut where a net is met again.
+# start points of a net's fan-in
 proc cone {net} {
     set id [$net getId]
     if {[info exists ::cone_of($id)]} {
@@ -186,9 +183,7 @@ proc cone {net} {
     return $found
 }
 
-# Path of a buffer: up its driver chain and down its load tree through
-# buffers alone, then, where no slice pin is met that way, through the logic
-# ahead of the chain.
+# path class of a buffer
 proc buffer_path {inst} {
     set from_slice 0
     set to_slice 0
@@ -281,9 +276,8 @@ proc buffer_path {inst} {
     return registers
 }
 
-# One column, run in a session of its own since a session holds one
-# database.  The synthesis column reads the first stage's database for the
-# cells' kinds only.
+# Each column runs in a session of its own, because a session holds one database. The synthesis column
+# reads the first stage's database for the cells' kinds only.
 proc count_column {stage out} {
     set synthesis [read_synthesis $::env(SYNTH_NETLIST)]
     set path [stage_db [expr {$stage eq "synthesis" ? [lindex $::stages 0] : $stage}]]
@@ -450,7 +444,7 @@ puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
 
-# Every instance must fall into a class.
+# unclassified instances
 set others 0
 foreach column $columns {
     incr others [figure $counts $column other]

@@ -1,5 +1,4 @@
-# Scan chains of dlc_top traced through its layout and the slice's, written as STIL chain definitions
-# TOP_DEF, SLICE_DEF, SLICE_LEF (the slice's abstract in the top) and STIL from the environment
+# scan chain definitions from layout
 
 source [file join [file dirname [info script]] read_views.tcl]
 set faults 0
@@ -30,7 +29,7 @@ foreach name {TOP_DEF SLICE_DEF SLICE_LEF} {
 read_views dlc_top $::env(TOP_DEF)
 set top [ord::get_db_block]
 
-# The slice goes into a database of its own, with the kit and macro LEFs that read_views gives a slice.
+# slice in its own database
 set platform $::env(FLOW_HOME)/platforms/asap7
 set slice_db [odb::dbDatabase_create]
 odb::read_lef $slice_db $platform/lef/asap7_tech_1x_201209.lef
@@ -45,7 +44,7 @@ if {[catch {odb::read_def [$slice_db getTech] $::env(SLICE_DEF)} result] || [$sl
 }
 set slice [[$slice_db getChip] getBlock]
 
-# Names as the simulator sees them, without the DEF's escapes
+# names without DEF escapes
 proc plain {name} {
     return [string map {\\ {}} $name]
 }
@@ -236,8 +235,6 @@ if {$slice_on_chains != $count} {
 }
 
 # top chains
-# A slice chain's cells take the instance's name ahead of theirs, with / between, and its clock is the top's
-# port that drives the instance's clock pin.
 set ports [lmap bterm [$top getBTerms] {$bterm getName}]
 set scan_ins [lsearch -all -inline -regexp $ports {^scan_in\[\d+\]$}]
 set scan_outs [lsearch -all -inline -regexp $ports {^scan_out\[\d+\]$}]
@@ -318,7 +315,6 @@ if {$faults > 0} {
 }
 
 # chain summary
-# Inversion is that of scan_out against scan_in: the cells' marks and the tail after the last cell together.
 set lengths {}
 set lockup_count 0
 dict for {index chain} $chains {
@@ -358,8 +354,7 @@ foreach bterm [$top getBTerms] {
 set inputs [lsort -dictionary $inputs]
 set outputs [lsort -dictionary $outputs]
 
-# Shift conditions: every clock at 10 ns in phase, test_mode and scan_en high, resets held and the TAP in
-# Test-Logic-Reset. Every other input stays low.
+# shift conditions
 set clocks {clk csr_clk tck}
 set held {test_mode 1 scan_en 1 rst_n 0 csr_rst_n 0 trst_n 0 tap_tms 1}
 foreach name [concat $clocks [dict keys $held]] {

@@ -1,4 +1,4 @@
-# Placed design and flow settings against the floorplan and scan targets of a level
+# layout check against floorplan targets
 
 source [file join [file dirname [info script]] read_views.tcl]
 set level $::env(LEVEL)
@@ -30,10 +30,6 @@ proc some {items} {
 }
 
 # targets
-# Slices are nearly square at 53% utilization, with every port on the edge that faces the spine (east before
-# mirroring), signals on M1 to M6 and supply pins at most on M7. The top is about 1.5 times wider than tall, has
-# every pin on its south edge in the neighbors' order, routes on M1 to M7 under its M8 and M9 grid, and leaves
-# plain channels of 12 um at most between slices.
 set targets {
     dlc_slice {aspect {0.9 1.1} utilization {0.51 0.55} edge east top_layer 6 supply_layer 7 chains 4
                orients {fakeram_256x128 {R0 MY} fakeram7_128x64 {R0 MY}}}
@@ -59,7 +55,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline and utilization
 # Utilization counts standard cells, taps and macros over the core, as the floorplan does.
 set width [um [$core dx]]
 set height [um [$core dy]]
@@ -74,8 +69,7 @@ if {[dict exists $target utilization]} {
         [format "%.1f%% of the core (%.0f to %.0f%%)" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 }
 
-# macros
-# Each lies inside the core, overlaps no other and is turned one of the ways its pins allow.
+# macro placement and orientation
 set faults {}
 set orients [dict get $target orients]
 foreach inst $macros {
@@ -99,7 +93,7 @@ foreach inst $macros {
 verdict macros [expr {[llength $macros] > 0 && [llength $faults] == 0}] \
     [expr {[llength $faults] ? [some $faults] : "[llength $macros] macros inside the core, apart and turned as allowed"}]
 
-# The slices stand in two columns, ports towards the spine: the west column as drawn, the east one mirrored.
+# slice columns and mirroring
 if {$level eq "dlc_top"} {
     set faults {}
     set middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -116,10 +110,8 @@ if {$level eq "dlc_top"} {
     verdict slice_sides [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [some $faults] : "slices face the spine"}]
 }
 
-# keep-outs
 # Once the cells are legalized none may sit on a macro. Global placement may still leave a few there, which
-# legalization moves, so they are only counted. At the top the plain channel between the two slices of a
-# column is 12 um at most.
+# legalization moves, so they are only counted.
 set faults {}
 set legal 1
 set rows {}
@@ -175,9 +167,7 @@ if {[dict exists $target channel]} {
         [llength $boxes] $pairs $widest $limit]
 }
 
-# pins
-# Every signal pin lies on the level's port edge, on a layer it may route on; supply pins stay at or below the
-# level's top supply layer.
+# pin edges and layers
 set edge [dict get $target edge]
 set top_layer [dict get $target top_layer]
 set supply_layer [dict get $target supply_layer]
@@ -209,9 +199,7 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {$count > 0 && [llength $faults] == 0}] \
     [expr {[llength $faults] ? [some $faults] : "$count signal pins on the $edge edge at M$top_layer or below, supplies at M$supply_layer or below"}]
 
-# The top's pins run from the west in the neighbors' order: request, response, fill and write-back, each bus
-# least significant bit first, then the miss channel, clock and reset, register port, TAP and scan. The flow's
-# pin order file gives every port in that order, and the pins must stand exactly as it lists them.
+# top pin order
 if {$level eq "dlc_top"} {
     set groups {
         request {^req_} response {^rsp_} fill {^fill_} writeback {^wb_} miss {^miss_} core {^(clk|rst_n)$}
@@ -241,7 +229,7 @@ if {$level eq "dlc_top"} {
         }
     }
 
-    # the pin order file, each bus expanded least significant bit first
+    # pin order file, buses expanded
     set listed {}
     set order_file [file join [file dirname [info script]] .. flow $level pin_order.txt]
     if {[info exists ::env(PIN_ORDER)]} {
@@ -276,7 +264,7 @@ if {$level eq "dlc_top"} {
         close $file
     }
 
-    # pins in both, compared position by position
+    # positions of listed pins
     set present {}
     set unlisted {}
     foreach name $placed {
@@ -315,7 +303,6 @@ if {$level eq "dlc_top"} {
 }
 
 # routing layers
-# The flow's layer settings and any wires drawn so far stay at or below the level's top layer.
 set settings [file join [file dirname [info script]] .. flow $level setup.tcl]
 set faults {}
 if {![file exists $settings]} {
@@ -356,10 +343,6 @@ verdict layers [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? [some $faults] : "settings and $wired routed nets at M$top_layer or below"}]
 
 # scan chains
-# Each chain is traced from its scan input to its scan output through the buffers and inverters that placement
-# puts on scan nets. A step ends on a scan flop's SI, a lockup latch's D, a slice's scan_in or a scan output,
-# and must find exactly one of them. At the top a slice's own chain counts with the length that the slice's
-# definitions give.
 proc chain_definitions {path} {
     set chains {}
     set file [open $path]
@@ -394,7 +377,7 @@ proc inst_clock {inst} {
     return [clock_root $::block [$iterm getNet]]
 }
 
-# Chain elements that a net reaches through buffers and inverters: {kind object pin inverters}
+# chain steps: {kind object pin inverters}
 proc chain_steps {net} {
     set found {}
     set visited {}
@@ -501,7 +484,7 @@ proc element_text {element} {
     return $name
 }
 
-# Slice number of a slice instance (u_slice0 to u_slice3)
+# slice number of an instance
 proc slice_number {name} {
     if {[regexp {^u_slice(\d+)$} $name -> number]} {
         return $number
@@ -586,10 +569,7 @@ if {$scan_flops == 0} {
     verdict chains [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [some $faults] : \
         "$count chains of $shortest to $longest flops, through $followed inverters on scan nets"}]
 
-    # Lockup latches
-    # A chain that passes from one clock to another, or into a slice, does so through a lockup latch of the
-    # clock it leaves. Each slice chain ends on a lockup latch ahead of its scan_out, and each chain of the top is
-    # its own flops, a lockup latch and then chain i mod 4 of slice i / 4.
+    # lockup latches
     set faults {}
     set latches 0
     dict for {index chain} $traced {

@@ -15,7 +15,7 @@ for module in design["modules"].values():
 
     gates = {cell["connections"]["GCLK"][0]: cell for cell in cells.values() if cell["type"] == gate_type}
 
-    # a gated clock may only clock flip-flops
+    # gated clocks reach flip-flops only
     for name, cell in cells.items():
         for port, net in cell["connections"].items():
             for bit in net:

@@ -1,4 +1,4 @@
-# Clock port that drives a net of a block, through buffers, inverters and clock gates
+# clock root of a net
 
 proc clock_root {block net} {
     set key "[$block getName] [$net getName]"

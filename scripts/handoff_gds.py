@@ -20,7 +20,7 @@ except RuntimeError as error:
     print(f"view {gds.split('/')[-1]} - FAIL: {error}")
     sys.exit(1)
 
-# one top cell of the level's name, drawn within its abstract and out to its edges
+# top cell and its extent
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [level]:
     faults.append(f"top cells {tops}")

@@ -1,6 +1,4 @@
-# Read-back of a level's LEF abstract in the placer, against its netlist and its routing limits
-# LEVEL, LEF, NETLIST, LIMITS (the level's sign-off limits), EDGE (the side that carries the signal pins),
-# WORK (a scratch folder) and, for the south edge order, PIN_TABLE (the integration notes) from the environment
+# hand-off abstract read-back
 
 set level $::env(LEVEL)
 set lef $::env(LEF)
@@ -32,8 +30,7 @@ proc read_text {path} {
     return $text
 }
 
-# ports of the netlist
-# Ports are listed bit by bit, each bus from its least significant bit, as {name direction}.
+# netlist ports as {name direction}
 set ports {}
 set widths {}
 foreach {line direction range high low name} [regexp -all -inline -line \
@@ -83,7 +80,6 @@ set width [$master getWidth]
 set height [$master getHeight]
 
 # scratch design
-# One instance of the block stands in a die 10 um larger on every side, placed by the placer's own command.
 set scratch [file join $::env(WORK) ${level}_scratch.v]
 set file [open $scratch w]
 puts $file "module handoff_scratch ();\n  $level u_block ();\nendmodule"
@@ -151,7 +147,7 @@ result [expr {[llength $missing] + [llength $wrong] + [llength $extra] == 0}] pi
 result [expr {[llength $high_pins] == 0}] pin_layers \
     "signal pins at or below $top_layer, [llength $high_pins] above ([lrange $high_pins 0 3])"
 
-# supply pins on the top supply layer
+# supply pins on top layer
 set supply_text {}
 set supply_passed 1
 foreach type {POWER GROUND} {
@@ -168,7 +164,7 @@ foreach type {POWER GROUND} {
 }
 result $supply_passed supply "[join $supply_text {, }], top supply layer $supply_layer"
 
-# blockages over the whole block on every routing layer up to the top one
+# blockages on every routing layer
 set blocked {}
 foreach box [$master getObstructions] {
     set layer [$box getTechLayer]
@@ -187,7 +183,7 @@ foreach layer [$tech getLayers] {
 result [expr {[llength $open_layers] == 0}] blockages \
     "whole block blocked on [join [lsort -unique $blocked] { }], open up to $top_layer: [llength $open_layers] ($open_layers)"
 
-# signal pins on the edge facing the neighbours
+# signal pins on their edge
 set off_edge {}
 set along {}
 foreach iterm [$instance getITerms] {
@@ -213,8 +209,6 @@ result [expr {[llength $off_edge] == 0}] edge \
     ([lrange $off_edge 0 3])"
 
 # order along the south edge
-# The table of the integration notes lists the groups from the west and each group's signals in order. A bus
-# runs from its least significant bit at the west end, and the Pins column counts the bits of each group.
 if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
     set lines [split [read_text $::env(PIN_TABLE)] \n]
     set start [lsearch -exact $lines "South edge pins"]
@@ -287,7 +281,7 @@ if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
     result [expr {$first eq ""}] pin_order \
         "[expr {$first eq "" ? "every pin in the order of the table" : "$misplaced pins out of order, $first"}]"
 
-    # where each group lies along the edge, for the integration notes
+    # group positions along the edge
     if {$first eq ""} {
         set origin [lindex [$instance getLocation] 0]
         set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,5 +1,4 @@
-# One mode's constraints of a level as a single file, resolved on the hand-off netlist at SS
-# LEVEL, MODE, HANDOFF_DIR and SDC (the file to write) from the environment
+# hand-off constraints of one mode
 
 source [file join [file dirname [info script]] handoff_libraries.tcl]
 

@@ -1,9 +1,8 @@
-# Parasitics of a level's final layout, extracted with the kit's rules and via resistances
+# hand-off parasitics
 
 source [file join [file dirname [info script]] read_views.tcl]
 read_views $::env(LEVEL) $::env(DEF)
 
-# via resistances
 # The kit's technology LEF gives its cut layers no resistance, so they are taken from the platform's RC
 # settings, which state them in kilohms a cut.
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -1,5 +1,4 @@
-# One line a hand-off view from the read-back logs, and the worst slack of each mode and corner
-# Arguments: the levels as one list, then the logs
+# hand-off read-back summary
 
 set levels [lindex $argv 0]
 set corners {SS TT FF}
@@ -21,7 +20,7 @@ foreach path [lrange $argv 1 end] {
     close $file
 }
 
-# Each view and the corners it must be read at
+# expected views and corners
 set expected {}
 foreach level $levels {
     dict set expected $level.gds -

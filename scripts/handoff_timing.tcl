@@ -1,5 +1,4 @@
-# Read-back of a level's Liberty, netlist, SPEF and mode SDCs in the timer at one corner
-# LEVEL, CORNER, HANDOFF_DIR and REPORT (worst paths of each mode) from the environment
+# hand-off read-back at one corner
 
 source [file join [file dirname [info script]] handoff_libraries.tcl]
 
@@ -8,7 +7,7 @@ set corner $::env(CORNER)
 set level_dir $::env(HANDOFF_DIR)/$level
 set modes {func bist shift capture}
 
-# One line a view, which the hand-off summary collects
+# view verdicts
 set failed_views 0
 proc verdict {view passed text} {
     if {!$passed} {
@@ -17,7 +16,7 @@ proc verdict {view passed text} {
     puts "view $view $::corner [expr {$passed ? "PASS" : "FAIL"}]: $text"
 }
 
-# Output of a script run at the top level, with its error if it failed
+# captured output
 proc capture {script} {
     sta::redirect_string_begin
     set failed [catch {uplevel #0 $script} result]
@@ -54,7 +53,6 @@ set lib_faults [faults [capture {read_liberty $lib_file}]]
 set model [get_lib_cells -quiet ${level}_$corner/$level]
 
 # netlist
-# The top's netlist must take each slice from the slice's Liberty, not from a module.
 set messages [capture {
     read_verilog $level_dir/$level.v
     link_design $level
@@ -85,7 +83,6 @@ if {[llength $netlist_faults]} {
 }
 
 # level's Liberty
-# The cell must have exactly the netlist's ports, each with the same direction.
 set ports {}
 foreach port [get_ports *] {
     dict set ports [get_full_name $port] [get_property $port direction]
@@ -123,7 +120,6 @@ set lib_passed [expr {[llength $lib_faults] == 0}]
 verdict [file tail $lib_file] $lib_passed [expr {$lib_passed ? "cell $level, area [format %.1f [get_property $model area]] um2,\
     [dict size $pins] pins as the netlist's ports, $arcs arcs" : "[llength $lib_faults] faults: [join [lrange $lib_faults 0 4] {; }]"}]
 
-# parasitics
 # A driver without a load has no wire and needs no parasitics: an unused input or a pin left open. Any other
 # driver that lacks all or part of its parasitics fails the SPEF.
 set spef_file $level_dir/${level}_$corner.spef
@@ -169,7 +165,6 @@ puts "drivers without a load: [join $unloaded { }]"
 verdict [file tail $spef_file] $spef_passed [expr {$spef_passed ? "every loaded net annotated,\
     [llength $unloaded] drivers without a load" : "[llength $spef_faults] faults: [join [lrange $spef_faults 0 4] {; }]"}]
 
-# constraints of each mode, one scene each
 # Every mode's file is read before the first scene is defined, which the timer needs.
 set sdc_faults {}
 foreach mode $modes {

@@ -1,4 +1,4 @@
-# Copy of a block's timing model with the cell's area set to the footprint of its abstract
+# block model with footprint area
 
 lassign $argv source abstract target
 

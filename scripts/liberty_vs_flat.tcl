@@ -1,5 +1,4 @@
-# Liberty model of a level against its flat timing, from the port tables of both sides at each corner
-# Arguments: limit in ps, the run record that explains a failure (or -), folder of the tables, corners
+# Liberty model against flat timing
 
 lassign $argv limit note folder
 set corners [lrange $argv 3 end]
@@ -10,7 +9,7 @@ proc give_up {text} {
     exit 1
 }
 
-# A table line is kind, port, clock, transition and value in ps, after a comment line that names the run.
+# port table of one side
 proc read_table {path} {
     if {![file isfile $path]} {
         give_up "no table $path"
@@ -36,7 +35,7 @@ proc read_table {path} {
     return [list $level $slew $load $values]
 }
 
-# Text of one section of a reStructuredText file, from its title to the next title
+# one section of a run record
 proc section_text {path title} {
     if {$path eq "-" || ![file isfile $path]} {
         return ""

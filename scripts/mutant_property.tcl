@@ -1,14 +1,12 @@
-# Model-checker proofs of surviving mutants: tclsh scripts/mutant_property.tcl NAME OUTPUT_DIR
+# model-checker proofs of surviving mutants
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
 source [file join $root scripts mutant_sources.tcl]
 
-# proofs
-# A proof adds to a copy of one module a shadow of what the mutant changes, asserts that it agrees with the
-# design wherever the design reads it, and proves that with SymbiYosys and ABC's PDR, because the
-# equivalence checker ends INCONCLUSIVE on these. A proof that expects fail is a mutant that does change the
-# pins, or a proof without its environment.
+# A proof adds to a copy of one module a shadow of what the mutant changes and asserts that it agrees with the
+# design wherever the design reads it. SymbiYosys and ABC's PDR prove it, because the equivalence checker ends
+# INCONCLUSIVE on these.
 
 set proofs [dict create]
 
@@ -617,7 +615,7 @@ proc insert_before_end {path text} {
     set source [read $channel]
     close $channel
     set at [string last "endmodule" $source]
-    # the reset is held in the first cycle, as it is at power-up
+    # reset held in first cycle
     set start {
     reg proof_started = 1'b0;
 
@@ -635,7 +633,7 @@ proc insert_before_end {path text} {
     close $channel
 }
 
-# property: a shadow of the mutant beside the design, proved with the model checker
+# property proof
 
 proc prove_property {name proof out} {
     global root
@@ -656,7 +654,7 @@ proc prove_property {name proof out} {
         close $channel
         lappend files unit.v
     }
-    # inputs held by the proof go into the first insert, which is the top's
+    # held inputs into the top's insert
     set first 1
     foreach {file text} [dict get $proof insert] {
         insert_before_end [file join $out mutant $file] $text

@@ -1,4 +1,4 @@
-# Mutated copies of the RTL and the verdict of a mutant proof, sourced by both kinds of proof
+# mutant copies and verdicts
 
 proc copy_sources {out files} {
     global root
@@ -27,7 +27,7 @@ proc replace_once {path old new} {
     close $channel
 }
 
-# the proof named on the command line, with a fresh output folder
+# proof setup
 proc start_proof {proofs arguments} {
     lassign $arguments name out
     if {![dict exists $proofs $name]} {
@@ -39,7 +39,7 @@ proc start_proof {proofs arguments} {
     return [list $name [dict get $proofs $name] [file normalize $out]]
 }
 
-# result is pass, fail or open, and must be what the proof expects
+# proof verdict
 proc finish_proof {name proof result} {
     if {$result ne [dict get $proof expect]} {
         puts "$name: FAIL, expected [dict get $proof expect], got $result"

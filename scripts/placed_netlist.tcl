@@ -1,4 +1,4 @@
-# Verilog of a placed level for the equivalence checker, with the ports in DROP_PORTS turned into wires
+# placed netlist for equivalence
 
 source [file join [file dirname [info script]] read_views.tcl]
 read_views $::env(LEVEL) $::env(DEF)

@@ -1,4 +1,4 @@
-# Technology, cell and macro LEFs of a level, then its DEF
+# LEFs and DEF of a level
 
 set views_root [file dirname [file dirname [file normalize [info script]]]]
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# SLVT share of a level's standard cells: slvt_share.tcl LIMIT_PERCENT NETLIST_OR_DEF
+# SLVT share of a level
 
 if {[llength $argv] != 2} {
     puts stderr "usage: slvt_share.tcl LIMIT_PERCENT NETLIST_OR_DEF"

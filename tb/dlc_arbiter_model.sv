@@ -1,8 +1,5 @@
 `timescale 1ns/1ps
-// Arbiter side of the cache: request driver and response sink with back-pressure.
-// Requests are queued by the test as tickets, sent in order, and timed at acceptance and at
-// their first and last response beats. Ids are unique among open requests unless reuse is
-// asked for, in which case a response is timed against the oldest ticket of its id.
+// arbiter side of the cache
 module dlc_arbiter_model
   import dlc_tb_pkg::*;
 (
@@ -104,7 +101,7 @@ module dlc_arbiter_model
     next_id = next_id + 8'd1;
   endfunction
 
-  // the arbiter drops what it holds when the channel reset arrives
+  // reset drops the held request
   bit in_reset = 0;
 
   always @(posedge clk) begin
@@ -166,7 +163,7 @@ module dlc_arbiter_model
         drive(current, 0, id);
       end
 
-      // idle cycles between the beats of a write are allowed
+      // idle cycles between write beats
       valid_q <= active && pause_cycles == 0;
       if (pause_cycles > 0)
         pause_cycles--;

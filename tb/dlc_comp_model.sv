@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
-// Compression engine: takes written-back groups with back-pressure, stores each into the
-// backing memory some cycles after its last beat and then pulses wb_done, oldest group first.
+// compression engine model
 module dlc_comp_model
   import dlc_tb_pkg::*;
 (
@@ -106,7 +105,7 @@ module dlc_comp_model
   always @(posedge clk) begin
     wb_done <= 0;
     if (!rst_n) begin
-      // complete groups are kept, the partial one is dropped
+      // partial group dropped on reset
       if (!in_reset) begin
         if (wb_done && pulse_counts)
           pending_add(pulse_group, -1);
@@ -125,14 +124,14 @@ module dlc_comp_model
     else begin
       in_reset = 0;
 
-      // the group counts as written back once the cache has seen its wb_done
+      // written back at wb_done
       if (wb_done && pulse_counts)
         pending_add(pulse_group, -1);
 
       if (wb_valid && wb_ready)
         take_beat();
 
-      // one idle cycle between pulses keeps every pulse distinct
+      // one idle cycle between pulses
       if (!pulse_last_cycle && stored.size() > 0 && stored[0].store_cycle <= cycle) begin
         pulse_group = stored[0].group;
         pulse_counts = 1;
@@ -141,7 +140,7 @@ module dlc_comp_model
         pulse_last_cycle = 1;
       end
       else if (!pulse_last_cycle && stray_pulse && stored.size() == 0 && beats == 0) begin
-        // a pulse with no written-back group unreported, which the cache must ignore
+        // stray pulse, which the cache ignores
         pulse_counts = 0;
         stray_pulse = 0;
         wb_done <= 1;

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Register port requester: one four-phase access at a time on csr_clk
+// register port requester
 module dlc_csr_driver
   import dlc_tb_pkg::*;
 (
@@ -16,7 +16,7 @@ module dlc_csr_driver
 
   int timeout_cycles = 400;
 
-  // acknowledge time limits while both the core and the register port are out of reset
+  // acknowledge time limits
   localparam int ACK_LIMIT = 8;
   localparam int FIRST_ACK_LIMIT = 16;
 
@@ -75,7 +75,7 @@ module dlc_csr_driver
     if (csr_rst_n && !in_reset && csr_ack === 1'b1)
       reload_pending <= 0;
 
-    // the requester shares the register port reset and gives up the access with it
+    // register port reset aborts the access
     if (!csr_rst_n) begin
       result_aborted = 1;
       result_ok = 0;

@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
-// Decompression engine: takes decompression requests on the miss channel and returns whole
-// groups from the backing memory on the fill channel after a latency of its own. Groups come
-// back in any order, each group's eight beats back to back. The group is read from the backing
-// memory when its request is accepted, so a request that overtakes its own write-back reads
-// stale data.
+// decompression engine model
 module dlc_decomp_model
   import dlc_tb_pkg::*;
 (
@@ -55,7 +51,7 @@ module dlc_decomp_model
   int pause_cycles;
   decompression_t current;
 
-  // the epoch flips at the end of every core reset
+  // reset epoch
   bit epoch_known = 0;
   bit epoch_flips = 0;
   logic epoch;
@@ -209,7 +205,7 @@ module dlc_decomp_model
         sent_beats = 0;
         present();
       end
-      // idle cycles between the beats of one fill are allowed
+      // idle cycles between fill beats
       valid_q <= sending && pause_cycles == 0;
       if (pause_cycles > 0)
         pause_cycles--;

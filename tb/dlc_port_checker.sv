@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
-// Port rules of dlc_top: quiet ports while their domain is in reset, outputs held while
-// stalled, the four-phase register handshake, and no unknown control outputs.
+// port rules of dlc_top
 module dlc_port_checker
   import dlc_tb_pkg::*;
 (
@@ -38,7 +37,7 @@ module dlc_port_checker
   localparam int CORE_LAG = 3;
   localparam int CSR_LAG = 4;
 
-  // cycles from the end of a core reset to the end of the tag walk
+  // cycles from reset to walk end
   localparam int WALK_LIMIT = 48;
 
   int core_low_edges = 0;
@@ -90,7 +89,7 @@ module dlc_port_checker
         if (wb_valid === 1'b1 && $isunknown({wb_addr, wb_last}))
           fail("unknown write-back address or wb_last");
 
-        // ready again after the tag walk, and fill_ready stays high outside BIST
+        // ready after walk, fill_ready outside BIST
         if (req_ready === 1'b1)
           ready_since_reset = 1;
         if (core_high_edges == WALK_LIMIT + 1 && !bist_window && (!ready_since_reset || fill_ready !== 1'b1))

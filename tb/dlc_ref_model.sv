@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
-// Transaction-level reference model of the request and response channels.
-// It watches the pins, applies every accepted write to the expected memory in acceptance
-// order and takes each read's expected data at acceptance. A response must belong to an open
-// request of its id that is the oldest open request of its line, and carry that request's
-// data. Ids may repeat, so a read response is matched on its data among such requests.
+// request and response reference model
 module dlc_ref_model
   import dlc_tb_pkg::*;
 (
@@ -35,14 +31,14 @@ module dlc_ref_model
     longint accepted;
   } open_t;
 
-  // open requests by acceptance order, and the same orders by id and by line
+  // open requests, by id and line
   open_t open[longint];
   longint by_id[256][$];
   longint by_line[bit [33:0]][$];
   longint accepted_count = 0;
   longint answered_count = 0;
 
-  // write beat 0 waiting for beat 1
+  // write beat 0 awaiting beat 1
   bit beat0_seen;
   logic [39:0] beat0_addr;
   logic [7:0] beat0_id;
@@ -116,7 +112,8 @@ module dlc_ref_model
                      open[order].id, {open[order].line, 6'd0}, order, open[order].accepted);
   endfunction
 
-  // first beat of a response: the oldest request of its line among those of its id
+  // The first beat of a response belongs to the oldest request of its line among those of its id. Ids may
+  // repeat, so a read response is matched on its data among such requests.
   function automatic void first_beat();
     longint candidates[$];
     longint chosen = -1;

@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
-// Four-state reset check: every control output of dlc_top is known once the resets have acted
+// four-state reset check
 module dlc_reset_tb;
 
-  // clocks and resets; +reset_ns sets how long the three resets are held from time zero
+  // clocks and resets
   logic clk = 0;
   logic csr_clk = 0;
   logic tck = 0;
@@ -23,7 +23,7 @@ module dlc_reset_tb;
     forever #10.0 tck = ~tck;
   end
 
-  // every input known from time zero, the neighbours idle
+  // inputs known and idle
   wire req_ready;
   wire rsp_valid;
   wire [7:0] rsp_id;
@@ -93,7 +93,7 @@ module dlc_reset_tb;
     .scan_out(scan_out)
   );
 
-  // the outputs judged: all but the two wide data buses
+  // judged outputs
   wire [130:0] controls = {req_ready, rsp_valid, rsp_id, rsp_write, rsp_last, fill_ready, miss_valid, miss_addr,
                            miss_id, wb_valid, wb_addr, wb_last, csr_ack, csr_rdata, tap_tdo, scan_out};
 
@@ -124,7 +124,7 @@ module dlc_reset_tb;
     end
     rst_n = 1;
 
-    // judged from the end of the reset through the tag walk and beyond
+    // judging window
     judging = 1;
     #1000;
     judging = 0;

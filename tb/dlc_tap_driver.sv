@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// TAP master: TMS and TDI change on the falling edge of tck, TDO is taken on the rising edge
+// TAP master
 module dlc_tap_driver
   import dlc_tb_pkg::*;
 (
@@ -9,8 +9,7 @@ module dlc_tap_driver
   input tap_tdo
 );
 
-  // Each operation is a list of TMS and TDI values, one a TCK, played by one process; TDO is
-  // kept for every cycle marked as a shift.
+  // queued TAP operations
   typedef struct {
     int length;
     logic [511:0] tms;
@@ -32,7 +31,7 @@ module dlc_tap_driver
     tap_tdi = 0;
   end
 
-  // the queue is polled on the falling edge, where the first TMS of an operation is driven
+  // operation player
   initial forever begin
     operation_t next;
     int kept;
@@ -71,7 +70,7 @@ module dlc_tap_driver
     captured = result;
   endtask
 
-  // five TMS ones reach Test-Logic-Reset from any state, then Run-Test/Idle
+  // reset to Run-Test/Idle
   task automatic reset_to_idle();
     operation_t operation;
     logic [511:0] unused;
@@ -94,7 +93,7 @@ module dlc_tap_driver
     run(operation, unused);
   endtask
 
-  // Run-Test/Idle to Run-Test/Idle through Capture, Shift (bit 0 first) and Update
+  // shift, bit 0 first
   task automatic shift(input bit instruction, input int length, input logic [511:0] value,
                        output logic [511:0] captured);
     operation_t operation;
@@ -148,7 +147,7 @@ module dlc_tap_driver
     run(operation, captured);
   endtask
 
-  // Capture straight to Exit1 and Update, shifting nothing
+  // capture and update, no shift
   task automatic capture_update(input bit instruction);
     operation_t operation;
     logic [511:0] unused;

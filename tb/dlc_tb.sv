@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
-// Self-checking top-level testbench of dlc_top.
-// The cache is surrounded by models of its neighbours (arbiter, decompression and compression
-// engines, register port and TAP masters), and a reference model checks every response against
-// the memory as the arbiter wrote it. Each run is chosen with +test=NAME and ends with
-// BENCH PASS or BENCH FAIL.
+// self-checking testbench of dlc_top
 
 module dlc_tb;
   import dlc_tb_pkg::*;
@@ -288,7 +284,7 @@ module dlc_tb;
   bit bist_watch = 0;
   realtime ready_seen[$];
 
-  // times at which req_ready or fill_ready was high while BIST was watched
+  // ready seen during BIST watch
   always @(posedge clk)
     if (bist_watch && (req_ready === 1'b1 || fill_ready === 1'b1))
       ready_seen.push_back($realtime);
@@ -300,7 +296,7 @@ module dlc_tb;
   int stuck_one_row[4] = '{'h5A, 'h33, 'h21, 'h17};
   int stuck_zero_row[4] = '{'h21, 'h2C, 'h0A, 'h05};
 
-  // replacement state of every set as the specification gives it, for the workload's hits
+  // replacement state per set
   bit [31:0] way_group[4][32][4];
   bit way_valid[4][32][4];
   bit [2:0] plru[4][32];
@@ -475,7 +471,7 @@ module dlc_tb;
         fail($sformatf("req_ready did not rise within %0d cycles", limit));
     endtask
 
-    // neighbours back to full rate and fixed order
+    // neighbours back to full rate
     static task quiet_neighbours();
       u_arbiter.gap_percent = 0;
       u_arbiter.beat_gap_percent = 0;
@@ -494,7 +490,7 @@ module dlc_tb;
       u_comp.delay_max = 20;
     endtask
 
-    // all three resets from time zero, released one after the other
+    // all three resets, staggered release
     static task start_up();
       #100;
       tap_reset_request = 0;
@@ -508,7 +504,7 @@ module dlc_tb;
       wait_ready();
     endtask
 
-    // core reset alone; the neighbours drop what they hold with it
+    // core reset alone
     static task core_reset(int low_cycles = 100);
       core_reset_request = 1;
       while (rst_n !== 1'b0)
@@ -521,7 +517,7 @@ module dlc_tb;
         @(posedge clk);
     endtask
 
-    // random traffic over a small pool of groups, so that hits, misses, merges and evictions mix
+    // random traffic over a small pool
 
     // addr[5:0] is ignored by the cache, so the random runs fill it with noise
     static function logic [39:0] random_address();
@@ -566,7 +562,7 @@ module dlc_tb;
       csr_read(REG_WRITEBACKS, writebacks);
     endtask
 
-    // BIST watch: req_ready and fill_ready must stay low while BIST runs
+    // BIST watch
 
 
 
@@ -578,7 +574,7 @@ module dlc_tb;
         end
     endfunction
 
-    // workload: fill rate, hit rate and hit latency
+    // workload rates and hit latency
 
 
     static function void plru_touch(int slice, int set, int way);
@@ -592,7 +588,7 @@ module dlc_tb;
       end
     endfunction
 
-    // the lowest invalid way, else the way that the pseudo-LRU bits name
+    // expected victim way
     static function int victim_way(int slice, int set);
       for (int way = 0; way < 4; way++)
         if (!way_valid[slice][set][way])
@@ -682,7 +678,7 @@ module dlc_tb;
       u_decomp.latency_min = 10;
       u_decomp.latency_max = 10;
 
-      // four clean groups in sets 0..15 of slice 0 and sets 0..3 of the others
+      // four clean groups per set
       for (int tag = 0; tag < 4; tag++) begin
         for (int set = 0; set < 16; set++) begin
           void'(read(line_address(0, set, tag, 0)));
@@ -774,9 +770,7 @@ module dlc_tb;
       end while (!(until_running ? status[0] || status[1] : status[1]) && !status[3] && polls < limit);
     endtask
 
-    // Row of the first read that March C- finds wrong in a macro of the given depth with a cell
-    // stuck at 1 and one stuck at 0, or -1. Elements: up(w0), up(r0,w1), up(r1,w0),
-    // down(r0,w1), down(r1,w0), up(r0).
+    // March C- first failing row
     static function int march_first_fail(int rows, int one_row, int zero_row);
       for (int element = 1; element < 6; element++)
         for (int i = 0; i < rows; i++) begin
@@ -789,8 +783,7 @@ module dlc_tb;
       return -1;
     endfunction
 
-    // {fail, first_fail_addr} of macro k: all zero for good macros, else the first failing row of
-    // the stuck cells of the macro's kind
+    // expected result of macro k
     static function logic [8:0] expected_result(int k);
       int kind;
       int first;
@@ -848,7 +841,7 @@ module dlc_tb;
       if (out[8:0] !== 9'b1_1001_1010)
         fail($sformatf("an unused instruction did not act as BYPASS (%b)", out[8:0]));
 
-      // shifts that stop in Pause-IR and Pause-DR keep their bits
+      // paused shifts keep their bits
       tap_shift_paused(1, 4, 2, IR_IDCODE, out);
       if (out[3:0] !== 4'b0101)
         fail($sformatf("IR capture value %b across Pause-IR, expected 0101", out[3:0]));
@@ -891,7 +884,7 @@ module dlc_tb;
       if (status[2])
         fail("BIST_STATUS reports a failing macro");
 
-      // results, which stay as they are once done
+      // results, held once done
       bist_results(results);
       $display("FIGURE bist_tck_cycles %0d", $rtoi((u_tap.last_bit_time - start_time) / 20.0 + 1.5));
       note($sformatf("BIST: %0d polls", polls));
@@ -901,7 +894,7 @@ module dlc_tb;
       if (again !== results)
         fail("BIST_RESULT changed after done");
 
-      // the cache works again after the tag walk
+      // cache works after the walk
       wait_ready();
       cycles(2);
       bist_window = 0;
@@ -1006,7 +999,7 @@ module dlc_tb;
       join_none
       wait (u_reference.answered_count > 20);
 
-      // a start under traffic is refused and changes nothing else
+      // refused start under traffic
       tap_reset_to_idle();
       bist_start(start_time);
       tap_load_ir(IR_BIST_STATUS);
@@ -1041,7 +1034,7 @@ module dlc_tb;
       if (status[1:0] !== 2'b00)
         fail($sformatf("BIST_STATUS after a core reset %b, BIST started by a request left high", status));
 
-      // dropped, and a core reset clears the refusal
+      // core reset clears the refusal
       tap_load_ir(IR_BIST_CTRL);
       tap_shift_dr(1, 0, out);
       core_reset();
@@ -1054,7 +1047,7 @@ module dlc_tb;
       if (status !== 4'b0000)
         fail($sformatf("BIST_STATUS after a core reset %b, expected 0000", status));
 
-      // raised on the quiet cache, the start is accepted
+      // accepted on a quiet cache
       bist_window = 1;
       bist_start(start_time);
       bist_poll(0, 400, status, running_at, busy_until, polls);
@@ -1065,7 +1058,7 @@ module dlc_tb;
       cycles(2);
       bist_window = 0;
 
-      // left high across a core reset after a run, the request again starts nothing
+      // held request after a run
       core_reset();
       wait_ready();
       cycles(200);
@@ -1129,7 +1122,7 @@ module dlc_tb;
       csr_write(REG_CONFIG, WAIT);
       csr_expect(REG_CONFIG, WAIT, "CONFIG");
 
-      // traffic with fills, write-backs and responses in flight
+      // traffic in flight
       u_arbiter.ready_percent = 70;
       u_decomp.ready_percent = 70;
       u_comp.ready_percent = 60;
@@ -1140,7 +1133,7 @@ module dlc_tb;
       for (int waited = 0; waited < 3000 && !(fill_valid && u_decomp.sent_beats > 0 && u_decomp.sent_beats < 7); waited++)
         @(posedge clk);
 
-      // reset with a register read in flight; it must wait for the core
+      // core reset during a register read
       traffic_stop = 1;
       fork
         core_reset(100);
@@ -1153,7 +1146,7 @@ module dlc_tb;
             fail("register read acknowledged while the core was in reset");
         end
         begin
-          // a request waits from the first cycle after the reset
+          // request in first cycle after reset
           #20;
           ticket = read(line_address(2, 6, 7, 1));
         end
@@ -1166,7 +1159,7 @@ module dlc_tb;
         fail($sformatf("counters after a core reset and one read miss: hits %0d misses %0d retries %0d dropped %0d writebacks %0d",
                        hits, misses, retries, dropped, writebacks));
 
-      // the core must run with the reloaded retry wait, not the reset value
+      // reloaded retry wait in use
       quiet_neighbours();
       retry_rate(40, 2000, retry_count, window);
       note($sformatf("retry reruns: %0d in %0d cycles with retry_wait %0d", retry_count, window, WAIT));
@@ -1194,7 +1187,7 @@ module dlc_tb;
       wait (u_reference.answered_count > 100);
       csr_read(REG_HITS, hits_before);
 
-      // register port reset in the middle of an access
+      // register port reset mid-access
       fork
         csr_access(0, REG_STATUS, 0, value, ok);
         begin
@@ -1207,7 +1200,7 @@ module dlc_tb;
         end
       join
 
-      // an access from the first register clock after the reset
+      // access in first cycle after reset
       csr_expect(REG_CONFIG, CONFIG_RESET, "CONFIG after a register port reset");
       csr_read(REG_HITS, value);
       if (value < hits_before)
@@ -1215,7 +1208,7 @@ module dlc_tb;
       wait (traffic_pushed >= 700);
       drain();
 
-      // the core must now wait the reset value of retry_wait, not the value written before
+      // retry wait back to reset value
       quiet_neighbours();
       retry_rate(41, 1000, retry_count, window);
       note($sformatf("retry reruns: %0d in %0d cycles after a register port reset", retry_count, window));
@@ -1246,7 +1239,7 @@ module dlc_tb;
       join_none
       wait (u_reference.answered_count > 50);
 
-      // TAP reset in the middle of an IDCODE shift
+      // TAP reset mid-IDCODE shift
       tap_reset_to_idle();
       fork
         tap_shift_dr(32, 0, out);
@@ -1257,7 +1250,7 @@ module dlc_tb;
         end
       join
 
-      // a BIST start shifted in while the TAP is in reset must do nothing
+      // BIST start during TAP reset
       tap_shift_ir(IR_BIST_CTRL, status);
       tap_shift_dr(1, 1, out);
       @(posedge tck);
@@ -1265,7 +1258,7 @@ module dlc_tb;
       while (trst_n !== 1'b1)
         @(posedge clk);
 
-      // the TAP is in Test-Logic-Reset with IDCODE selected, used from the first TCK
+      // IDCODE from the first TCK
       tap_clock(0);
       check_idcode();
       tap_load_ir(IR_BIST_STATUS);
@@ -1278,7 +1271,7 @@ module dlc_tb;
       wait (traffic_pushed >= 500);
       drain();
 
-      // a BIST run finishes across a TAP reset and keeps its results
+      // BIST run across a TAP reset
       core_reset();
       wait_ready();
       bist_window = 1;
@@ -1328,7 +1321,7 @@ module dlc_tb;
       if ({hits, misses, retries, dropped, writebacks} !== 0)
         fail("counters not zero after reset");
 
-      // unused addresses read zero; writes to them and to read-only registers do nothing
+      // unused and read-only addresses
       for (int addr = 8'h24; addr < 256; addr += 4)
         csr_expect(addr, 0, "unused");
       csr_expect(8'h0C, 0, "unused");
@@ -1363,7 +1356,7 @@ module dlc_tb;
       drain();
       expect_hits += 3;
 
-      // a second read attached to the entry of the first
+      // second read attached to entry
       u_decomp.latency_min = 40;
       u_decomp.latency_max = 40;
       void'(read(line_address(1, 2, 60, 0)));
@@ -1394,7 +1387,7 @@ module dlc_tb;
       u_decomp.in_order = 0;
       expect_misses += MERGE_DEPTH + 1;
 
-      // dropped fill beats: an entry that is not in use, then the wrong epoch for a waiting entry
+      // dropped fill beats
       u_decomp.inject(5'd15);
       cycles(20);
       expect_dropped += 8;
@@ -1409,7 +1402,7 @@ module dlc_tb;
       expect_dropped += 8;
       expect_misses += 1;
 
-      // one dirty group evicted by seven clean ones
+      // dirty group evicted by clean ones
       void'(write(line_address(2, 7, 63, 0), 1));
       drain();
       for (int tag = 64; tag < 71; tag++)
@@ -1506,7 +1499,7 @@ module dlc_tb;
       while (!u_decomp.fill_done_cycle.exists(group))
         @(posedge clk);
 
-      // seven write-allocated groups: three invalid ways, then four evictions
+      // seven write-allocated groups
       for (int tag = 20; tag < 27; tag++)
         void'(write(line_address(1, 9, tag, 0), 1));
       cycles(200);
@@ -1552,7 +1545,7 @@ module dlc_tb;
         void'(read(line_address(3, 12, 5, i % 4)));
       drain();
 
-      // the same with a write to a line whose attached read is still open
+      // again, with the attached read open
       for (int i = 0; i < 6; i++)
         void'(read(line_address(3, 13, 5, i % 2)));
       void'(write(line_address(3, 13, 5, 1), 0));
@@ -1594,7 +1587,7 @@ module dlc_tb;
       wait_requests(earlier + 7);
       u_decomp.hold = 0;
 
-      // the write arrives while the fill channel carries the later groups
+      // write during later fills
       while (!u_decomp.fill_done_cycle.exists(group))
         @(posedge clk);
       void'(write(line_address(1, 3, 7, 2), 1));
@@ -1608,7 +1601,7 @@ module dlc_tb;
       int waited;
       fresh_case("case_wb_done_order");
 
-      // write-back seen on the channel, store held back for a long time
+      // slow store after write-back
       u_comp.delay_min = 150;
       u_comp.delay_max = 150;
       void'(write(line_address(2, 20, 9, 0), 1));
@@ -1623,7 +1616,7 @@ module dlc_tb;
           u_decomp.request_cycle[group] <= u_comp.done_cycle[group])
         fail("wb_done order: the group was requested again before its wb_done");
 
-      // write-back held inside the cache by wb_ready
+      // write-back held by wb_ready
       group = group_of(3, 21, 9);
       u_comp.delay_min = 60;
       u_comp.delay_max = 60;
@@ -1818,7 +1811,7 @@ module dlc_tb;
         end
       drain();
 
-      // the three kept groups hit, the evicted one misses
+      // kept groups hit, evicted misses
       earlier = u_decomp.requests_seen;
       for (int set = 0; set < 32; set++)
         for (int slice = 0; slice < 4; slice++)
@@ -1942,7 +1935,7 @@ module dlc_tb;
       case_retry_beside_install();
     endtask
 
-    // counterexamples of the protocol models, each replayed at the pins
+    // protocol model counterexamples
 
     // Fills of other groups stay on the fill channel while the allocating write waits for a free
     // staging write cycle; the read of the same line attached behind it must see the write.
@@ -2161,7 +2154,7 @@ module dlc_tb;
           while (u_arbiter.queue.size() >= 12)
             @(posedge clk);
           if ($urandom_range(99) == 0) begin
-            // burst of misses to one slice beyond the merge table
+            // miss burst beyond the merge table
             int slice = $urandom_range(3);
             int tag = 200 + $urandom_range(50);
             for (int set = 0; set <= MERGE_DEPTH; set++)
@@ -2233,7 +2226,7 @@ module dlc_tb;
     $finish;
   endtask
 
-  // watchdogs: overall time, and no response for too long while requests are open
+  // watchdogs
   initial begin
     #(limit_ns);
     fail("watchdog: the run did not finish in time");

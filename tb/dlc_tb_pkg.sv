@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Shared state of the dlc_top testbench: memories, error count and cycle count
+// testbench memories and counters
 package dlc_tb_pkg;
   timeunit 1ns;
   timeprecision 1ps;
@@ -18,13 +18,13 @@ package dlc_tb_pkg;
   int errors = 0;
   int error_limit = 20;
 
-  // backing memory keyed by {group address, beat}
+  // backing memory by group and beat
   logic [255:0] backing[bit [34:0]];
 
-  // architectural memory as the arbiter sees it
+  // memory as the arbiter sees it
   logic [255:0] expected[bit [34:0]];
 
-  // groups received by the compression engine and not yet reported by wb_done
+  // write-backs awaiting wb_done
   int wb_pending[bit [31:0]];
 
   // Reporting lives in a class so that the compiled bench keeps one copy of it rather than
@@ -53,7 +53,7 @@ package dlc_tb_pkg;
     bench_log::note(message);
   endfunction
 
-  // deterministic start contents, so that the backing and expected memories agree without a preload
+  // deterministic start contents
   function automatic logic [255:0] initial_beat(bit [31:0] group, bit [2:0] beat);
     logic [255:0] value;
     bit [31:0] state;

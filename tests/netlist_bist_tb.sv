@@ -1,4 +1,4 @@
-// Memory BIST of every macro of the dlc_top netlist, replayed from the tester's TAP vectors
+// netlist BIST through the TAP
 `timescale 1ns/1ps
 
 module netlist_bist_tb;
@@ -209,7 +209,7 @@ module netlist_bist_tb;
         end
     end
 
-    // TAP state, followed from TMS to find the result read in the TDO stream
+    // TAP state from TMS
     typedef enum {
         TEST_LOGIC_RESET, RUN_TEST_IDLE,
         SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
@@ -245,8 +245,7 @@ module netlist_bist_tb;
         return allow_x && (text == "X");
     endfunction
 
-    // Replay: the inputs of each line are applied at the falling edge of tck and TDO is compared at the rising
-    // edge, wherever the line expects 0 or 1.
+    // vector replay
     initial begin
         string vectors;
         string line;
@@ -326,7 +325,7 @@ module netlist_bist_tb;
                 end
             end
 
-            // Result read and the span from the first instruction load to its last bit
+            // result read and its span
             if (!trst_value) begin
                 state = TEST_LOGIC_RESET;
                 continue;
@@ -361,7 +360,7 @@ module netlist_bist_tb;
         end
         $fclose(file);
 
-        // Results, bit 0 first: macro k in bits 9k+8:9k as {fail, first failing address}
+        // results per macro
         if (result_read) begin
             for (int k = 0; k < MACROS; k++) begin
                 logic [FIELD_BITS-1:0] field;

@@ -1,8 +1,8 @@
-// Scan shift through every chain of the dlc_top netlist, against the chain definitions
+// netlist scan shift
 `timescale 1ns/1ps
 
 module scan_shift_tb;
-    // chains, cells, shift timing and held inputs from the definitions
+    // chain definitions
     `include "scan_cells.svh"
 
     localparam int SEQUENCE_LENGTH = 65535;
@@ -60,7 +60,7 @@ module scan_shift_tb;
     int cell_misses [CELLS];
     int cell_inverted [CELLS];
 
-    // The delay and polarity at which a chain's output follows its input, or -1
+    // output delay and polarity
     function automatic int matching_delay(int chain, int steps, output logic inverted);
         for (int delay = 0; delay + UNLOAD_EXTRA <= steps; delay++) begin
             for (int polarity = 0; polarity < 2; polarity++) begin
@@ -103,8 +103,6 @@ module scan_shift_tb;
         end
 
         // shift
-        // After n rising edges cell k of a chain holds the bit applied at step n - 1 - k, at the polarity that
-        // its marks give. The cells are read at the strobe, once LONGEST edges have filled every chain.
         for (int step = 0; step < steps; step++) begin
             clock = 1'b0;
             #(INPUT_TIME);
@@ -133,8 +131,7 @@ module scan_shift_tb;
             #(PERIOD - CLOCK_RISE);
         end
 
-        // Every chain must unload after exactly its length, at its inversion, and every cell must have held its
-        // bit at every load.
+        // chain length, inversion and cells
         failed = 0;
         shortest = LONGEST;
         for (int chain = 0; chain < CHAINS; chain++) begin

@@ -1,4 +1,4 @@
-// Behavioral model of the single-port 128x64 macro fakeram7_128x64
+// fakeram7_128x64 model
 
 module fakeram7_128x64 (
     input              clk,

@@ -1,4 +1,4 @@
-// Behavioral model of the single-port 256x128 macro fakeram_256x128
+// fakeram_256x128 model
 
 module fakeram_256x128 (
     input              clk,

@@ -1,4 +1,4 @@
-// Behavioral model of the two-port 128x64 macro fakeregfile_128x64
+// fakeregfile_128x64 model
 
 module fakeregfile_128x64 (
     input              wclk,

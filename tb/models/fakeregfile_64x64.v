@@ -1,4 +1,4 @@
-// Behavioral model of the two-port 64x64 macro fakeregfile_64x64
+// fakeregfile_64x64 model
 
 module fakeregfile_64x64 (
     input              wclk,

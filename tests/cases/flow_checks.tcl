@@ -1,4 +1,4 @@
-# One of the layout flow's stop checks on a bad case, named by FLOW_CASE (make check-flow-bad)
+# flow stop check, one bad case
 
 set cases [file dirname [file normalize [info script]]]
 set flow_dir [file join [file dirname [file dirname $cases]] flow]
@@ -23,7 +23,7 @@ proc load_tiny {sdc} {
     load_netlist
 }
 
-# The global route gate reads the overflow that the stage's summary records
+# global route gate case
 proc check_update_log {} {
     global results
 
@@ -52,7 +52,7 @@ switch $::env(FLOW_CASE) {
         check_timing_setup
     }
     setup_report_layout {
-        # A report whose headings and names are not laid out as the check reads them
+        # report in an unknown layout
         load_tiny $cases/flow_unconstrained.sdc
         rename check_setup {}
         proc check_setup {args} {
