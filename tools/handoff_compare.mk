@@ -1,5 +1,4 @@
-# Hand-off measurements on the final layouts: the top's Liberty model against flat timing at its ports, and the
-# clock arrival behind every clock port
+# hand-off measurements
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
@@ -18,14 +17,13 @@ COMPARE_LIMIT := 5
 COMPARE_NOTE := runs/handoff.rst
 COMPARE_SDC := constraints/dlc_top_views.sdc
 
-# $(1) side, $(2) corner, $(3) folder of the tables
+# $(call port_timing,SIDE,CORNER,FOLDER)
 port_timing = SIDE=$(1) LEVEL=dlc_top CORNER=$(2) CONSTRAINTS=$(COMPARE_SDC) INPUT_SLEW=$(COMPARE_SLEW_$(2)) \
     OUTPUT_LOAD=$(COMPARE_LOAD) TABLE=$(3)/$(1)_$(2).txt LIBERTY=$(HANDOFF_DIR)/dlc_top/dlc_top_$(2).lib \
     NETLIST=$(COMPARE_NETLISTS)/dlc_top.v SPEF=$(call compare_spef,dlc_top,$(2)) \
     SLICE_NETLIST=$(COMPARE_NETLISTS)/dlc_slice.v SLICE_SPEF=$(call compare_spef,dlc_slice,$(2)) \
     $(COMPARE_STA) scripts/port_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
-# Liberty against flat timing
 # The four sessions run together, and a session that stops early leaves no table, which fails the comparison.
 handoff-compare: $(foreach corner,$(COMPARE_CORNERS),$(HANDOFF_DIR)/dlc_top/dlc_top_$(corner).lib)
 	@mkdir -p $(HANDOFF_REPORTS)/ports
@@ -58,8 +56,7 @@ handoff-compare-bad:
 	    && grep -q "^liberty against flat timing FAIL: 2 of 16 arcs over 5 ps, worst +20.0 ps (setup b clk rise at SS)" \
 	        <<< "$$result"
 
-# Clock arrival at the registers and memories in the functional mode, the slice alone and the flat top, at each
-# corner
+# clock arrival per level and corner
 clock_insertion = LEVEL=$(1) CORNER=$(2) CONSTRAINTS=constraints/$(1)_func.sdc NETLIST=$(COMPARE_NETLISTS)/$(1).v \
     SPEF=$(call compare_spef,$(1),$(2)) $(if $(filter dlc_top,$(1)),SLICE_NETLIST=$(COMPARE_NETLISTS)/dlc_slice.v \
     SLICE_SPEF=$(call compare_spef,dlc_slice,$(2))) REPORT=$(HANDOFF_REPORTS)/clocks/$(1)_$(2).txt \

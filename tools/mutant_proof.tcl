@@ -1,4 +1,4 @@
-# Equivalence proofs of surviving mutants: tclsh tools/mutant_proof.tcl NAME OUTPUT_DIR
+# equivalence proofs of surviving mutants
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -7,9 +7,6 @@ set threads 4
 source [file join $root scripts mutant_sources.tcl]
 
 # proofs
-# A proof synthesizes the mutated RTL with gatesyn and proves it against the RTL with eqcheck, from a reset.
-# A proof that expects fail is a mutant that does change the pins. The mutants on which eqcheck ends
-# INCONCLUSIVE are proved with the model checker instead (scripts/mutant_property.tcl).
 
 set proofs [dict create]
 
@@ -52,7 +49,7 @@ proc std_libs {} {
     return $libs
 }
 
-# equivalence: the unmutated RTL as reference, the mutated RTL synthesized as candidate
+# equivalence proof
 
 proc prove_equiv {name proof out} {
     global root threads

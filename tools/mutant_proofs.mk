@@ -1,4 +1,4 @@
-# Equivalence proofs of the surviving mutants with gatesyn and eqcheck
+# mutant proofs by equivalence
 
 MUTANT_EQUIV_PROOFS := analyzer_98
 MUTANT_EQUIV_PROOFS_BAD := analyzer_bad

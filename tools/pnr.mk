@@ -1,12 +1,11 @@
-# Place and route of dlc_slice and dlc_top with laypnr, on the scripts in flow/
+# laypnr place and route
 
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PNR_FLOW := $(PNR_ROOT)/flow
 PNR_THREADS ?= 8
 LAYPNR ?= laypnr
 
-# laypnr's own commands under the names that the flow calls, sourced by every level's setup.tcl.  Exported,
-# so that any other rule that runs a layout script gets it too.
+# laypnr hooks
 PNR_HOOKS := $(PNR_ROOT)/tools/pnr_hooks.tcl
 export PNR_HOOKS
 
@@ -20,8 +19,7 @@ DLC_TOP_SHIFT_SDC ?= $(PNR_ROOT)/constraints/dlc_top_shift.sdc
 
 SLICE_PNR ?= $(PNR_ROOT)/build/dlc_slice/pnr
 TOP_PNR ?= $(PNR_ROOT)/build/dlc_top/pnr
-# The stages from the clock tree on also read these, which the earlier ones
-# leave alone
+# late-stage common scripts
 PNR_LATE_COMMON := $(addprefix $(PNR_FLOW)/common/,scenes.tcl clock.tcl route.tcl)
 PNR_ECO_COMMON := $(PNR_FLOW)/common/eco.tcl
 PNR_COMMON := $(filter-out $(PNR_LATE_COMMON) $(PNR_ECO_COMMON),$(wildcard $(PNR_FLOW)/common/*.tcl))
@@ -29,12 +27,9 @@ PNR_SDC_FILES = $(wildcard $(dir $(1))$(2)*.sdc)
 
 .PHONY: pnr-inputs-changed
 
-# One stage: $(1) level, $(2) stage folder, $(3) script, $(4) inputs beyond
-# the scripts, $(5) environment for the script.  Each stage reads the last
-# stage's database and writes its own, with a DEF beside it, into
-# build/LEVEL/pnr/STAGE/.  It runs again only when the content of an input
-# changes: inputs.sum holds their sums and is rewritten only when they differ,
-# so a touched file or a rebuilt but equal database leaves it alone.
+# $(call pnr_stage,LEVEL,STAGE,SCRIPT,INPUTS,ENVIRONMENT)
+# A stage runs again only when the content of an input changes. inputs.sum holds their sums and is rewritten
+# only when they differ, so a touched file or a rebuilt but equal database leaves it alone.
 define pnr_stage
 $(1)_$(2)_DB := $$($(1)_PNR)/$(2)/$(1).odb
 
@@ -62,9 +57,7 @@ $(eval $(call pnr_stage,dlc_slice,2_pdn,pdn.tcl,$(dlc_slice_1_floorplan_DB) $(SL
 $(eval $(call pnr_stage,dlc_slice,3_global,place.tcl,$(dlc_slice_2_pdn_DB) $(SLICE_SDC_INPUTS),$(SLICE_ENV)))
 $(eval $(call pnr_stage,dlc_slice,4_placed,legalize.tcl,$(dlc_slice_3_global_DB) $(SLICE_SDC_INPUTS),$(SLICE_ENV)))
 
-# The top places the slice as a block: its abstract comes from the slice's
-# grid stage, its chain lengths from its global placement and its timing
-# model from the placed slice.
+# slice views for the top
 SLICE_LEF := $(SLICE_PNR)/2_pdn/dlc_slice.lef
 SLICE_LIB := $(SLICE_PNR)/4_placed/dlc_slice.lib
 SLICE_CHAINS := $(SLICE_PNR)/3_global/scan_chains.txt
@@ -72,8 +65,7 @@ $(SLICE_LEF): $(dlc_slice_2_pdn_DB)
 $(SLICE_LIB): $(dlc_slice_4_placed_DB)
 $(SLICE_CHAINS): $(dlc_slice_3_global_DB)
 
-# The staging memory's abstract, with its supply bars pulled back from its
-# pins (written by a rule in layout.mk)
+# staging memory abstract
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 STAGING_LEF := $(PNR_ROOT)/build/macros/fakeregfile_128x64.lef
 
@@ -99,17 +91,10 @@ dlc_top-global: $(dlc_top_3_global_DB)
 dlc_top-placed: $(dlc_top_4_placed_DB)
 pnr-placed: dlc_slice-placed dlc_top-placed
 
-# CI: the slice through global placement, which stops on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply
+# CI: slice through global placement
 pnr-ci: dlc_slice-global
 
-# Clock tree, routing, finishing, ECO and views
-# From the tree on, both levels are timed in the functional and shift modes
-# at SS and FF.  Global and detailed routing are two stages of one script, so
-# that a global route can be judged before the long detailed route starts.
-# The ECO stage mends what the routed layout still misses and writes the
-# final database.
+# clock tree, routing, finishing and ECO
 SLICE_LATE_ENV = $(SLICE_ENV) PNR_SHIFT_SDC=$(DLC_SLICE_SHIFT_SDC)
 SLICE_LATE_INPUTS = $(SLICE_SDC_INPUTS) $(PNR_LATE_COMMON)
 
@@ -126,10 +111,8 @@ dlc_slice-route: $(dlc_slice_7_route_DB)
 dlc_slice-finish: $(dlc_slice_8_finish_DB)
 dlc_slice-final: $(dlc_slice_9_eco_DB)
 
-# Final views of the slice: the LEF abstract and one timing view a corner,
-# each corner in a session of its own so that no view takes another corner's
-# delays.  The views' constraints leave out the ports' driving cell, which
-# would otherwise enter every arc.
+# Each corner's timing view is written in a session of its own, so that no view takes another corner's
+# delays. The views' constraints leave out the ports' driving cell, which would otherwise enter every arc.
 SLICE_VIEWS := $(PNR_ROOT)/build/dlc_slice/views
 SLICE_FINAL_DB := $(SLICE_PNR)/9_eco/dlc_slice.odb
 
@@ -143,7 +126,7 @@ $(SLICE_VIEWS)/dlc_slice.lef $(SLICE_VIEWS)/dlc_slice_SS.clock: $(SLICE_VIEWS)/d
 .PHONY: dlc_slice-views
 dlc_slice-views: $(foreach corner,SS TT FF,$(SLICE_VIEWS)/dlc_slice_$(corner).lib) $(SLICE_VIEWS)/dlc_slice.lef
 
-# The top from the tree on times the slices by their final views.
+# top times slices by final views
 TOP_LATE_ENV = $(TOP_ENV) PNR_SHIFT_SDC=$(DLC_TOP_SHIFT_SDC) PNR_SLICE_VIEWS=$(SLICE_VIEWS)
 TOP_LATE_INPUTS = $(TOP_SDC_INPUTS) $(PNR_LATE_COMMON) $(SLICE_VIEWS)/dlc_slice_SS.lib $(SLICE_VIEWS)/dlc_slice_FF.lib \
     $(SLICE_VIEWS)/dlc_slice.lef $(SLICE_VIEWS)/dlc_slice_SS.clock
@@ -164,11 +147,9 @@ dlc_top-finish: $(dlc_top_8_finish_DB)
 dlc_top-final: $(TOP_FINAL_DB)
 pnr-final: dlc_slice-final dlc_slice-views dlc_top-final
 
-# The flow's stop checks on small bad cases in tests/cases: each case must stop
-# laypnr with a non-zero exit and the check's own failure message.  The global
-# route logs are written here rather than kept in tests/cases, because the
-# first is an excerpt in laypnr's words.  The second has a line of a layout
-# that the overflow parse does not know.
+# Each bad case must stop laypnr with a non-zero exit and the check's own failure message. The global route
+# logs are written here rather than kept in tests/cases, because the first is an excerpt in laypnr's words.
+# The second has a line of a layout that the overflow parse does not know.
 FLOW_BAD_DIR ?= $(PNR_ROOT)/build/flow_checks
 
 define flow_bad_case

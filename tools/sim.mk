@@ -1,9 +1,9 @@
-# poppy runs: the testbench in four states and the reset check
+# poppy runs
 
 bench-poppy: bench-files
 	$(call bench_loop,poppy,poppy sim -f $(BENCH_DIR)/files.f --top dlc_tb --seed 1)
 
-# no control output (all but rsp_data and wb_data) may be unknown once the resets have acted
+# four-state reset check
 reset-check: bench-files
 	poppy sim -f $(BENCH_DIR)/reset_files.f --top dlc_reset_tb --seed 1 > $(BENCH_DIR)/reset_check.log 2>&1; \
 	    status=$$?; grep -v ': warning:' $(BENCH_DIR)/reset_check.log | tail -4; \

@@ -1,15 +1,15 @@
-# gatesyn, poppy and eqcheck steps of the build
+# gatesyn, poppy and eqcheck steps
 
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLICE_RTL := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v))
 TOP_RTL := $(sort $(wildcard rtl/*/*.v))
 
-# Standard cells at SS in three thresholds, as synthesis reads them
+# SS standard cells, three thresholds
 STD_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
     $(wildcard $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
 SLICE_MACRO_LIBS := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_128x64.lib
 
-# The slice's timing view for the top's synthesis, once the slice has been laid out
+# slice timing view for top synthesis
 TOP_SYNTH_SLICE_LIB ?=
 
 # synthesis
@@ -31,10 +31,9 @@ synth: build/dlc_slice/synth/dlc_slice.v build/dlc_top/synth/dlc_top.v
 	    printf '%-10s %s\n' $$level "$$(grep -h '^cells\|^registers\|^area' build/$$level/synth/results.txt | tr '\n' ' ')"; \
 	done
 
-# equivalence of the slice's netlists with its RTL
 # eqcheck refuses paths through links (build is one) and inputs in its own folder, so each job runs in the real
-# folder with its inputs one level below. Scan is held off, and once stitched the scan outputs leave both sides.
-# An x of the RTL (a read past the end of an array) may match either value, as in sign-off's check.
+# folder with its inputs one level below. An x of the RTL (a read past the end of an array) may match either
+# value, as in sign-off's check.
 
 empty :=
 comma := ,
