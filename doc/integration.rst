@@ -7,6 +7,10 @@ controller places it four times, once for each memory channel. Inside, ``dlc_sli
 four times, in two columns of two, with the east column mirrored (MY) so that every slice's
 ports face the spine between the columns.
 
+The figures in these notes come from release 1.0 (tag ``v1.0``), whose ``make release`` rebuilt
+the final layouts of commit 175ae3f byte for byte and ran every check and view named here on
+them, unless a figure names another run (run record "Release 1.0").
+
 
 Views
 -----
@@ -259,8 +263,8 @@ scan        ``scan_*``     all three    10 ns (shift)  4.0 ns
 Clock uncertainty is 30 ps for setup and 8 ps for hold in every mode. ``rst_n``, ``csr_rst_n``
 and ``trst_n`` have no budget, since each is synchronized inside or acts without a clock. The
 worst setup slack at sign-off, over all ports and modes, is +76.9 ps at the top and +17.0 ps in
-the slice, and hold at FF +5.6 ps and +5.9 ps (whole sign-off of each level on the layout of
-commit 175ae3f). The hand-off's timing models give the same budgets as arcs, and agree with flat
+the slice, and hold at FF +5.6 ps and +5.9 ps (whole sign-off and ``--release`` run of each
+level in release 1.0). The hand-off's timing models give the same budgets as arcs, and agree with flat
 timing of the top within 5 ps on all but 9 of 10,300 port arcs, where the model asks for up to
 18 ps more (run record "Hand-off views against the final layouts").
 
@@ -276,7 +280,8 @@ the slices' M7 pins.
 
 The supply currents below are at the typical corner (0.7 V), from sign-off's power check on the
 final layouts with activity from the testbench run on the final netlist
-(``signoff run --only power``, and with ``-D power_run=test=bist``).
+(``signoff run --only power`` on the same layouts before the release, and with
+``-D power_run=test=bist``). The release's whole sign-off gave the same 196.5 mW and 35.24 mW.
 
 ==========================  ========  ========  ==========
 Run                         Power     Current   Of it, memories

@@ -1,0 +1,84 @@
+Release 1.0
+===========
+
+Release 1.0 is commit e194179, tagged ``v1.0``. We cloned it into an empty folder and ran
+``make release`` there with an empty ``build/``. That runs, in order, ``make signoff`` with the
+figures recorded, ``signoff run --release`` on the slice and then on the top, and the hand-off
+with its measurements. Each step's log stays in ``build/release``. The whole run took 218
+minutes on this machine, while the own checks of a later commit and a CI trial ran beside it, and
+ended with status 2 from the one expected miss below.
+
+Sign-off
+--------
+
+``make signoff`` ran synthesis, both layouts to GDS, the whole sign-off of the slice and then of
+the top with ``--record``, and the own checks on the final layouts. It ended with exit 0 after
+120 minutes: 16 for synthesis and both layouts, 25 for the slice's sign-off, 64 for the top's and
+15 for the own checks. Both final DEFs have the md5 sums of the layout of commit 175ae3f
+(slice cde20779, top 85c93d97), and both GDS files equal those of the last build before the
+release (slice 81cc51f3, top 3fcf2672). The record wrote the same figures that ``runs/signoff.csv`` already held, so that file is unchanged::
+
+   SIGNOFF PASS dlc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dlc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   layout check PASS   (both levels)
+   SLVT share: 4471 of 26870 cells, 16.6% (limit 25%) in build/dlc_slice/final.def
+   SLVT share: 2843 of 53069 cells, 5.4% (limit 25%) in build/dlc_top/final.def
+   flat timing PASS: 8 of 8 mode and corner runs
+   flat timing func SS: PASS, setup 43.5 ps, hold 14.0 ps, ... port registers clk +42.8 ps, csr_clk -1.2 ps, tck +23.9 ps from the mean
+   flat timing func FF: PASS, setup 266.5 ps, hold 5.6 ps, ...
+   chain definitions PASS: 16 chains of 2252 to 2254 cells, 36056 in all, 34 lockup latches
+   SCAN SHIFT PASS: 16 chains of 2252 to 2254 cells as build/handoff/dlc_top/dlc_top_scan.stil defines them,
+   each of the 36056 cells held its bit at 16 loads and every chain unloaded after its length at its inversion (2334 shifts)
+   NETLIST BIST PASS: 48 macros pass, 477 TDO bits compared over 796 TCK cycles (limit 2500)
+   cell growth PASS: dlc_slice, every instance of 10 columns in a class
+   cell growth PASS: dlc_top, every instance of 10 columns in a class
+   macro 29 (slice 2 tag ways 2-3): fail, first failing address 0
+   macro 29 (slice 2 tag ways 2-3): fail, first failing address 37
+   macro 13 (slice 1 data way 1 upper half): fail, first failing address 200
+   macro 46 (write-back 2): fail, first failing address 45
+   RESET CHECK PASS
+
+The four ``fail`` lines are the planted faults of the BIST check, each of which must fail against
+the vector file and be read back as its macro and first failing address.
+
+Then ``signoff run --release`` ran on the slice (16 minutes) and on the top (62 minutes).
+The release bars compare every figure with the record, and nothing may stand open::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dlc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dlc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The excerpts of both levels' reports are in ``dlc_slice_signoff.txt`` and ``dlc_top_signoff.txt``.
+
+Hand-off
+--------
+
+``make -k handoff handoff-clocks handoff-compare`` took 20 minutes. The hand-off wrote the 26
+views of both levels and read each back, and its bad case (a top abstract with two pins swapped)
+failed as it must. The clock arrivals behind each clock pin passed at SS and FF. The top's
+timing model against flat timing failed on the same 9 arcs as before the release, all on gates
+that take one signal on two inputs, where the model asks for more margin than flat timing (run
+record "Hand-off views against the final layouts")::
+
+   hand-off read-back PASS: 26 of 26 views read by the tools that use them
+   FAIL pin_order: 2 pins out of order, pin 4 from the west is req_addr[2], the table has req_addr[1]
+   clock insertion dlc_slice SS: PASS, mean register arrival clk 186.3 ps
+   clock insertion dlc_slice FF: PASS, mean register arrival clk 108.3 ps
+   clock insertion dlc_top SS: PASS, mean register arrival clk 420.4 ps, csr_clk 428.0 ps, tck 389.4 ps
+   clock insertion dlc_top FF: PASS, mean register arrival clk 270.8 ps, csr_clk 247.6 ps, tck 243.3 ps
+   clock insertion PASS: 4 of 4 level and corner runs
+   liberty against flat timing FAIL: 9 of 10300 arcs over 5 ps, worst +18.0 ps (hold csr_wdata[2] csr_clk
+   fall at SS), 0 arcs on one side only, explained in runs/handoff.rst
+
+That FAIL is the release's one miss, and ``make release`` therefore ends with status 2 after every
+step has run. The read-back lines and the measured figures are the same as in the run on the
+same layouts before the release.
+
+Not run
+-------
+
+``make ci`` is not part of ``make release``. It passed on the same commit before the release. The
+release does not run the protocol models (``make model``) or the mutant proofs, and their records
+("Surviving mutants") stand as they were.

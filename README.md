@@ -12,35 +12,33 @@ on all 48 SRAMs and an IEEE 1149.1 TAP. The hardened slice `dlc_slice` is placed
 
 ## Targets and results
 
-Figures come from the layouts of the third layout pass, built by commit 175ae3f on the RTL frozen
-at b6998cc. Every later commit rebuilds the same final DEFs byte for byte, which a clean
-checkout of commit f2acfbb and a rebuild after the layout scripts' rework (commit 2ff8bae) both
-showed. Release 1.0 is not made yet, so no figure names a release commit. Layout figures rest on
-the kit's typical-only SRAM views, derated 10%, and are estimates there. The hand-off's
-figures come from its runs at commit 45f99e6 on the same layouts.
+Release 1.0 is commit e194179, tagged `v1.0`. Every figure below comes from `make release` on a
+clean checkout of that commit (run record "Release 1.0"), which rebuilt the layouts of commit
+175ae3f byte for byte, unless its row names another run. Layout figures rest on the kit's
+typical-only SRAM views, derated 10%, and are estimates there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit throughput | 2.0 cycles a line | 2.000 | bench `+test=workload` |
-| hit latency | 9 cycles at most | 7 (8 when a request meets a maintenance cycle) | bench `+test=workload` |
-| fill throughput | 8.0 cycles a group | 8.000 | bench `+test=workload` |
-| BIST through the TAP | 2,500 TCK cycles | 605 on the RTL; the tester's vector file of 796 cycles passes on the final netlist | bench `+test=bist`; `make own-bist CHECK_STAGE=final` |
-| sign-off slack, all modes at SS and FF | 0 ps | slice +17.0 ps setup, +5.9 ps hold; top +76.9 ps, +5.6 ps | whole sign-off of each level, excerpts in `runs/` |
-| flat timing, top with four slices, all modes | 0 ps | setup +43.5 ps (SS), hold +5.6 ps (FF), every loaded net annotated | `make own-flat-timing CHECK_STAGE=final` |
-| port registers from the mean clock arrival | 50 ps | slice 29.8 ps, top 35.6 ps; flat netlist 42.8 ps (SS) | whole sign-off; flat timing |
-| clock pin slew at TT | 60 ps | slice 54.5 ps, top 41.5 ps | whole sign-off of each level |
-| SLVT share | 25% a level | slice 16.6%, top 5.4% | `make own-slvt CHECK_STAGE=final` |
-| die area | 30,505 um2 slice, 193,459 um2 top | 30,505 and 193,458 | whole sign-off, goals |
-| slice utilization | about 53% | 54.3% | final layout |
-| top aspect | about 1.5 | 539.136 x 358.830 um, 1.50 | final layout |
-| plain channels | 12 um at most | 11.8 um | `make own-layout CHECK_STAGE=final` |
-| scan chains | within 2% | 16 chains of 2,252 to 2,254 cells, each cell checked at its place on the final netlist | `make own-scan-shift CHECK_STAGE=final` |
-| static IR drop | 1.8% top, 0.6% slice | slice 0.227%, top 1.52% (VDD) and 1.68% (VSS) | whole sign-off of each level |
-| power, heavier workload | recorded | slice 35.2 mW, top with its slices 196.5 mW (workload); BIST 33.1 and 180.5 mW | whole sign-off; `signoff run --only power` |
-| size, synthesized | 111,495 instances (corrected; 97,000 first estimate) | 111,443 standard cells, with the 48 memories and 4 slice instances 111,495 | `make synth`, size section of the specification |
-| size, placed and routed | 97,000 first estimate | placed 137,082, routed 160,549 (whole, slices counted four times) | `make own-cell-growth CHECK_STAGE=final` |
-| DRC and LVS | none | both levels clean (0 router markers, 0 deck markers, LVS clean) | whole sign-off of each level |
-| hand-off views | read back | 26 of 26 views read back; top model within 5 ps of flat timing on 10,291 of 10,300 port arcs | `make handoff`, `make handoff-compare` |
+| hit throughput | 2.0 cycles a line | 2.000 | bench `+test=workload`, in sign-off's bench check of v1.0 |
+| hit latency | 9 cycles at most | 7 (8 when a request meets a maintenance cycle) | the same |
+| fill throughput | 8.0 cycles a group | 8.000 | the same |
+| BIST through the TAP | 2,500 TCK cycles | 605 on the RTL; the tester's vector file of 796 cycles passes on the final netlist | bench `+test=bist`; `make own-bist CHECK_STAGE=final`, both in `make release` at v1.0 |
+| sign-off slack, all modes at SS and FF | 0 ps | slice +17.0 ps setup, +5.9 ps hold; top +76.9 ps, +5.6 ps | `make release` at v1.0, whole sign-off and `--release` of each level |
+| flat timing, top with four slices, all modes | 0 ps | setup +43.5 ps (SS), hold +5.6 ps (FF), every loaded net annotated | `make own-flat-timing CHECK_STAGE=final` in `make release` at v1.0 |
+| port registers from the mean clock arrival | 50 ps | slice 29.8 ps, top 35.6 ps; flat netlist 42.8 ps (SS) | `make release` at v1.0, sign-off clocks check and flat timing |
+| clock pin slew at TT | 60 ps | slice 54.5 ps, top 41.5 ps | `make release` at v1.0, sign-off clocks check |
+| SLVT share | 25% a level | slice 16.6%, top 5.4% | `make own-slvt CHECK_STAGE=final` in `make release` at v1.0 |
+| die area | 30,505 um2 slice, 193,459 um2 top | 30,505 and 193,458 | `make release` at v1.0, sign-off goals |
+| slice utilization | about 53% | 54.3% | `make own-layout CHECK_STAGE=final` in `make release` at v1.0 |
+| top aspect | about 1.5 | 539.136 x 358.830 um, 1.50 | the same |
+| plain channels | 12 um at most | 11.8 um | the same |
+| scan chains | within 2% | 16 chains of 2,252 to 2,254 cells, each cell checked at its place on the final netlist | `make own-scan-shift CHECK_STAGE=final` in `make release` at v1.0 |
+| static IR drop | 1.8% top, 0.6% slice | slice 0.227%, top 1.52% (VDD) and 1.68% (VSS) | `make release` at v1.0, sign-off ir check |
+| power, heavier workload | recorded | slice 35.2 mW, top with its slices 196.5 mW (workload); BIST 33.1 and 180.5 mW | workload: `make release` at v1.0; BIST: `signoff run --only power` on the same layouts before the release (integration notes, Power) |
+| size, synthesized | 111,495 instances (corrected; 97,000 first estimate) | 111,443 standard cells, with the 48 memories and 4 slice instances 111,495 | synthesis in `make release` at v1.0 (19,843 and 32,071 cells), size section of the specification |
+| size, placed and routed | 97,000 first estimate | placed 137,082, routed 160,549 (whole, slices counted four times) | `make own-cell-growth CHECK_STAGE=final` in `make release` at v1.0 |
+| DRC and LVS | none | both levels clean (0 router markers, 0 deck markers, LVS clean) | `make release` at v1.0, sign-off drc and lvs checks |
+| hand-off views | read back | 26 of 26 views read back; top model within 5 ps of flat timing on 10,291 of 10,300 port arcs | `make handoff`, `make handoff-compare` in `make release` at v1.0 |
 
 The top is nearly twice its estimated size: the merge table's written-byte masks, the up-channel
 receivers and the response merge account for most of it, and a merge table of four entries, the
@@ -50,9 +48,11 @@ the spine, and hold buffers (run record "Cell growth from synthesis to the route
 
 ## State
 
-**Both levels are signed off** on the layouts above: the whole sign-off of `dlc_slice` and then
-of `dlc_top` ends in SIGNOFF PASS, and flat timing of the top with its four slices and every own
-check pass on the same layouts. `signoff/pending` is empty. RTL is frozen at commit b6998cc.
+**Release 1.0 is signed off.** From a clean checkout of v1.0, the whole sign-off of `dlc_slice`
+and then of `dlc_top` ends in SIGNOFF PASS with the figures recorded, and `signoff run
+--release` then passes on both levels against that record. Flat timing of the top with its four
+slices and every own check pass on the same layouts. `signoff/pending` is empty. RTL is frozen
+at commit b6998cc.
 
 Closed:
 - The whole RTL at full size, with the testbench passing in Verilator and in the simulator (99.9%
@@ -64,19 +64,28 @@ Closed:
   one SDC a mode for both levels and reads each back; the chain definitions (STIL) and the BIST
   vector file are the files that the final-netlist checks replay; the integration notes give
   pins, clock insertion, port budgets, power-up order, test and power figures with their runs.
+- Release 1.0: `make release` on a clean checkout of e194179 (tag `v1.0`) rebuilt both layouts
+  byte for byte and passed every step but the hand-off comparison below (run record "Release
+  1.0").
 - The layout scripts call the layout tool's own commands only through hooks in `tools/`, and
-  every stage rebuilds the same DEF. The flow's stop checks, the equivalence job and every mutant
-  proof have bad inputs that must fail.
+  every stage rebuilds the same DEF. The flow's stop checks, the equivalence job, every mutant
+  proof and the cell-growth check have bad inputs that must fail.
+
+Commits after v1.0 change no input of synthesis or layout. The own timer scripts read the kit's
+libraries from one list, the cell-growth check gained a second bad case, and the comments of the
+own checks, testbench and make files were cut to labels. The hand-off reports and SDCs, the flat
+timing verdicts and the placed-stage parasitics came out unchanged, and CI passed on them.
 
 Open:
-- Release 1.0: `make release` from a clean checkout of the release commit and the tag `v1.0` are
-  not made yet. A clean checkout of commit f2acfbb rebuilt both final DEFs byte for byte, passed
-  `make signoff` in 130 minutes and then `signoff run --release` on both levels (run record
-  "Sign-off from a clean checkout"). The whole release takes about four hours, so it must start
-  early in a session.
 - The top's timing model asks for up to 18 ps more setup or hold than flat timing on 9 of 10,300
   port arcs, all on gates that take one signal on two inputs, so `make handoff-compare` stays
-  FAIL with that explanation (run record "Hand-off views against the final layouts").
+  FAIL with that explanation (run record "Hand-off views against the final layouts"), and
+  `make release` ends with a non-zero status after every step has run.
+- The scan-port constraints stand twice, in the top's func and capture SDCs. The SDCs are inputs
+  of the released layout and were left as released.
+- In the layout scripts, constraints and RTL, which are left as released, most comments still
+  explain rather than label (a fifth to a half are labels, against about 70% in the
+  own checks and testbench).
 
 Assumption to be confirmed: layout and sign-off of the top read a corrected copy of the kit's
 `fakeregfile_128x64` abstract, with its M4 supply bars 96 nm from the pins instead of 24 nm. On
