@@ -543,45 +543,13 @@ dict set proofs bist_7_slice [list hold {scan_en 0 test_mode 0} expect pass top 
 
 # With active no longer cleared when run falls instead, a run that ends in mid-march leaves the controller
 # active, and the macros stay on the BIST side while the slice uses them.
-dict set proofs bist_bad {
-    expect fail top dlc_bist_ctrl clock clk reset rst_n
-    files {rtl/common/dlc_bist_ctrl.v}
-    insert {rtl/common/dlc_bist_ctrl.v {
-    reg       mutant_active;
-    reg       mutant_draining;
-    reg [2:0] mutant_drain_count;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            mutant_active <= 1'b0;
-            mutant_draining <= 1'b0;
-            mutant_drain_count <= 3'd0;
-        end else if (!run) begin
-            mutant_draining <= 1'b0;
-        end else if (mutant_active) begin
-            if (march_end) begin
-                mutant_active <= 1'b0;
-                mutant_draining <= 1'b1;
-                mutant_drain_count <= DRAIN_CYCLES;
-            end
-        end else if (mutant_draining) begin
-            mutant_drain_count <= mutant_drain_count - 3'd1;
-            if (mutant_drain_count == 3'd1) begin
-                mutant_draining <= 1'b0;
-            end
-        end else begin
-            mutant_active <= 1'b1;
-        end
-    end
-
-    wire apart = (mutant_active != active) | (mutant_draining != draining);
-
-    always @(*) begin
-        if (proof_started && apart) assert (done && !active && !read && !write && (!mutant_active || march_end));
-        if (proof_started && (done || draining)) assert (!active && !read && !write && (element == 3'd5) && (addr == ADDR_LAST));
-    end
-}}
+lassign [dict get $proofs bist_7 insert] bist_file bist_shadow
+set kept_active "end else if (!run) begin\n            mutant_active <= 1'b0;\n"
+if {[string first $kept_active $bist_shadow] < 0} {
+    error "bist_bad: the clearing of mutant_active on a falling run is not in bist_7's shadow"
 }
+dict set proofs bist_bad [dict replace [dict get $proofs bist_7] expect fail insert \
+    [list $bist_file [string map [list $kept_active "end else if (!run) begin\n"] $bist_shadow]]]
 
 # The same mutant as bist_bad on the whole slice. Its controller stays active from a run that ends in
 # mid-march until the next run, and so during the walk that follows.
