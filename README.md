@@ -72,8 +72,9 @@ Closed:
   proof and the cell-growth check have bad inputs that must fail.
 
 Commits after v1.0 change no input of synthesis or layout. The own timer scripts read the kit's
-libraries from one list, the cell-growth check gained a second bad case, and the comments of the
-own checks, testbench and make files were cut to labels. The hand-off reports and SDCs, the flat
+libraries from one list, the cell-growth check gained a second bad case, the BIST proof's bad twin
+is derived from the proof instead of copied, and the comments of the own checks, testbench and
+make files were cut to labels. The hand-off reports and SDCs, the flat
 timing verdicts and the placed-stage parasitics came out unchanged, and CI passed on them.
 
 Open:
