@@ -5,8 +5,8 @@ set core_period 1000
 create_clock -name clk -period $core_period [get_ports clk]
 
 # mode
-# Capture runs the clock at speed with test_mode high and scan_en low, so every scan flip-flop takes its
-# functional input and the clock gates follow their enables.
+# Capture holds test_mode high and scan_en low at speed, so the flip-flops take their functional inputs and the
+# clock gates follow their enables.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -1,4 +1,4 @@
-# dlc_slice drivers, loads, margins and port budgets, shared by every mode
+# dlc_slice port budgets and margins
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -16,11 +16,11 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 
-# budgets count from the mean clock arrival at the registers
+# budgets from mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# The top's spine route takes 60% of the period on every slice port, as the specification derives.
+# The top's route along the spine takes 60% of the period outside every slice port.
 set outside [expr {0.6 * $core_period}]
 
 # lookup requests
@@ -60,8 +60,7 @@ set_input_delay {*}$core -max $outside [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # scan
-# Outside shift scan_out is cut (see the mode files). In shift the slice's scan_out keeps 55% of the period,
-# because the lockup latch ahead of it opens on the falling edge.
+# In shift, scan_out keeps 55% of the period because the lockup latch ahead of it opens on the falling edge.
 set_input_delay {*}$core -max $outside [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports scan_out*]

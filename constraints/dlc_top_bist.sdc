@@ -1,3 +1,3 @@
-# dlc_top in BIST mode, which a TAP register starts on the functional clocks with test_mode and scan_en low
+# dlc_top in BIST, timed as functional
 
 source [file join [file dirname [info script]] dlc_top_func.sdc]

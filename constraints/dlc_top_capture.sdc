@@ -6,19 +6,12 @@ create_clock -name csr_clk -period 10000 [get_ports csr_clk]
 create_clock -name tck -period 20000 [get_ports tck]
 
 # mode
-# Capture runs the functional clocks at speed with test_mode high and scan_en low, so every scan flip-flop takes
-# its functional input and the clock gates follow their enables.
+# Capture holds test_mode high and scan_en low at speed, so the flip-flops take their functional inputs and the
+# clock gates follow their enables.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 set scan_shift 0
 source [file join [file dirname [info script]] dlc_top_ports.sdc]
-
-# scan ports
-# Outside shift scan_in reaches only the scan inputs that scan_en holds off, so it has no budget here and is
-# bounded like an unclocked input, which keeps the chain heads constrained. scan_out is strobed only in shift.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
 
 source [file join [file dirname [info script]] dlc_top_crossings.sdc]

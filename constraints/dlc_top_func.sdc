@@ -13,11 +13,4 @@ set_case_analysis 0 [get_ports scan_en]
 set scan_shift 0
 source [file join [file dirname [info script]] dlc_top_ports.sdc]
 
-# scan ports
-# Outside shift scan_in reaches only the scan inputs that scan_en holds off, so it has no budget here and is
-# bounded like an unclocked input, which keeps the chain heads constrained. scan_out is strobed only in shift.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
-
 source [file join [file dirname [info script]] dlc_top_crossings.sdc]

@@ -1,4 +1,4 @@
-# dlc_top drivers, loads, margins and port budgets, shared by every mode
+# dlc_top port budgets and margins
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -16,7 +16,7 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
-# budgets count from the mean clock arrival at the registers
+# budgets from mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival csr_clk]
@@ -65,14 +65,12 @@ set_output_delay {*}$register_port -max 4500 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$register_port -min 0 [get_ports {csr_ack csr_rdata*}]
 
 # TAP
-# The tester launches TMS and TDI and strobes TDO on the rising edge of TCK. TDO leaves on the falling edge.
 set_input_delay {*}$tap -max 8000 [get_ports {tap_tms tap_tdi}]
 set_input_delay {*}$tap -min 0 [get_ports {tap_tms tap_tdi}]
 set_output_delay {*}$tap -max 8000 [get_ports tap_tdo]
 set_output_delay {*}$tap -min 0 [get_ports tap_tdo]
 
 # scan
-# scan_in carries its budget in shift only; the other modes bound it as an unclocked input.
 set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 if {$scan_shift} {
@@ -82,8 +80,16 @@ if {$scan_shift} {
 set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# Outside shift, scan_in reaches only scan inputs that scan_en holds off, so it gets a plain one-period bound
+# that keeps the chain heads constrained. scan_out is strobed only in shift.
+if {!$scan_shift} {
+    set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+}
+
 # asynchronous resets
-# The three resets are asynchronous to every clock and enter through two-stage synchronizers (trst_n also clears
-# the TAP state directly), so their wires are bounded to one core period and have no hold check.
+# The resets enter through two-stage synchronizers (trst_n also clears the TAP directly), so their wires are
+# bounded to one core period without a hold check.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n csr_rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n trst_n}]
