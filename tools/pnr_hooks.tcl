@@ -1,4 +1,4 @@
-# laypnr's own commands, options and messages, under the plain names that the scripts in flow/ call
+# laypnr hooks for the flow scripts
 
 # repair settings
 proc keep_port_buffers {} {
@@ -10,15 +10,12 @@ proc limit_repair_area {area_per_period} {
 }
 
 # clock tree
-# Buffers only, with the skew and slew bounds given.
 proc build_clock_tree {root_buffer buffers max_skew max_slew cluster_diameter} {
     clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -no_inverters \
         -max_skew $max_skew -max_slew $max_slew -sink_clustering_max_diameter $cluster_diameter
 }
 
 # routed repair
-# Rounds of repair on extracted wires, each routed again, after which the design is timed on a fresh
-# extraction with the same rules.
 proc repair_routed_layout {rules rounds setup_margin hold_margin route_args} {
     set_extraction_rules_file $rules
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
@@ -26,14 +23,12 @@ proc repair_routed_layout {rules rounds setup_margin hold_margin route_args} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
 
-# The router's check of the wires as they stand, written as a DRC report
+# routed DRC check
 proc check_routed_drc {report} {
     detailed_route -check_only -output_drc $report
 }
 
-# congestion
-# A trial route of a copy that writes the crowded places to a report. Returns the share of the die, in
-# percent, that asks for over 100% of what detailed routing fills, or ? where the router states none.
+# congestion from a trial route
 proc report_crowding {report} {
     tee -variable text [list check_routability -report_file $report]
     if {[regexp {(\d+)% of the die asks for over 100%} $text -> crowded]} {
@@ -42,16 +37,15 @@ proc report_crowding {report} {
     return ?
 }
 
-# Share of the die above 100% in the log of a whole global route; 0 where the log states none
+# crowding after a global route
 proc global_route_crowding {log} {
-    set crowded 0
+    set crowded ?
     regexp {([\d.]+)% of the die is above 100%} $log -> crowded
     return $crowded
 }
 
-# Overflow left by an incremental global route, read from its log: the gcell edges that it says are over
-# capacity, 0 for a log without a line (the router says nothing when the routes fit), and ? for a log with a
-# line of any other kind.
+# The router prints nothing after an incremental global route when the routes fit, so an empty log reads as
+# 0 overflow. A line of any other kind gives ? rather than a figure.
 proc updated_route_overflow {log} {
     set overflow 0
     foreach line [split $log \n] {
@@ -71,8 +65,7 @@ proc updated_route_overflow {log} {
     return $overflow
 }
 
-# constraints
-# Lines of read_sdc's messages that tell of a name that matched nothing or a command that had no effect
+# constraints that match or do nothing
 proc constraint_misses {messages} {
     set misses {}
     foreach line [split $messages \n] {
@@ -84,9 +77,8 @@ proc constraint_misses {messages} {
 }
 
 # timing checks
-# Runs check_setup on every kind of gap and returns its findings as {kind count items}, one for each heading
-# that it prints, with the names listed under it. A line that is neither a heading, a name under one, nor the
-# tool's run time gives a finding of kind unread.
+# Findings come back as {kind count items}, one for each check_setup heading. A line that is neither a heading,
+# a name under one, nor the run time gives kind unread.
 proc timing_setup_findings {} {
     tee -variable text [list check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
         -generated_clocks -clock_gating]

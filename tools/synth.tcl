@@ -1,11 +1,11 @@
-# gatesyn synthesis of one level at the slow corner: LEVEL OUTPUT_DIR SDC RTL_FILES..
+# gatesyn synthesis of one level
 lassign $argv level output sdc
 set sources [lrange $argv 3 end]
 file mkdir $output
 set_thread_count 8
 
 # libraries
-# Standard cells at SS in three thresholds, then the macros: the first file sets the units (ps, fF).
+# The standard cells are read first because the first library sets the units (ps, fF).
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT SLVT} {
     foreach group {SIMPLE INVBUF AO OA} {
@@ -21,13 +21,13 @@ if {[info exists ::env(DLC_SLICE_LIB)] && $::env(DLC_SLICE_LIB) ne ""} {
 }
 
 # barred cells
-# Fractional drives as on the platform, scan cells, which placement swaps in, and the Q-output flip-flops,
-# which have no scan twin.
+# Scan cells are left for placement to swap in, and DFFHQx4 and DFFLQx4 are barred because they have no scan
+# twin. Fractional drives are barred as on the platform.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
 # registers
-# Registers keep their names and polarity and none is merged or dropped as constant, so that the netlist pairs
-# register by register with the RTL in equivalence and in sign-off.
+# No register is renamed, inverted, merged or dropped as constant, so equivalence and sign-off can pair the
+# netlist with the RTL register by register.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
