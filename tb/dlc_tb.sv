@@ -979,6 +979,24 @@ module dlc_tb;
         fail($sformatf("BIST_STATUS after a core reset %b, expected 0000", status));
     endtask
 
+    // core reset with the start request held
+
+    static task reset_with_start_held();
+      logic [31:0] value;
+      logic [3:0] status;
+      realtime captured_at;
+      core_reset();
+      wait_ready();
+      cycles(200);
+      csr_read(REG_STATUS, value);
+      if (value[3:0] !== 4'b0001)
+        fail($sformatf("STATUS after a core reset with the start request high %h, expected ready and no BIST", value));
+      tap_load_ir(IR_BIST_STATUS);
+      read_bist_status(status, captured_at);
+      if (status[1:0] !== 2'b00)
+        fail($sformatf("BIST_STATUS after a core reset %b, BIST started by a request left high", status));
+    endtask
+
     // BIST start under traffic
 
     static task test_bist_refused();
@@ -1023,16 +1041,7 @@ module dlc_tb;
 
       // A request left high across a core reset must start nothing. Whether it then counts as
       // refused is not fixed, so bit 4 is not judged.
-      core_reset();
-      wait_ready();
-      cycles(200);
-      csr_read(REG_STATUS, value);
-      if (value[3:0] !== 4'b0001)
-        fail($sformatf("STATUS after a core reset with the start request high %h, expected ready and no BIST", value));
-      tap_load_ir(IR_BIST_STATUS);
-      read_bist_status(status, captured_at);
-      if (status[1:0] !== 2'b00)
-        fail($sformatf("BIST_STATUS after a core reset %b, BIST started by a request left high", status));
+      reset_with_start_held();
 
       // core reset clears the refusal
       tap_load_ir(IR_BIST_CTRL);
@@ -1059,16 +1068,7 @@ module dlc_tb;
       bist_window = 0;
 
       // held request after a run
-      core_reset();
-      wait_ready();
-      cycles(200);
-      csr_read(REG_STATUS, value);
-      if (value[3:0] !== 4'b0001)
-        fail($sformatf("STATUS after a core reset with the start request high %h, expected ready and no BIST", value));
-      tap_load_ir(IR_BIST_STATUS);
-      read_bist_status(status, captured_at);
-      if (status[1:0] !== 2'b00)
-        fail($sformatf("BIST_STATUS after a core reset %b, BIST started by a request left high", status));
+      reset_with_start_held();
       tap_load_ir(IR_BIST_CTRL);
       tap_shift_dr(1, 0, out);
       wait_ready();
