@@ -143,6 +143,24 @@ the model ask for more setup or hold than flat timing does, so it errs on the sa
 18.0 ps at SS and 9.1 ps at FF. It would go only with the tied inputs, which synthesis of the frozen
 RTL put there.
 
+**The flat timer's own model.** To see whether the other model writer would do better, we had
+OpenSTA write the top's model at SS and at FF, one corner a session, from the hand-off's netlist,
+the slice's hand-off views, the hand-off's extraction and the views' constraints, and ran the same
+comparison on it (a trial on the views of release 1.0, not kept in make). At the inputs it agreed
+within 2.5 ps at both corners, the tied-input arcs included. At the outputs it writes one delay
+table an arc, the late one, so the earliest clock-to-output read up to 153.0 ps late (``fill_ready``
+at SS), and the latest read up to 10.8 ps early (``scan_out[6]`` at SS). Both errors are on the
+unsafe side for a neighbour, so the model of the layout tool stays.
+
+======  =================  ====  ======================  =====================================
+corner  kind               over  worst ps                port
+======  =================  ====  ======================  =====================================
+SS      setup and hold     0     +2.5 / -2.4             ``fill_last``
+SS      clock to output    2584  -10.8 max, +153.0 min   ``scan_out[6]``, ``fill_ready``
+FF      setup and hold     0     +1.4 / -1.4             ``fill_last``
+FF      clock to output    1328  -9.2 max, +104.8 min    ``scan_out[6]``, ``req_ready``
+======  =================  ====  ======================  =====================================
+
 The check stays FAIL. Not compared: the TT model, the model's tables away from the one slew and
 load used here, and mode-dependent timing, since the model has no mode.
 
