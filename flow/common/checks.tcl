@@ -1,12 +1,6 @@
-# Checks that stop a stage
+# checks that stop a stage
 
-# Input ports that a set_max_delay starts from (asynchronous resets, and scan
-# inputs outside shift) are bounded in place of a port delay.  check_setup
-# takes their endpoints for unconstrained, as sign-off does not, so an
-# endpoint that only such ports reach is let pass; every other finding stops
-# the stage.  Port delays themselves are judged by their endpoints: an input
-# without any bound leaves its endpoints unconstrained, and an output without
-# one is itself one.
+# inputs bounded by set_max_delay
 proc bounded_inputs {} {
     global results
 
@@ -27,6 +21,9 @@ proc bounded_inputs {} {
     return $ports
 }
 
+# check_setup takes endpoints that only set_max_delay inputs reach (asynchronous resets, scan inputs
+# outside shift) for unconstrained, though sign-off does not, so we let those pass. Every other finding
+# stops the stage.
 proc check_timing_setup {} {
     set findings [timing_setup_findings]
     set bounded [bounded_inputs]
@@ -71,8 +68,7 @@ proc check_timing_setup {} {
         ($excused reached only from inputs under set_max_delay)"
 }
 
-# Each block instance must be fixed, inside the core, on the manufacturing
-# grid, clear of every other macro and turned one of the allowed ways.
+# legal macro placement
 proc check_macros {allowed_orients} {
     set block [ord::get_db_block]
     set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -125,8 +121,7 @@ proc check_macros {allowed_orients} {
     pass_check macros "[expr {[llength $boxes] / 5}] macros legal"
 }
 
-# Every supply pin of every instance must sit on a net of its own kind, and
-# each supply net's grid must be one connected piece.
+# supply pins and grid connectivity
 proc check_supplies {nets args} {
     set block [ord::get_db_block]
     set faults {}
@@ -157,9 +152,7 @@ proc check_supplies {nets args} {
     pass_check supplies "every supply pin connected, grids of [join $nets {, }] whole"
 }
 
-# Chains must be within the given share of the longest, and none may end on
-# a synchronizer's first stage.  A chain's length counts a block's segment
-# that it runs through.
+# chain balance and chain ends
 proc check_scan_chains {definitions tolerance {segments {}}} {
     set lengths {}
     set faults {}
@@ -190,7 +183,7 @@ proc check_scan_chains {definitions tolerance {segments {}}} {
     pass_check scan "[llength $lengths] chains of $shortest to $longest flops"
 }
 
-# Gaps between two blocks of one column, as {lx ly ux uy} in database units
+# column channels {lx ly ux uy}
 proc block_channels {cell} {
     set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -212,7 +205,7 @@ proc block_channels {cell} {
     return $channels
 }
 
-# Cells, taps and end caps aside, that stand in a channel
+# cells standing in a channel
 proc channel_cells {channels} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -231,9 +224,8 @@ proc channel_cells {channels} {
     return $found
 }
 
-# Repairs put buffers where their nets run, and the channels' soft blockage
-# does not keep the legalizer out, so such cells are moved a little into the
-# spine beside their channel and legalized again, until none is left.
+# Cells in a channel are pushed a little into the spine beside it and legalized again until none is left,
+# because the channels' soft blockage keeps out neither repair buffers nor the legalizer.
 proc clear_channels {cell} {
     set channels [block_channels $cell]
     set die [[ord::get_db_block] getDieArea]

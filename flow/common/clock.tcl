@@ -1,8 +1,6 @@
-# Clock tree helpers shared by both levels
+# clock tree helpers
 
-# Takes the clock pins of the given macros off their nets before the tree is
-# built, so that the tree builder does not give them a tree of their own.
-# Returns {instance pin net} for each.
+# detached pins as {instance pin net}
 proc detach_clock_pins {cells pins} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -25,9 +23,7 @@ proc is_buffer_master {master} {
     return [string match BUF* [$master getName]]
 }
 
-# Nets of the tree below a net that reach registers through buffers alone,
-# with their driver, as {net driver_inst}.  Nets behind clock gates are left
-# out, so a macro never lands on a gated branch.
+# register leaf nets {net driver_inst}
 proc register_leaf_nets {root} {
     set leaves {}
     set work [list $root]
@@ -41,6 +37,7 @@ proc register_leaf_nets {root} {
             }
             set inst [$iterm getInst]
             set master [$inst getMaster]
+            # Nets behind clock gates are left out, so that a macro never lands on a gated branch.
             if {[is_buffer_master $master]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
@@ -79,12 +76,7 @@ proc iterm_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Gives each detached macro clock pin a buffer of its own beside the pin,
-# fed from a net of the register tree that its own net now roots: the net
-# that feeds the nearest leaf buffer, or one level further up for each lift.
-# The macro is then clocked about as deep as the registers around it, or a
-# buffer earlier, rather than far ahead of them on a branch of its own or
-# behind them as one more heavy load on a leaf.  Returns {pin net} pairs.
+# macro clock buffers, {pin net} pairs
 proc attach_clock_pins {detached cell {lift 0}} {
     set attached {}
     set leaves_of {}
@@ -107,6 +99,9 @@ proc attach_clock_pins {detached cell {lift 0}} {
                 set best [list $length $driver]
             }
         }
+        # The pin is fed from the net above its nearest leaf buffer, one level higher for each lift, so that
+        # the macro is clocked about as deep as its registers rather than far ahead of them on a branch of
+        # its own or late as one more heavy load on a leaf.
         set feed $root
         if {$best ne ""} {
             set feed [[[lindex $best 1] findITerm A] getNet]
@@ -128,8 +123,7 @@ proc attach_clock_pins {detached cell {lift 0}} {
     return $attached
 }
 
-# Latency at every register and macro clock pin of a clock in one scene, as
-# {min mean max count}, from the pins' early and late arrivals.
+# pin latency {min mean max count}
 proc clock_pin_latency {clock scene {macros 0}} {
     set values {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
@@ -155,14 +149,7 @@ proc clock_pin_latency {clock scene {macros 0}} {
         [tcl::mathfunc::max {*}$values] [llength $values]]
 }
 
-# The scan enable tree of the placement stage hangs its trunk buffers on the
-# port's own net across the whole block, which is far past the slew limit.
-# A root buffer at the port and a level of branch buffers, each at the centre
-# of a patch of trunk buffers, take that net apart.  Where the branches are
-# spread over more than a few patches, a level of middle buffers goes between
-# them and the root: at the top the root drove seven branches across the
-# spine at 0.38 ns of slew.  The root's own net is left to repair_design.
-# Returns the counts.
+# scan enable root and branches
 proc root_scan_enable {fanout {middle_fanout 3}} {
     set net [port_net scan_en]
     $net setDoNotTouch 0
@@ -173,6 +160,10 @@ proc root_scan_enable {fanout {middle_fanout 3}} {
             [$iterm getInst] setDoNotTouch 0
         }
     }
+    # Placement hangs every trunk buffer on the port's net, far past the slew limit, so a root at the port
+    # and branch buffers by patch take that net apart, with middle buffers where the branches are many (at
+    # the top the root alone drove seven branches at 0.38 ns of slew). The root's own net is left to
+    # repair_design.
     set branches [buffer_pin_groups [bisect_pins $trunks $fanout] BUFx12f_ASAP7_75t_R scan_en_branch]
     set middles {}
     set root_loads $branches
@@ -205,11 +196,7 @@ proc is_repeater {inst} {
     return [expr {[string match BUF* $name] || [string match INV* $name]}]
 }
 
-# Every port that switches gets a buffer of its own at the pin, where
-# placement left its register or gate straight on the port's net.  The port
-# keeps its net, which bears its name in the netlist, and the cells move to
-# a new one behind the buffer.  Clock ports are left to the tree.  Returns
-# the count.
+# buffers at bare ports
 proc buffer_bare_ports {cell skip} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
@@ -235,6 +222,7 @@ proc buffer_bare_ports {cell skip} {
         set name port_buffer_$added
         set buffer [odb::dbInst_create $block $master $name]
         set inner [odb::dbNet_create $block ${name}_net]
+        # The port keeps its net, which bears its name in the netlist, and the cells move behind the buffer.
         foreach iterm [$net getITerms] {
             set pin [[$iterm getMTerm] getName]
             set inst [$iterm getInst]
@@ -256,7 +244,7 @@ proc buffer_bare_ports {cell skip} {
     return $added
 }
 
-# Centre lines of the supply straps on a layer, sorted, in database units
+# supply strap centre lines
 proc strap_centres {layer} {
     set centres {}
     foreach net [[ord::get_db_block] getNets] {
@@ -277,10 +265,7 @@ proc strap_centres {layer} {
     return [lsort -integer -unique $centres]
 }
 
-# Clock buffers draw the largest currents of any cells, and the 18 nm rails
-# that feed them drop several millivolts over a micron or two.  Each clock
-# buffer moves along its row until it stands under the nearest strap of the
-# layer, where the rails meet the via stacks.  Returns the count moved.
+# clock buffers under the straps
 proc align_clock_buffers {layer} {
     set centres [strap_centres $layer]
     if {[llength $centres] == 0} {
@@ -288,6 +273,9 @@ proc align_clock_buffers {layer} {
     }
     set site [ord::microns_to_dbu 0.054]
     set moved 0
+    # Each clock buffer slides along its row under the nearest strap, where the vias are, because clock
+    # buffers draw the largest currents and the 18 nm rails that feed them drop several millivolts over a
+    # micron or two.
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match clkbuf_* [$inst getName]]} {
             continue

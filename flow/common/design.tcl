@@ -1,15 +1,14 @@
-# Reading and saving a level's design between stages
+# loading and saving a level's design
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(PNR_OUT)
 file mkdir $results
 file delete -force $results/checks.rpt
 
-# the platform's barred sizes, and flops without a scan twin
+# barred sizes, flops without scan twins
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
-# The staging memory's abstract is a run-time copy with its supply bars
-# pulled back from its pins (flow/common/macro_abstract.tcl).
+# staging memory's patched abstract
 proc macro_lef {cell} {
     global platform flow_dir
     if {$cell eq "fakeregfile_128x64"} {
@@ -18,7 +17,7 @@ proc macro_lef {cell} {
     return $platform/lef/$cell.lef
 }
 
-# Kit and macro abstracts, then those of the level's blocks
+# kit, macro and block abstracts
 proc read_platform_lefs {} {
     global platform macro_cells extra_lefs
 
@@ -34,7 +33,7 @@ proc read_platform_lefs {} {
     }
 }
 
-# Standard cells of one corner in three thresholds, then the macros
+# Liberty files of one corner
 proc corner_liberty {corner} {
     global platform macro_cells
 
@@ -56,7 +55,7 @@ proc read_platform {} {
 
     read_platform_lefs
 
-    # slow corner only: every stage up to the clock tree is judged at SS
+    # SS only before the clock tree
     foreach file [corner_liberty SS] {
         read_liberty $file
     }
@@ -65,7 +64,7 @@ proc read_platform {} {
     }
 }
 
-# Reads the constraints and stops on any command that matched no object.
+# constraints, stopping on unmatched commands
 proc read_constraints {} {
     tee -variable sdc_messages [list read_sdc $::env(PNR_SDC)]
     set misses [constraint_misses $sdc_messages]
@@ -101,8 +100,7 @@ proc save_stage {} {
     write_def $results/$design.def
 }
 
-# A failed check is written to the stage's checks report, and the run stops
-# with a non-zero exit so that make and CI stop with it.
+# check results
 proc fail_check {name summary {details {}}} {
     global results
 

@@ -1,14 +1,12 @@
-# ECO helpers shared by both levels: edits on the routed layout, with only the
-# nets whose pins changed routed again
+# ECO helpers for the routed layout
 
-# Cells of the three threshold flavours share their layout, so a swap between
-# them leaves every pin and wire where it was.
+# cell name without its threshold
 proc cell_footprint {master_name} {
     regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} footprint
     return $footprint
 }
 
-# Instance, pin, footprint, place and orientation of every pin of a net
+# pin signature of a net
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -37,9 +35,7 @@ proc cell_masters {} {
     return $masters
 }
 
-# Fill comes out, and the design's pins and cells are noted before any edit.
-# The global router starts from the routed nets, so that the edits are
-# routed incrementally.
+# snapshot before the edits
 proc start_eco {} {
     global eco_signatures eco_masters signal_layers clock_layers
 
@@ -50,12 +46,7 @@ proc start_eco {} {
     global_route -start_incremental
 }
 
-# Register clock pins further than `limit` um from the buffer that drives
-# them get a buffer of their own beside them.  The tree's clusters are
-# bounded in span, so this only finds a sink that legalization or a repair
-# moved away.  Clock gates and memories are left alone, because a buffer
-# ahead of a gate delays its whole branch and its paths then need hold
-# buffers.
+# buffers for far clock sinks
 proc buffer_far_clock_sinks {limit cell} {
     set block [ord::get_db_block]
     set limit_dbu [ord::microns_to_dbu $limit]
@@ -78,6 +69,8 @@ proc buffer_far_clock_sinks {limit cell} {
         set sum_x 0
         set sum_y 0
         foreach iterm [$net getITerms] {
+            # Clock gates and memories are left alone, because a buffer ahead of a gate delays its whole
+            # branch and its paths then need hold buffers.
             set sink [[[$iterm getInst] getMaster] getName]
             if {![$iterm isInputSignal] || ![string match {[SD]DF*} $sink] && ![string match DLL* $sink]} {
                 continue
@@ -102,9 +95,7 @@ proc buffer_far_clock_sinks {limit cell} {
     return $added
 }
 
-# New and resized cells are legalized while every other cell stays put.  Each
-# net whose pins changed, moved or were added loses its wire, and the router
-# routes those nets again around the rest.  Returns the changes as a dict.
+# legalize and reroute the edits
 proc finish_eco {route_args} {
     global eco_signatures eco_masters
 
@@ -170,7 +161,7 @@ proc finish_eco {route_args} {
         rerouted $rerouted routed $unrouted]
 }
 
-# What the ECO changed, with the timing before and after
+# ECO report
 proc write_eco_report {path changes clock_buffers before after} {
     set file [open $path w]
     set total 0

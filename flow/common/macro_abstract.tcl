@@ -1,4 +1,4 @@
-# Run-time copy of a memory abstract with its M4 supply bars moved back from the signal pins
+# memory abstract with trimmed supply bars
 
 lassign $argv source target clearance kit_start kit_bars
 
@@ -30,8 +30,8 @@ foreach line [split $text \n] {
     lappend out $line
 }
 
-# The copy is an assumption about the memory that its supplier must confirm, so it is written only while the
-# kit's abstract is exactly the one it was made for: KIT_BARS supply bars, each starting at KIT_START.
+# The copy is an assumption that the memory's supplier must confirm, so it is written only while the kit's
+# abstract is the one it was made for, with kit_bars supply bars each starting at kit_start.
 if {$bars != $kit_bars || [llength $unexpected] > 0 || $trimmed == 0} {
     puts stderr "macro_abstract: $source is not the abstract that the copy assumes:\
         $bars supply bars (expected $kit_bars, all at x = $kit_start um), $trimmed inside $clearance um\

@@ -72,8 +72,8 @@ def fill_cells(layout, top, macros, library):
     return filled
 
 
-# A hardened block's standard cells map onto the kit's cells by name, and its other cells (vias) are copied
-# under the block's name so that they cannot clash with the top's own.
+# A block's standard cells map onto the kit's by name, while its other cells (vias) are copied under the
+# block's name so that they cannot clash with the top's own.
 def place_block(layout, name, path, library):
     if not layout.has_cell(name):
         sys.exit(f"merge_gds: the design has no instance of {name}")
@@ -144,7 +144,7 @@ def main():
     out = db.Layout()
     out.dbu = layout.dbu
     out.create_cell(top.name).copy_tree(top)
-    # no timestamps, so that the same layout always gives the same file
+    # no timestamps, for reproducible files
     options = db.SaveLayoutOptions()
     options.gds2_write_timestamps = False
     out.write(args.out, options)

@@ -1,4 +1,4 @@
-# Layout picture of a stage's DEF, drawn by OpenROAD
+# layout picture of a stage
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -11,8 +11,7 @@ foreach lef $::env(PNR_EXTRA_LEFS) {
 }
 read_def $::env(PNR_DEF)
 
-# Cells, macros, blockages and pins; the supply grid and the end caps and
-# taps are left out so that the placement shows.
+# no supply nets or physical cells
 set options {}
 foreach {control value} {
     Nets/Power false
@@ -23,5 +22,5 @@ foreach {control value} {
     lappend options -display_option [list $control $value]
 }
 
-# The viewer leaves out cells drawn under a pixel or so, hence the scale.
+# The viewer leaves out cells under about a pixel, hence the fine scale.
 save_image -resolution 0.15 {*}$options $::env(PNR_PICTURE)

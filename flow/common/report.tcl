@@ -1,7 +1,6 @@
-# Stage reports
+# stage reports
 
-# Utilization counts standard cells, taps and macros over the core; fill and
-# decap cells are left out.
+# area and utilization summary
 proc area_summary {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -53,7 +52,7 @@ proc append_summary {path summary} {
     write_summary $path $summary a
 }
 
-# One figure of a summary or of the slice's view notes, by its key
+# one figure of a report
 proc report_figure {path key} {
     set file [open $path]
     set text [read $file]
@@ -79,8 +78,7 @@ proc macro_table {} {
     return [lsort $lines]
 }
 
-# Outline and memory placement, with the utilization that the scan swap will
-# bring: flops are counted as their scan twins.
+# floorplan report with scan flops
 proc report_floorplan {target} {
     global results
 
@@ -104,7 +102,7 @@ proc report_floorplan {target} {
     puts "floorplan [dict get $summary die_um] um, [dict get $summary scan_utilization_pct]% with scan flops"
 }
 
-# Placed timing at the slow corner, on wires estimated from the placement.
+# placed timing at SS
 proc report_placed_timing {} {
     global results
 
@@ -127,8 +125,8 @@ proc report_placed_timing {} {
     return $summary
 }
 
-# Congestion of a trial global route on the placed cells.  The routes are not
-# kept: the stage's database is written before this runs.
+# Trial global route for the congestion figures. Its routes are not kept, since the stage's database is
+# written before it runs.
 proc report_congestion {} {
     global results
 

@@ -1,8 +1,6 @@
-# Routing helpers shared by both levels
+# routing helpers
 
-# Global route with the congestion picture: the router's table of use by
-# layer, and the places that the detailed router is not expected to fill.
-# Returns the overflow.
+# global route with congestion reports
 proc route_globally {} {
     global results
 
@@ -21,12 +19,7 @@ proc route_globally {} {
     return [list $usage $overflow $crowded]
 }
 
-# Repairs on the global routes, with the routes updated for every cell that
-# moved or was added.  The update moves hold too, so hold is repaired once
-# more on the updated routes.  The stage is judged on these updated routes
-# rather than on a new global route, which would differ from the routes that
-# the repairs saw.  Returns the overflow of the updated routes and the share
-# of the die that the router expects to be above what detailed routing fills.
+# repairs on the global routes
 proc repair_on_global_routes {setup_margin hold_margin} {
     global results
 
@@ -37,6 +30,8 @@ proc repair_on_global_routes {setup_margin hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     tee -file $results/global_route_update.rpt [list global_route -end_incremental]
+    # The route update moves hold too, so hold is repaired once more. The stage is then judged on the
+    # updated routes, since a new global route would differ from the routes that the repairs saw.
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin
@@ -52,8 +47,7 @@ proc repair_on_global_routes {setup_margin hold_margin} {
     return [list $overflow $crowded]
 }
 
-# Detailed routing starts only from a global route with at most the given
-# gcell edges of overflow and with setup nearly met.
+# ready for detailed routing
 proc check_global_route {stage least_slack {most_overflow 0}} {
     set overflow [report_figure $::env(PNR_BUILD)/$stage/summary.rpt gr_overflow]
     set slack [report_figure $::env(PNR_BUILD)/$stage/summary.rpt setup_wns_ps]
@@ -70,9 +64,7 @@ proc check_global_route {stage least_slack {most_overflow 0}} {
     pass_check global_route "overflow $overflow, setup WNS $slack ps"
 }
 
-# Router markers of a routed design, by rule and layer.  A clean route leaves
-# an empty report, so a missing report, or one with lines but no marker, stops
-# the stage.
+# router markers in a DRC report
 proc count_markers {report} {
     if {![file exists $report]} {
         fail_check drc "the router left no DRC report at $report"
@@ -87,15 +79,12 @@ proc count_markers {report} {
     return $count
 }
 
-# Fill, final checks, the stage's database and, where `final` names a
-# folder, the final database and DEF there, and the parasitics that the views
-# and the stage's last timing are read from.  The kit's decap cells go in
-# ahead of the plain fillers, as in the kit's own flow, because fillers alone
-# would add many times more cells.  The router's check on the final wires
-# shows whether any of them meets a wire.
+# fill, checks, database and parasitics
 proc finish_layout {{final ""}} {
     global design results platform supply_nets allowed_orients
 
+    # The kit's decaps go in ahead of the plain fillers, as in the kit's own flow, because fillers alone
+    # would add many times more cells.
     set fill {}
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill ${cell}_ASAP7_75t_*
@@ -108,8 +97,7 @@ proc finish_layout {{final ""}} {
     check_routed_drc $results/final_drc.rpt
     set markers [count_markers $results/final_drc.rpt]
 
-    # The database and DEF are written ahead of extraction, which drops the
-    # router's patches.
+    # Save ahead of extraction, which drops the router's patches.
     save_stage
     if {$final ne ""} {
         file mkdir $final

@@ -1,7 +1,6 @@
-# Scan insertion on the database
+# scan insertion on the database
 
-# The kit's scan twin of a plain flop: DFFHQN to SDFH and DFFLQN to SDFL of
-# the same drive, or the nearest drive that the library has.
+# scan twin of a plain flop
 proc scan_twin {cell} {
     if {![regexp {^DFF([HL])QNx(\d+)_ASAP7_75t_(\w+)$} $cell -> edge drive vt]} {
         return ""
@@ -47,8 +46,7 @@ proc port_net {name} {
     return $net
 }
 
-# Replaces every plain flop that has a scan twin, keeping its name, nets and
-# place, and ties its scan enable to the scan_en port.  Returns the count.
+# swap flops for scan twins
 proc swap_scan_flops {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -87,8 +85,7 @@ proc swap_scan_flops {} {
     return $swapped
 }
 
-# Clock port and active edge of a register, traced back through buffers,
-# inverters and clock gates.
+# register's clock port and edge
 proc clock_domain {flop} {
     set edge [expr {[string match SDFL* [[$flop getMaster] getName]] ? "fall" : "rise"}]
     set net [[$flop findITerm CLK] getNet]
@@ -128,8 +125,7 @@ proc clock_domain {flop} {
     return [list "" $edge]
 }
 
-# The clock gate that drives a register, traced back through buffers, or
-# an empty name for a register on a free branch
+# clock gate driving a register
 proc clock_gate {flop} {
     set net [[$flop findITerm CLK] getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -156,10 +152,7 @@ proc clock_gate {flop} {
     return ""
 }
 
-# Keeps the registers behind each clock gate together, each group along its
-# own serpentine, the groups in the order of their mean place along the
-# given order.  The tree clocks each gate's branch at its own time, and a
-# scan link between two branches needs hold buffers for the difference.
+# registers grouped by clock gate
 proc gate_order {flops} {
     set groups {}
     set places {}
@@ -203,9 +196,7 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Orders registers along horizontal strips, east to west and back, so that
-# neighbours in the list stand close.  The strip height that makes the
-# expected step between neighbours shortest is sqrt(3 * area / count).
+# serpentine order of registers
 proc serpentine_order {flops} {
     if {[llength $flops] == 0} {
         return {}
@@ -224,6 +215,7 @@ proc serpentine_order {flops} {
         set uy [expr {max($uy, $y)}]
     }
     set area [expr {max(1.0, ($ux - $lx)) * max(1.0, ($uy - $ly))}]
+    # This strip height makes the expected step between neighbours shortest.
     set strip [expr {max(1000.0, sqrt(3.0 * $area / [llength $flops]))}]
 
     set keyed {}
@@ -250,8 +242,7 @@ proc output_net {inst pin} {
     return $net
 }
 
-# Takes a port or pin off its net, and removes that net, and a tie cell that
-# only drove it, once nothing reads it.
+# detach a sink and its tie
 proc free_sink {spec} {
     lassign $spec kind name
     set block [ord::get_db_block]
@@ -285,8 +276,7 @@ proc free_sink {spec} {
     return $term
 }
 
-# The latch stands where its output goes: the path into it has a whole cycle
-# and the path out of it only half.
+# lockup latch on the launch clock
 proc add_lockup {name launch data_net location} {
     set block [ord::get_db_block]
     set edge [lindex [clock_domain $launch] 1]
@@ -296,21 +286,18 @@ proc add_lockup {name launch data_net location} {
     [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
     set out [odb::dbNet_create $block ${name}_q]
     [$latch findITerm Q] connect $out
+    # The latch stands where its output goes, because the path into it has a whole cycle and the path out
+    # of it only half.
     $latch setLocation {*}$location
     $latch setPlacementStatus PLACED
     return [list $latch $out]
 }
 
-# Stitches every scan register into the given chains, each {source sink}: the
-# port that feeds the first scan input, and the port or block pin that the
-# chain's last lockup latch drives, as {port NAME} or {pin INST/PIN}.
-# Registers are ordered by clock domain, small domains first, then along the
-# serpentine, with `by_gate` by clock gate first, and cut into pieces that differ by one register at most.  A
-# lockup latch goes wherever a piece changes clock and ahead of each sink.
-# Returns the chain definitions.
+# Each chain is {source sink}, an end being {port NAME} or {pin INST/PIN}.
 proc stitch_scan_chains {chains {by_gate 0}} {
     set block [ord::get_db_block]
 
+    # registers in chain order
     set domains {}
     foreach inst [$block getInsts] {
         if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -335,6 +322,7 @@ proc stitch_scan_chains {chains {by_gate 0}} {
         lappend ordered {*}$flops
     }
 
+    # pieces of nearly equal length
     set count [llength $chains]
     set total [llength $ordered]
     set pieces {}
@@ -345,7 +333,7 @@ proc stitch_scan_chains {chains {by_gate 0}} {
         incr begin $size
     }
 
-    # each chain takes the free piece, either way round, nearest its ends
+    # nearest free piece, either way round
     set free [index_list $count]
     set definitions {}
     set chain_index 0
@@ -387,9 +375,8 @@ proc index_list {count} {
     return $values
 }
 
-# A synchronizer's first stage must not end a chain, nor a run of its clock
-# domain, since it would then also drive a lockup latch.  The last register
-# of each run that is not a first stage moves to the run's end.
+# A synchronizer's first stage must not end a chain or a run of its domain, since it would then also drive
+# a lockup latch, so the run's last other register moves to its end.
 proc keep_first_stages_inside {piece} {
     set count [llength $piece]
     set run_start 0
@@ -430,6 +417,7 @@ proc wire_chain {index source sink piece} {
         }
         [$flop findITerm SI] connect $net
         lappend elements [list flop [$flop getName] [[$flop getMaster] getName] [clock_domain $flop]]
+        # Scan flops shift through QN, so each one inverts the shifted value.
         set net [output_net $flop QN]
         set previous $flop
     }
@@ -440,9 +428,7 @@ proc wire_chain {index source sink piece} {
     return [list $index $source $sink [llength $piece] $elements]
 }
 
-# Splits pins into the fewest groups of at most `most`, cutting each group
-# across its longer side in proportion to the groups that each part will
-# hold, so every group is a compact patch of the die.
+# compact pin groups by bisection
 proc bisect_pins {pins most} {
     set work [list [list $pins [expr {max(1, int(ceil(double([llength $pins]) / $most)))}]]]
     set groups {}
@@ -482,10 +468,7 @@ proc centroid {pins} {
     return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
-# One level of buffers: each group of pins moves onto a new net driven by a
-# buffer at the group's centre.  The net's name differs from the buffer's,
-# since a Verilog module holds both in one name space.  Returns the buffers'
-# inputs.
+# one level of buffers by group
 proc buffer_pin_groups {groups cell prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
@@ -494,6 +477,7 @@ proc buffer_pin_groups {groups cell prefix} {
     foreach group $groups {
         set name ${prefix}_$index
         set buffer [odb::dbInst_create $block $master $name]
+        # The net is named apart from the buffer, since a Verilog module holds both in one name space.
         set net [odb::dbNet_create $block ${name}_net]
         foreach pin $group {
             $pin disconnect
@@ -510,9 +494,7 @@ proc buffer_pin_groups {groups cell prefix} {
     return $inputs
 }
 
-# Scan enable tree: leaf buffers by patch of scan registers and clock gates,
-# and trunk buffers by patch of leaves, all fed from the scan_en port.  The
-# tree is marked so that later repairs keep it as built.
+# scan enable tree
 proc buffer_scan_enable {leaf_fanout trunk_fanout} {
     set net [port_net scan_en]
     $net setDoNotTouch 0
@@ -536,10 +518,7 @@ proc buffer_scan_enable {leaf_fanout trunk_fanout} {
     return [list [llength $loads] [llength $leaves] [llength $trunks]]
 }
 
-# Chain definitions: one block per chain with its ports, length and every
-# element from scan input to scan output.  Scan flops shift through QN, so
-# each one inverts the shifted value.  A chain that runs on through a block's
-# own chain names that segment, its length and the port where it ends.
+# chain definitions file
 proc write_scan_chains {path definitions {segments {}}} {
     set file [open $path w]
     puts $file "# chain INDEX in PORT out PORT flops COUNT; then one element a line:"

@@ -1,13 +1,11 @@
-# Timing scenes from the clock tree on: the functional and shift modes, each at SS and FF
+# timing scenes for the late stages
 
-# Capture and BIST time as the functional mode does, because test_mode has no
-# function and BIST runs on the functional clock.  Shift leaves scan_en free,
-# so its scenes time the chains' hold, which the functional mode holds off.
+# Capture and BIST are timed in the functional mode, because test_mode has no function and BIST runs on
+# the functional clock. Shift leaves scan_en free, so its scenes time the chains' hold.
 set scene_modes {func shift}
 set scene_corners {ss SS ff FF}
 
-# The macros have a typical view only, so both corners read the same file,
-# which the constraints derate.  A block has a view of its own per corner.
+# libraries of every corner
 proc read_scene_libraries {block_libs} {
     global scene_corners
 
@@ -15,6 +13,7 @@ proc read_scene_libraries {block_libs} {
 
     set libraries {}
     foreach {name corner} $scene_corners {
+        # The macros have a typical view only, so both corners read it and the constraints derate it.
         set files [corner_liberty $corner]
         if {[dict exists $block_libs $corner]} {
             lappend files {*}[dict get $block_libs $corner]
@@ -30,9 +29,8 @@ proc read_scene_libraries {block_libs} {
     return $libraries
 }
 
-# Reads each mode's constraints and stops on any command that matched no
-# object.  Once the tree stands the budgets count from the mean clock arrival,
-# so the files are read after ::clock_tree_built is set.
+# Set ::clock_tree_built before reading a mode's constraints, because once the tree stands the budgets
+# count from the mean clock arrival.
 proc read_mode_constraints {mode sdc} {
     tee -variable sdc_messages [list read_sdc -mode $mode $sdc]
     set misses [constraint_misses $sdc_messages]
@@ -62,8 +60,7 @@ proc propagate_clocks {} {
     set_mode func
 }
 
-# Loads a stage's database with both modes at both corners.  With the tree
-# built the clocks are propagated and the budgets follow the tree.
+# stage database with every scene
 proc load_scenes {stage tree_built {block_libs {}}} {
     global design
 
@@ -82,7 +79,7 @@ proc load_scenes {stage tree_built {block_libs {}}} {
     set_dont_use $::dont_use_cells
 }
 
-# Worst setup and hold slack of each scene, over all path groups
+# worst slacks per scene
 proc scene_slacks {} {
     global scene_modes scene_corners
 
@@ -108,9 +105,7 @@ proc scene_slacks {} {
     return $slacks
 }
 
-# Stage summary: area, slack of every scene and the clock tree's spread at
-# SS, with the worst paths of the functional mode at SS (setup) and FF (hold)
-# and of the shift mode at FF (hold).
+# stage timing summary and paths
 proc report_scene_timing {} {
     global results
 

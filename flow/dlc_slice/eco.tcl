@@ -1,4 +1,4 @@
-# dlc_slice ECO on the routed layout, and the final database
+# dlc_slice ECO and final database
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/scenes.tcl
@@ -11,17 +11,14 @@ read_spef $::env(PNR_BUILD)/8_finish/$design.spef
 set before [report_scene_timing]
 start_eco
 
-# Far clock sinks
-# The tree's clusters span 40 um at most, so a sink further than that from
-# its leaf buffer was moved after the tree was built.
+# sinks beyond the 40 um clusters
 set clock_buffers [buffer_far_clock_sinks 40 BUFx6f_ASAP7_75t_L]
 
-# Repair
-# Setup by sizes and thresholds only, which keeps the wires of every other
-# net.  Hold is repaired only if an endpoint misses the margin that flat
-# timing of the top needs inside a block, because the repair also pads every
-# endpoint that meets hold narrowly.
+# repair
 repair_design
+# Setup by sizes and thresholds only, which keeps the wires of every other net. Hold is repaired only
+# below the margin that flat timing of the top needs, because the repair also pads every endpoint that
+# meets hold narrowly.
 repair_timing -setup -setup_margin 15 -sequence size,vt_swap
 if {[dict get $before hold_wns_ps] < 8} {
     repair_timing -hold -hold_margin 8

@@ -1,4 +1,4 @@
-# dlc_slice fill and parasitics of the routed layout
+# dlc_slice fill and parasitics
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/scenes.tcl

@@ -1,18 +1,10 @@
-# dlc_slice floorplan: outline, memories, pins and taps
+# dlc_slice floorplan
 
 source [file join [file dirname [info script]] setup.tcl]
 
 load_netlist
 
-# Outline
-# The side follows from the netlist at the target utilization, counting the
-# flops as the scan flops that replace them before placement.  The width is a
-# whole multiple of the step at which every vertical track and the sites
-# repeat (1.728 um), so the block's tracks meet the top's in either
-# orientation, and the height a whole number of rows.  The core reaches the
-# die's west edge.  A strip of one step on the east keeps the ends of the M6
-# straps clear of the pins, and one row on the north and south keeps the
-# outermost rails inside the die.
+# outline
 set target_utilization 0.53
 set grid_x 1.728
 set row_height 0.27
@@ -26,6 +18,9 @@ foreach pass {1 2} {
     set taps [expr {($side / $row_height) * ($side / 25.0 + 8)}]
     set side [expr {sqrt(($cell_area + $macro_area + $taps * $tap_area) / $target_utilization)}]
 }
+# The width is a whole number of 1.728 um steps, at which every vertical track and site repeats, so the
+# slice's tracks meet the top's in either orientation. One step more on the east keeps the ends of the M6
+# straps clear of the pins, and one row on the north and south keeps the outermost rails inside the die.
 set width [expr {ceil($side / $grid_x) * $grid_x + $grid_x}]
 set height [expr {ceil(max($side, 2 * ($data_height + $row_height) + 0.1) / $row_height) * $row_height}]
 set core_width [expr {$width - $grid_x}]
@@ -36,20 +31,13 @@ initialize_floorplan -die_area "0 0 $width $height" \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Data memories
-# Two rows of four along the west edge, south row for ways 0 and 1, north row
-# for ways 2 and 3.  In each row the lower halves of the two ways face each
-# other across a channel, and so do the upper halves, so the channel holds
-# both wrappers and the first way-mux stage of its 128 bits.  The west memory
-# of a pair is mirrored (MY) to bring its pins to its east edge.  The memories
-# are taken in name order, which is the order of way and half (2 * way + half).
+# data memories
 set site_width 0.054
 set data_width 16.72
 set macro_channel 12.0
 
-# The two middle memories stand back to back.  Snapped to the sites they
-# would leave a 28 nm slit between their M4 obstructions, which the router
-# marks as a spacing fault, so they stand half a micron apart instead.
+# The two middle memories stand half a micron apart, because snapped to the sites they would leave a 28 nm
+# slit between their M4 obstructions, which the router marks as a spacing fault.
 set back_gap 0.5
 set column_x [list 0.0]
 foreach step [list [expr {$data_width + $macro_channel}] [expr {$data_width + $back_gap}] \
@@ -73,13 +61,11 @@ foreach name [lsort -dictionary [macro_instances fakeram_256x128]] {
 }
 set data_east [expr {[lindex $column_x 3] + $data_width}]
 
-# Tag memories
-# Stacked at mid-height halfway between the data memories and the port edge,
-# pins to the east where the lookup registers are.  Stacked edge to edge,
-# their pins at the seam came closer than the M4 spacing, so a gap inside
-# the rows' halo separates them.
+# tag memories
 set tag_width 16.72
 set tag_height 21.6
+# A gap inside the rows' halo separates the tag memories, because edge to edge their pins at the seam came
+# closer than the M4 spacing.
 set tag_gap 0.96
 set tag_x [snap [expr {($data_east + $core_width - $tag_width) / 2}] $site_width]
 set tag_y [snap [expr {$height / 2 - $tag_height - $tag_gap / 2}] $m4_pitch]
@@ -90,11 +76,7 @@ foreach name [lsort -dictionary [macro_instances fakeram7_128x64]] offset {0 1} 
 
 check_macros $allowed_orients
 
-# Pins
-# Every port on the east edge, grouped by interface from south to north:
-# lookups in, hit responses out, test and control, install beats in, and the
-# message channel up to the top.  Each group gets a stretch of the edge in
-# proportion to its pin count.
+# east edge pins, south to north
 set pin_groups {
     {lk_*}
     {rsp_*}
@@ -119,14 +101,11 @@ foreach ports $group_ports {
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 3 -min_distance_in_tracks \
     -exclude left:* -exclude top:* -exclude bottom:*
 
-# Keep-outs and taps
-# Rows stop a little short of every memory so the router can reach the
-# memories' pins on M4 and the cells around them, and each row ends in a tap
-# cell used as end cap.  The channels stay open: the placer fills them with
-# the wrappers and the write and read muxes of their memories, which took a
-# quarter off the wire length against channels held to 60% density.
+# keep-outs and taps
 set halo_x 1.08
 set halo_y 0.54
+# The channels between memories are left open for the placer to fill with their wrappers and muxes, which
+# took a quarter off the wire length against channels held to 60% density.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo_x -halo_width_y $halo_y
 

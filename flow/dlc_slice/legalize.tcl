@@ -1,10 +1,10 @@
-# dlc_slice repair, detailed placement and placed timing
+# dlc_slice legalization and placed timing
 
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 3_global
 
-# Repair
+# repair
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -13,16 +13,16 @@ repair_timing -setup
 detailed_placement
 improve_placement
 
-# Checks
+# checks
 check_placement -verbose
 global_connect
 check_supplies $supply_nets
 check_macros $allowed_orients
 
-# Reports
+# reports
 report_placed_timing
 
-# Timing view for the top's placement, from ideal clocks and estimated wires
+# early timing view for the top
 write_timing_model $results/$design.lib
 
 save_stage

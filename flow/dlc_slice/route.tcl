@@ -7,21 +7,18 @@ source $flow_dir/common/route.tcl
 
 set step $::env(PNR_ROUTE_STEP)
 
-# Layers
-# Signals on M2 to M6 and the tree on M4 to M6.  The global router keeps no
-# reserve on them, and its own estimate of what detailed routing fills is read
-# instead.
+# The global router keeps no reserve on the layers, and its own estimate of what detailed routing fills is
+# read instead.
 
 if {$step eq "global"} {
     load_scenes 5_clock 1
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
-    # Global route and repair on its wires
+    # global route and repair
     lassign [route_globally] usage overflow crowded
-    # Setup misses here lie on long nets between the port edge and the memory
-    # channels, which buffering mends at little area.  Hold is repaired
-    # without padding here, because padding narrow ends costs setup, and gets
-    # its margin on the extracted wires.
+    # Setup misses here lie on long nets between the port edge and the memory channels, which buffering
+    # mends at little area. Hold is repaired without padding here, because padding narrow ends costs
+    # setup, and gets its margin on the extracted wires.
     limit_repair_area 10
     lassign [repair_on_global_routes 10 -0.5] overflow crowded
 
@@ -33,19 +30,18 @@ if {$step eq "global"} {
     exit 0
 }
 
-# Detailed route
-# Repair on the extracted wires of the first detailed route has gained 20 to
-# 30 ps over the global route's estimate, so a miss of up to 40 ps there is
-# taken as nearly met.
+# detailed route
 load_scenes 6_global_route 1
+# Repair on the extracted wires of the first detailed route has gained 20 to 30 ps over the global
+# route's estimate, so a miss of up to 40 ps there is taken as nearly met.
 check_global_route 6_global_route -40
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route
-# M1 stays inside the cells: a router wire on it widened M1 around a cell's V0,
-# which the kit's deck marks (V0.M1.AUX.3).
+# Routing starts at M2, because a router wire on M1 widened M1 around a cell's V0, which the kit's deck
+# marks (V0.M1.AUX.3).
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 
-# Repair on extracted wires
+# repair on extracted wires
 repair_routed_layout $platform/rcx_patterns.rules 3 5 8 \
     [list -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6]
 

@@ -13,7 +13,7 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
 source $::env(PNR_HOOKS)
 
-# M4 pins of the kit's memories stay on vertical edges only in these
+# orients with pins on vertical edges
 set allowed_orients {fakeram_256x128 {R0 MY} fakeram7_128x64 {R0 MY}}
 
 set signal_layers M2-M6

@@ -1,4 +1,4 @@
-# dlc_slice abstract and timing view of one corner, for the top
+# dlc_slice views of one corner
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/scenes.tcl
@@ -11,12 +11,10 @@ foreach file [corner_liberty $corner] {
 }
 read_db $::env(PNR_BUILD)/9_eco/$design.odb
 
-# Timing
-# The clock is propagated through the routed tree, so the view's clock-tree
-# path gives the top the slice's insertion delay.
+# timing view
 read_sdc $::env(PNR_VIEWS_SDC)
 set_propagated_clock [all_clocks]
-# The hand-off names its own extraction of the same layout in PNR_VIEW_SPEF.
+# the hand-off's own extraction, if given
 if {[info exists ::env(PNR_VIEW_SPEF)]} {
     read_spef $::env(PNR_VIEW_SPEF)
 } else {
@@ -24,12 +22,11 @@ if {[info exists ::env(PNR_VIEW_SPEF)]} {
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
 
-# Mean insertion delay
-# Port budgets count from the mean clock arrival at the registers, so the top
-# balances its own registers to the slice's mean rather than to the latest
-# register that the view's clock tree path gives.
+# mean insertion delay
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
+# Port budgets count from the mean clock arrival, so the top balances its registers to the slice's mean
+# rather than to the latest register that the view's clock tree path gives.
 set insertion [mean_clock_arrival clk]
 if {$insertion <= 0} {
     error "no clock arrival at the registers of $design"
@@ -38,9 +35,7 @@ set file [open $results/${design}_$corner.clock w]
 puts $file [format "mean_insertion_ps %.1f" $insertion]
 close $file
 
-# Abstract
-# Every layer that the slice uses is blocked over the whole block, so the
-# top routes nothing across it below M8.
+# abstract, blocked below M8
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }

@@ -1,10 +1,10 @@
-# dlc_top clock trees, the slices' trunk and repair at both corners
+# dlc_top clock trees and repair
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/scenes.tcl
 source $flow_dir/common/clock.tcl
 
-# Mean arrival at a set of pins in one scene, midway between early and late
+# mean clock arrival at pins
 proc mean_pin_arrival {pins scene} {
     set sum 0.0
     set count 0
@@ -22,7 +22,7 @@ proc mean_pin_arrival {pins scene} {
     return [expr {$sum / $count}]
 }
 
-# One clock buffer placed by hand, driven from the net `from`
+# clock buffer placed by hand
 proc place_clock_buffer {name cell from x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
@@ -39,30 +39,21 @@ proc place_clock_buffer {name cell from x y} {
 set views $::env(PNR_SLICE_VIEWS)
 load_scenes 4_placed 0 [list SS $views/dlc_slice_SS.lib FF $views/dlc_slice_FF.lib]
 
-# Scan enable and port buffers
-# Registers that placement put right at their pins took their inputs without
-# a buffer between, which sign-off asks of every port that switches.
+# scan enable and port buffers
 lassign [root_scan_enable 6] trunks branches middles
 puts "scan_en drives $trunks trunk buffers through $branches branch and $middles middle buffers and a root"
 puts "[buffer_bare_ports BUFx4_ASAP7_75t_R {clk csr_clk tck scan_en}] ports buffered"
 
-# The repairs would take out a port buffer that they find does not pay for
-# itself, and sign-off needs one at every port.
+# Sign-off needs a buffer at every port that switches, and the repairs would take out one that does not
+# pay for itself.
 keep_port_buffers
 
-# Macro clock pins
-# The spine memories come off the clock before the tree is built and are hung
-# on the register tree afterwards, each port by a buffer of its own one level
-# above the leaf buffers, as in the slice.  The slices come off too: they get
-# a trunk of their own.
+# macro and slice clock pins
 set memory_clocks [detach_clock_pins {fakeregfile_128x64 fakeregfile_64x64} {wclk rclk}]
 set slice_clocks [detach_clock_pins dlc_slice clk]
 puts "detached [llength $memory_clocks] memory and [llength $slice_clocks] slice clock pins"
 
-# Register trees
-# The core, register port and TAP clocks each get a tree from their pins at
-# the foot of the spine, estimated on M5 and built of LVT buffers as in the
-# slice, with sink clusters of 40 um at most.
+# register trees, as in the slice
 set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 build_clock_tree BUFx16f_ASAP7_75t_L $tree_buffers 20 70 40
@@ -71,13 +62,7 @@ foreach item [attach_clock_pins $memory_clocks BUFx6f_ASAP7_75t_L 1] {
     puts "memory clock [lindex $item 0] from [lindex $item 1]"
 }
 
-# Slice trunk
-# From the clk pin a trunk of buffers runs up the middle of the spine to its
-# centre, halfway between the south and north slices' clock pins.  There it
-# splits to four buffers at the spine's edges, one for each slice's pin, so
-# that all four branches are alike and the slices are clocked together.
-# Trunk buffers stand up to 110 um apart, since closer spacing makes the
-# trunk slower.
+# slice trunk
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
@@ -97,6 +82,9 @@ set centre_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pi
 set inset 4.0
 set trunk_cell BUFx16f_ASAP7_75t_L
 
+# The trunk runs up the middle of the spine to its centre and splits there into four alike branches, one
+# for each slice's pin, so that the slices are clocked together. Its buffers stand up to 110 um apart,
+# since closer spacing makes the trunk slower.
 set length [expr {abs($centre_x - $port_x) + $centre_y}]
 set steps [expr {int(ceil($length / 110.0))}]
 set net $port_net
@@ -115,10 +103,7 @@ foreach item $slice_clocks x $pin_x {
     [[lindex $item 0] findITerm clk] connect $slice_net
 }
 
-# Register tree on the trunk
-# The root of the register tree moves from the clk pin to the trunk's
-# centre, so the trunk up the spine is common to the slices and the top's
-# registers and the derates on it cancel.
+# register tree on the trunk
 set root_pin ""
 foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
@@ -127,6 +112,8 @@ foreach iterm [$port_net getITerms] {
     }
 }
 set root [$root_pin getInst]
+# The root moves onto the trunk's centre to make the trunk up the spine common to the slices and the top's
+# registers, where the derates on it cancel.
 $root_pin disconnect
 $root_pin connect $centre_net
 $root setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu [expr {$centre_y + 2.0}]]
@@ -134,14 +121,7 @@ set root_pin [$root getName]/[[$root_pin getMTerm] getName]
 
 detailed_placement
 
-# Balance against the slices
-# A slice's registers are clocked, on average, its mean insertion delay after
-# its pin, as the slice's own timing run states it beside its views.  Port
-# budgets count from the mean clock arrival, so in flat timing of the whole
-# design the top's port registers must stand near the slices' mean rather
-# than near the slice's latest register, which its view's clock tree path
-# gives.  Delay buffers go in ahead of the root of the top's register tree,
-# one at a time, until their mean arrival is within 10 ps of the slices'.
+# balance against the slices
 set ::clock_tree_built 1
 propagate_clocks
 estimate_parasitics -placement
@@ -152,6 +132,8 @@ set register_pins [all_registers -clock clk -clock_pins -edge_triggered]
 set register_at [mean_pin_arrival $register_pins func_ss]
 puts [format "slices' registers at %.1f ps (pins plus %.1f), top registers at %.1f ps" \
     $slice_at $insertion $register_at]
+# Port budgets count from the mean clock arrival, so in flat timing the top's port registers must stand
+# near the slices' mean rather than near their latest register, which the view's clock tree path gives.
 set added 0
 for {set round 0} {$round < 16 && $register_at < $slice_at - 10.0} {incr round} {
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $root_pin] \
@@ -165,11 +147,7 @@ for {set round 0} {$round < 16 && $register_at < $slice_at - 10.0} {incr round} 
 }
 puts [format "%d delay buffers ahead of the register tree; top registers at %.1f ps" $added $register_at]
 
-# Register port and TAP trees
-# In shift the tester pulses all three clocks together and paths between
-# their domains are timed as one clock, so the register port and TAP trees
-# are delayed at their pins to the core registers' mean arrival.  Left early,
-# every path from them into the core domain would need hold buffers.
+# register port and TAP trees
 foreach clock {csr_clk tck} {
     set port [$block findBTerm $clock]
     lassign [term_center [list port $clock]] x y
@@ -177,6 +155,9 @@ foreach clock {csr_clk tck} {
     set pins [all_registers -clock $clock -clock_pins -edge_triggered]
     set at [mean_pin_arrival $pins func_ss]
     set delays 0
+    # In shift the tester pulses all three clocks together and they are timed as one clock, so these trees
+    # are delayed to the core registers' mean arrival. Left early, every path from them into the core
+    # domain would need hold buffers.
     for {set round 0} {$round < 30 && $at < $register_at - 10.0} {incr round} {
         insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [[$port getNet] getName] -location $location \
             -buffer_name ${clock}_delay -net_name ${clock}_delay_net
@@ -187,7 +168,7 @@ foreach clock {csr_clk tck} {
     puts [format "%d delay buffers ahead of the %s tree; its registers at %.1f ps" $delays $clock $at]
 }
 
-# The trunk stays as built through the repairs
+# trunk kept through the repairs
 foreach inst [$block getInsts] {
     if {[string match clk_trunk_* [$inst getName]]} {
         $inst setDoNotTouch 1
@@ -195,14 +176,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Budgets follow the tree
+# budgets follow the tree
 read_mode_constraints func $::env(PNR_SDC)
 read_mode_constraints shift $::env(PNR_SHIFT_SDC)
 propagate_clocks
 estimate_parasitics -placement
 
-# Repair
-# The hold margin is the 3 ps that the top's last stage keeps.
+# repair with the final hold margin
 limit_repair_area 5
 repair_design
 repair_timing -setup -setup_margin 30
@@ -212,7 +192,7 @@ puts "moved [clear_channels dlc_slice] cells out of the channels"
 check_placement -verbose
 global_connect
 
-# Checks
+# checks
 check_supplies $supply_nets
 check_macros $allowed_orients
 check_plain_channels dlc_slice

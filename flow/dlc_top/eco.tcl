@@ -1,4 +1,4 @@
-# dlc_top ECO on the routed layout, and the final database
+# dlc_top ECO and final database
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/scenes.tcl
@@ -12,12 +12,10 @@ read_spef $::env(PNR_BUILD)/8_finish/$design.spef
 set before [report_scene_timing]
 start_eco
 
-# Far clock sinks
+# far clock sinks
 set clock_buffers [buffer_far_clock_sinks 40 BUFx6f_ASAP7_75t_L]
 
-# Repair
-# Setup by sizes and thresholds only, and hold only if an endpoint misses the
-# top's margin, as in the slice.
+# repair as in the slice
 repair_design
 repair_timing -setup -setup_margin 15 -sequence size,vt_swap
 if {[dict get $before hold_wns_ps] < 3} {

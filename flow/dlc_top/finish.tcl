@@ -1,4 +1,4 @@
-# dlc_top fill and parasitics of the routed layout
+# dlc_top fill and parasitics
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/scenes.tcl

@@ -1,18 +1,13 @@
-# dlc_top floorplan: outline, slices, spine memories, pins and taps
+# dlc_top floorplan
 
 source [file join [file dirname [info script]] setup.tcl]
 
 load_netlist
 
-# Outline
-# Two columns of two slices with a plain channel between the north and the
-# south slice of each column, and the spine between the columns.  The height
-# follows from the slices, the width is 1.5 times the height, and the spine
-# takes what the slices leave.  Slice corners stand on the step at which the
-# M4 and M6 tracks repeat (0.192 um), so every slice pin lies on a track of
-# the top; the channel is rounded down to that step.  One row on the north
-# and south keeps the outermost rails inside the die.
+# outline
 set grid_x 1.728
+# Slice corners stand on the 0.192 um step at which the M4 and M6 tracks repeat, which puts every slice
+# pin on a track of the top.
 set pin_step 0.192
 set row_height 0.27
 set channel 12.0
@@ -33,14 +28,10 @@ initialize_floorplan -die_area "0 0 $width $height" \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Slices
-# Taken in name order: slices 0 and 1 in the west column, 2 and 3 mirrored
-# in the east column, so that every port edge faces the spine.
-# A mirrored slice's pins fall between the top's M5 tracks where the slice
-# stands on the spine's edge, and the vias onto them then reach into the
-# slice's obstruction.  The east column moves 22 nm west, which centres its
-# pins on the M5 and M7 tracks as the west column's are.
+# slices
 set mirror_shift 0.022
+# The east column moves 22 nm west onto the M5 and M7 tracks, because a mirrored slice's pins otherwise
+# fall between the top's M5 tracks and the vias onto them reach into the slice's obstruction.
 set slice_x [list 0.0 0.0 [expr {$spine_x1 - $mirror_shift}] [expr {$spine_x1 - $mirror_shift}]]
 set slice_y [list $south_y $north_y $south_y $north_y]
 set slice_orient {R0 R0 MY MY}
@@ -48,19 +39,15 @@ foreach name [lsort -dictionary [macro_instances dlc_slice]] x $slice_x y $slice
     place_macro -macro_name $name -exact -location [list $x $y] -orientation $orient
 }
 
-# Plain channels
-# The rows run on through the channels between the north and south slice of
-# each column, so the core spans the die, but a blockage keeps cells out.  It
-# is soft because the rows' end caps and taps stand in it.
+# plain channels
 set block [ord::get_db_block]
 set channel_y0 [expr {$south_y + $slice_height}]
 set channel_y1 $north_y
+# The blockage is soft because the rows' end caps and taps stand in it.
 create_blockage -soft -region [list 0 $channel_y0 $spine_x0 $channel_y1]
 create_blockage -soft -region [list $spine_x1 $channel_y0 $width $channel_y1]
 
-# Pins
-# Every pin on the south edge at the foot of the spine, in the order of the
-# pin order file, evenly spaced and alternating between M5 and M7.
+# south edge pins in file order
 set pin_file [open $flow_dir/dlc_top/pin_order.txt]
 set ordered {}
 foreach line [split [read $pin_file] \n] {
@@ -114,13 +101,7 @@ foreach name $ordered {
 }
 unsuppress_message PPL 70
 
-# Spine memories
-# Fill staging next to the fill pins and the write-back buffer next to the
-# write-back pins, each four memories as two facing pairs that share a
-# channel for their wrappers.  The two groups sit side by side above the
-# port registers, moved apart where their pins lie closer than they are wide.
-# The pairs stand back to back half a micron apart: snapped to the sites
-# they stood 10 nm apart, under the spacing of their M1 to M3 obstructions.
+# spine memories
 proc pins_centre {pin_x pattern} {
     set xs {}
     dict for {name x} $pin_x {
@@ -134,6 +115,8 @@ proc pins_centre {pin_x pattern} {
 set site_width 0.054
 set regfile_width 8.36
 set regfile_channel 8.0
+# The back-to-back pairs stand half a micron apart, because snapped to the sites they stood 10 nm apart,
+# under the spacing of their M1 to M3 obstructions.
 set back_gap 0.54
 set group_gap 10.0
 set group_width [expr {4 * $regfile_width + 2 * $regfile_channel + $back_gap}]
@@ -163,7 +146,7 @@ foreach cell {fakeregfile_128x64 fakeregfile_64x64} centre [list $fill_centre $w
 
 check_macros $allowed_orients
 
-# Keep-outs and taps
+# keep-outs and taps
 set halo_x 1.08
 set halo_y 0.54
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

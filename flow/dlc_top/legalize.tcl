@@ -1,10 +1,10 @@
-# dlc_top repair, detailed placement and placed timing
+# dlc_top legalization and placed timing
 
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 3_global
 
-# Repair
+# repair
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -15,14 +15,14 @@ detailed_placement
 improve_placement
 puts "moved [clear_channels dlc_slice] cells out of the channels"
 
-# Checks
+# checks
 check_placement -verbose
 global_connect
 check_supplies $supply_nets
 check_macros $allowed_orients
 check_plain_channels dlc_slice
 
-# Reports
+# reports
 report_placed_timing
 
 save_stage

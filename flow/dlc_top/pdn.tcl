@@ -4,18 +4,13 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 1_floorplan
 
+# supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Bumps
-# A 50 um grid over the whole top, centred on the die, VDD and VSS in a
-# checkerboard.  The M8 and M9 mesh alternates VDD and VSS straps at a ninth
-# of the bump pitch, so that every bump of 16 um covers three whole M9 straps
-# of each net wherever it lands, and it is fed at all three of its own.  The
-# grid is left untrimmed, so the M9 straps run the full height of the core
-# past the outermost bumps.
+# bump checkerboard of VDD and VSS
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -30,15 +25,13 @@ set rows [expr {int(floor(($height - $bump_size) / $bump_pitch)) + 1}]
 set first_x [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
 set first_y [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
 
-# pdngen counts a strap's offset to its centre line, from the core's corner
+# pdngen offset of a strap centre
 proc strap_offset {centre start pitch} {
     set offset [expr {fmod($centre - $start, $pitch)}]
     return [expr {$offset < 0 ? $offset + $pitch : $offset}]
 }
 
-# Core grid
-# Rails and M5 to M7 straps for the spine's cells, of the slice's widths, with
-# M5 and M7 at twice the slice's pitch.
+# core grid
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -47,10 +40,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
 
 # M8 and M9 mesh
-# Sign-off takes both layers at the kit's 0.4 ohm a square, so the mesh is as
-# dense as the 1.0 um spacing of wide metal lets it be.  No signal is routed
-# above M7, so the mesh costs no tracks.
 set mesh_width 1.6
+# At a ninth of the bump pitch every 16 um bump covers three whole M9 straps of each net wherever it
+# lands, and is fed at all three of its own. Sign-off takes both layers at the kit's 0.4 ohm a square, so
+# the mesh is as dense as the 1.0 um spacing of wide metal lets it be.
 set mesh_pitch [expr {$bump_pitch / 9}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
@@ -63,27 +56,19 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M7 M8}
 
-# The default V6 and V8 arrays break the cut spacing rules, so both get a
-# cut pitch of their own.
+# The default V6 and V8 arrays break the cut spacing rules, so both get a cut pitch of their own.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Slices
-# Their supply pins are the M7 straps of their own grid; the top's M8 straps
-# cross them and drop vias onto each.  The spine's M5 and M6 straps stop a
-# micron short of the slices: ending at the slices' edge they touched the
-# wires into the slices' pins there.
+# The spine's M5 and M6 straps stop a micron short of the slices, because ending at the slices' edge they
+# touched the wires into the slices' pins there.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells dlc_slice -halo {1.0 0.0 1.0 0.0}
 add_pdn_connect -grid slices -layers {M7 M8}
 
-# Spine memories
-# Each memory draws about 8 mA through its M4 bars, which the spine's straps
-# met with a single M5 strap of each net.  A grid of its own over the macro
-# replaces them there and takes the current up to the M8 mesh.  Its straps
-# stay within the outline, so the channels between the memories keep their
-# tracks.  There is no halo above and below: with one, the spine's M5 straps
-# stopped short of the rows just outside the macro and left their rails with
-# no via up.
+# Each memory draws about 8 mA through its M4 bars, which the spine's grid met with a single M5 strap of
+# each net, so a grid of its own takes the current up to the M8 mesh, inside the outline to leave the
+# channels their tracks. It has no halo above and below, because with one the spine's M5 straps stopped
+# short of the rows just outside the macro and left their rails with no via up.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
     -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {0.5 0.0 0.5 0.0}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
@@ -94,14 +79,13 @@ add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid memories -layers {M7 M8}
 
+# The grid is left untrimmed to let the M9 straps run the full height of the core past the outermost bumps.
 pdngen -skip_trim
 
 check_supplies $supply_nets -floorplanning
 check_macros $allowed_orients
 
-# Power sources for sign-off
-# Four feed points on each M9 strap of the bump's own net that lies wholly
-# under the bump.
+# power sources for sign-off
 set strap_centres {VDD {} VSS {}}
 foreach net {VDD VSS} {
     foreach wire [[$block findNet $net] getSWires] {

@@ -9,19 +9,16 @@ set step $::env(PNR_ROUTE_STEP)
 set views $::env(PNR_SLICE_VIEWS)
 set slice_libs [list SS $views/dlc_slice_SS.lib FF $views/dlc_slice_FF.lib]
 
-# Layers
-# Signals on M2 to M7 and the trees on M4 to M7, under the M8 and M9 mesh.
 # The slices block M1 to M7, so every net runs in the spine and the channels.
 
 if {$step eq "global"} {
     load_scenes 5_clock 1 $slice_libs
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
-    # Global route and repair on its wires
-    # Hold is repaired without padding here and gets its margin on the
-    # extracted wires, as in the slice.
+    # global route and repair
     lassign [route_globally] usage overflow crowded
     limit_repair_area 10
+    # Hold is repaired without padding here and gets its margin on the extracted wires, as in the slice.
     lassign [repair_on_global_routes 10 -0.5] overflow crowded
     puts "moved [clear_channels dlc_slice] cells out of the channels"
     check_plain_channels dlc_slice
@@ -34,24 +31,20 @@ if {$step eq "global"} {
     exit 0
 }
 
-# Detailed route
-# As in the slice, a miss of up to 40 ps at global route is taken as nearly
-# met, since repair on the extracted wires gains that much.  The updated
-# routes keep one gcell edge short of a track, which the detailed route
-# clears, so one such edge is let through.
+# detailed route
 load_scenes 6_global_route 1 $slice_libs
+# As in the slice, a miss of up to 40 ps at global route is taken as nearly met. The updated routes keep
+# one gcell edge short of a track, which the detailed route clears, so one such edge is let through.
 check_global_route 6_global_route -40 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route
-# M1 stays inside the cells: a router wire on it widened M1 around a cell's V0,
-# which the kit's deck marks (V0.M1.AUX.3).
+# Routing starts at M2, because a router wire on M1 widened M1 around a cell's V0, which the kit's deck
+# marks (V0.M1.AUX.3).
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Repair on extracted wires
-# Hold keeps 3 ps in hand, where the slice keeps 8.  The slice's margin is
-# for flat timing, which reads hold inside a block a little worse than the
-# block alone, while the top's own paths read the same either way, and each
-# picosecond more would pad many endpoints that already meet hold.
+# Hold keeps 3 ps in hand where the slice keeps 8. The slice's margin is for flat timing, which reads hold
+# inside a block a little worse, while the top's own paths read the same either way, and each picosecond
+# more would pad many endpoints that already meet hold.
 repair_routed_layout $platform/rcx_patterns.rules 3 5 3 \
     [list -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
 

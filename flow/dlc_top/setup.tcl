@@ -3,8 +3,7 @@
 set design dlc_top
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 
-# The slice is placed as a block: its abstract and its timing view come from
-# the slice's own layout.
+# memories and the slice's views
 set macro_cells {fakeregfile_128x64 fakeregfile_64x64}
 set extra_lefs [list $::env(PNR_SLICE_LEF)]
 set extra_libs [list $::env(PNR_SLICE_LIB)]
@@ -15,8 +14,7 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
 source $::env(PNR_HOOKS)
 
-# M4 pins of the kit's memories stay on vertical edges only in these, and the
-# east column of slices is the mirror of the west
+# orients with pins on vertical edges
 set allowed_orients {fakeregfile_128x64 {R0 MY} fakeregfile_64x64 {R0 MY} dlc_slice {R0 MY}}
 
 set signal_layers M2-M7

@@ -1,7 +1,5 @@
-# dlc_top abstract and timing view of one corner, for the chip
+# dlc_top views of one corner
 
-# PNR_SLICE_LEF and PNR_SLICE_LIB name the slice's views, the Liberty at this
-# view's corner, and PNR_VIEW_SPEF the top's parasitics.
 source [file join [file dirname [info script]] setup.tcl]
 
 set corner $::env(PNR_VIEW_CORNER)
@@ -15,21 +13,17 @@ foreach lib $extra_libs {
 }
 read_db $::env(PNR_BUILD)/9_eco/$design.odb
 
-# Timing
-# The view's clock-tree paths run through the top's routed tree and into the
-# slices' own views, so the chip sees the insertion down to the slices' registers.
+# timing view
 read_sdc $::env(PNR_VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(PNR_VIEW_SPEF)
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
 
-# Abstract
-# The database's supply pins are short pieces of the straps at the die's edge,
-# but the chip's bumps land on the grid over the whole block. The M8 and M9
-# straps therefore replace them as the supply pins. Every layer in use is
-# blocked over the whole block, as in the slice's abstract.
+# abstract
 if {$corner eq "SS"} {
     set block [ord::get_db_block]
+    # The M8 and M9 straps become the supply pins, because the database's own are short pieces of strap at
+    # the die's edge while the chip's bumps land on the grid over the whole block.
     foreach name $supply_nets {
         set net [$block findNet $name]
         set bterm [lindex [$net getBTerms] 0]
