@@ -15,19 +15,20 @@ We traced each survivor to what it changes at the ports and registers. None chan
 the interface defines, so no test written from the specification can catch one, and no test or
 testbench file was changed. Three change a module's output, but only where it carries no
 meaning: the slice's ``up_entry`` during an EVICT, slice 1's response beat while its valid is
-low, and the macros' inputs while their enables are low. Eight are proved to change nothing that is read, and
-one (mutant 100) is argued but not proved.
+low, and the macros' inputs while their enables are low. All nine are proved to change nothing
+that is read, mutant 100 together with a short argument and one assumption that only the pipeline
+model checks.
 
 How the proofs are made
 -----------------------
 
-``make mutant-proofs`` runs the proofs. ``make mutant-proofs-bad`` runs a bad twin of each of
-the ten proofs, and every twin must be refused (the tools page). Nine twins are mutants of the same
-logic that do change what is read, and the tenth is the tag port proof without the top's side. We
-tried the equivalence checker first, with the mutated RTL synthesized and proved against the RTL
-from a reset. It proved mutant 98, but it ends INCONCLUSIVE wherever the mutant's registers part
-from the design's and agree again only under a condition ("no relation between the registers was
-found"):
+``make mutant-proofs`` runs the proofs. ``make mutant-proofs-bad`` runs a bad twin of each of the
+twelve proofs, and every twin must be refused (the tools page). Eleven twins are mutants of the
+same logic that do change what is read or written, and the twelfth is the tag port proof without
+the top's side. We tried the equivalence checker first, with the mutated RTL synthesized and proved
+against the RTL from a reset. It proved mutant 98, but it ends INCONCLUSIVE wherever the mutant's
+registers part from the design's and agree again only under a condition ("no relation between the
+registers was found"):
 
 ==================================  ======  ============================
 Unit                                Mutant  Equivalence checker
@@ -46,7 +47,7 @@ a proof that holds from a reset shows that the mutant changes nothing that is re
 gates become flip-flop enables for the model checker, and the memories read any data, which only
 widens what is checked.
 
-Four proofs take the whole slice and state as assumptions what the top drives into it. BIST
+The proofs on the whole slice state as assumptions what the top drives into it. BIST
 starts only on a cache that has accepted no request since the core reset (interface, BIST start),
 so ``bist_run`` stays low once a lookup has reached the slice, and offers, install beats,
 commits and answers only follow lookups that the slice has taken. The receiver proof replaces the
@@ -86,9 +87,9 @@ slice  29   ``dlc_slice_install_slot.v:81``,     Nothing. A ninth row would need
 slice  98   ``dlc_bist_analyzer.v:42``,          Nothing. ``addr_stage`` keeps its value  ``analyzer_98``, 1 s
             ``addr_stage`` not cleared at a      at a start, and it is read only in the
             start                                cycle after a check, which loads it.
-slice  100  ``dlc_slice_install_slot.v:103``,    Nothing, as argued below.                not proved
-            slot 1 decides its read-out on the
-            valid bit of way 2 or 3
+slice  100  ``dlc_slice_install_slot.v:103``,    Nothing. The two decisions differ only   ``tag_rule_100``,
+            slot 1 decides its read-out on the   for a victim that is dirty and not       134 s, and
+            valid bit of way 2 or 3              valid, and no tag word is written so.    ``slot_100``, 26 s
 slice  106  ``dlc_slice_tag_port.v:83``, a       Nothing. That cycle is the first of a    ``tagport_106``, 29 s
             lookup's tag read granted in a       walk, after a core reset or a BIST run,
             walk cycle with no write             and no lookup waits then.
@@ -133,17 +134,44 @@ the count, a dirty victim waits for its GRANT with all eight banks full and no e
 only one slot is before its GRANT. With those asserted beside the claim the proof takes 22 s, and
 without them it had not finished after 30 minutes.
 
-Mutant 100 is argued. The mutant decides on the valid bit of way 2 or 3 where the design takes
-way 0 or 1, and the two differ only for a way that is dirty and not valid. No tag word that the
-slice writes has one. The walk writes zeros and BIST all zeros or all ones. An install writes its
-new way valid and the other way as it read it, after every earlier lookup of the set has written
-its dirty bit. A write hit sets the dirty bit of the way that it hit, in the row as it read it or
-as forwarded, and the forwarded row differs from the row read only by another write hit's dirty
-bit. No row is read after a core reset before the walk has written it. The model checker could
-not be made to show this. With memories that read any data it found runs in which two reads of
-one row disagree, which a memory cannot do. With one row of each tag memory kept as the macro
-holds it, and no group in two ways of a set taken from the top, PDR had not closed after 30
-minutes.
+Mutant 100 needed two proofs and a short argument. The victim choice takes the first invalid way,
+so a valid victim means that all four ways are valid, and the mutant then decides as the design
+does. The two decisions differ only for a victim that is dirty and not valid. ``tag_rule_100``
+shows on the whole slice that no word written to a tag macro is dirty and not valid, whether the
+walk, BIST, an install or a write hit writes it, and that the slice reads no row before it has been
+written since power-up. ``slot_100`` shows that every slot decides as the design does while each
+word that the slice reads keeps that rule. Both proofs assume that rule on the slice's read data,
+and they fit together by induction over time. The first read that broke the rule would need an
+earlier write that broke it or a read of a row not yet written, and ``tag_rule_100`` excludes both
+as long as every earlier read kept the rule. That step, and that a macro returns the word last
+written to the row, are argued and not proved.
+
+A write hit is the hard case. It takes its row from the forwarding register when the tag write
+ahead of it was to the same row, and sets the dirty bit of the way that it found valid in its own
+read. With memories that read any data, the model checker found in 40 s a run in which the two
+disagree, which a macro cannot do. In ``tag_rule_100`` one row of each tag macro therefore keeps
+its valid and dirty bits as written, while its tags and all other rows read any data, and the
+claim is made for that row, which may be any row. The next counterexample (step 54, after 19
+minutes) had two ways of a set holding the lookup's tag, so the hit encoder named a third way,
+which was invalid. The proof therefore also assumes that a group is in at most one way of its
+set. The pipeline model checks that (specification, Protocol models), but no proof on the RTL
+does, and the cache would return wrong data anyway if it failed. With both, PDR had not closed
+after 30 minutes. It closes in 134 s with these invariants asserted beside the claim:
+
+* Every compared row is the row just read from both macros.
+* The hit way is valid in it, and it keeps the rule.
+* At a write hit, the row that the dirty bit is added to has the valid and dirty bits that the
+  macro holds, and the row read has its valid bits.
+* A slot's row keeps the rule from its victim choice to its tag write.
+
+``tag_rule_bad`` sets the dirty bit of the other way of the hit's pair. Its counterexample needs an
+install on the tracked row before the hit, 54 cycles in all, and PDR took 12 min 28 s to find it.
+This twin alone is therefore searched by BMC to 60 cycles, which refuses it in 67 s.
+``choice_bad`` also takes the dirty bit from way 2 or 3 and is refused at step 37 in 45 s. Three
+more variants of ``tag_rule_100`` were run once by hand and are not in the list. A walk that starts
+at row 1 after a core reset fails the claim that no row is read before it is written (step 35,
+41 s). Without the one-way assumption, or without the row kept as written, the invariants fail at
+step 37 (39 s and 41 s).
 
 Runs
 ----
@@ -153,9 +181,10 @@ Runs
    make mutant-proofs
    make mutant-proofs-bad
 
-The run times in the table are from the first run. The proofs were run again once the last three
-twins were added, with the same verdicts as before, and took 2 min 2 s and their ten bad twins
-3 min 24 s, on one thread each but for the equivalence checker's four::
+The run times in the table are from the first run, but for mutant 100, whose proofs were added last.
+The whole list was then run again, with the same verdicts as before for the others, and the twelve
+proofs took 4 min 39 s and their twelve bad twins 5 min 12 s, on one thread each but for the
+equivalence checker's four::
 
    analyzer_98: PASS, proved
    tap_20: PASS, proved
@@ -167,6 +196,8 @@ twins were added, with the same verdicts as before, and took 2 min 2 s and their
    slot_29: PASS, proved
    bist_7: PASS, proved
    bist_7_slice: PASS, proved
+   tag_rule_100: PASS, proved
+   slot_100: PASS, proved
    analyzer_bad: PASS, refused as it must be
    tap_bad: PASS, refused as it must be
    up_bad: PASS, refused as it must be
@@ -177,12 +208,15 @@ twins were added, with the same verdicts as before, and took 2 min 2 s and their
    slot_bad: PASS, refused as it must be
    bist_bad: PASS, refused as it must be
    bist_slice_bad: PASS, refused as it must be
+   tag_rule_bad: PASS, refused as it must be
+   choice_bad: PASS, refused as it must be
 
 Left open
 ---------
 
-Mutant 100 is not proved. The proofs are of the RTL, and all but mutant 98 rest on the open model
-checker rather than the equivalence checker. The assumptions on the top's side were read from the
-interface and the top's RTL and were not proved. Sign-off's mutant check was not run again,
-because no test changed, so its survivors and percentages stand as above, and it takes no account
-of these proofs.
+Mutant 100 rests on the argument above and on the assumption that a group is in at most one way
+of its set, which only the pipeline model checks. The proofs are of the RTL, and all but mutant 98
+rest on the open model checker rather than the equivalence checker. The assumptions on the top's
+side were read from the interface and the top's RTL and were not proved. Sign-off's mutant check
+was not run again, because no test changed, so its survivors and percentages stand as above, and
+it takes no account of these proofs.

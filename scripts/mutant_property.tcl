@@ -576,6 +576,142 @@ dict set proofs bist_slice_bad [dict replace [dict get $proofs bist_7_slice] exp
     end
 "]]
 
+# Mutant 100 (dlc_slice): slot 1 decides between read-out and grant on the valid bit of way 2 or 3 where
+# the design takes that of its victim. Both read the row in the same cycle, and they differ only for a victim
+# that is dirty and not valid. tag_rule_100 shows that no tag word is written dirty and not valid, and
+# slot_100 that the decision is the same while every word that the slice reads keeps that rule.
+set dirty_valid {
+    function dirty_valid(input [63:0] row);
+        begin
+            dirty_valid = (row[1] | ~row[0]) & (row[28] | ~row[27]);
+        end
+    endfunction
+}
+
+set tag_read_rule {
+    // the slice's read data, in the cycle after the read
+    reg       read_before;
+    reg [6:0] read_row;
+
+    always @(posedge clk) begin
+        read_before <= macro_ce & ~macro_we & ~bist_active;
+        read_row <= macro_addr;
+    end
+
+    always @(*) begin
+        if (read_before) assume (dirty_valid(macro_rdata));
+    end
+}
+
+# A write hit takes its row from the forwarding register when the write ahead of it was to the same row, and
+# sets the dirty bit of the way that it found valid in its own read. That holds only if two reads of a row
+# agree, so one row of each macro keeps its valid and dirty bits as written, while its tags and the other rows
+# read any data. The claim is made for that row alone, which may be any row, and the row starts unknown. A
+# lookup's compare also assumes that a group is in at most one way of its set, which the pipeline model
+# checks, because two ways that both hit would name a third.
+set kept_row {
+    (* anyconst *) reg [6:0] tracked_row;
+    reg [3:0] tracked_bits;
+    reg       tracked_written = 1'b0;
+
+    always @(posedge clk) begin
+        if (macro_ce & macro_we & (macro_addr == tracked_row)) begin
+            tracked_bits <= {macro_wdata[28:27], macro_wdata[1:0]};
+            tracked_written <= tracked_written | proof_started;
+        end
+    end
+
+    always @(*) begin
+        if (read_before && (read_row == tracked_row)) assume ({macro_rdata[28:27], macro_rdata[1:0]} == tracked_bits);
+    end
+
+    // mutant 100: every word written, by the slice or by BIST, and no row read by the slice before it is written
+    always @(*) begin
+        if (proof_started && macro_ce && macro_we && (macro_addr == tracked_row)) assert (dirty_valid(macro_wdata));
+        if (proof_started && macro_ce && !macro_we && !bist_active && (macro_addr == tracked_row)) assert (tracked_written);
+        if (proof_started && tracked_written) assert (dirty_valid({35'd0, tracked_bits[3:2], 25'd0, tracked_bits[1:0]}));
+    end
+
+    assign proof_row = tracked_row;
+    assign proof_bits = tracked_bits;
+    assign proof_read = read_before;
+    assign proof_read_row = read_row;
+}
+
+set lookup_rows {
+    // a group is in at most one way of its set
+    always @(*) begin
+        if (s2_valid) assume ((hit_vector & (hit_vector - 4'd1)) == 4'd0);
+    end
+
+    // a compared row is the one read, and at a write hit the macro still holds it
+    wire [6:0] row_here = {2'b00, lk_set};
+    wire       tracked_here = lk_way[1] ? (proof_row1 == row_here) : (proof_row0 == row_here);
+    wire [3:0] held_bits = lk_way[1] ? proof_bits1 : proof_bits0;
+
+    always @(*) begin
+        if (proof_started && s2_valid) begin
+            assert (proof_read0 && proof_read1 && (proof_read_row0 == {2'b00, s2_set}) && (proof_read_row1 == {2'b00, s2_set}));
+        end
+        if (proof_started && lk_new && (lk_state == LK_HIT)) begin
+            assert (lk_way[0] ? hit_pair[28] : hit_pair[1]);
+            assert (dirty_valid({10'd0, hit_pair}));
+        end
+        if (proof_started && lk_new && (lk_state == LK_HIT) && tracked_here) begin
+            assert ({base_pair[28:27], base_pair[1:0]} == held_bits);
+            assert ({hit_pair[28], hit_pair[1]} == {held_bits[3], held_bits[1]});
+        end
+    end
+}
+
+set slot_row {
+    // the row read keeps the rule until the tag write
+    always @(*) begin
+        if (proof_started && (state >= SLOT_RESERVE)) assert (dirty_valid({10'd0, row[53:0]}) && dirty_valid({10'd0, row[107:54]}));
+    end
+}
+
+dict set proofs tag_rule_100 [list hold {scan_en 0 test_mode 0} expect pass top dlc_slice \
+    clock clk reset rst_n files $slice_files insert [list rtl/slice/dlc_slice.v $slice_environment \
+    rtl/slice/dlc_tag_ram.v "$dirty_valid$tag_read_rule$kept_row" \
+    rtl/slice/dlc_slice_lookup.v "$dirty_valid$lookup_rows" rtl/slice/dlc_slice_install_slot.v "$dirty_valid$slot_row"] edits {
+    {rtl/slice/dlc_tag_ram.v "    output wire \[7:0\]  bist_fail_addr\n);" "    output wire \[7:0\]  bist_fail_addr,\n    output wire \[6:0\]  proof_row,\n    output wire \[3:0\]  proof_bits,\n    output wire        proof_read,\n    output wire \[6:0\]  proof_read_row\n);"}
+    {rtl/slice/dlc_slice_lookup.v "    output wire         hit_update\n);" "    output wire         hit_update,\n    input  wire \[6:0\]   proof_row0,\n    input  wire \[3:0\]   proof_bits0,\n    input  wire         proof_read0,\n    input  wire \[6:0\]   proof_read_row0,\n    input  wire \[6:0\]   proof_row1,\n    input  wire \[3:0\]   proof_bits1,\n    input  wire         proof_read1,\n    input  wire \[6:0\]   proof_read_row1\n);"}
+    {rtl/slice/dlc_slice.v "    dlc_slice_lookup u_lookup (" "    wire \[6:0\] proof_row0;\n    wire \[3:0\] proof_bits0;\n    wire       proof_read0;\n    wire \[6:0\] proof_read_row0;\n    wire \[6:0\] proof_row1;\n    wire \[3:0\] proof_bits1;\n    wire       proof_read1;\n    wire \[6:0\] proof_read_row1;\n\n    dlc_slice_lookup u_lookup ("}
+    {rtl/slice/dlc_slice.v "        .hit_update      (hit_update)\n    );" "        .hit_update      (hit_update),\n        .proof_row0 (proof_row0), .proof_bits0 (proof_bits0), .proof_read0 (proof_read0), .proof_read_row0 (proof_read_row0),\n        .proof_row1 (proof_row1), .proof_bits1 (proof_bits1), .proof_read1 (proof_read1), .proof_read_row1 (proof_read_row1)\n    );"}
+    {rtl/slice/dlc_slice.v "        .bist_fail_addr   (bist_fail_addr\[8\])\n    );" "        .bist_fail_addr   (bist_fail_addr\[8\]),\n        .proof_row (proof_row0), .proof_bits (proof_bits0), .proof_read (proof_read0), .proof_read_row (proof_read_row0)\n    );"}
+    {rtl/slice/dlc_slice.v "        .bist_fail_addr   (bist_fail_addr\[9\])\n    );" "        .bist_fail_addr   (bist_fail_addr\[9\]),\n        .proof_row (proof_row1), .proof_bits (proof_bits1), .proof_read (proof_read1), .proof_read_row (proof_read_row1)\n    );"}
+}]
+
+# A write hit that sets the dirty bit of the other way of its pair, which may be invalid. The tracked row
+# needs an install before it can hit, so the counterexample is about 55 cycles long.
+dict set proofs tag_rule_bad [dict replace [dict get $proofs tag_rule_100] expect fail depth 60 edits [linsert \
+    [dict get $proofs tag_rule_100 edits] end {rtl/slice/dlc_slice_lookup.v
+     "    assign dirty_pair = lk_way\[0\] ? {base_pair\[53:28\], 1'b1, base_pair\[26:0\]} : {base_pair\[53:1\], 1'b1};"
+     "    assign dirty_pair = lk_way\[0\] ? {base_pair\[53:1\], 1'b1} : {base_pair\[53:28\], 1'b1, base_pair\[26:0\]};"}]]
+
+set slot_decision {
+    // mutant 100: the read-out decision, in every slot
+    always @(*) begin
+        if (proof_started && (state == SLOT_TAGWAIT)) begin
+            assert ((read_valid_bits[choice | 2'd2] & read_dirty_bits[choice]) == (read_valid_bits[choice] & read_dirty_bits[choice]));
+        end
+    end
+}
+dict set proofs slot_100 [list hold {scan_en 0 test_mode 0} expect pass top dlc_slice \
+    clock clk reset rst_n files $slice_files insert [list rtl/slice/dlc_slice.v $slice_environment \
+    rtl/slice/dlc_tag_ram.v "$dirty_valid$tag_read_rule" rtl/slice/dlc_slice_install_slot.v $slot_decision]]
+
+# With the dirty bit also taken from way 2 or 3, a slot whose victim is an invalid way 0 or 1 reads out
+# the valid and dirty way above it.
+set mutant_dirty "read_dirty_bits\[choice\]) == "
+if {[string first $mutant_dirty $slot_decision] < 0} {
+    error "choice_bad: the mutant's dirty bit is not in slot_100's claim"
+}
+dict set proofs choice_bad [dict replace [dict get $proofs slot_100] expect fail insert \
+    [lreplace [dict get $proofs slot_100 insert] 5 5 \
+    [string map [list $mutant_dirty "read_dirty_bits\[choice | 2'd2\]) == "] $slot_decision]]]
+
 # helpers
 
 proc insert_before_end {path text} {
@@ -697,9 +833,16 @@ endmodule}
         error "$name: the model was not built: $message"
     }
 
-    # Reads past the end of an array become free values, which only widens what is checked.
+    # Reads past the end of an array become free values, which only widens what is checked. A bad twin whose
+    # counterexample is long is searched by BMC to its depth, because PDR takes many minutes to find it.
+    set mode "mode prove"
+    set engine "abc pdr"
+    if {[dict exists $proof depth]} {
+        set mode "mode bmc\ndepth [dict get $proof depth]"
+        set engine "abc bmc3"
+    }
     set sby [open [file join $out proof.sby] w]
-    puts $sby "\[options\]\nmode prove\n\n\[engines\]\nabc pdr\n"
+    puts $sby "\[options\]\n$mode\n\n\[engines\]\n$engine\n"
     puts $sby "\[script\]\nread_json model.json\nprep -top $top\ntechmap\nopt -fast\nsetundef -anyseq -undriven\nsetundef -anyseq\n"
     puts $sby "\[files\]\nmodel.json"
     close $sby
