@@ -29,6 +29,7 @@ slice chains by clock gate        slice      global route    -83.8     -372.5   
 top at mean, gate chains, ECO     top        GDS             +54.3     0         +5.7      1         0      53,069    third_pass.rst
 clean checkout of f2acfbb         both       sign-off        same      0         same      1         0      same      clean_checkout.rst
 release 1.0, v1.0 (e194179)       both       release         same      0         same      1         0      same      release.rst
+tidied inputs, f85cfaa            both       sign-off        same      0         same      1         0      same      release.rst
 ================================  =========  ==============  ========  ========  ========  ========  =====  ========  ===========================
 
 ``e`` marks an estimate by synthesis (wires by fan-out) or a crowded share at global route

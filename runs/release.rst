@@ -76,6 +76,44 @@ That FAIL is the release's one miss, and ``make release`` therefore ends with st
 step has run. The read-back lines and the measured figures are the same as in the run on the
 same layouts before the release.
 
+After the release
+-----------------
+
+Commits 0edd361 to f85cfaa tidied inputs of synthesis and layout without changing what they do.
+The top's scan-port bounds moved from its func and capture constraints into its ports
+constraints, under the same shift switch that already held their budgets, and the comments of the
+constraints, layout scripts, layout hooks and synthesis script were cut to labels. Every code line
+of the layout scripts is unchanged, which a stripped diff showed, and the hand-off's script wrote
+the same resolved SDC for each of the top's four modes as before. The one code change in the hooks
+makes a global route log without a crowding line read ? instead of 0, and that figure is only
+reported.
+
+``make signoff SIGNOFF_FLAGS=--record`` on f85cfaa, in the working build, ran every stage again
+from synthesis, because every stage's inputs had changed. It took 107 minutes and ended with
+exit 0. Both final DEFs and GDS files have the md5 sums of release 1.0 (slice cde20779 and
+81cc51f3, top 85c93d97 and 3fcf2672)::
+
+   SIGNOFF PASS dlc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dlc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat timing PASS: 8 of 8 mode and corner runs
+   SCAN SHIFT PASS: 16 chains of 2252 to 2254 cells as build/handoff/dlc_top/dlc_top_scan.stil defines them, ...
+   NETLIST BIST PASS: 48 macros pass, 477 TDO bits compared over 796 TCK cycles (limit 2500)
+   RESET CHECK PASS
+
+Every own check gave the lines of the release, the four planted BIST faults included. The record
+changed in one figure. Sign-off counts the top's timing exceptions as written, and the three
+scan-port exceptions now stand once instead of in two files, so ``exceptions`` went from 22 to 19.
+The excepted endpoints stayed at 3,227, and every exception still has its reason.
+
+``make -k handoff handoff-clocks handoff-compare`` then built every view again, since the views'
+scripts and constraints had changed, and took 24 minutes. The resolved SDCs of the four top modes
+are byte for byte those written before the move, and every reported line is the release's::
+
+   hand-off read-back PASS: 26 of 26 views read by the tools that use them
+   clock insertion PASS: 4 of 4 level and corner runs
+   liberty against flat timing FAIL: 9 of 10300 arcs over 5 ps, worst +18.0 ps (hold csr_wdata[2] csr_clk
+   fall at SS), 0 arcs on one side only, explained in runs/handoff.rst
+
 Not run
 -------
 

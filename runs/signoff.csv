@@ -23,7 +23,7 @@ dlc_top,cell_area_um2,8094.39
 dlc_top,core_area_um2,193167
 dlc_top,die_area_um2,193458
 dlc_top,excepted_endpoints,3227
-dlc_top,exceptions,22
+dlc_top,exceptions,19
 dlc_top,hold_slack_ns,0.005596
 dlc_top,max_delays_ns,1
 dlc_top,period_ns,1

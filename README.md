@@ -71,22 +71,28 @@ Closed:
   every stage rebuilds the same DEF. The flow's stop checks, the equivalence job, every mutant
   proof and the cell-growth check have bad inputs that must fail.
 
-Commits after v1.0 change no input of synthesis or layout. The own timer scripts read the kit's
-libraries from one list, the cell-growth check gained a second bad case, the BIST proof's bad twin
-is derived from the proof instead of copied, and the comments of the own checks, testbench and
-make files were cut to labels. The hand-off reports and SDCs, the flat
-timing verdicts and the placed-stage parasitics came out unchanged, and CI passed on them.
+After v1.0 the inputs of synthesis and layout were tidied without changing what they do. The
+top's scan-port bounds now stand once, in its ports constraints, the comments of the layout
+scripts, constraints, layout hooks and synthesis script were cut to labels, and a global route log
+without a crowding line now reads ? rather than 0. On commit f85cfaa, `make signoff` with the
+figures recorded rebuilt both layouts from synthesis, byte for byte the DEF and GDS files of v1.0,
+passed again on both levels with every own check, and changed only the record's count of the
+top's exceptions as written (22 to 19, the scan-port ones now stand once). `make handoff` then
+gave the release's lines (run record "Release 1.0", After the release). Slice mutant 100 is now
+proved as well. The own timer scripts read the kit's libraries from one list, the cell-growth
+check gained a second bad case, the BIST proof's bad twin is derived from the proof, the
+testbench's held-request check is one task, and the comments of the own checks, testbench and
+make files were cut to labels.
 
 Open:
 - The top's timing model asks for up to 18 ps more setup or hold than flat timing on 9 of 10,300
   port arcs, all on gates that take one signal on two inputs, so `make handoff-compare` stays
   FAIL with that explanation (run record "Hand-off views against the final layouts"), and
-  `make release` ends with a non-zero status after every step has run.
-- The scan-port constraints stand twice, in the top's func and capture SDCs. The SDCs are inputs
-  of the released layout and were left as released.
-- In the layout scripts, constraints and RTL, which are left as released, most comments still
-  explain rather than label (a fifth to a half are labels, against about 70% in the
-  own checks and testbench).
+  `make release` ends with a non-zero status after every step has run. A model written by the
+  flat timer instead met the inputs within 2.5 ps but gave one late table for every output arc,
+  which is worse for a neighbour, so it was not taken.
+- The RTL is frozen, and about half of its comments still explain rather than label, against
+  about 70% labels in the layout scripts, constraints, own checks and testbench.
 
 Assumption to be confirmed: layout and sign-off of the top read a corrected copy of the kit's
 `fakeregfile_128x64` abstract, with its M4 supply bars 96 nm from the pins instead of 24 nm. On
@@ -102,11 +108,13 @@ Known weaknesses:
 - 32 buffers drive nothing, 16 repair buffers at the top and 4 in each slice on a tied-low net.
 - The top has one gcell edge over capacity at global route, which detailed routing clears.
 - Nine mutants survive sign-off's mutant check, which passes its bars at both levels. None
-  changes a value that the interface defines. Eight are proved to change nothing that is read
-  (`make mutant-proofs`), one with the equivalence checker and seven with an open model checker
-  where the equivalence checker ended undecided. Each of the ten proofs has a bad twin that it
-  must refuse (`make mutant-proofs-bad`). Slice mutant 100 is argued, not proved, and the proofs
-  take the top's side of the interface as assumptions (run record "Surviving mutants").
+  changes a value that the interface defines, and all nine are proved to change nothing that is
+  read (`make mutant-proofs`), one with the equivalence checker and eight with an open model
+  checker where the equivalence checker ended undecided. Each of the twelve proofs has a bad twin
+  that it must refuse (`make mutant-proofs-bad`). The proofs take the top's side of the interface
+  as assumptions, and slice mutant 100 also rests on a short argument over time and on the rule
+  that a group stands in one way of its set, which only the pipeline model checks (run record
+  "Surviving mutants").
 
 ## Repository
 
