@@ -67,7 +67,7 @@ set total 0
 set over_total 0
 set one_sided_total 0
 set worst_all {}
-set groups {}
+set over_arcs {}
 set summary {}
 foreach corner $corners {
     lassign [read_table $folder/liberty_$corner.txt] level slew load model
@@ -126,8 +126,10 @@ foreach corner $corners {
         lassign [lindex $of_kind 0] kind port clock edge value reference difference
         lappend summary [format "  %-20s %6d %9d %+9.1f  %-16s %-8s %-5s %10.1f %10.1f" $kind [llength $of_kind] $over \
             $difference $port $clock $edge $value $reference]
-        if {$over > 0} {
-            lappend groups [list $corner $kind $port [format %+.1f $difference]]
+        foreach row $of_kind {
+            if {abs([lindex $row 6]) > $limit} {
+                lappend over_arcs [list $corner {*}$row]
+            }
         }
         incr over_total $over
     }
@@ -149,21 +151,50 @@ if {$over_total == 0 && $one_sided_total == 0} {
     exit 0
 }
 
-# A failure counts as explained once the run record's section quotes, for every corner and kind that fails, its
-# worst port and difference as the table gives them.
+# An arc over the limit is explained when the run record's section lists it on a line of its own (corner, kind,
+# port, clock, edge, Liberty, flat and difference, as the table gives them) and the model errs on the safe side
+# for a neighbour: a larger setup or hold requirement, a later latest output or an earlier earliest one.
 set explanation [section_text $note "Liberty against flat timing"]
-set explained [expr {$explanation ne "" && $one_sided_total == 0}]
-foreach group $groups {
-    lassign $group corner kind port difference
-    if {[string first $port $explanation] < 0 || [string first $difference $explanation] < 0} {
-        set explained 0
+set listed {}
+foreach line [split $explanation \n] {
+    if {[regexp {^(SS|TT|FF)\s+(setup|hold|clock to output max|clock to output min)\s+(\S+)\s+(\S+)\s+(rise|fall)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+([+-][0-9.]+)\s*$} \
+            $line -> corner kind port clock edge value reference difference]} {
+        dict set listed [list $corner $kind $port $clock $edge] $difference
     }
 }
+set unlisted {}
+set unsafe {}
+set explained_count 0
+foreach arc $over_arcs {
+    lassign $arc corner kind port clock edge value reference difference
+    set key [list $corner $kind $port $clock $edge]
+    set text [format %+.1f $difference]
+    set safe [expr {$kind eq "clock to output min" ? $difference < 0 : $difference > 0}]
+    if {!$safe} {
+        lappend unsafe "$key $text"
+    } elseif {![dict exists $listed $key] || [dict get $listed $key] ne $text} {
+        lappend unlisted "$key $text"
+    } else {
+        incr explained_count
+    }
+    dict unset listed $key
+}
 lassign $worst_all kind port clock edge value reference difference corner
-set text [format "%d of %d arcs over %s ps, worst %+.1f ps (%s %s %s %s at %s), %d arcs on one side only" \
-    $over_total $total $limit $difference $kind $port $clock $edge $corner $one_sided_total]
-if {$explained} {
-    append text ", explained in $note"
+set text [format "%d of %d arcs over %s ps, worst %+.1f ps (%s %s %s %s at %s)" \
+    $over_total $total $limit $difference $kind $port $clock $edge $corner]
+if {$one_sided_total == 0 && [llength $unlisted] == 0 && [llength $unsafe] == 0 && [dict size $listed] == 0} {
+    puts "$label PASS: [expr {$total - $over_total}] of $total arcs at [join $corners {, }] within $limit ps,\
+        the other $over_total on the safe side and each listed in $note"
+    exit 0
+}
+if {$one_sided_total > 0} {
+    append text ", $one_sided_total on one side only"
+}
+foreach {name items} [list "on the unsafe side" $unsafe "not listed in $note" $unlisted \
+        "listed in $note but not over the limit" [lmap {key value} $listed {list {*}$key $value}]] {
+    if {[llength $items] > 0} {
+        append text ", [llength $items] $name (first: [join [lindex $items 0]])"
+    }
 }
 puts "$label FAIL: $text"
 exit 1
