@@ -9,7 +9,7 @@ COMPARE_NETLISTS ?= build/checks/final/netlist
 compare_spef = build/signoff/$(1)/parasitics/$(2).spef
 
 # Both sides get the slew that the port budgets' BUFx4 driver gives into a port of 2 fF at each corner, and the
-# budgets' 5 fF load. The run record explains any difference over the limit.
+# budgets' 5 fF load. The run record lists and explains every arc over the limit.
 COMPARE_SLEW_SS := 18
 COMPARE_SLEW_FF := 8.5
 COMPARE_LOAD := 5
@@ -35,7 +35,8 @@ handoff-compare: $(foreach corner,$(COMPARE_CORNERS),$(HANDOFF_DIR)/dlc_top/dlc_
 	    | tee $(HANDOFF_REPORTS)/liberty_vs_flat.txt; exit $${PIPESTATUS[0]}
 
 # A small block and its model must agree, and the same model with the setup arc of input b moved by 20 ps must
-# fail on that arc alone.
+# fail on that arc alone. Listed in a record, the moved arcs pass; a wrong or missing line, an extra line, or
+# the same arcs moved to the unsafe side must fail.
 COMPARE_CASES = $(HANDOFF_REPORTS)/cases/liberty
 compare_case = SIDE=$(1) LEVEL=ports_small CORNER=SS CONSTRAINTS=tests/cases/ports_small.sdc INPUT_SLEW=18 OUTPUT_LOAD=5 \
     TABLE=$(COMPARE_CASES)/$(2)/$(1)_SS.txt LIBERTY=tests/cases/$(2).lib NETLIST=tests/cases/ports_small.v \
@@ -55,6 +56,23 @@ handoff-compare-bad:
 	    tail -1 <<< "$$result"; [ $$status -ne 0 ] \
 	    && grep -q "^liberty against flat timing FAIL: 2 of 16 arcs over 5 ps, worst +20.0 ps (setup b clk rise at SS)" \
 	        <<< "$$result"
+	@listed=tests/cases/ports_small_listed.rst; moved=$(COMPARE_CASES)/ports_small_moved; \
+	    early=$(COMPARE_CASES)/ports_small_early; mkdir -p $$early; \
+	    cp $$moved/liberty_SS.txt $$early/flat_SS.txt; cp $$moved/flat_SS.txt $$early/liberty_SS.txt; \
+	    sed 's/+20.0$$/-20.0/' $$listed > $$early/listed.rst; \
+	    sed '/ fall  60.4 /d' $$listed > $$moved/one_missing.rst; \
+	    sed 's/^SS      setup  b     clk    fall  60.4     40.4  +20.0$$/&\nSS      hold   a     clk    rise  -22.9    -22.9  +9.0/' \
+	        $$listed > $$moved/one_extra.rst; \
+	    sed 's/40.4  +20.0$$/40.4  +19.9/' $$listed > $$moved/one_wrong.rst; \
+	    grep -q '^SS      hold   a ' $$moved/one_extra.rst && grep -q '+19.9$$' $$moved/one_wrong.rst \
+	        && [ $$(grep -c '^SS ' $$moved/one_missing.rst) -eq 1 ] || { echo "bad records not made"; exit 1; }; \
+	    compare() { result=$$(tclsh scripts/liberty_vs_flat.tcl 5 $$1 $$2 SS); status=$$?; tail -1 <<< "$$result"; \
+	        [ $$status -eq $$3 ] && grep -q "^liberty against flat timing $$4" <<< "$$result"; }; \
+	    compare $$listed $$moved 0 "PASS: 14 of 16 arcs at SS within 5 ps, the other 2 on the safe side" \
+	    && compare $$moved/one_missing.rst $$moved 1 "FAIL: .*, 1 not listed in $$moved/one_missing.rst" \
+	    && compare $$moved/one_extra.rst $$moved 1 "FAIL: .*, 1 listed in $$moved/one_extra.rst but not over the limit" \
+	    && compare $$moved/one_wrong.rst $$moved 1 "FAIL: .*, 1 not listed in .* (first: SS setup b clk fall +20.0)" \
+	    && compare $$early/listed.rst $$early 1 "FAIL: 2 of 16 arcs over 5 ps, .*, 2 on the unsafe side"
 
 # clock arrival per level and corner
 clock_insertion = LEVEL=$(1) CORNER=$(2) CONSTRAINTS=constraints/$(1)_func.sdc NETLIST=$(COMPARE_NETLISTS)/$(1).v \

@@ -17,6 +17,10 @@ DLC_TOP_NETLIST ?= $(PNR_ROOT)/build/dlc_top/synth/dlc_top.v
 DLC_TOP_SDC ?= $(PNR_ROOT)/constraints/dlc_top_func.sdc
 DLC_TOP_SHIFT_SDC ?= $(PNR_ROOT)/constraints/dlc_top_shift.sdc
 
+# The stages name the synthesis netlists by their full paths, which make keeps apart from the rules' own.
+$(PNR_ROOT)/build/dlc_slice/synth/dlc_slice.v: build/dlc_slice/synth/dlc_slice.v ;
+$(PNR_ROOT)/build/dlc_top/synth/dlc_top.v: build/dlc_top/synth/dlc_top.v ;
+
 SLICE_PNR ?= $(PNR_ROOT)/build/dlc_slice/pnr
 TOP_PNR ?= $(PNR_ROOT)/build/dlc_top/pnr
 # late-stage common scripts
