@@ -24,8 +24,13 @@ port_timing = SIDE=$(1) LEVEL=dlc_top CORNER=$(2) CONSTRAINTS=$(COMPARE_SDC) INP
     SLICE_NETLIST=$(COMPARE_NETLISTS)/dlc_slice.v SLICE_SPEF=$(call compare_spef,dlc_slice,$(2)) \
     $(COMPARE_STA) scripts/port_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
+# The flat side reads the netlists that the own checks write from the final layouts, so they are made again
+# whenever a layout is newer.
+compare-netlists:
+	$(MAKE) CHECK_STAGE=final $(COMPARE_NETLISTS)/dlc_slice.v $(COMPARE_NETLISTS)/dlc_top.v
+
 # The four sessions run together, and a session that stops early leaves no table, which fails the comparison.
-handoff-compare: $(foreach corner,$(COMPARE_CORNERS),$(HANDOFF_DIR)/dlc_top/dlc_top_$(corner).lib)
+handoff-compare: compare-netlists $(foreach corner,$(COMPARE_CORNERS),$(HANDOFF_DIR)/dlc_top/dlc_top_$(corner).lib)
 	@mkdir -p $(HANDOFF_REPORTS)/ports
 	@rm -f $(HANDOFF_REPORTS)/ports/*.txt
 	@$(foreach corner,$(COMPARE_CORNERS),$(foreach side,liberty flat, \
@@ -80,7 +85,7 @@ clock_insertion = LEVEL=$(1) CORNER=$(2) CONSTRAINTS=constraints/$(1)_func.sdc N
     SLICE_SPEF=$(call compare_spef,dlc_slice,$(2))) REPORT=$(HANDOFF_REPORTS)/clocks/$(1)_$(2).txt \
     $(COMPARE_STA) scripts/clock_insertion.tcl > $(HANDOFF_REPORTS)/clocks/$(1)_$(2).log 2>&1
 
-handoff-clocks:
+handoff-clocks: compare-netlists
 	@mkdir -p $(HANDOFF_REPORTS)/clocks
 	@rm -f $(HANDOFF_REPORTS)/clocks/*.txt
 	@$(foreach level,dlc_slice dlc_top,$(foreach corner,$(COMPARE_CORNERS), \
@@ -103,4 +108,4 @@ handoff-clocks-bad:
 
 check-scripts-own: handoff-compare-bad handoff-clocks-bad
 
-.PHONY: handoff-compare handoff-compare-bad handoff-clocks handoff-clocks-bad
+.PHONY: compare-netlists handoff-compare handoff-compare-bad handoff-clocks handoff-clocks-bad
