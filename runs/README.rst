@@ -30,6 +30,11 @@ top at mean, gate chains, ECO     top        GDS             +54.3     0        
 clean checkout of f2acfbb         both       sign-off        same      0         same      1         0      same      clean_checkout.rst
 release 1.0, v1.0 (e194179)       both       release         same      0         same      1         0      same      release.rst
 tidied inputs, f85cfaa            both       sign-off        same      0         same      1         0      same      release.rst
+stitching clean-up, ECO hold      slice      sign-off        +14.8     0         +8.2      0         0      27,468    scan_buffers.rst
+stitching clean-up, ECO hold      top        sign-off, FAIL  +38.5     0         +6.9      1         0      55,228    scan_buffers.rst
+slice outputs held to 320 ps      slice      sign-off, FAIL  +15.4     0         +8.1      0         0      27,851    scan_buffers.rst
+slice outputs held to 320 ps      top        sign-off, FAIL  +16.4     0         +7.0      1         0      51,823    scan_buffers.rst
+v1.0 rebuilt on a new machine     both       GDS             same      0         same      1         0      same      scan_buffers.rst
 ================================  =========  ==============  ========  ========  ========  ========  =====  ========  ===========================
 
 ``e`` marks an estimate by synthesis (wires by fan-out) or a crowded share at global route

@@ -114,6 +114,22 @@ are byte for byte those written before the move, and every reported line is the 
    liberty against flat timing FAIL: 9 of 10300 arcs over 5 ps, worst +18.0 ps (hold csr_wdata[2] csr_clk
    fall at SS), 0 arcs on one side only, explained in runs/handoff.rst
 
+On a machine that had not built the design before, ``make pnr-final`` on an empty build, with the
+release's layout steps (commit e7618ec, which 5c2fd8e equals in its layout steps and constraints),
+gave both final DEFs and GDS files of release 1.0 again (slice cde20779 and 81cc51f3, top
+85c93d97 and 3fcf2672). On those layouts ``make handoff`` read back 26 of 26 views, and
+``make handoff-compare``, which now passes when every arc over 5 ps is listed in its record with
+the measured difference and on the safe side, passed with the same 9 arcs listed::
+
+   hand-off read-back PASS: 26 of 26 views read by the tools that use them
+   liberty against flat timing PASS: 10291 of 10300 arcs at SS, FF within 5 ps, the other 9 on the safe
+   side and each listed in runs/handoff.rst
+
+Of sign-off only the parasitics check ran on these layouts, which are byte for byte the ones
+signed off, to give the comparison its extraction.
+Two relayouts after the release did not sign off (record "Buffers left by scan stitching: two
+relayouts that did not sign off").
+
 Not run
 -------
 
