@@ -2,7 +2,11 @@
 lassign $argv level output sdc
 set sources [lrange $argv 3 end]
 file mkdir $output
-set_thread_count 8
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)]} {
+    set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # libraries
 # The standard cells are read first because the first library sets the units (ps, fF).
