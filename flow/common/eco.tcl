@@ -95,6 +95,21 @@ proc buffer_far_clock_sinks {limit cell} {
     return $added
 }
 
+# worst hold of every scene
+proc worst_hold_ps {} {
+    set worst ""
+    dict for {scene slacks} [scene_slacks] {
+        set value [dict get $slacks hold]
+        if {$value ne "" && ($worst eq "" || $value < $worst)} {
+            set worst $value
+        }
+    }
+    if {$worst eq ""} {
+        error "no hold slack in any scene"
+    }
+    return $worst
+}
+
 # legalize and reroute the edits
 proc finish_eco {route_args} {
     global eco_signatures eco_masters

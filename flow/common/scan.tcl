@@ -242,7 +242,7 @@ proc output_net {inst pin} {
     return $net
 }
 
-# detach a sink and its tie
+# detach a sink and what drove only it
 proc free_sink {spec} {
     lassign $spec kind name
     set block [ord::get_db_block]
@@ -255,25 +255,38 @@ proc free_sink {spec} {
     set old [$term getNet]
     if {$old ne "NULL"} {
         $term disconnect
-        set readers [llength [$old getBTerms]]
-        set drivers {}
-        foreach iterm [$old getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend drivers [$iterm getInst]
-            } else {
-                incr readers
-            }
-        }
-        if {$readers == 0} {
-            foreach driver $drivers {
-                if {[string match TIE* [[$driver getMaster] getName]]} {
-                    odb::dbInst_destroy $driver
-                }
-            }
-            odb::dbNet_destroy $old
-        }
+        remove_unread_net $old
     }
     return $term
+}
+
+# A tied output reaches its port through buffers from synthesis, so they go with the tie.
+proc remove_unread_net {net} {
+    set readers [llength [$net getBTerms]]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr readers
+        }
+    }
+    if {$readers > 0} {
+        return
+    }
+    foreach driver $drivers {
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} {
+            odb::dbInst_destroy $driver
+        } elseif {[string match BUF* $master]} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            if {$input ne "NULL"} {
+                remove_unread_net $input
+            }
+        }
+    }
+    odb::dbNet_destroy $net
 }
 
 # lockup latch on the launch clock

@@ -18,9 +18,9 @@ set clock_buffers [buffer_far_clock_sinks 40 BUFx6f_ASAP7_75t_L]
 repair_design
 # Setup by sizes and thresholds only, which keeps the wires of every other net. Hold is repaired only
 # below the margin that flat timing of the top needs, because the repair also pads every endpoint that
-# meets hold narrowly.
+# meets hold narrowly. It is judged after the far-sink buffers, which clock their registers later.
 repair_timing -setup -setup_margin 15 -sequence size,vt_swap
-if {[dict get $before hold_wns_ps] < 8} {
+if {[worst_hold_ps] < 8} {
     repair_timing -hold -hold_margin 8
 }
 set changes [finish_eco [list -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6]]

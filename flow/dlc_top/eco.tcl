@@ -18,7 +18,7 @@ set clock_buffers [buffer_far_clock_sinks 40 BUFx6f_ASAP7_75t_L]
 # repair as in the slice
 repair_design
 repair_timing -setup -setup_margin 15 -sequence size,vt_swap
-if {[dict get $before hold_wns_ps] < 3} {
+if {[worst_hold_ps] < 3} {
     repair_timing -hold -hold_margin 3
 }
 set changes [finish_eco [list -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]]
