@@ -1,4 +1,4 @@
-// Flop with asynchronous clear on the kit cell, kept off the scan chains
+// Kit flop with asynchronous clear
 
 module dlc_async_flop (
     input  clk,
@@ -9,8 +9,7 @@ module dlc_async_flop (
 
     wire q_n;
 
-    // The cell has only an inverted output, so the set input is tied off and
-    // the true output is rebuilt here.
+    // Tie SETN high and invert QN, because the cell has no true output.
     DFFASRHQNx1_ASAP7_75t_R u_cell (
         .QN     (q_n),
         .D      (d),

@@ -1,8 +1,4 @@
-// BIST response analyzer for one macro.
-// Read data is compared against the expected background in byte-wide groups
-// and the group results are registered, so the macro's access time and the
-// compare share one cycle and the final reduction gets the next. fail and
-// first_fail_addr keep the first mismatch until the next start.
+// BIST response analyzer for one macro
 
 module dlc_bist_analyzer #(
     parameter WIDTH      = 128,
@@ -21,6 +17,7 @@ module dlc_bist_analyzer #(
 
     localparam GROUPS = (WIDTH + 7) / 8;
 
+    // Byte group mismatch
     wire [WIDTH-1:0]  difference = read_data ^ {WIDTH{expect_bit}};
     wire [GROUPS-1:0] group_mismatch;
 

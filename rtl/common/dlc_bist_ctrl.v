@@ -1,9 +1,7 @@
-// March C- controller and pattern generator for one group of macros.
-// While run is high it walks the six March C- elements, one operation per
-// cycle, and presents each operation on registered outputs. The expected
-// value of every read follows one cycle later, when the macro's read data is
-// valid. done rises a few cycles after the last read, so that the analyzers
-// have settled, and stays high until run falls.
+// March C- controller and pattern generator for one group of macros. While run is high it walks the
+// six elements at one operation a cycle on registered outputs, and the expected value of each read
+// follows a cycle later, with the macro's read data. done rises once the analyzers have settled
+// after the last read and stays high until run falls.
 
 module dlc_bist_ctrl #(
     parameter ADDR_WIDTH = 8
@@ -25,12 +23,10 @@ module dlc_bist_ctrl #(
     localparam [ADDR_WIDTH-1:0] ADDR_FIRST = {ADDR_WIDTH{1'b0}};
     localparam [ADDR_WIDTH-1:0] ADDR_LAST  = {ADDR_WIDTH{1'b1}};
 
-    // Cycles from the last read to done. Covers the read latency, the
-    // analyzer's two stages and one register stage in a macro wrapper.
+    // Five cycles cover the read latency, two analyzer stages and the wrapper's register.
     localparam [2:0] DRAIN_CYCLES = 3'd5;
 
-    // Elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1),
-    // 4 down(r1,w0), 5 up(r0)
+    // March C- element and phase
     reg [2:0] element;
     reg       phase;
     reg       draining;

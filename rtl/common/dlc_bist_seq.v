@@ -1,11 +1,7 @@
-// BIST sequencer in the core domain.
-// The TAP's start request is synchronized here. A start is accepted only on
-// a rising request that follows a low request seen since the last core
-// reset, while the cache has accepted no request since that reset. An
-// accepted start raises bist_run to the four slices and the top's own
-// controller until every one of them reports done, and the results stay
-// static from then on. Any other start is refused and flagged until the next
-// accepted start or core reset.
+// BIST sequencer in the core domain. It takes a rise of the TAP's start request only while the
+// cache has accepted no request since the core reset, and then holds bist_run to the four slices
+// and the top's controller until all of them report done, after which the results are static. Any
+// other start is refused and flagged until the next accepted start or core reset.
 
 module dlc_bist_seq (
     input          clk,
@@ -13,7 +9,7 @@ module dlc_bist_seq (
     input          start_request,
     input          quiet,
     input  [4:0]   unit_done,
-    // Only the fail bit of each result is used here.
+    // Only the fail bits are read.
     /* verilator lint_off UNUSEDSIGNAL */
     input  [431:0] bist_result,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -35,10 +31,8 @@ module dlc_bist_seq (
         .q     (request_seen)
     );
 
-    // The synchronizer reads low for two cycles after reset whatever the
-    // request is, so its output counts only from the third cycle. A rise is
-    // taken only between two valid samples, and a request that was high
-    // through the reset is refused at its first valid sample.
+    // The synchronizer reads low for two cycles after a reset, so its output counts from the third.
+    // A request that was high through the reset is refused at its first valid sample.
     reg [1:0] sync_settle;
     reg       request_valid;
     reg       request_last;
@@ -61,13 +55,11 @@ module dlc_bist_seq (
     wire start_bad     = (request_rise && !start_ok) || (request_first && request_seen);
 
     // Completion
-    // A new start can follow the end of a run by a few cycles, before the
-    // units have dropped their done, so done counts only after every unit
-    // has shown it low in this run.
     reg [4:0]        done_q;
     reg              done_armed;
     reg [MACROS-1:0] fail_flags;
 
+    // Fail flags
     genvar k;
     generate
         for (k = 0; k < MACROS; k = k + 1) begin : g_fail
@@ -81,6 +73,7 @@ module dlc_bist_seq (
         end
     endgenerate
 
+    // Run, done and refusal
     wire all_done = &done_q;
     wire none_done = ~|done_q;
 
@@ -104,6 +97,8 @@ module dlc_bist_seq (
                 if (start_bad) begin
                     bist_refused <= 1'b1;
                 end
+                // Arm done only once every unit has shown it low, because a new start can come
+                // before the units drop their done from the run before.
                 if (bist_run && none_done) begin
                     done_armed <= 1'b1;
                 end

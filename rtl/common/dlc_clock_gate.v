@@ -1,4 +1,4 @@
-// Clock gate on the kit's integrated clock gating cell
+// Kit clock gate wrapper
 
 module dlc_clock_gate (
     input  clk,

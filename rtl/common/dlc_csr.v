@@ -1,8 +1,7 @@
-// Register file with its port in the csr_clk domain and its counters and
-// CONFIG copy in the core domain. Each reset is synchronized into the other domain
-// and clears both halves of the handshake, so a reset of either domain alone
-// leaves the handshake idle on both sides. The core counts events itself from
-// increment inputs, so every counter resets with the core alone.
+// Register file with its port on csr_clk and its counters and CONFIG copy in the core domain. Each
+// reset is synchronized into the other domain and clears both halves of the handshake, so a reset
+// of either domain alone leaves the handshake idle. The counters count core events and reset with
+// the core alone.
 
 module dlc_csr (
     input         csr_clk,
@@ -29,7 +28,7 @@ module dlc_csr (
     input         status_bist_refused
 );
 
-    // Resets of the register port side
+    // Register port resets
     wire port_rst_n;
     wire core_rst_at_port_n;
 
@@ -47,7 +46,7 @@ module dlc_csr (
 
     wire port_handshake_rst_n = port_rst_n && core_rst_at_port_n;
 
-    // Resets of the core side
+    // Core side resets
     wire port_rst_at_core_n;
 
     dlc_reset_sync u_port_reset_at_core_sync (

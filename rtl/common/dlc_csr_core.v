@@ -1,9 +1,7 @@
-// Core side of the register file.
-// A request from the register port is taken once its level is seen through
-// the synchronizer, and its fields are registered. In the next cycle a write
-// of CONFIG updates the core copy, and a read takes a snapshot of the
-// addressed status or counter register, held until the request falls. After
-// each reset of the handshake the core asks the port to reload CONFIG.
+// Core side of the register file. A request is taken once its level has passed the synchronizer,
+// and in the next cycle a CONFIG write updates the core copy or a read takes a snapshot of a status
+// or counter register, held until the request falls. After each reset of the handshake the core
+// asks the port to reload CONFIG.
 
 module dlc_csr_core (
     input             clk,
@@ -107,9 +105,8 @@ module dlc_csr_core (
         end
     end
 
-    // The answer has no reset. An acknowledge raised just before a core reset
-    // can still reach the port through its synchronizer, and the data must
-    // stay valid for it.
+    // No reset on the answer, because an acknowledge raised just before a core reset can still
+    // reach the port and its data must stay valid.
     always @(posedge clk) begin
         if (take_pending) begin
             ack_rdata <= take_write ? 32'd0 : read_value;

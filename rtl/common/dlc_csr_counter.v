@@ -1,4 +1,4 @@
-// Wrapping 32-bit event counter with a registered increment
+// Wrapping 32-bit event counter
 
 module dlc_csr_counter #(
     parameter INCREMENT_WIDTH = 1

@@ -1,10 +1,7 @@
-// Register port side of the register file, in the csr_clk domain.
-// Every access, and every reload of CONFIG that the core asks for, is passed
-// to the core as a four-phase level handshake whose request fields stay
-// stable from the rise of req_level until the core's acknowledge is seen.
-// The port acknowledges only after the core has answered, so nothing is
-// acknowledged while the core is in reset. CONFIG is held here and pushed to
-// the core on every write to it.
+// Register port side of the register file, on csr_clk. Each access, and each CONFIG reload that the
+// core asks for, goes to the core as a four-phase level handshake whose fields stay stable until
+// the acknowledge is seen. The port acknowledges only after the core has answered, so nothing is
+// acknowledged while the core is in reset. The master copy of CONFIG is kept here.
 
 module dlc_csr_port (
     input             csr_clk,
@@ -15,7 +12,7 @@ module dlc_csr_port (
     output reg        csr_ack,
     input             csr_write,
     input      [7:0]  csr_addr,
-    // Only CONFIG[7:0] is writable, so the upper write data bits go nowhere.
+    // Only CONFIG[7:0] is writable.
     /* verilator lint_off UNUSEDSIGNAL */
     input      [31:0] csr_wdata,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -49,8 +46,7 @@ module dlc_csr_port (
     // CONFIG master copy
     reg [7:0] config_retry_wait;
 
-    // A reset of this half always comes with one of the core half, so the
-    // reload is sent first without waiting for the core to ask.
+    // The reload goes out unasked, because a reset here always comes with a core reset.
     reg reload_due;
 
     wire idle          = !req_level && !ack_seen;
@@ -98,9 +94,8 @@ module dlc_csr_port (
     end
 
     // Port acknowledge
-    // CONFIG is read from the master copy here, because the core copy may
-    // still wait for its reload after a reset.
     wire access_answered = req_level && ack_seen && access_pending;
+    // CONFIG is read from the master copy, because the core copy may still wait for its reload.
     wire config_read     = !req_write && (req_addr == ADDR_CONFIG);
 
     always @(posedge csr_clk) begin

@@ -1,4 +1,4 @@
-// Reset synchronizer for a synchronous reset
+// Reset synchronizer
 
 module dlc_reset_sync (
     input  clk,
@@ -6,9 +6,8 @@ module dlc_reset_sync (
     output rst_out_n
 );
 
-    // The kit's scan flops have no asynchronous clear, so the reset level is
-    // simply resampled. The output follows the input two edges later, in both
-    // directions, and every user treats it as a synchronous reset.
+    // We resample the reset level because the kit's scan flops have no asynchronous clear. Both
+    // edges come out two cycles late, and every user takes the output as a synchronous reset.
     reg sync_stage1;
     reg sync_stage2;
 

@@ -1,9 +1,7 @@
-// IEEE 1149.1 test access port with private BIST instructions.
-// BIST_CTRL drives the start request level to the core's BIST sequencer,
-// BIST_STATUS captures its synchronized state, and BIST_RESULT captures the
-// 48 static results once done has been seen. The state machine, the
-// instruction and the start request sit on flops cleared by trst_n and stay
-// off the scan chains. tap_tdo changes on the falling edge of tck.
+// IEEE 1149.1 TAP with private BIST instructions. BIST_CTRL drives the start request level to the
+// core's BIST sequencer, BIST_STATUS captures its synchronized state, and BIST_RESULT captures the
+// 48 results once done has been seen. The state machine, the instruction and the start request sit
+// on flops cleared by trst_n and stay off the scan chains.
 
 module dlc_tap (
     input          tck,
@@ -70,11 +68,11 @@ module dlc_tap (
     wire select_bypass = !select_idcode && !select_ctrl && !select_status && !select_result;
 
     // Core status
-    // These synchronizers only follow core levels, so they need no reset.
     wire running_seen;
     wire done_seen;
     wire refused_seen;
 
+    // No reset, because these synchronizers only follow core levels.
     dlc_sync #(
         .WIDTH (3)
     ) u_status_sync (
@@ -84,7 +82,7 @@ module dlc_tap (
         .q     ({refused_seen, done_seen, running_seen})
     );
 
-    // Results are static once done is seen, so they are taken only then.
+    // The results cross unsynchronized and are read only after done is seen, when they are static.
     wire [MACROS-1:0] fail_flags;
 
     genvar k;
@@ -179,8 +177,7 @@ module dlc_tap (
                     shift_dr ? dr_out :
                                1'b0;
 
-    // Launched on the falling edge through an inverted tck, as IEEE 1149.1
-    // asks, so the tester samples a stable value on the rising edge.
+    // TDO on the falling edge
     wire tck_n = ~tck;
 
     dlc_async_flop u_tdo_flop (

@@ -1,4 +1,4 @@
-// IEEE 1149.1 TAP state machine on flops cleared by trst_n
+// TAP state machine
 
 module dlc_tap_fsm (
     input  tck,
@@ -13,7 +13,7 @@ module dlc_tap_fsm (
     output update_ir
 );
 
-    // Test-Logic-Reset is code 0, the value of a cleared flop
+    // Test-Logic-Reset is code 0 because trst_n clears the state flops.
     localparam [3:0] TEST_LOGIC_RESET = 4'd0;
     localparam [3:0] RUN_TEST_IDLE    = 4'd1;
     localparam [3:0] SELECT_DR_SCAN   = 4'd2;

@@ -1,4 +1,4 @@
-// TAP instruction register: shift stage and update stage
+// TAP instruction register
 
 module dlc_tap_ir (
     input        tck,
@@ -29,11 +29,10 @@ module dlc_tap_ir (
     assign shift_out = ir_shift[0];
 
     // Update stage
-    // The flops hold the instruction XOR IDCODE, so that trst_n, which clears
-    // them, selects IDCODE.
     wire [3:0] next_instruction = test_logic_reset ? IDCODE :
                                   update_ir        ? ir_shift :
                                                      instruction;
+    // Store the instruction XOR IDCODE so that trst_n, which clears the flops, selects IDCODE.
     wire [3:0] stored_next = next_instruction ^ IDCODE;
     wire [3:0] stored;
 

@@ -1,4 +1,4 @@
-// Data macro wrapper: fakeram_256x128 with its BIST input mux and analyzer
+// Data macro wrapper with BIST
 module dlc_data_ram (
     input  wire         clk,
     input  wire         rst_n,

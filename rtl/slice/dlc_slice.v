@@ -1,4 +1,4 @@
-// Cache slice: 32 sets of four ways, one group per way and set
+// Four-way, 32-set cache slice
 module dlc_slice (
     input  wire         clk,
     input  wire         rst_n,
@@ -49,8 +49,7 @@ module dlc_slice (
     input  wire [7:0]   cfg_retry_wait
 );
 
-    // Scan chains are stitched after placement, so scan_in, scan_out and
-    // test_mode have no function in RTL.
+    // The scan ports do nothing in RTL, because the chains are stitched after placement.
     assign scan_out = 4'b0000;
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -519,7 +518,7 @@ module dlc_slice (
         .up_last      (up_last)
     );
 
-    // Data macros: way w, half h is macro 2w+h, h = 0 for the lower 128 bits
+    // Data macros, two per way
     wire [9:0] bist_fail;
     wire [7:0] bist_fail_addr [0:9];
     genvar     macro;
@@ -549,7 +548,7 @@ module dlc_slice (
         end
     endgenerate
 
-    // Tag macros: ways 0-1 and ways 2-3
+    // Tag macros, two ways each
     dlc_tag_ram u_tag_ram0 (
         .clk              (clk),
         .rst_n            (rst_n),

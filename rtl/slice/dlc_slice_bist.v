@@ -1,4 +1,4 @@
-// BIST hookup: run capture, March C- controller and analyzer start
+// Slice BIST hookup
 module dlc_slice_bist (
     input  wire       clk,
     input  wire       rst_n,

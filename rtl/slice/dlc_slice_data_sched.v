@@ -1,4 +1,4 @@
-// Data macro scheduler: per-way macro control and read data selection
+// Data macro scheduler
 module dlc_slice_data_sched (
     input  wire          clk,
     input  wire          op_valid,
@@ -24,8 +24,8 @@ module dlc_slice_data_sched (
     output wire [255:0]  evict_read_data
 );
 
-    // A way is driven either by the lookup stage or by an install, never both
-    // in one cycle: installs reserve their victim way before they use it.
+    // The lookup stage and an install never drive one way in the same cycle, because an install
+    // reserves its victim way first.
     reg  [1:0]   lk_read_way;
     reg  [1:0]   evict_read_way;
     wire [255:0] lk_wdata;
@@ -46,7 +46,7 @@ module dlc_slice_data_sched (
         end
     endgenerate
 
-    // Read way of the beat now on the macro outputs
+    // Way of the read data
     always @(posedge clk) begin
         if (op_valid & ~op_write) begin
             lk_read_way <= op_way;

@@ -1,4 +1,4 @@
-// Slice input register and write beat-1 register
+// Input and beat-1 registers
 module dlc_slice_input (
     input  wire         clk,
     input  wire         rst_n,
@@ -31,9 +31,7 @@ module dlc_slice_input (
     output reg  [31:0]  beat1_mask
 );
 
-    // The input register holds a read or the first beat of a write, which
-    // starts the lookup. The second beat of a write goes to its own register,
-    // so both beats of a write can be taken on back-to-back cycles.
+    // Beat 1 of a write has its own register so that both beats can be taken back to back.
     reg  expect_beat1;
     wire take;
     wire take_beat0;

@@ -1,9 +1,7 @@
-// Install and eviction controller: offers, install slots, eviction buffer
-// Offers are taken into three slots in turn, at most one of them before its
-// grant, at most two granted and not yet committed, and never two for one
-// set. Install beats and commits go to the oldest granted slot. The eviction
-// buffer holds one beat a bank, and a read-out beat goes into its bank as
-// soon as the EVICT message before it has sent that bank.
+// Install and eviction controller. Offers are taken into three slots in turn, with at most one slot
+// before its grant, at most two granted and uncommitted, and never two on one set. Install beats
+// and commits go to the oldest granted slot. The eviction buffer holds one beat per bank, and a
+// read-out beat enters its bank once the EVICT ahead of it has sent that bank.
 module dlc_slice_install (
     input  wire         clk,
     input  wire         rst_n,
@@ -146,15 +144,12 @@ module dlc_slice_install (
         ins_data_q <= ins_data;
     end
 
-    // Offer acceptance
-    // The offer stays up until the top has seen the grant, so an offer whose
-    // entry a slot already holds is the same offer seen again.
+    // An offer stays up until the top has seen its grant, so an offer whose entry a slot holds is
+    // the same offer again.
     assign offer_ok = off_valid_q & slice_ready & ~slot_active[next_slot] & ~(|slot_before_grant) & ~(|slot_entry_match) & ~(|slot_set_match);
     assign take = {3{offer_ok}} & {next_slot == 2'd2, next_slot == 2'd1, next_slot == 2'd0};
 
-    // Slot order: offers are taken, granted and committed in turn
-    // Beats are counted apart from commits because a commit may arrive with
-    // the last beat of its install or with the first beat of the next one.
+    // Slot order
     always @(posedge clk) begin
         if (!rst_n) begin
             next_slot <= 2'd0;
@@ -164,6 +159,8 @@ module dlc_slice_install (
             if (offer_ok) begin
                 next_slot <= (next_slot == 2'd2) ? 2'd0 : next_slot + 2'd1;
             end
+            // Commits have their own pointer, because a commit may come with the last beat of its
+            // install or with the first beat of the next.
             if (commit_q) begin
                 first_slot <= (first_slot == 2'd2) ? 2'd0 : first_slot + 2'd1;
             end
@@ -173,13 +170,11 @@ module dlc_slice_install (
         end
     end
 
-    // Beats go to the oldest install still short of eight, commits to the oldest uncommitted
+    // Beat and commit routing
     assign slot_beat = {3{ins_valid_q}} & {beat_slot == 2'd2, beat_slot == 2'd1, beat_slot == 2'd0};
     assign slot_commit = {3{commit_q}} & {first_slot == 2'd2, first_slot == 2'd1, first_slot == 2'd0};
 
-    // Three slots let the next install read its tags, choose its victim and
-    // read it out while two granted installs are still streaming, so its grant
-    // can go up as soon as the older one commits.
+    // Install slots
     generate
         for (slot = 0; slot < 3; slot = slot + 1) begin : g_slot
             assign slot_entry_match[slot] = slot_uncommitted[slot] & (slot_entry[slot] == off_entry_q);
@@ -234,20 +229,19 @@ module dlc_slice_install (
         end
     endgenerate
 
-    // Only one slot is ever before its grant, so it alone reads tags,
-    // chooses, reads out and asks for a grant.
+    // At most one slot is before its grant, and it alone reads tags and asks for a grant.
     assign choose_slot = {slot_before_grant[2], slot_before_grant[1]};
     assign readout_slot = choose_slot;
     assign grant_slot = choose_slot;
 
-    // Tag read, in the cycle that takes the offer if it can
-    // Every earlier lookup of the set must have left the pipeline, a held
-    // miss included, so that its miss record reaches the top ahead of the
-    // grant. A dirty write of the set is covered while its lookup is in the
-    // lookup stage and takes the maintenance cycle that follows.
+    // Tag read
     assign rd_set = offer_ok ? off_set_q : slot_set[choose_slot];
+    // Every earlier lookup of the set must have left the pipeline, a held miss included, so that
+    // its miss record reaches the top ahead of the grant. The lookup stage's hold also covers a
+    // dirty write.
     assign rd_hold = (s2_valid & (s2_set == rd_set)) | (lk_hold & (lk_set == rd_set));
     assign rd_req = (offer_ok | (|slot_read_wait)) & ~rd_hold;
+    // Tag write
     assign wr_slot = slot_wr_req[0] ? 2'd0 : (slot_wr_req[1] ? 2'd1 : 2'd2);
     assign wr_req = |slot_wr_req;
     assign wr_macro = slot_wr_macro[wr_slot];
@@ -273,8 +267,7 @@ module dlc_slice_install (
     assign inst_wr_way = slot_way[beat_slot];
     assign inst_wr_row = slot_beat_row[beat_slot];
 
-    // Grant, once fewer than two granted installs are uncommitted
-    // A commit pulse counts in its own cycle.
+    // A grant needs fewer than two uncommitted granted installs, and a commit frees one at once.
     assign slot_outstanding = slot_streaming & ~slot_commit;
     assign grant_room = (slot_outstanding != 3'b011) & (slot_outstanding != 3'b101) & (slot_outstanding != 3'b110) & (slot_outstanding != 3'b111);
     assign grant_req = (|slot_grant_req) & grant_room;
@@ -284,7 +277,6 @@ module dlc_slice_install (
     assign grant_evict = slot_victim_dirty[grant_slot];
 
     // Eviction buffer
-    // A read-out beat reaches the way mux two edges after its read.
     assign readout_bank_free = ~bank_full[slot_readout_row[readout_slot][2:0]];
     assign bank_write = {8{readout_pending}} & (8'd1 << readout_bank);
 

@@ -1,10 +1,8 @@
-// One install in flight: tag read, victim choice, read-out, grant, beats, tag write
-// A slot reads its set's tag row once no earlier lookup of that set is left
-// in the pipeline, chooses an invalid way or else the pseudo-LRU way, and
-// reserves that way's data macros. A dirty victim is read into the eviction
-// buffer before the grant, each beat as soon as its bank has been sent on by
-// the last eviction. The install beats are written as they arrive, and the
-// new tag row is written once all eight are in and the top has committed.
+// One install in flight. A slot reads its set's tag row once no earlier lookup of that set is left
+// in the pipeline, chooses the first invalid way or else the pseudo-LRU way, and reserves that
+// way's data macros. A dirty victim is read into the eviction buffer before the grant, each beat as
+// soon as the last eviction has sent its bank on. Install beats are written as they arrive, and the
+// new tag row once all eight are in and the top has committed.
 module dlc_slice_install_slot (
     input  wire         clk,
     input  wire         rst_n,
@@ -67,15 +65,15 @@ module dlc_slice_install_slot (
     reg          committed;
     reg          reserved;
 
-    // Victim choice on the macro outputs
+    // Victim choice
     wire [3:0] read_valid_bits = {tag_rdata1[28], tag_rdata1[1], tag_rdata0[28], tag_rdata0[1]};
     wire [3:0] read_dirty_bits = {tag_rdata1[27], tag_rdata1[0], tag_rdata0[27], tag_rdata0[0]};
     wire [1:0] choice = ~read_valid_bits[0] ? 2'd0 : (~read_valid_bits[1] ? 2'd1 : (~read_valid_bits[2] ? 2'd2 : (~read_valid_bits[3] ? 2'd3 : plru_victim)));
     wire [53:0] victim_pair = way[1] ? row[107:54] : row[53:0];
     wire [26:0] new_word = {new_tag, 1'b1, new_dirty};
 
-    // A clean victim's way is claimed once its grant may go, and the grant
-    // waits for the lookup's access on that way to end.
+    // A clean victim's way is claimed once its grant may go, and the grant waits for the lookup's
+    // access to that way to end.
     wire way_in_use = lk_sequence & (lk_way == way);
     wire clean_claim = (state == SLOT_GRANT) & ~victim_dirty & grant_open;
     wire readout_go = (state == SLOT_READOUT) & ~count[3] & ~readout_block & bank_free;
@@ -150,10 +148,8 @@ module dlc_slice_install_slot (
         end
     end
 
-    // Offer, dirty flag and tag row
-    // The dirty flag is the offer's as it stands when the grant goes up. An
-    // acknowledged write of the group also sets it, as a guard for a merge
-    // decided after the offer was taken.
+    // The dirty flag is the offer's as it stands when the grant goes up. An acknowledged write of
+    // the group also sets it, in case a merge was decided after the offer was taken.
     always @(posedge clk) begin
         if (take) begin
             entry <= take_entry;

@@ -1,10 +1,8 @@
-// Lookup pipeline: tag compare stage and lookup stage
-// A lookup leaves the input register when its tag read is granted on a
-// lookup cycle, compares the four ways in the cycle after the read, and
-// enters the lookup stage with its hit way registered. A hit runs two data
-// macro cycles (four for a masked write). A miss sends its miss record up
-// once the response output is empty and waits for the answer, and a retried
-// request parks in the lookup stage until an install or a timeout.
+// Lookup pipeline. A lookup leaves the input register when its tag read is granted on a lookup
+// cycle, compares the four ways in the next cycle, and enters the lookup stage with its hit way
+// registered. A hit runs two data macro cycles, or four for a masked write. A miss sends its record
+// up and waits for the answer, and a retried request parks in the lookup stage until an install or
+// a timeout.
 module dlc_slice_lookup (
     input  wire         clk,
     input  wire         rst_n,
@@ -105,12 +103,12 @@ module dlc_slice_lookup (
         end
     end
 
-    // Four-way compare on the macro outputs
-    // A way word is {tag[24:0], valid, dirty}, two words to a macro row
+    // Four-way compare
     wire [3:0]  hit_vector;
     wire        hit_any;
     wire [1:0]  hit_way;
 
+    // A way word is {tag[24:0], valid, dirty}, and a macro row holds two.
     assign hit_vector[0] = tag_rdata0[1] & (tag_rdata0[26:2] == s2_tag);
     assign hit_vector[1] = tag_rdata0[28] & (tag_rdata0[53:29] == s2_tag);
     assign hit_vector[2] = tag_rdata1[1] & (tag_rdata1[26:2] == s2_tag);
@@ -118,13 +116,11 @@ module dlc_slice_lookup (
     assign hit_any = |hit_vector;
     assign hit_way = {hit_vector[2] | hit_vector[3], hit_vector[1] | hit_vector[3]};
 
-    // Dirty bit update of a write hit
-    // The write lands three cycles after the tag read, on the maintenance
-    // cycle after the one in which the row was compared. A tag write of that
-    // earlier maintenance cycle is missing from the row read, so the update
-    // starts from the forwarding register when that write was to this row.
+    // Write hit dirty bit
     wire [53:0] hit_pair = lk_way[1] ? lk_row[107:54] : lk_row[53:0];
     wire        hit_dirty = lk_way[0] ? hit_pair[27] : hit_pair[0];
+    // The row read misses a tag write in the cycle of its compare, so the update starts from the
+    // forwarding register when that write went to this row.
     wire        fwd_match = fwd_recent & (fwd_set == lk_set) & (lk_way[1] ? fwd_macro[1] : fwd_macro[0]);
     wire [53:0] base_pair = fwd_match ? fwd_pair : hit_pair;
 
@@ -156,11 +152,8 @@ module dlc_slice_lookup (
     assign release1 = lk_write & ((op_valid & op_last) | ack_now);
     assign write_merged = lk_write & ack_now;
 
-    // Issue of the next tag read
-    // A lookup reads its tags only if the lookup stage will be free when the
-    // result arrives two edges later, that is from the second-to-last data
-    // cycle of the lookup ahead. A read is therefore never held across a
-    // stall ahead of it, which is what keeps the dirty write in its slot.
+    // A tag read issues only if the lookup stage will be free when its result arrives two edges
+    // later, so a read is never held across a stall ahead of it and the dirty write keeps its slot.
     wire lk_free_soon = (lk_state == LK_IDLE) | (start_now & ~rmw_now) | (in_ops & (~lk_rmw | lk_op[1])) | ack_now;
     wire ir_set_busy = (slot_active[0] & (slot_sets[4:0] == ir_set)) | (slot_active[1] & (slot_sets[9:5] == ir_set)) | (slot_active[2] & (slot_sets[14:10] == ir_set));
     wire lk_set_busy = (slot_active[0] & (slot_sets[4:0] == lk_set)) | (slot_active[1] & (slot_sets[9:5] == lk_set)) | (slot_active[2] & (slot_sets[14:10] == lk_set));
@@ -272,15 +265,12 @@ module dlc_slice_lookup (
         end
     end
 
-    // A lookup holds its set from its tag read to its data access and dirty
-    // write, and a miss until its answer. The dirty write follows the first
-    // cycle in this stage, so it is covered too.
+    // A lookup holds its set through its data access and dirty write, and a miss until its answer.
     assign lk_hold = (lk_state == LK_HIT) | in_ops | (lk_state == LK_MISS) | (lk_state == LK_ANS);
     assign lk_sequence = in_ops;
 
-    // A miss goes up only when every earlier hit response has left the
-    // slice, because the top's answer to it could otherwise overtake a hit
-    // response to the same line.
+    // A miss goes up only once every earlier hit response has left the slice, or the top's answer
+    // could overtake a hit response to the same line.
     assign miss_req = (lk_state == LK_MISS) & (~lk_write | wd1_valid) & (rsp_free == 3'd4);
     assign hit_update = lk_new & (lk_state == LK_HIT);
 

@@ -1,4 +1,4 @@
-// Tree pseudo-LRU store, 3 bits per set
+// Tree pseudo-LRU per set
 module dlc_slice_plru (
     input  wire       clk,
     input  wire       rst_n,
@@ -12,13 +12,13 @@ module dlc_slice_plru (
     output wire [1:0] victim_way
 );
 
-    // Bit 0 names the older pair (1 = ways 2-3), bit 1 the older way of
-    // ways 0-1, bit 2 the older way of ways 2-3.
+    // Bit 0 names the older pair (1 for ways 2-3), bit 1 the older of ways 0-1 and bit 2 the older
+    // of ways 2-3.
     reg  [2:0] tree [0:31];
     wire [2:0] read_tree;
     genvar     set;
 
-    // A hit and a fill never update one set in the same cycle
+    // A hit and a fill never update one set in the same cycle.
     generate
         for (set = 0; set < 32; set = set + 1) begin : g_set
             localparam [4:0] SET_INDEX = set;

@@ -1,4 +1,4 @@
-// Response output register, skid entries and beat credits
+// Response output and skid buffer
 module dlc_slice_response (
     input  wire         clk,
     input  wire         rst_n,
@@ -18,9 +18,9 @@ module dlc_slice_response (
     output reg  [255:0] rsp_data
 );
 
-    // A hit reserves its beats before its first data macro cycle. Four beats
-    // in flight keep a line every two cycles moving with a registered count,
-    // so the output register is backed by three skid entries.
+    // Four beats in flight sustain a line every two cycles with a registered credit count, so the
+    // output register has three skid entries behind it. A hit reserves its beats before its first
+    // data macro cycle.
     reg          beat_valid;
     reg          beat_write;
     reg          beat_last;
@@ -41,7 +41,7 @@ module dlc_slice_response (
     wire [2:0]   skid_load;
     genvar       entry;
 
-    // Beat arriving from the data macros, two edges after its read
+    // Beat from the data macros
     always @(posedge clk) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
@@ -58,7 +58,7 @@ module dlc_slice_response (
         end
     end
 
-    // A write acknowledge carries no data
+    // Write acknowledge, no data
     assign beat_data = beat_write ? 256'd0 : read_data;
 
     assign transfer = rsp_valid & rsp_ready;

@@ -1,4 +1,8 @@
-// Tag macro port: lookup and maintenance cycles, tag writes and the forwarding register
+// Tag macro port. The macros alternate between a lookup cycle, in which only a lookup reads, and a
+// maintenance cycle for one tag write or one install tag read. A write is loaded into the
+// forwarding register in the lookup cycle ahead and drives the macros in its maintenance cycle, and
+// the register keeps the row afterwards with fwd_recent marking it as the last cycle's write. The
+// reset walk writes in every cycle, because nothing else uses the macros then.
 module dlc_slice_tag_port (
     input  wire        clk,
     input  wire        rst_n,
@@ -29,13 +33,7 @@ module dlc_slice_tag_port (
     output reg  [53:0] fwd_pair
 );
 
-    // The macros alternate between a lookup cycle, in which only a lookup
-    // reads, and a maintenance cycle for one tag write or one install tag
-    // read. A write is loaded into the forwarding register in the lookup
-    // cycle ahead of its maintenance cycle and drives the macros in that
-    // cycle. The register keeps the row afterwards, and fwd_recent marks it
-    // as the write of the cycle before. The reset walk writes in every
-    // cycle because nothing else uses the macros then.
+    // Lookup and maintenance cycles
     reg        maintenance;
     reg        write_now;
     wire       read_now;
@@ -49,7 +47,7 @@ module dlc_slice_tag_port (
         end
     end
 
-    // Write slots, a write hit's dirty bit first
+    // Writes, dirty bit first
     assign inst_wr_grant = inst_wr_req & ~maintenance & ~dirty_req & ~walk_active;
 
     always @(posedge clk) begin
@@ -85,7 +83,7 @@ module dlc_slice_tag_port (
     assign read_now = inst_rd_grant | lk_rd_grant;
     assign read_set = maintenance ? inst_rd_set : lk_rd_set;
 
-    // Macro pins; rows 32 to 127 are never used
+    // Macro pins
     assign tag_ce = write_now ? fwd_macro : {2{read_now}};
     assign tag_we = write_now;
     assign tag_addr = {2'b00, write_now ? fwd_set : read_set};

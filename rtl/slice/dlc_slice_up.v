@@ -1,4 +1,7 @@
-// Up-channel message sender
+// Up-channel message sender. Messages are never interleaved. A grant goes ahead of a waiting miss
+// record so that the top can start the install stream, and an eviction follows its grant before
+// anything else. A miss of the grant's own set cannot be waiting, because the install read its tags
+// only after every such miss was answered.
 module dlc_slice_up (
     input  wire         clk,
     input  wire         rst_n,
@@ -41,12 +44,7 @@ module dlc_slice_up (
     localparam [2:0] KIND_GRANT      = 3'd2;
     localparam [2:0] KIND_EVICT      = 3'd3;
 
-    // Messages are never interleaved. A grant goes ahead of a waiting miss
-    // record, so that the top starts the install stream without waiting for
-    // the miss's answer, and an eviction follows its grant before anything
-    // else. A miss of the grant's own set cannot be waiting, because the
-    // install read its tags only after every such miss was answered. The
-    // grant carries the victim's tag and set, which the eviction beats keep.
+    // Message order
     reg  [3:0] evict_left;
     reg        write_beat1;
     wire       load_free;

@@ -1,4 +1,4 @@
-// Tag walk after reset and after a BIST run
+// Tag reset walk
 module dlc_slice_walk (
     input  wire       clk,
     input  wire       rst_n,

@@ -1,4 +1,4 @@
-// Write data registers and masked-write read-modify-write merge
+// Write data and masked-write merge
 module dlc_slice_write_data (
     input  wire         clk,
     input  wire         rst_n,
@@ -25,9 +25,8 @@ module dlc_slice_write_data (
     output reg          wd1_full
 );
 
-    // A masked write reads both beats of its line, and each read beat is
-    // merged into its write register two cycles after the read, in time for
-    // the write of that beat two cycles later.
+    // A masked write reads both beats of its line, and each read beat is merged into its register
+    // two cycles after the read, in time for its write two cycles later.
     reg          merge_pending;
     reg          merge_pending_beat;
     wire         merge0;
@@ -38,7 +37,7 @@ module dlc_slice_write_data (
     wire         wd1_clk;
     genvar       byte_index;
 
-    // Beat 1 moves up once the older write has finished with its register
+    // Beat 1 hand-over
     assign beat1_take = beat1_valid & (~wd1_valid | release1);
 
     always @(posedge clk) begin

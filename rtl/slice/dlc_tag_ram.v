@@ -1,4 +1,4 @@
-// Tag macro wrapper: fakeram7_128x64 with its BIST input mux and analyzer
+// Tag macro wrapper with BIST
 module dlc_tag_ram (
     input  wire        clk,
     input  wire        rst_n,
@@ -28,12 +28,11 @@ module dlc_tag_ram (
     wire        bist_in_range;
     wire        check_in_range;
 
-    // The controller walks 256 rows; this macro has 128, so it sits out the upper half.
+    // This macro has 128 of the controller's 256 rows and sits out the upper half.
     assign bist_in_range = ~bist_addr[7];
     assign check_in_range = bist_check & ~bist_expect_addr[7];
 
-    // A row holds two 27-bit way words; bits 63:54 are written with zero and
-    // take part in BIST only.
+    // Way words in bits 53:0
     assign rdata = macro_rdata[53:0];
 
     // BIST input mux

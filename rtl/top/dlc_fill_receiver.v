@@ -1,9 +1,8 @@
-// The fill receiver owns the staging write port. A fill beat whose fill_id names the current epoch
-// and an entry waiting for its fill is written into that entry's staging slot, on the bytes that
-// no merged write has written yet, and any other beat is accepted, dropped and counted. Fill beats
-// always take the port, so the fill channel never stalls, and a merged write beat from a receiver
-// takes a cycle that the fill channel leaves free. The written-byte mask is updated on the edge
-// that loads a merged beat into the port register, so the next fill beat already sees it.
+// Fill receiver, which owns the staging write port. A fill beat whose fill_id names the current
+// epoch and an entry waiting for its fill is written into that entry's staging slot, on the bytes
+// that no merged write has written, and any other beat is accepted, dropped and counted. Fill beats
+// always take the port, so the fill channel never stalls, and merged write beats take the cycles
+// that it leaves free.
 module dlc_fill_receiver #(
     parameter DEPTH = 8
 ) (
@@ -72,7 +71,6 @@ module dlc_fill_receiver #(
     wire         beat_clk;
     wire         port_clk;
 
-    // input register at the pins
     // A BIST start closes the channel in the cycle it is accepted.
     assign fill_ready = ready_flop & ~fill_block;
     assign accept = fill_valid & fill_ready;
@@ -105,7 +103,7 @@ module dlc_fill_receiver #(
         beat_last <= fill_last;
     end
 
-    // entry lookup
+    // Entry lookup
     assign beat_entry = beat_id[3:0];
 
     always @(*) begin
@@ -129,7 +127,7 @@ module dlc_fill_receiver #(
         end
     endgenerate
 
-    // merged write beat in a free cycle
+    // Merged write beat
     assign eligible = write_request & ~(write_last & {4{ack_full}});
     assign merge_pick[0] = eligible[0];
     assign merge_pick[1] = eligible[1] & ~eligible[0];
@@ -155,12 +153,14 @@ module dlc_fill_receiver #(
     assign ack_push = merge_write & merge_last;
     assign ack_id = merge_id;
 
+    // The written-byte mask is updated on the edge that loads a merged beat into the port register,
+    // so the next fill beat already sees it.
     assign mask_set_valid = merge_write;
     assign mask_set_entry = merge_row[6:3];
     assign mask_set_beat = merge_row[2:0];
     assign mask_set_bytes = merge_bytes;
 
-    // staging write port register
+    // Staging write port register
     always @(posedge clk) begin
         if (!rst_n) begin
             stage_write_enable <= 1'b0;
@@ -188,7 +188,7 @@ module dlc_fill_receiver #(
         end
     end
 
-    // Entries at or above DEPTH are never written, so the row's top bits are zero.
+    // Staging write row
     assign stage_write_row[ENTRY_BITS+2:0] = port_row;
 
     generate

@@ -1,9 +1,8 @@
-// Each slice has a queue of its entries in the order in which their fills completed, and the
-// head of that queue is offered to the slice until the slice's grant for it arrives. The next
-// entry replaces it on the edge that takes the grant, so off_valid stays high between
-// back-to-back offers and only off_entry changes. No offer is raised while a write miss of the
-// same slice is in the matcher, so the dirty flag of an offer includes every write merged into
-// its entry, and once offered an entry takes no more merged writes.
+// Install offers. Each slice has a queue of its entries in the order in which their fills
+// completed, and the head is offered until the slice's grant for it arrives. The next entry
+// replaces it on the edge that takes the grant, so off_valid stays high between back-to-back
+// offers. No offer is raised while a write miss of the same slice is in the matcher, so an offer's
+// dirty flag includes every write merged into its entry.
 module dlc_install_offer #(
     parameter DEPTH = 8
 ) (
@@ -84,7 +83,7 @@ module dlc_install_offer #(
                 end
             end
 
-            // completion order
+            // Completion order
             always @(posedge clk) begin
                 if (!rst_n) begin
                     read_ptr <= {POINTER{1'b0}};
@@ -107,7 +106,7 @@ module dlc_install_offer #(
                 end
             end
 
-            // offer
+            // Offer
             always @(posedge clk) begin
                 if (!rst_n) begin
                     offer_valid <= 1'b0;

@@ -1,11 +1,8 @@
-// The install streamer takes the slices' grants into a queue, one a cycle, and streams each
-// granted entry's staging slot to its slice as beats 0 to 7 on the ins port. The beats of a line
-// with an attached read are copied into the response merge as they pass, and a line that a second
-// read is attached to is read once more after the eighth beat. A copied line starts only when the
-// response merge has room for both of its beats, counting beats still on their way from the macro,
-// and otherwise the stream pauses. An entry stays in the queue after its last read until every
-// answer that the top made before that read has been accepted at the response pins, and then its
-// ins_commit goes out and the entry is freed.
+// Install streamer. Grants from the slices enter a queue, one a cycle, and each granted entry's
+// staging slot streams to its slice as beats 0 to 7. Beats of a line with an attached read are
+// copied into the response merge as they pass, and a line with a second attached read is read once
+// more after the eighth beat. An entry leaves with its ins_commit once every answer that the top
+// made before its last read has been accepted at the response pins.
 module dlc_install_streamer #(
     parameter DEPTH = 8
 ) (
@@ -44,7 +41,7 @@ module dlc_install_streamer #(
     integer i;
     integer k;
 
-    // grant queue
+    // Grant queue
     reg  [POINTER-1:0] queue [0:DEPTH-1];
     reg  [POINTER-1:0] read_ptr;
     reg  [POINTER-1:0] write_ptr;
@@ -55,7 +52,7 @@ module dlc_install_streamer #(
     wire [POINTER-1:0] head;
     wire               head_valid;
 
-    // commits, from the oldest streamed entry
+    // Commits, oldest streamed first
     reg  [5:0]         marks [0:DEPTH-1];
     reg  [POINTER-1:0] mark_ptr;
     reg  [POINTER-1:0] commit_ptr;
@@ -70,7 +67,7 @@ module dlc_install_streamer #(
     wire               commit_on_accept;
     wire               commit;
 
-    // stream position
+    // Stream position
     reg  [2:0]         beat;
     reg                extra;
     reg                extra_half;
@@ -78,7 +75,7 @@ module dlc_install_streamer #(
     reg                copy_active;
     reg  [1:0]         copy_slot;
 
-    // head entry
+    // Head entry
     reg  [3:0]         head_slots;
     reg  [7:0]         head_lines;
     reg  [31:0]        head_ids;
@@ -101,7 +98,7 @@ module dlc_install_streamer #(
     wire [3:0]         remaining_after;
     wire               entry_last;
 
-    // read pipeline
+    // Read pipeline
     reg  [POINTER+2:0] read_row;
     reg                read_ins;
     reg                read_copy;
@@ -118,7 +115,7 @@ module dlc_install_streamer #(
     wire               ins_clk;
     wire [3:0]         data_onehot;
 
-    // one grant a cycle, lowest slice first
+    // Grant pick, lowest slice first
     assign grant_taken[0] = grant_request[0];
     assign grant_taken[1] = grant_request[1] & ~grant_request[0];
     assign grant_taken[2] = grant_request[2] & ~(|grant_request[1:0]);
@@ -159,26 +156,22 @@ module dlc_install_streamer #(
     assign head = queue[read_ptr];
     assign head_valid = (count != 0);
 
-    // commit order
-    // Every answer of an entry is made before its last read reaches the data stage: merged-write
-    // acknowledges before its grant, and each copied line with its first beat. So the count of
-    // answers made at that point is the mark that the accepted count must reach. The counts wrap,
-    // and the gap stays within 32 because at most 8 answers are outstanding and at most DEPTH
-    // commits wait.
-    // The commit also goes out on the edge that takes the last answer it waits for, so rsp_ready
-    // stands two gates ahead of the commit registers. A cycle later would stall a stream of
-    // installs to one slice whenever the last line of a group was copied.
+    // Every answer of an entry is made before its last read reaches the data stage, so the count of
+    // answers made then is the mark that the accepted count must reach. The counts wrap, and the
+    // gap stays within 32 because at most 8 answers are outstanding and at most DEPTH commits wait.
     assign mark = data_valid & data_entry_last;
     assign mark_next = (mark_ptr == LAST) ? {POINTER{1'b0}} : mark_ptr + 1'b1;
     assign marked = (mark_ptr != commit_ptr) | marked_full;
     assign commit_entry = queue[commit_ptr];
     assign commit_gap = marks[commit_ptr] - answers_done;
     assign commit_ready = marked & ((commit_gap == 6'd0) | commit_gap[5]);
+    // A commit also goes out on the edge that accepts its last answer, because a cycle later would
+    // stall a stream of installs to one slice whenever a group's last line was copied. This puts
+    // rsp_ready two gates ahead of the commit registers.
     assign commit_on_accept = marked & (commit_gap == 6'd1) & answer_at_pins;
     assign commit = commit_ready | (commit_on_accept & rsp_ready);
 
-    // Every entry in the queue is a distinct live entry, so at most DEPTH wait
-    // and no mark comes while DEPTH do.
+    // Queued entries are distinct, so at most DEPTH wait and no mark comes while DEPTH do.
     always @(posedge clk) begin
         if (!rst_n) begin
             mark_ptr <= {POINTER{1'b0}};
@@ -223,7 +216,7 @@ module dlc_install_streamer #(
         end
     end
 
-    // which attached read is copied next
+    // Next attached read to copy
     assign main_line = beat[2:1];
     assign even = ~beat[0];
 
@@ -249,6 +242,8 @@ module dlc_install_streamer #(
 
     assign slot_line_now = head_lines[2*slot +: 2];
     assign slot_onehot = 4'b0001 << slot;
+    // A copied line starts only when the response merge has room for both its beats, counting beats
+    // still on their way from the macro, and otherwise the stream pauses.
     assign copy_inflight = {1'b0, stage_read_enable & read_copy} + {1'b0, data_valid & data_copy};
     assign copy_ready = ({1'b0, copy_count} + {2'b0, copy_inflight}) <= 4'd2;
     assign need_copy = extra | (even ? (|candidates) : copy_active);
@@ -294,7 +289,7 @@ module dlc_install_streamer #(
         end
     end
 
-    // staging read port and read pipeline
+    // Staging read pipeline
     always @(posedge clk) begin
         if (!rst_n) begin
             stage_read_enable <= 1'b0;
@@ -324,7 +319,7 @@ module dlc_install_streamer #(
         end
     end
 
-    // Entry numbers are below DEPTH, so the row's top bits are zero.
+    // Staging read row
     assign stage_read_row[POINTER+2:0] = read_row;
 
     generate
@@ -333,7 +328,7 @@ module dlc_install_streamer #(
         end
     endgenerate
 
-    // install port
+    // Install port
     assign data_onehot = 4'b0001 << data_slice;
 
     always @(posedge clk) begin

@@ -1,10 +1,8 @@
-// The matcher takes one miss record a cycle from the four receivers, round robin, and compares
-// its registered group address against every matching miss-merge entry and every write-back
-// queue entry in the next cycle. The cycle after that decides from the registered hit vectors
-// and the table's present state: attach a read or merge a write into the matching entry,
-// allocate a free entry, or answer retry (no free entry, no free read slot, a write to a line
-// with a read still attached, or a write to an entry already offered for install). The table
-// applies the decision at the end of that cycle, and the slice sees its answer a cycle later.
+// Miss matcher. It takes one miss record a cycle from the four receivers, round robin, and
+// compares its registered group address against every matching miss-merge entry and write-back
+// queue entry in the next cycle. The cycle after that attaches a read or merges a write into the
+// matching entry, allocates a free entry, or answers retry. The table applies the decision at the
+// end of that cycle, and the slice sees its answer a cycle later.
 module dlc_matcher #(
     parameter DEPTH = 8,
     parameter ENTRY_BITS = (DEPTH > 8) ? 4 : ((DEPTH > 4) ? 3 : 2)
@@ -47,7 +45,7 @@ module dlc_matcher #(
     integer i;
     integer k;
 
-    // compare stage
+    // Compare stage
     reg              compare_valid;
     reg  [1:0]       compare_slice;
     reg              compare_write;
@@ -55,7 +53,7 @@ module dlc_matcher #(
     reg  [1:0]       compare_line;
     reg  [7:0]       compare_id;
 
-    // decide stage
+    // Decide stage
     reg              decide_valid;
     reg  [1:0]       decide_slice;
     reg              decide_write;
@@ -95,7 +93,7 @@ module dlc_matcher #(
     wire             merge;
     wire [3:0]       decide_onehot;
 
-    // select one request
+    // Round-robin pick
     always @(*) begin
         case (round_robin)
             2'd1: rotated = {miss_request[0], miss_request[3:1]};
@@ -163,9 +161,8 @@ module dlc_matcher #(
         compare_id <= miss_id[8*pick_slice +: 8];
     end
 
-    // Compare against every entry. The slot state used here can only change
-    // through this miss's own decision, because a group's misses all come
-    // from one slice and a slice has one miss record outstanding.
+    // The slot state read here can change only through this miss's own decision, because a group's
+    // misses all come from one slice and a slice has one miss outstanding.
     always @(*) begin
         for (i = 0; i < DEPTH; i = i + 1) begin
             hit[i] = entry_matchable[i] & (entry_group[32*i +: 32] == {compare_group, compare_slice});
@@ -221,7 +218,7 @@ module dlc_matcher #(
         decide_queue_hit <= queue_hit;
     end
 
-    // decide
+    // Decision
     assign any_hit = |decide_hit;
     assign hit_offered = |(decide_hit & entry_offered);
     assign any_free = |entry_free;
@@ -258,13 +255,13 @@ module dlc_matcher #(
     assign apply_id = decide_id;
     assign apply_wait = decide_queue_hit & queue_valid & ~queue_retire;
 
-    // write misses in flight, which hold back offers to their slice
+    // Write misses in flight
     assign busy_slices[0] = (compare_valid & compare_write & (compare_slice == 2'd0)) | (decide_valid & decide_write & (decide_slice == 2'd0));
     assign busy_slices[1] = (compare_valid & compare_write & (compare_slice == 2'd1)) | (decide_valid & decide_write & (decide_slice == 2'd1));
     assign busy_slices[2] = (compare_valid & compare_write & (compare_slice == 2'd2)) | (decide_valid & decide_write & (decide_slice == 2'd2));
     assign busy_slices[3] = (compare_valid & compare_write & (compare_slice == 2'd3)) | (decide_valid & decide_write & (decide_slice == 2'd3));
 
-    // answers to the slices
+    // Answers to the slices
     assign decide_onehot = 4'b0001 << decide_slice;
 
     always @(posedge clk) begin

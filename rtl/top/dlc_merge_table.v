@@ -1,8 +1,8 @@
-// The miss-merge table holds one entry per outstanding group: its address, its progress from
-// allocation through decompression, completion, offer and grant, four read attach slots, the
-// written-byte mask of merged writes and the write-back queue entries it must wait for. An entry
-// matches later misses from allocation until its grant, and it is freed when its install has been
-// committed. The table only applies what the units around it decide.
+// Miss-merge table. Each entry holds one outstanding group with its address, its progress from
+// allocation to grant, four read attach slots, the written-byte mask of merged writes and the
+// write-back queue entries that it must wait for. An entry matches later misses from allocation
+// until its grant and is freed once its install is committed. The table only applies what the
+// units around it decide.
 module dlc_merge_table #(
     parameter DEPTH = 8
 ) (
@@ -70,7 +70,7 @@ module dlc_merge_table #(
             assign attach = accepted & ~apply_allocate & ~apply_write;
             assign mask_set = mask_set_valid & (mask_set_entry == e);
 
-            // progress
+            // Progress
             always @(posedge clk) begin
                 if (!rst_n) begin
                     valid <= 1'b0;
@@ -118,7 +118,7 @@ module dlc_merge_table #(
                 end
             end
 
-            // group
+            // Group
             wire group_clk;
 
             dlc_clock_gate u_group_gate (
@@ -132,7 +132,7 @@ module dlc_merge_table #(
                 group <= apply_group;
             end
 
-            // attached reads, slot 0 is taken by the allocating read
+            // Attached reads
             for (k = 0; k < 4; k = k + 1) begin : g_slot
                 wire       slot_clk;
                 reg  [1:0] slot_line_held;
@@ -154,7 +154,7 @@ module dlc_merge_table #(
                 assign ids[8*k +: 8] = slot_id_held;
             end
 
-            // written bytes, one beat of the group at a time
+            // Written bytes per beat
             for (b = 0; b < 8; b = b + 1) begin : g_beat
                 wire        mask_clk;
                 reg  [31:0] beat_mask;

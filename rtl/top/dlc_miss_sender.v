@@ -1,9 +1,8 @@
-// The miss sender issues one decompression request, with {epoch, entry} in miss_id, for each
-// allocated entry, lowest entry first, once every write-back of its group that was queued before
-// the allocation has retired on wb_done. The epoch flips each time a core reset ends, so a fill
-// still on its way from before the reset names the old epoch and is dropped. It is cleared only
-// when the register-port reset is asserted together with the core reset, as at power-up, so that
-// it always starts from a known value.
+// Decompression request sender. It sends one request for each allocated entry, lowest entry first,
+// with {epoch, entry} in miss_id, once every write-back of its group queued before the allocation
+// has retired on wb_done. The epoch flips each time a core reset ends, so a fill still on its way
+// from before the reset names the old epoch and is dropped. The epoch is cleared only when the
+// register-port reset comes with the core reset, as at power-up.
 module dlc_miss_sender #(
     parameter DEPTH = 8
 ) (
@@ -34,7 +33,7 @@ module dlc_miss_sender #(
     wire             request_clk;
     reg  [ENTRY_BITS:0] request_id;
 
-    // epoch
+    // Epoch
     always @(posedge clk) begin
         if (!rst_n) begin
             flip_pending <= 1'b1;
@@ -51,7 +50,7 @@ module dlc_miss_sender #(
         end
     end
 
-    // lowest sendable entry
+    // Lowest sendable entry
     always @(*) begin
         pick = {DEPTH{1'b0}};
         pick_seen = 1'b0;
@@ -67,7 +66,7 @@ module dlc_miss_sender #(
         end
     end
 
-    // request register at the pins
+    // Request register at the pins
     assign load = pick_seen & (~miss_valid | miss_ready);
     assign sent_select = load ? pick : {DEPTH{1'b0}};
 
@@ -79,7 +78,7 @@ module dlc_miss_sender #(
         end
     end
 
-    // The gate also opens in reset, so that the request starts known.
+    // The gate also opens in reset so that the request starts known.
     dlc_clock_gate u_request_gate (
         .clk         (clk),
         .enable      (load | ~rst_n),
@@ -97,7 +96,7 @@ module dlc_miss_sender #(
         end
     end
 
-    // Entry numbers are below DEPTH, so their top bits are zero.
+    // Request id
     assign miss_id[4] = request_id[ENTRY_BITS];
     assign miss_id[ENTRY_BITS-1:0] = request_id[ENTRY_BITS-1:0];
 

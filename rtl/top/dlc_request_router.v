@@ -1,8 +1,7 @@
-// Every accepted beat lands in the input register, which drives the lookup ports of all four
-// slices, and only the slice named by addr[9:8] sees lk_valid. A skid register takes the beat
-// that arrives while the input register waits on a busy slice, so req_ready is registered
-// and the channel still carries one beat a cycle. The second beat of a write follows its
-// first beat to the same slice.
+// Request router. Every accepted beat lands in the input register, which drives the lookup ports
+// of all four slices, and only the slice named by addr[9:8] sees lk_valid. A skid register takes
+// the beat that arrives while the input register waits on a busy slice, so req_ready is registered
+// and the channel still carries one beat a cycle.
 module dlc_request_router (
     input  wire         clk,
     input  wire         rst_n,
@@ -58,12 +57,12 @@ module dlc_request_router (
     wire             input_clk;
     wire             skid_clk;
 
-    // A BIST start blocks the channel in the same cycle that it is accepted,
-    // so no request can slip in while the start takes effect.
+    // A BIST start blocks the channel in the cycle it is accepted, so no request slips in while the
+    // start takes effect.
     assign req_ready = ready_flop & ~accept_block;
     assign accept = req_valid & req_ready;
 
-    // slice of the beat
+    // Slice of the beat
     assign pin_decode[0] = (req_addr[9:8] == 2'd0);
     assign pin_decode[1] = (req_addr[9:8] == 2'd1);
     assign pin_decode[2] = (req_addr[9:8] == 2'd2);
@@ -72,7 +71,7 @@ module dlc_request_router (
     assign pin_last = ~req_write | second_beat;
     assign pin_beat = {req_write, req_id, req_addr[39:15], req_addr[14:10], req_addr[7:6], req_data, req_mask, pin_last};
 
-    // input and skid registers
+    // Input and skid registers
     assign input_valid = |input_select;
     assign skid_valid = |skid_select;
     assign input_moves = |(input_select & lk_ready);
@@ -111,7 +110,7 @@ module dlc_request_router (
         end
     end
 
-    // beat registers
+    // Beat registers
     assign input_load = input_free & (skid_valid | accept);
     assign skid_load = ~input_free & accept;
 
@@ -137,7 +136,7 @@ module dlc_request_router (
         skid_beat <= pin_beat;
     end
 
-    // lookup ports
+    // Lookup ports
     assign lk_valid = input_select;
     assign lk_write = input_beat[329];
     assign lk_id = input_beat[328:321];

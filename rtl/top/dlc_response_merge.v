@@ -1,10 +1,10 @@
-// The response merge feeds the response pins from six sources: the four slices' hit responses,
-// the acknowledges of writes merged into staging, and attached-read lines copied from the
-// install stream. One source is granted a cycle ahead through a registered ready, holds the
-// grant until its last beat, and a two-entry output stage (the pin register and a skid) absorbs
-// the beat in flight when rsp_ready drops. The top's own answers (acknowledges and copied lines)
-// leave in the order in which they were made and go ahead of the slices, and the merge counts
-// them as made and as accepted at the pins, so that an install's commit can wait for its answers.
+// Response merge. It feeds the response pins from six sources: the four slices' hit responses,
+// the acknowledges of writes merged into staging, and attached-read lines copied from the install
+// stream. One source is granted a cycle ahead through a registered ready and holds the grant until
+// its last beat, and a two-entry output stage (the pin register and a skid) absorbs the beat in
+// flight when rsp_ready drops. The top's own answers leave in the order in which they were made,
+// ahead of the slices, and are counted as made and as accepted so that an install's commit can
+// wait for them.
 module dlc_response_merge (
     input  wire          clk,
     input  wire          rst_n,
@@ -42,7 +42,7 @@ module dlc_response_merge (
 
     integer i;
 
-    // write acknowledge queue
+    // Write acknowledge queue
     reg  [7:0]      ack_ids [0:3];
     reg  [1:0]      ack_read_ptr;
     reg  [1:0]      ack_write_ptr;
@@ -50,7 +50,7 @@ module dlc_response_merge (
     wire            ack_pop;
     wire [2:0]      ack_count_next;
 
-    // copied line buffer
+    // Copied line buffer
     wire [1023:0]   copy_beats;
     reg  [7:0]      copy_ids [0:1];
     reg  [1:0]      copy_read_ptr;
@@ -60,7 +60,7 @@ module dlc_response_merge (
     wire [2:0]      copy_count_next;
     wire [BEAT-1:0] copy_head;
 
-    // order of the top's answers, 1 for a copied line
+    // Order of the top's answers
     reg  [7:0]      order_copy;
     reg  [2:0]      order_read_ptr;
     reg  [2:0]      order_write_ptr;
@@ -72,7 +72,7 @@ module dlc_response_merge (
     wire [3:0]      order_count_next;
     wire            order_head_copy;
 
-    // grant and lock
+    // Grant and lock
     reg  [5:0]      grant;
     reg  [5:0]      lock_source;
     reg             lock_valid;
@@ -96,7 +96,7 @@ module dlc_response_merge (
     reg  [3:0]      slice_pick;
     reg  [5:0]      grant_next;
 
-    // output stage, with a mark on the top's own beats
+    // Output stage
     reg  [BEAT-1:0] skid_beat;
     reg             skid_valid;
     reg             skid_top;
@@ -111,7 +111,7 @@ module dlc_response_merge (
     wire            out_clk;
     wire            skid_clk;
 
-    // acknowledge queue
+    // Acknowledge queue
     assign ack_pop = source_push[ACK];
     assign ack_full = (ack_count == 3'd4);
     assign ack_count_next = ack_count + {2'b0, ack_push} - {2'b0, ack_pop};
@@ -138,7 +138,7 @@ module dlc_response_merge (
         end
     end
 
-    // copied line buffer
+    // Copied line buffer
     assign copy_pop = source_push[COPY];
     assign copy_count = copy_used;
     assign copy_count_next = copy_used + {2'b0, copy_push} - {2'b0, copy_pop};
@@ -181,18 +181,15 @@ module dlc_response_merge (
         end
     endgenerate
 
-    // A copied line always fills an even slot and the odd slot after it, and
-    // it starts only with room for both beats, so the id is kept once a line
-    // and the slot tells the last beat.
+    // A copied line fills an even slot and the odd one after it, so its id is kept once and the
+    // slot tells the last beat.
     always @(posedge clk) begin
         if (copy_start) begin
             copy_ids[copy_write_ptr[1]] <= copy_id;
         end
     end
 
-    // answer order
-    // An acknowledge and the first beat of a copied line can be made in the same cycle, and the
-    // line goes first. It belongs to an install already granted, so it is the older answer.
+    // Answer order
     assign copy_start = copy_push & ~copy_last;
     assign order_pushes = {1'b0, copy_start} + {1'b0, ack_push};
     assign order_pop = source_push[ACK] | (source_push[COPY] & ~copy_head[256]);
@@ -211,6 +208,8 @@ module dlc_response_merge (
         end
     end
 
+    // An acknowledge and a copied line's first beat made in the same cycle put the line first,
+    // because it belongs to an install already granted and is the older answer.
     always @(posedge clk) begin
         if (copy_start) begin
             order_copy[order_write_ptr] <= 1'b1;
@@ -223,7 +222,7 @@ module dlc_response_merge (
     // A queue that this cycle empties hands the head to the first answer pushed now.
     assign order_head_copy = (order_count == {3'b0, order_pop}) ? copy_start : order_copy[order_read_next];
 
-    // answer counts
+    // Answer counts
     assign answer_at_pins = rsp_valid & rsp_last & rsp_top;
 
     always @(posedge clk) begin
@@ -238,7 +237,7 @@ module dlc_response_merge (
         end
     end
 
-    // beat of the granted source
+    // Beat of the granted source
     assign source_valid = {(copy_used != 3'd0), (ack_count != 3'd0), slice_rsp_valid};
     assign source_push = grant & source_valid;
     assign push = |source_push;
@@ -257,7 +256,7 @@ module dlc_response_merge (
     assign pushed_slice = {source_push[3] | source_push[2], source_push[3] | source_push[1]};
     assign hit_counted = (|source_push[3:0]) & ~lock_valid;
 
-    // output stage
+    // Output stage
     assign pop = rsp_valid & rsp_ready;
     assign out_free = ~rsp_valid | pop;
     assign stage_count = {1'b0, rsp_valid} + {1'b0, skid_valid};
@@ -280,8 +279,7 @@ module dlc_response_merge (
     assign out_load = out_free & (skid_valid | push);
     assign skid_load = push & (~out_free | skid_valid);
 
-    // The gate also opens in reset, so that the id and flags at the pins
-    // start known.
+    // The gate also opens in reset so that the id and flags at the pins start known.
     dlc_clock_gate u_out_gate (
         .clk         (clk),
         .enable      (out_load | ~rst_n),
@@ -316,11 +314,9 @@ module dlc_response_merge (
         skid_top <= push_top;
     end
 
-    // A slice answers a hit four cycles after its lookup was sent, so the
-    // hint lets the grant be waiting when the first beat arrives. A slice
-    // that has just sent a last beat also stays a candidate, because its next
-    // response is often right behind. A slice whose beat is already waiting
-    // goes first.
+    // A slice answers a hit four cycles after its lookup was sent, so this hint has the grant
+    // waiting for the first beat. A slice that has just sent a last beat stays a candidate, because
+    // its next response is often right behind, and a slice with a beat waiting goes first.
     always @(posedge clk) begin
         if (!rst_n) begin
             hint_stage1 <= 4'b0;
@@ -335,7 +331,7 @@ module dlc_response_merge (
         end
     end
 
-    // next grant
+    // Next grant
     assign lock_next = push ? ~push_last : lock_valid;
     assign lock_source_next = (push & ~lock_valid) ? grant : lock_source;
     assign slice_waiting = slice_rsp_valid & ~source_push[3:0];

@@ -1,4 +1,4 @@
-// Fill staging buffer: four 128x64 two-port macros side by side, 256 bits by 128 rows
+// Fill staging buffer
 module dlc_stage_buffer (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,4 +1,4 @@
-// Fill staging macro (fakeregfile_128x64) with its BIST input mux and response analyzer
+// Staging macro wrapper with BIST
 module dlc_stage_ram (
     input  wire        clk,
     input  wire        rst_n,

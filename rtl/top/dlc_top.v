@@ -1,9 +1,8 @@
-// dlc_top holds the four cache slices and everything they share: the request router and
-// response merge, the up-channel receivers, the matcher with the miss-merge table, the
-// decompression request sender, the fill receiver with the staging buffer, the install offer and
-// stream logic, and the write-back queue with its buffer. It also holds the reset
-// synchronizers, the register file, the TAP and the BIST sequencer and controller, and it keeps
-// the request and fill channels closed until the slices are ready after a reset or a BIST run.
+// Cache top, with the four slices and what they share: request routing and response merge, the
+// up-channel receivers, miss matching with the miss-merge table, decompression requests, fill
+// staging, install offers and streaming, and the write-back queue. It also holds the reset
+// synchronizers, the register file, the TAP and BIST, and keeps the request and fill channels
+// closed until the slices are ready after a reset or a BIST run.
 module dlc_top #(
     parameter MERGE_DEPTH = 8
 ) (
@@ -59,7 +58,7 @@ module dlc_top #(
     localparam DEPTH = MERGE_DEPTH;
     localparam ENTRY_BITS = (DEPTH > 8) ? 4 : ((DEPTH > 4) ? 3 : 2);
 
-    // resets
+    // Resets
     wire core_rst_n;
     wire port_rst_at_core_n;
 
@@ -75,7 +74,7 @@ module dlc_top #(
         .rst_out_n (port_rst_at_core_n)
     );
 
-    // slice ports
+    // Slice ports
     wire [3:0]    lk_valid;
     wire [3:0]    lk_ready;
     wire          lk_write;
@@ -117,7 +116,7 @@ module dlc_top #(
     wire [359:0]  slice_bist_result;
     wire [7:0]    cfg_retry_wait;
 
-    // receivers to shared units
+    // Receivers to shared units
     wire [3:0]    miss_request;
     wire [3:0]    miss_write;
     wire [127:0]  miss_group;
@@ -139,7 +138,7 @@ module dlc_top #(
     wire [1023:0] head_data;
     wire [127:0]  head_mask;
 
-    // matcher decisions
+    // Matcher decisions
     wire             apply_valid;
     wire [1:0]       apply_slice;
     wire             apply_retry;
@@ -154,7 +153,7 @@ module dlc_top #(
     wire [7:0]       apply_wait;
     wire [3:0]       busy_slices;
 
-    // merge table state
+    // Merge table state
     wire [DEPTH-1:0]     entry_free;
     wire [DEPTH-1:0]     entry_matchable;
     wire [DEPTH-1:0]     entry_sendable;
@@ -176,12 +175,12 @@ module dlc_top #(
     wire [2:0]           mask_set_beat;
     wire [31:0]          mask_set_bytes;
 
-    // write-back queue
+    // Write-back queue
     wire [7:0]   queue_valid;
     wire [255:0] queue_group;
     wire [7:0]   queue_retire;
 
-    // staging buffer ports
+    // Staging buffer ports
     wire         stage_write_enable;
     wire [6:0]   stage_write_row;
     wire [255:0] stage_write_data;
@@ -190,7 +189,7 @@ module dlc_top #(
     wire [6:0]   stage_read_row;
     wire [255:0] stage_read_data;
 
-    // response merge inputs
+    // Response merge inputs
     wire         ack_push;
     wire [7:0]   ack_id;
     wire         ack_full;
@@ -204,7 +203,7 @@ module dlc_top #(
     wire         answer_at_pins;
     wire [3:0]   lookup_sent;
 
-    // events
+    // Events
     wire epoch;
     wire request_accepted;
     wire hit_counted;
@@ -232,9 +231,8 @@ module dlc_top #(
     reg          bist_run_delayed;
     wire         bist_start;
 
-    // Readiness. A slice holds lk_ready low through its tag walk, so it is
-    // taken as ready once lk_ready has been seen low and then high again
-    // since the last reset or BIST run.
+    // A slice holds lk_ready low through its tag walk, so it counts as ready once lk_ready has gone
+    // low and then high since the last reset or BIST run.
     reg  [3:0] slice_seen_busy;
     reg  [3:0] slice_ready;
     reg        quiet_since_reset;
@@ -253,7 +251,7 @@ module dlc_top #(
 
     assign cache_ready = &slice_ready;
 
-    // quiet since reset
+    // Quiet since reset
     always @(posedge clk) begin
         if (!core_rst_n) begin
             quiet_since_reset <= 1'b1;
@@ -264,7 +262,7 @@ module dlc_top #(
 
     assign quiet = quiet_since_reset & ~request_accepted;
 
-    // request path
+    // Request path
     dlc_request_router u_router (
         .clk              (clk),
         .rst_n            (core_rst_n),
@@ -292,7 +290,7 @@ module dlc_top #(
         .lookup_sent      (lookup_sent)
     );
 
-    // response path
+    // Response path
     dlc_response_merge u_response_merge (
         .clk             (clk),
         .rst_n           (core_rst_n),
@@ -324,7 +322,7 @@ module dlc_top #(
         .hit_counted     (hit_counted)
     );
 
-    // up-channel receivers
+    // Up-channel receivers
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_receiver
@@ -373,7 +371,7 @@ module dlc_top #(
         end
     endgenerate
 
-    // miss matching and the miss-merge table
+    // Miss matching and merge table
     dlc_matcher #(
         .DEPTH (DEPTH)
     ) u_matcher (
@@ -451,7 +449,7 @@ module dlc_top #(
         .written_mask    (written_mask)
     );
 
-    // decompression requests
+    // Decompression requests
     dlc_miss_sender #(
         .DEPTH (DEPTH)
     ) u_miss_sender (
@@ -469,7 +467,7 @@ module dlc_top #(
         .epoch          (epoch)
     );
 
-    // fills and merged writes into staging
+    // Fills and merged writes
     dlc_fill_receiver #(
         .DEPTH (DEPTH)
     ) u_fill_receiver (
@@ -508,7 +506,7 @@ module dlc_top #(
         .fill_dropped       (fill_dropped)
     );
 
-    // install offers and streaming
+    // Install offers and streaming
     dlc_install_offer #(
         .DEPTH (DEPTH)
     ) u_install_offer (
@@ -582,7 +580,7 @@ module dlc_top #(
         .bist_result       (stage_bist_result)
     );
 
-    // write-back queue and buffer
+    // Write-back queue and buffer
     dlc_writeback_queue u_writeback_queue (
         .clk               (clk),
         .rst_n             (core_rst_n),
@@ -614,8 +612,7 @@ module dlc_top #(
         .bist_result       (wb_bist_result)
     );
 
-    // slices
-    // Instantiated one by one, because sign-off tests a slice by its instance name.
+    // The slices are instantiated one by one, because sign-off tests a slice by its instance name.
     dlc_slice u_slice0 (
         .clk            (clk),
         .rst_n          (core_rst_n),
@@ -816,7 +813,7 @@ module dlc_top #(
         .cfg_retry_wait (cfg_retry_wait)
     );
 
-    // BIST of the top's eight macros
+    // BIST of the top's macros
     always @(posedge clk) begin
         if (!core_rst_n) begin
             bist_run_delayed <= 1'b0;
@@ -873,7 +870,7 @@ module dlc_top #(
         .bist_result  (bist_result)
     );
 
-    // register file
+    // Register file
     dlc_csr u_csr (
         .csr_clk             (csr_clk),
         .csr_rst_n           (csr_rst_n),

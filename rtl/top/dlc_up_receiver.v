@@ -1,9 +1,8 @@
-// One receiver per slice takes that slice's up channel into a two-entry queue and works off its
-// head strictly in order. A read miss leaves the queue when the matcher takes it, and a write
-// miss waits at the head for the answer, after which the two beats of an acknowledged write wait
-// for free cycles on the staging write port. A grant goes to the install streamer, and an
-// eviction claims a write-back queue entry with its first transfer and writes its beats into the
-// write-back buffer, so no later message of the slice can pass it.
+// Up-channel receiver of one slice. It takes the slice's messages into a two-entry queue and works
+// off the head strictly in order. A write miss waits at the head for its answer, after which an
+// acknowledged write's two beats wait for free cycles on the staging write port. A grant goes to
+// the install streamer, and an eviction claims a write-back queue entry with its first transfer, so
+// no later message of the slice can pass it.
 module dlc_up_receiver #(
     parameter [1:0] SLICE = 2'd0,
     parameter ENTRY_BITS = 3
@@ -83,7 +82,7 @@ module dlc_up_receiver #(
     wire             pop_answer;
     wire             answer_write;
 
-    // queue
+    // Queue
     assign push = up_valid & up_ready;
     assign count_next = count + {1'b0, push} - {1'b0, pop};
 
@@ -138,7 +137,7 @@ module dlc_up_receiver #(
     assign head_mask = head[32:1];
     assign head_last = head[0];
 
-    // miss record
+    // Miss record
     assign head_is_miss = head_valid & ~drop_next & ~write_active & ((head_kind == MISS_READ) | (head_kind == MISS_WRITE));
     assign miss_request = head_is_miss & ~matching;
     assign miss_write = (head_kind == MISS_WRITE);
@@ -146,26 +145,24 @@ module dlc_up_receiver #(
     assign miss_line = head_line;
     assign miss_id = head_id;
 
-    // A taken read leaves the queue at once, because the matcher holds it in its own registers, so a
-    // grant behind it (always for another set) reaches the install streamer without waiting for the
-    // answer. The answer then goes by the kind that was taken, and kind bit 0 marks a write.
-    // A retried write leaves its second beat behind, and an acknowledged one keeps both beats until
-    // they are in staging.
+    // A taken read leaves the queue at once, so a grant behind it (always for another set) reaches
+    // the install streamer without waiting for the answer. Kind bit 0 marks a write. A retried
+    // write drops its second beat, and an acknowledged one keeps both until they are in staging.
     assign pop_taken = miss_taken & ~head_kind[0];
     assign answer_write = answer_valid & matching_write;
     assign pop_answer = answer_write & answer_retry;
 
-    // grant
+    // Grant
     assign grant_request = head_valid & ~drop_next & ~write_active & (head_kind == GRANT);
     assign grant_entry = head_entry;
 
-    // merged write beats
+    // Merged write beats
     assign write_request = head_valid & write_active;
     assign write_row[ENTRY_BITS+2:0] = {write_entry, write_line, head_last};
     assign write_last = head_last;
     assign write_id = write_id_held;
 
-    // eviction
+    // Eviction
     assign evict_request = head_valid & ~drop_next & ~write_active & (head_kind == EVICT);
     assign evict_first = ~evict_active;
     assign evict_group = {head_tag, head_set, SLICE};
@@ -210,7 +207,7 @@ module dlc_up_receiver #(
         end
     end
 
-    // Entry numbers are below the table's depth, so their top bits are zero.
+    // Row padding
     generate
         if (ENTRY_BITS < 4) begin : g_row_pad
             assign write_row[6:ENTRY_BITS+3] = {(4-ENTRY_BITS){1'b0}};

@@ -1,4 +1,4 @@
-// Write-back buffer macro (fakeregfile_64x64) with its BIST input mux and response analyzer
+// Write-back macro wrapper with BIST
 module dlc_wb_ram (
     input  wire        clk,
     input  wire        rst_n,
@@ -29,8 +29,7 @@ module dlc_wb_ram (
     wire        fail;
     wire [5:0]  first_fail_addr;
 
-    // The controller walks 128 rows for the staging macros, and this macro
-    // takes part only in the lower 64.
+    // This macro has 64 of the controller's 128 rows and sits out the upper half.
     assign bist_in_range = ~bist_addr[6];
 
     // BIST input mux

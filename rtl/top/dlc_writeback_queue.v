@@ -1,9 +1,7 @@
-// The write-back queue keeps up to eight evicted groups, oldest first, with their beats in four
-// 64x64 two-port macros. An eviction takes the tail entry with its first transfer, owns the
-// buffer's write port until its eighth beat, and matches misses from then on. Complete entries
-// leave on the write-back channel in order and retire one by one on wb_done. The buffer's read
-// enable waits on wb_ready, so the macro's own output register is the pipeline stage ahead of the
-// pins.
+// Write-back queue of up to eight evicted groups, oldest first, with their beats in four 64x64
+// two-port macros. An eviction takes the tail entry with its first transfer, owns the buffer's
+// write port until its eighth beat, and matches misses from then on. Complete entries leave on the
+// write-back channel in order and retire one by one on wb_done.
 module dlc_writeback_queue (
     input  wire          clk,
     input  wire          rst_n,
@@ -35,7 +33,7 @@ module dlc_writeback_queue (
     output wire [35:0]   bist_result
 );
 
-    // queue entries
+    // Queue entries
     reg  [7:0]   valid;
     reg  [7:0]   filled;
     reg  [7:0]   sent;
@@ -44,7 +42,7 @@ module dlc_writeback_queue (
     reg  [2:0]   send;
     reg  [2:0]   tail;
 
-    // eviction write
+    // Eviction write
     reg          owner_valid;
     reg  [1:0]   owner;
     reg  [2:0]   write_entry;
@@ -64,7 +62,7 @@ module dlc_writeback_queue (
     wire         write_clk;
     wire         out_clk;
 
-    // write-back read
+    // Write-back read
     reg          read_pending;
     reg  [5:0]   read_row;
     reg  [2:0]   read_beat;
@@ -77,9 +75,8 @@ module dlc_writeback_queue (
     wire         issue;
     wire [255:0] read_data;
 
-    // Groups are reported in the order in which they were written back, so a
-    // wb_done pulse retires the head, and a pulse while every group written
-    // back has been reported is ignored.
+    // wb_done reports groups in write-back order, so a pulse retires the head, and a pulse with
+    // nothing left to report is ignored.
     assign retire = wb_done & (unreported != 4'd0);
 
     always @(posedge clk) begin
@@ -90,7 +87,7 @@ module dlc_writeback_queue (
         end
     end
 
-    // new eviction, lowest slice first
+    // New eviction, lowest slice first
     assign first_request = evict_request & evict_first;
     assign start = ~owner_valid & (|first_request) & ~valid[tail];
     assign continue_owner = owner_valid & evict_request[owner];
@@ -185,9 +182,7 @@ module dlc_writeback_queue (
     assign queue_valid = valid;
     assign queue_group = group;
 
-    // Read pipeline: the read request register, the macro's output and the
-    // pin register. A read fires only when the macro's output is free or
-    // moves on to the pins in the same cycle.
+    // Three-stage read pipeline
     assign data_moves = data_valid & (~wb_valid | wb_ready);
     assign read_fire = read_pending & (~data_valid | data_moves);
     assign read_free = ~read_pending | read_fire;
@@ -231,8 +226,7 @@ module dlc_writeback_queue (
         end
     end
 
-    // The gate also opens in reset, so that the address and flag at the
-    // pins start known.
+    // The gate also opens in reset so that the address and flag at the pins start known.
     dlc_clock_gate u_out_gate (
         .clk         (clk),
         .enable      (data_moves | ~rst_n),
@@ -256,7 +250,7 @@ module dlc_writeback_queue (
 
     assign writeback_counted = wb_valid & wb_ready & wb_last;
 
-    // write-back buffer macros
+    // Write-back buffer macros
     genvar m;
     generate
         for (m = 0; m < 4; m = m + 1) begin : g_macro
