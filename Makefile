@@ -53,6 +53,11 @@ check-scripts:
 	@result=$$(LEVEL=dlc_slice DEF=tests/cases/slice_bad_floorplan.def \
 	    openroad -exit -no_init -no_splash scripts/check_layout.tcl 2>&1); grep "^[A-Z]* " <<< "$$result"; \
 	    grep -q "^layout check FAIL" <<< "$$result"
+	@result=$$(LEVEL=dlc_slice DEF=tests/cases/slice_bad_spares.def \
+	    openroad -exit -no_init -no_splash scripts/check_layout.tcl 2>&1); grep "^[A-Z]* spare_" <<< "$$result"; \
+	    for item in spare_groups spare_ties spare_reach; do \
+	        grep -q "^FAIL $$item " <<< "$$result" || { echo "no FAIL $$item on tests/cases/slice_bad_spares.def"; exit 1; }; \
+	    done; grep -q "^layout check FAIL" <<< "$$result"
 	@result=$$(tclsh flow/common/macro_abstract.tcl $(KIT_LEF_DIR)/fakeregfile_64x64.lef build/macros/bad_case.lef \
 	    0.096 0.048 88 2>&1); status=$$?; echo "$$result"; \
 	    [ $$status -ne 0 ] && grep -q "is not the abstract that the copy assumes" <<< "$$result"

@@ -115,6 +115,42 @@ own-flat-timing: $(CHECK_DIR)/netlist/dlc_slice.v $(CHECK_DIR)/netlist/dlc_top.v
 	    if [ $$passed -eq 8 ]; then echo "flat timing PASS: 8 of 8 mode and corner runs"; \
 	    else echo "flat timing FAIL: $$passed of 8 mode and corner runs pass"; exit 1; fi
 
+# Reports on the final layouts: the loads that the top puts on the slices' outputs, and how far the slice's
+# ports lie from their drivers and registers. They judge nothing, but stop on any line that they cannot read.
+REPORT_DIR ?= build/reports
+LOADS_TOP_DEF ?= build/dlc_top/final.def
+LOADS_SLICE_LEF ?= build/dlc_slice/views/dlc_slice.lef
+LOADS_SLICE_LIB ?= build/dlc_slice/views/dlc_slice_SS.lib
+LOADS_SPEF ?= $(CHECK_FINAL_SPEF_dlc_top_SS)
+DISTANCE_DEF ?= build/dlc_slice/final.def
+
+own-slice-pin-loads:
+	@mkdir -p $(REPORT_DIR)
+	@CORNER=SS DEF=$(LOADS_TOP_DEF) SLICE_LEF=$(LOADS_SLICE_LEF) SLICE_LIB=$(LOADS_SLICE_LIB) SPEF=$(LOADS_SPEF) \
+	    REPORT=$(REPORT_DIR)/slice_pin_loads.rpt $(CHECK_OPENROAD) scripts/slice_pin_loads.tcl \
+	    > $(REPORT_DIR)/slice_pin_loads.log 2>&1 || { tail -1 $(REPORT_DIR)/slice_pin_loads.log; exit 1; }
+	@sed -n '/^# slice pin loads/,$$p' $(REPORT_DIR)/slice_pin_loads.log
+	@echo "every pin in $(REPORT_DIR)/slice_pin_loads.rpt"
+
+own-port-distance:
+	@mkdir -p $(REPORT_DIR)
+	@DEF=$(DISTANCE_DEF) REPORT=$(REPORT_DIR)/port_distance.rpt $(CHECK_OPENROAD) scripts/port_distance.tcl \
+	    > $(REPORT_DIR)/port_distance.log 2>&1 || { tail -1 $(REPORT_DIR)/port_distance.log; exit 1; }
+	@sed -n '/^# port distance/,$$p' $(REPORT_DIR)/port_distance.log
+	@echo "every port in $(REPORT_DIR)/port_distance.rpt"
+
+# bad inputs: a net of the parasitics and a net of the layout that name nothing in the design
+own-reports-bad:
+	@result=$$(CORNER=SS DEF=tests/cases/top_bad_floorplan.def SLICE_LEF=tests/cases/slice_abstract.lef \
+	    SLICE_LIB=tests/cases/loads_slice.lib SPEF=tests/cases/loads_unread.spef \
+	    $(CHECK_OPENROAD) scripts/slice_pin_loads.tcl 2>&1); tail -1 <<< "$$result"; \
+	    grep -q "^slice pin loads: FAIL, parasitics .*net chain0_c not found" <<< "$$result"
+	@result=$$(DEF=tests/cases/distance_unread.def $(CHECK_OPENROAD) scripts/port_distance.tcl 2>&1); \
+	    tail -1 <<< "$$result"; \
+	    grep -q "^port distance: FAIL, layout .*u_input.lk_data_stage) is not defined" <<< "$$result"
+
+check-scripts-own: own-reports-bad
+
 # Each own check fails on a bad input, with its verdict and not by a crash.
 check-scripts-own:
 	@result=$$(LEVEL=dlc_slice DEF=tests/cases/slice_bad_chains.def CHAINS=tests/cases/slice_bad_chains.txt \
@@ -149,4 +185,5 @@ check-scripts-own:
 	    grep -q "^flat timing func SS: FAIL, .*clk port register port_flop/CLK [-+0-9.]* ps from the mean, over 50 ps" \
 	        <<< "$$result"
 
-.PHONY: own-checks own-layout own-slvt own-netlists own-flat-timing check-scripts-own
+.PHONY: own-checks own-layout own-slvt own-netlists own-flat-timing own-slice-pin-loads own-port-distance \
+    own-reports-bad check-scripts-own

@@ -3,6 +3,7 @@
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+set_max_transition 320 [all_outputs]
 
 # uncertainty
 set_clock_uncertainty -setup 30 [all_clocks]

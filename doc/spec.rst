@@ -553,6 +553,80 @@ adds margin. If the RTL gates a macro's clock, its Liberty power at the workload
 its figure. Logic power is that of the heavier of the workload and BIST.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional change to a later release can be made in the
+metal layers alone. They stand in groups of eleven cells from the kit's RVT library, none of them
+on the flow's list of barred cells. The kit has no 2:1 multiplexer, so an AO22 takes its place,
+with one of the group's inverters on the select. Every cell is named ``spare_<group>_<role>`` (for
+example ``spare_12_nand``), and checks and ECO scripts find the spares by the prefix ``spare_``.
+
+========  =======================  ==================================================
+Role      Cell                     Notes
+========  =======================  ==================================================
+nand      ``NAND2x1_ASAP7_75t_R``
+nor       ``NOR2x1_ASAP7_75t_R``
+inv0      ``INVx2_ASAP7_75t_R``
+inv1      ``INVx2_ASAP7_75t_R``
+buf       ``BUFx2_ASAP7_75t_R``
+aoi       ``AOI22x1_ASAP7_75t_R``  an AOI21 with ``B2`` moved to the high tie
+oai       ``OAI22x1_ASAP7_75t_R``  an OAI21 likewise
+ao        ``AO22x1_ASAP7_75t_R``   a 2:1 multiplexer with ``inv0`` on the select
+flop      ``SDFHx1_ASAP7_75t_R``   rising edge, on the core clock
+tie_high  ``TIEHIx1_ASAP7_75t_R``  a logic one for the ECO, output left open
+tie_low   ``TIELOx1_ASAP7_75t_R``  holds every input of the group
+========  =======================  ==================================================
+
+The cells of a group stand side by side in two rows, 2.32 um wide, 1.24 um² of cells in all.
+Every input, the flop's data, scan input and scan enable included, is tied to the group's own low
+tie cell, and every output is left open. The gates, the tie cells and the tie nets are
+dont_touch, so that timing repair, the ECO stage and scan stitching leave them as they are. The
+flop is not, because the tree builder stops on a dont_touch sink. With its scan enable tied low
+it always loads its tied data, and since the groups go in after the chains are stitched it is on
+no chain. The chain checks count only the flops outside the groups.
+
+The flop takes the core clock ``clk``, but not from the tree builder. It is taken off the clock
+net while the tree is built and repaired, and then joins the ungated leaf net whose register
+stands nearest, through a ``BUFx4_ASAP7_75t_L`` beside that register, so that its wire does not
+load the leaf. A flop more than 40 um from that register gets a second buffer beside it. Left on
+the clock net, the flops in the memory channels of the slice became the tree builder's latest
+sinks, and the clock stage then missed setup by 18 ps. Joined to their leaves by bare wires, they
+slowed the leaves' edges past sign-off's clock slew limit and moved port registers out of their
+skew limit (run record "Spare cells"). A spare flop is therefore clocked one or two buffers after
+the registers of its leaf, and an ECO that uses one must time it on that arrival.
+
+The count comes from the routed cells of release 1.0, 26,870 in the slice and 53,069 at the top.
+A nominal 1% of them, in groups of eleven, gives 24 and 48 groups. The placeable area is the rows that lie outside the
+macros, their halos, the blockages and, at the top, the slices, which is 16,897 um² in the slice
+and 63,504 um² at the top. One group on each square of that area gives the pitch, sqrt(16,897 /
+24) = 26.5 um and sqrt(63,504 / 48) = 36.4 um. Tiles no larger than the pitch then cover the
+bounding box of the rows, and every tile whose rows fill at least a fifth of it gets one group,
+at the free spot nearest the centre of its rows. A spot is free where both rows of the group lie
+clear of macros, blockages, fixed cells and the groups placed before it. At the top all 60 tiles
+qualify. In the slice the two channels between the data memories and the strip between their
+rows spread little area over many tiles, so 43 of the 49 tiles get a group, against the 24 that
+the area alone would ask for.
+
+A group at a tile's centre is within half the tile's width plus half its height of every point in
+the tile, measured along the routing directions, and that is at most the pitch. Groups stand off centre
+where rows fill only part of a tile, and the few tiles without a group lean on their
+neighbours, so we allow 10% more. Every placeable point must lie within 1.1 times the pitch of
+the centre of a group.
+
+=====  =============  =======  =======  =====  ======  ===========  ===============  =======
+Level  Routed (v1.0)  Nominal  Pitch    Tiles  Groups  Spare cells  Share of routed  Reach
+=====  =============  =======  =======  =====  ======  ===========  ===============  =======
+slice  26,870         24       26.5 um  7x7    43      473          1.8%             29.2 um
+top    53,069         48       36.4 um  6x10   60      660          1.2%             40.0 um
+=====  =============  =======  =======  =====  ======  ===========  ===============  =======
+
+The tiles are 24.9 x 24.6 um in the slice and 31.1 x 35.8 um at the top. Against the placed
+counts the spares are about 2.0% and 1.5%, and they add 53 um² to the slice's core, 0.2% of its
+utilization. The layout check holds each level to exactly this number of complete groups, to the
+ties above and to the reach.
+
+
 Timing budgets
 --------------
 
@@ -604,6 +678,48 @@ split when it is timed against the slice's views. In shift the lockup latch ahea
 ``scan_out`` opens on the falling edge, so the slice needs half the period and a little more for
 that output. The top's own ``scan_out`` budget of 40% of the shift period leaves the top about
 5% for the spine, so the slice's ``scan_out`` keeps 55%.
+
+Slice boundary
+~~~~~~~~~~~~~~
+
+Each slice output drives a wire at the top and the input of the top's first cell, and the slice is
+timed against that load. The top's sign-off extraction of release 1.0 gives the load on every
+slice output of the four instances, and each interface group takes its largest, rounded up. Every
+slice output also carries the cells' own 320 ps slew limit. A port has no limit of its own, so
+without it neither the slice's repair nor its sign-off judges the slew at its pins, and the top
+then met the slice's worst output slew at its first cell (0.359 ns on one trial layout). The
+top's own outputs carry the same limit.
+
+===========  =========================================  ======  ======  =======  ==========
+Group        Outputs                                    Pins    Median  Largest  Constraint
+===========  =========================================  ======  ======  =======  ==========
+lookup       ``lk_ready``                               1       7.2 fF  15.5 fF  16 fF
+responses    ``rsp_*`` but ``rsp_ready``                267     0.9 fF  18.5 fF  19 fF
+messages     ``up_*`` but ``up_ready``                  337     3.6 fF  19.7 fF  20 fF
+BIST         ``bist_done``, ``bist_result``             91      1.1 fF  22.1 fF  23 fF
+scan         ``scan_out``                               4       7.3 fF  19.5 fF  20 fF
+===========  =========================================  ======  ======  =======  ==========
+
+Pins are counted for one slice, and the median and the largest load are over all four.
+
+The slice's port registers are placed in a band 20 um wide along the east edge of the core, which
+holds every pin. They are the last register of each output and the first registers of each input,
+found at placement from the ports' timing cones. An input that reaches more than eight registers
+is a broadcast (``clk``, ``rst_n`` with 591 registers, ``up_ready`` with 381, ``rsp_ready`` with
+280), and its registers stay with the logic they serve. That leaves 1,619 registers, about
+590 um² of scan flip-flops in a band of 20 x 172.5 = 3,450 um². A region holds them in the band
+through global placement and legalization. Their logic pulls them against the band's inner edge,
+so after global placement they are spread evenly across the band within each 5 um strip of rows,
+and they stay fixed while the legalization stage repairs and anneals. The legalizer keeps every
+cell outside a group out of its region, so the region is removed at the end of that stage, and
+the port buffers and the repair's buffers can then stand beside the registers.
+
+Every port but the clock and the scan enable gets its own buffer at the pin, which then stays
+there and is not touched by the repairs. The plan's distance is therefore 5 um at most from an
+output's driver to its pin, and 20 um at most across the edge from the pin to a port register.
+Along the edge a register stands at the height that timing-driven placement gives it. Trials that
+put each register at the height of its own pins missed setup by 47 to 91 ps at the clock stage on
+the ``up_ready`` paths, whose 381 registers then stood far from their logic.
 
 
 Size

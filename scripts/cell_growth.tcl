@@ -12,6 +12,7 @@ set class_labels {
     scan_flops    "flops from synthesis, scan twins"
     remapped      "logic restructured by repair (remap*, clone*)"
     ties          "tie cells"
+    spares        "spare cells (spare_*)"
     lockups       "scan lockup latches"
     scan_enable   "scan enable buffers (scan_en_*)"
     port_buffers  "port buffers (port_buffer_*)"
@@ -99,6 +100,9 @@ proc read_synthesis {path} {
 proc classify {name cell is_block original} {
     if {$is_block} {
         return blocks
+    }
+    if {[string match spare_* $name]} {
+        return spares
     }
     switch -glob -- $cell {
         TAPCELL* { return taps }

@@ -171,11 +171,11 @@ proc trace_chain {block index} {
     }
 }
 
-# Scan flops of a block
+# Scan flops of a block, less the spare flops, which stay off the chains
 proc scan_flops {block} {
     set count 0
     foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} {
+        if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [plain [$inst getName]]]} {
             incr count
         }
     }

@@ -32,9 +32,10 @@ proc some {items} {
 # targets
 set targets {
     dlc_slice {aspect {0.9 1.1} utilization {0.51 0.55} edge east top_layer 6 supply_layer 7 chains 4
-               orients {fakeram_256x128 {R0 MY} fakeram7_128x64 {R0 MY}}}
+               orients {fakeram_256x128 {R0 MY} fakeram7_128x64 {R0 MY}} spare_groups 43 spare_reach 29.2}
     dlc_top   {aspect {1.4 1.6} edge south top_layer 7 supply_layer 9 chains 16 channel 12.0
-               orients {fakeregfile_128x64 {R0 MY} fakeregfile_64x64 {R0 MY} dlc_slice {R0 MY}}}
+               orients {fakeregfile_128x64 {R0 MY} fakeregfile_64x64 {R0 MY} dlc_slice {R0 MY}}
+               spare_groups 60 spare_reach 40.0}
 }
 set target [dict get $targets $level]
 
@@ -492,9 +493,10 @@ proc slice_number {name} {
     return -1
 }
 
+# Spare flops stay off the chains.
 set scan_flops 0
 foreach inst $cells {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
@@ -655,6 +657,208 @@ if {$scan_flops == 0} {
     }
     verdict chain_definitions [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [some $faults] : \
         "chains as defined, flop by flop, and even inverters on every chain"}]
+}
+
+# spare groups
+set spare_roles {
+    nand NAND2x1_ASAP7_75t_R nor NOR2x1_ASAP7_75t_R inv0 INVx2_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R
+    buf BUFx2_ASAP7_75t_R aoi AOI22x1_ASAP7_75t_R oai OAI22x1_ASAP7_75t_R ao AO22x1_ASAP7_75t_R
+    flop SDFHx1_ASAP7_75t_R tie_high TIEHIx1_ASAP7_75t_R tie_low TIELOx1_ASAP7_75t_R
+}
+set groups {}
+set faults {}
+set spare_cells 0
+foreach inst $cells {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    incr spare_cells
+    if {![regexp {^spare_(\d+)_(\w+)$} $name -> group role] || ![dict exists $spare_roles $role]} {
+        lappend faults "$name is no role of a group"
+        continue
+    }
+    if {[dict exists $groups $group $role]} {
+        lappend faults "$name stands twice"
+    }
+    dict set groups $group $role $inst
+}
+set complete 0
+dict for {group members} $groups {
+    set missing {}
+    dict for {role cell} $spare_roles {
+        if {![dict exists $members $role]} {
+            lappend missing $role
+        } elseif {[[[dict get $members $role] getMaster] getName] ne $cell} {
+            lappend faults "spare_${group}_$role is [[[dict get $members $role] getMaster] getName], not $cell"
+        }
+    }
+    if {[llength $missing] > 0} {
+        lappend faults "group $group lacks [join $missing {, }]"
+    } else {
+        incr complete
+    }
+}
+set wanted [dict get $target spare_groups]
+if {[dict size $groups] != $wanted} {
+    lappend faults "[dict size $groups] groups, not $wanted"
+}
+set others [expr {[llength $cells] - $spare_cells}]
+foreach inst $cells {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+        incr others -1
+    }
+}
+verdict spare_groups [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [some $faults] : [format \
+    "%d groups of %d cells, %d spare cells against %d other standard cells (%.2f%%)" $complete \
+    [dict size $spare_roles] $spare_cells $others [expr {100.0 * $spare_cells / max(1, $others)}]]}]
+
+# first clock gate up the clock path of a net
+proc clock_gate_above {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Every input of a group is held by its own low tie cell, and nothing reads an output. The flop takes the
+# core clock, and its data, scan input and scan enable are tied, so it shifts in no chain.
+set faults {}
+dict for {group members} $groups {
+    set low ""
+    if {[dict exists $members tie_low]} {
+        set low [[[dict get $members tie_low] findITerm L] getNet]
+    }
+    dict for {role inst} $members {
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$role eq "tie_low"} {
+                    continue
+                }
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    lappend faults "spare_${group}_$role/$pin drives [$net getName]"
+                }
+                continue
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {$role eq "flop" && $pin eq "CLK"} {
+                if {$net eq "NULL" || [clock_root $block $net] ne "clk"} {
+                    lappend faults "spare_${group}_flop is not clocked from clk"
+                } elseif {[clock_gate_above $net] ne ""} {
+                    lappend faults "spare_${group}_flop is clocked behind [clock_gate_above $net]"
+                }
+            } elseif {$low eq "" || $low eq "NULL" || $net ne $low} {
+                lappend faults "spare_${group}_$role/$pin is not tied to spare_${group}_tie_low"
+            }
+        }
+    }
+}
+if {[dict size $groups] == 0} {
+    lappend faults "no spare groups"
+}
+verdict spare_ties [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [some $faults] : \
+    "every spare input tied low within its group, no output read, every spare flop on ungated clk and off the chains"}]
+
+# Placeable points: row centres every micron and at each end, on every other row, outside blockages and
+# blocks. A group stands at the mean of its cells' centres.
+set places {}
+dict for {group members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    dict for {role inst} $members {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    lappend places [list [expr {$sum_x / [dict size $members]}] [expr {$sum_y / [dict size $members]}]]
+}
+set obstacles {}
+foreach blockage [$block getBlockages] {
+    lappend obstacles [$blockage getBBox]
+}
+foreach inst $macros {
+    lappend obstacles [$inst getBBox]
+}
+set reach [expr {[dict get $target spare_reach] * $dbu}]
+set farthest 0.0
+set where ""
+set points 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] / [$box dy] % 2} {
+        continue
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach obstacle $obstacles {
+        if {$y <= [$obstacle yMin] || $y >= [$obstacle yMax]} {
+            continue
+        }
+        set kept {}
+        foreach span $spans {
+            lassign $span from to
+            if {[$obstacle xMax] <= $from || [$obstacle xMin] >= $to} {
+                lappend kept $span
+                continue
+            }
+            if {[$obstacle xMin] > $from} {
+                lappend kept [list $from [$obstacle xMin]]
+            }
+            if {[$obstacle xMax] < $to} {
+                lappend kept [list [$obstacle xMax] $to]
+            }
+        }
+        set spans $kept
+    }
+    foreach span $spans {
+        lassign $span from to
+        set xs {}
+        for {set x $from} {$x < $to} {incr x $dbu} {
+            lappend xs $x
+        }
+        lappend xs $to
+        foreach x $xs {
+            incr points
+            set nearest 1e18
+            foreach place $places {
+                set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest > $farthest} {
+                set farthest $nearest
+                set where [format "(%.1f, %.1f)" [um $x] [um $y]]
+            }
+        }
+    }
+}
+if {[llength $places] == 0 || $points == 0} {
+    verdict spare_reach 0 "[llength $places] spare groups and $points placeable points to measure"
+} else {
+    verdict spare_reach [expr {$farthest <= $reach}] [format \
+        "farthest of %d placeable points %.1f um from a spare group at %s (at most %.1f)" $points [um $farthest] \
+        $where [um $reach]]
 }
 
 if {$failed} {

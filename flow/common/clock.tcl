@@ -77,7 +77,7 @@ proc iterm_center {iterm} {
 }
 
 # macro clock buffers, {pin net} pairs
-proc attach_clock_pins {detached cell {lift 0}} {
+proc attach_clock_pins {detached cell {lift 0} {near_feed 0}} {
     set attached {}
     set leaves_of {}
     foreach item $detached {
@@ -113,14 +113,46 @@ proc attach_clock_pins {detached cell {lift 0}} {
                 set feed [[$driver findITerm A] getNet]
             }
         }
+        # With near_feed the buffer stands at the feed's load pin nearest the macro and drives the wire to the
+        # macro itself. At the pin, that wire loaded a tree net that was sized for its registers alone, and
+        # every register below it was clocked late.
+        set place $at
+        if {$near_feed} {
+            set place [nearest_load_pin $feed $at]
+        }
         $iterm connect $feed
         set name [$inst getName]/$pin
         set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
-            -location [list [ord::dbu_to_microns [lindex $at 0]] [ord::dbu_to_microns [lindex $at 1]]] \
+            -location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]] \
             -buffer_name clkbuf_macro -net_name clknet_macro]
+        # A long wire gets a second buffer at the macro, which keeps the edge at its pin sharp.
+        if {$near_feed && [distance $place $at] > [ord::microns_to_dbu $::macro_clock_reach]} {
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+                -location [list [ord::dbu_to_microns [lindex $at 0]] [ord::dbu_to_microns [lindex $at 1]]] \
+                -buffer_name clkbuf_macro_pin -net_name clknet_macro_pin
+        }
         lappend attached [list $name [$feed getName]]
     }
     return $attached
+}
+
+# centre of a net's input pin nearest a point
+proc nearest_load_pin {net at} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set centre [iterm_center $iterm]
+        set length [distance $at $centre]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $centre]
+        }
+    }
+    if {$best eq ""} {
+        return $at
+    }
+    return [lindex $best 1]
 }
 
 # pin latency {min mean max count}
@@ -196,8 +228,8 @@ proc is_repeater {inst} {
     return [expr {[string match BUF* $name] || [string match INV* $name]}]
 }
 
-# buffers at bare ports
-proc buffer_bare_ports {cell skip} {
+# buffers at bare ports, and with reach at ports whose repeaters stand further than that from the pin
+proc buffer_bare_ports {cell skip {reach ""}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
     set added 0
@@ -208,11 +240,15 @@ proc buffer_bare_ports {cell skip} {
         }
         set bare 0
         set driver ""
+        set box [$bterm getBBox]
+        set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             }
             if {![is_repeater [$iterm getInst]]} {
+                set bare 1
+            } elseif {$reach ne "" && [distance $pin [inst_center [$iterm getInst]]] > [ord::microns_to_dbu $reach]} {
                 set bare 1
             }
         }

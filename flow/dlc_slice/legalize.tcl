@@ -8,10 +8,30 @@ load_stage 3_global
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Cell moves in the repair and the annealing would draw the port registers back against the band's inner edge.
+set band [[ord::get_db_block] findGroup port_registers]
+set registers {}
+foreach inst [$band getInsts] {
+    if {[is_register_master [$inst getMaster]]} {
+        $inst setPlacementStatus LOCKED
+        lappend registers $inst
+    }
+}
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+foreach inst $registers {
+    $inst setPlacementStatus PLACED
+}
+
+# The legalizer keeps every cell outside a group out of its region, so the band goes once the registers are
+# placed, and port and repair buffers can then stand beside them.
+set region [$band getRegion]
+odb::dbGroup_destroy $band
+odb::dbRegion_destroy $region
 
 # checks
 check_placement -verbose

@@ -10,7 +10,9 @@ set extra_libs {}
 source $flow_dir/common/design.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/ports.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $::env(PNR_HOOKS)
 
 # orients with pins on vertical edges

@@ -51,7 +51,8 @@ keep_port_buffers
 # macro and slice clock pins
 set memory_clocks [detach_clock_pins {fakeregfile_128x64 fakeregfile_64x64} {wclk rclk}]
 set slice_clocks [detach_clock_pins dlc_slice clk]
-puts "detached [llength $memory_clocks] memory and [llength $slice_clocks] slice clock pins"
+set spare_clocks [detach_spare_clocks]
+puts "detached [llength $memory_clocks] memory, [llength $slice_clocks] slice and [llength $spare_clocks] spare flop clock pins"
 
 # register trees, as in the slice
 set_wire_rc -clock -layer M5
@@ -187,6 +188,11 @@ limit_repair_area 5
 repair_design
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 3
+
+# spare flops on the finished tree
+lassign [attach_spare_clocks $spare_clocks 40 BUFx4_ASAP7_75t_L] lengths buffers
+puts [format "%d spare flops on leaf nets through %d buffers, at most %.1f um from a register of the leaf" \
+    [llength $lengths] $buffers [ord::dbu_to_microns [tcl::mathfunc::max 0 {*}$lengths]]]
 detailed_placement
 puts "moved [clear_channels dlc_slice] cells out of the channels"
 check_placement -verbose

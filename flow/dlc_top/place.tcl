@@ -42,6 +42,10 @@ lassign [buffer_scan_enable 24 12] loads leaves trunks
 global_connect
 puts "scan_en drives $loads pins through $leaves leaf and $trunks trunk buffers"
 
+# spare groups
+place_spare_groups 48 clk
+global_connect
+
 # checks
 check_timing_setup
 check_scan_chains $definitions 0.02 $segments

@@ -12,6 +12,7 @@ source $flow_dir/common/design.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $::env(PNR_HOOKS)
 
 # orients with pins on vertical edges
