@@ -16,10 +16,10 @@ proc build_clock_tree {root_buffer buffers max_skew max_slew cluster_diameter} {
 }
 
 # routed repair
-proc repair_routed_layout {rules rounds setup_margin hold_margin route_args} {
+proc repair_routed_layout {rules rounds setup_margin hold_margin route_args {hold_args {}}} {
     set_extraction_rules_file $rules
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-        -route_args $route_args
+        -route_args $route_args -hold_args $hold_args
     extract_parasitics -for_timing -ext_model_file $rules
 }
 
