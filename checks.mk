@@ -139,6 +139,30 @@ own-port-distance:
 	@sed -n '/^# port distance/,$$p' $(REPORT_DIR)/port_distance.log
 	@echo "every port in $(REPORT_DIR)/port_distance.rpt"
 
+# Worst slew at the slice's outputs in its own timing and at the slice pins as the top times them, at SS and TT
+CHECK_FINAL_SPEF_dlc_slice_TT ?= build/signoff/dlc_slice/parasitics/TT.spef
+CHECK_FINAL_SPEF_dlc_top_TT ?= build/signoff/dlc_top/parasitics/TT.spef
+SLEWS_SLICE_DEF ?= build/dlc_slice/final.def
+SLEWS_TOP_DEF ?= build/dlc_top/final.def
+SLEWS_SLICE_LEF ?= build/dlc_slice/views/dlc_slice.lef
+SLEWS_SLICE_VIEWS ?= build/dlc_slice/views
+
+own-port-slews:
+	@mkdir -p $(REPORT_DIR)
+	@for corner in SS TT; do \
+	    case $$corner in SS) slice=$(CHECK_FINAL_SPEF_dlc_slice_SS); top=$(CHECK_FINAL_SPEF_dlc_top_SS);; \
+	                      TT) slice=$(CHECK_FINAL_SPEF_dlc_slice_TT); top=$(CHECK_FINAL_SPEF_dlc_top_TT);; esac; \
+	    LEVEL=dlc_slice CORNER=$$corner DEF=$(SLEWS_SLICE_DEF) SPEF=$$slice $(CHECK_OPENROAD) scripts/port_slews.tcl \
+	        > $(REPORT_DIR)/port_slews_dlc_slice_$$corner.log 2>&1 \
+	        || { tail -1 $(REPORT_DIR)/port_slews_dlc_slice_$$corner.log; exit 1; }; \
+	    sed -n '/^# port slews/,$$p' $(REPORT_DIR)/port_slews_dlc_slice_$$corner.log; \
+	    LEVEL=dlc_top CORNER=$$corner DEF=$(SLEWS_TOP_DEF) SPEF=$$top SLICE_LEF=$(SLEWS_SLICE_LEF) \
+	        SLICE_LIB=$(SLEWS_SLICE_VIEWS)/dlc_slice_$$corner.lib $(CHECK_OPENROAD) scripts/port_slews.tcl \
+	        > $(REPORT_DIR)/port_slews_dlc_top_$$corner.log 2>&1 \
+	        || { tail -1 $(REPORT_DIR)/port_slews_dlc_top_$$corner.log; exit 1; }; \
+	    sed -n '/^# port slews/,$$p' $(REPORT_DIR)/port_slews_dlc_top_$$corner.log; \
+	done
+
 # bad inputs: a net of the parasitics and a net of the layout that name nothing in the design
 own-reports-bad:
 	@result=$$(CORNER=SS DEF=tests/cases/top_bad_floorplan.def SLICE_LEF=tests/cases/slice_abstract.lef \
@@ -148,6 +172,10 @@ own-reports-bad:
 	@result=$$(DEF=tests/cases/distance_unread.def $(CHECK_OPENROAD) scripts/port_distance.tcl 2>&1); \
 	    tail -1 <<< "$$result"; \
 	    grep -q "^port distance: FAIL, layout .*u_input.lk_data_stage) is not defined" <<< "$$result"
+	@result=$$(LEVEL=dlc_top CORNER=SS DEF=tests/cases/top_bad_floorplan.def SPEF=tests/cases/loads_unread.spef \
+	    SLICE_LEF=tests/cases/slice_abstract.lef SLICE_LIB=tests/cases/loads_slice.lib \
+	    $(CHECK_OPENROAD) scripts/port_slews.tcl 2>&1); tail -1 <<< "$$result"; \
+	    grep -q "^port slews: FAIL, parasitics .*net chain0_c not found" <<< "$$result"
 
 check-scripts-own: own-reports-bad
 
@@ -186,4 +214,4 @@ check-scripts-own:
 	        <<< "$$result"
 
 .PHONY: own-checks own-layout own-slvt own-netlists own-flat-timing own-slice-pin-loads own-port-distance \
-    own-reports-bad check-scripts-own
+    own-port-slews own-reports-bad check-scripts-own

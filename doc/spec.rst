@@ -683,8 +683,11 @@ Slice boundary
 ~~~~~~~~~~~~~~
 
 Each slice output drives a wire at the top and the input of the top's first cell, and the slice is
-timed against that load. The top's sign-off extraction of release 1.0 gives the load on every
-slice output of the four instances, and each interface group takes its largest, rounded up. Every
+timed against that load. The top's sign-off extraction at SS gives the load on every slice output
+of the four instances (``make own-slice-pin-loads``), and each interface group takes its largest,
+rounded up. The figures below come from the top laid out with the slice's new edge (commit
+f602c44, top DEF md5 86fc7be0); the loads of release 1.0's top were 3 to 7 fF lower on the
+response and message groups, whose registers then stood deep inside the slice. Every
 slice output also carries the cells' own 320 ps slew limit. A port has no limit of its own, so
 without it neither the slice's repair nor its sign-off judges the slew at its pins, and the top
 then met the slice's worst output slew at its first cell (0.359 ns on one trial layout). The
@@ -693,11 +696,11 @@ top's own outputs carry the same limit.
 ===========  =========================================  ======  ======  =======  ==========
 Group        Outputs                                    Pins    Median  Largest  Constraint
 ===========  =========================================  ======  ======  =======  ==========
-lookup       ``lk_ready``                               1       7.2 fF  15.5 fF  16 fF
-responses    ``rsp_*`` but ``rsp_ready``                267     0.9 fF  18.5 fF  19 fF
-messages     ``up_*`` but ``up_ready``                  337     3.6 fF  19.7 fF  20 fF
-BIST         ``bist_done``, ``bist_result``             91      1.1 fF  22.1 fF  23 fF
-scan         ``scan_out``                               4       7.3 fF  19.5 fF  20 fF
+lookup       ``lk_ready``                               1       10.9 fF 15.9 fF  16 fF
+responses    ``rsp_*`` but ``rsp_ready``                267     11.4 fF 25.1 fF  26 fF
+messages     ``up_*`` but ``up_ready``                  337     11.8 fF 25.8 fF  26 fF
+BIST         ``bist_done``, ``bist_result``             91      1.2 fF  18.1 fF  19 fF
+scan         ``scan_out``                               4       9.9 fF  22.1 fF  23 fF
 ===========  =========================================  ======  ======  =======  ==========
 
 Pins are counted for one slice, and the median and the largest load are over all four.
@@ -720,6 +723,16 @@ output's driver to its pin, and 20 um at most across the edge from the pin to a 
 Along the edge a register stands at the height that timing-driven placement gives it. Trials that
 put each register at the height of its own pins missed setup by 47 to 91 ps at the clock stage on
 the ``up_ready`` paths, whose 381 registers then stood far from their logic.
+
+An input register at its pin is reached from the port through the port buffer and a few microns
+of wire, while its budget counts from the mean clock arrival with no delay outside (Timing
+budgets), so about 850 input paths need 10 to 30 ps of hold delay at FF. The slice's hold repair
+may therefore use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (RVT), which the other repairs
+may not: an ``HB4xp67`` delays 34 ps at FF at 1.4 times the width of a ``BUFx2``, which delays
+13 ps. The clock stage mends hold before setup and again after it, and the repairs on the routed
+wires and in the ECO stage mend only the ends that miss their margin, so that an end that meets it
+narrowly gets no padding. The layout check holds the slice between 51% and 55% utilization
+(Size).
 
 
 Size

@@ -47,75 +47,75 @@ load_ff = 16.0
 
 [[timing.port]]
 name = "rsp_valid"
-load_ff = 19.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "rsp_id*"
-load_ff = 19.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "rsp_write"
-load_ff = 19.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "rsp_last"
-load_ff = 19.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "rsp_data*"
-load_ff = 19.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "up_valid"
-load_ff = 20.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "up_kind*"
-load_ff = 20.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "up_tag*"
-load_ff = 20.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "up_set*"
-load_ff = 20.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "up_line*"
-load_ff = 20.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "up_id*"
-load_ff = 20.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "up_entry*"
-load_ff = 20.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "up_data*"
-load_ff = 20.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "up_mask*"
-load_ff = 20.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "up_last"
-load_ff = 20.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "bist_done"
-load_ff = 23.0
+load_ff = 19.0
 
 [[timing.port]]
 name = "bist_result*"
-load_ff = 23.0
+load_ff = 19.0
 
 [[timing.port]]
 name = "scan_out*"
-load_ff = 20.0
+load_ff = 23.0
 
 # macros
 

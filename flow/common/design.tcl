@@ -7,6 +7,8 @@ file delete -force $results/checks.rpt
 
 # barred sizes, flops without scan twins
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+# delay cells that hold repair alone may use; a level's setup names them
+set hold_delay_cells {}
 
 # staging memory's patched abstract
 proc macro_lef {cell} {
@@ -74,6 +76,20 @@ proc read_constraints {} {
 
     source $::platform/setRC.tcl
     set_dont_use $::dont_use_cells
+}
+
+# Hold repair, with the level's delay cells freed for it alone. At FF an HB4xp67 delays 34 ps at 1.4 times
+# the width of a BUFx2, which delays 13 ps, so a register at its pin needs one cell in place of three.
+proc repair_hold {margin args} {
+    set cells {}
+    if {[llength $::hold_delay_cells] > 0} {
+        set cells [get_lib_cells $::hold_delay_cells]
+        unset_dont_use $cells
+    }
+    repair_timing -hold -hold_margin $margin {*}$args
+    if {[llength $cells] > 0} {
+        set_dont_use $cells
+    }
 }
 
 proc load_netlist {} {

@@ -27,14 +27,14 @@ proc repair_on_global_routes {setup_margin hold_margin} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
     tee -file $results/global_route_update.rpt [list global_route -end_incremental]
     # The route update moves hold too, so hold is repaired once more. The stage is then judged on the
     # updated routes, since a new global route would differ from the routes that the repairs saw.
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
     tee -append -file $results/global_route_update.rpt [list global_route -end_incremental]
     estimate_parasitics -global_routing

@@ -69,9 +69,12 @@ limit_repair_area 5
 repair_design
 # Setup keeps 30 ps for the routes of the long nets out of the memory channels. Hold keeps 5 ps for flat
 # timing of the top, which reads hold inside a block a little worse, and no more because each picosecond
-# costs a buffer on hundreds of scan links.
+# costs a buffer on hundreds of scan links. The input registers at the pins need hold delay whatever setup
+# repair does, so hold is mended first in one pass; mended inside setup repair and then again, the delay
+# came in two layers of cells.
+repair_hold 5
 repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 5
+repair_hold 5
 
 # spare flops on the finished tree
 lassign [attach_spare_clocks $spare_clocks 40 BUFx4_ASAP7_75t_L] lengths buffers

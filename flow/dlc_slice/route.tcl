@@ -42,8 +42,11 @@ global_route
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 
 # repair on extracted wires
+# Hold is mended only at the ends that miss its margin: padding every end that met it narrowly took
+# 1,423 buffers for 68 ends short of 8 ps.
 repair_routed_layout $platform/rcx_patterns.rules 3 5 8 \
-    [list -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6]
+    [list -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6] \
+    [list -hold_missed_only]
 
 global_connect
 check_supplies $supply_nets

@@ -15,6 +15,9 @@ source $flow_dir/common/report.tcl
 source $flow_dir/common/spares.tcl
 source $::env(PNR_HOOKS)
 
+# Input registers stand at their pins, so each input path needs about 30 ps of hold at FF.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+
 # orients with pins on vertical edges
 set allowed_orients {fakeram_256x128 {R0 MY} fakeram7_128x64 {R0 MY}}
 

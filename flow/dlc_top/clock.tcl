@@ -187,7 +187,7 @@ estimate_parasitics -placement
 limit_repair_area 5
 repair_design
 repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 3
+repair_hold 3
 
 # spare flops on the finished tree
 lassign [attach_spare_clocks $spare_clocks 40 BUFx4_ASAP7_75t_L] lengths buffers

@@ -19,7 +19,7 @@ set clock_buffers [buffer_far_clock_sinks 40 BUFx6f_ASAP7_75t_L]
 repair_design
 repair_timing -setup -setup_margin 15 -sequence size,vt_swap
 if {[worst_hold_ps] < 3} {
-    repair_timing -hold -hold_margin 3
+    repair_hold 3 -hold_missed_only
 }
 set changes [finish_eco [list -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]]
 check_plain_channels dlc_slice
