@@ -3,12 +3,13 @@
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-# Each output group takes the largest load that the top's extraction hangs on a slice pin of that group, and the
-# outputs carry the cells' own slew limit, because the top judges that slew only at its first cell.
-set_load 16 [get_ports lk_ready]
-set_load 26 [get_ports {rsp_valid rsp_id* rsp_write rsp_last rsp_data*}]
+# Each output group takes the largest load that the top's extraction hung on a slice pin of that group over three
+# top layouts (specification, Slice boundary), and the outputs carry the cells' own slew limit, because the top
+# judges that slew only at its first cell.
+set_load 18 [get_ports lk_ready]
+set_load 27 [get_ports {rsp_valid rsp_id* rsp_write rsp_last rsp_data*}]
 set_load 26 [get_ports {up_valid up_kind* up_tag* up_set* up_line* up_id* up_entry* up_data* up_mask* up_last}]
-set_load 19 [get_ports {bist_done bist_result*}]
+set_load 26 [get_ports {bist_done bist_result*}]
 set_load 23 [get_ports scan_out*]
 set_max_transition 320 [all_outputs]
 

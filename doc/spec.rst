@@ -684,26 +684,29 @@ Slice boundary
 
 Each slice output drives a wire at the top and the input of the top's first cell, and the slice is
 timed against that load. The top's sign-off extraction at SS gives the load on every slice output
-of the four instances (``make own-slice-pin-loads``), and each interface group takes its largest,
-rounded up. The figures below come from the top laid out with the slice's new edge (commit
-f602c44, top DEF md5 86fc7be0); the loads of release 1.0's top were 3 to 7 fF lower on the
-response and message groups, whose registers then stood deep inside the slice. Every
-slice output also carries the cells' own 320 ps slew limit. A port has no limit of its own, so
-without it neither the slice's repair nor its sign-off judges the slew at its pins, and the top
-then met the slice's worst output slew at its first cell (0.359 ns on one trial layout). The
-top's own outputs carry the same limit.
+of the four instances (``make own-slice-pin-loads``). The load of a pin moves from one top layout
+to the next with the top's wires and first cells, so each interface group takes its largest over
+the three top layouts of this release that came before the final one, rounded up. Those tops are
+A, the first with the slice's new edge (top DEF md5 86fc7be0), B, with the slice timed against
+A's loads (c13b67b9), and C, the same with the top's M5 straps every 2.7 um (56282261). Release
+1.0's top gave 3 to 7 fF less on the response and message groups, whose registers then stood deep
+inside the slice. Every slice output also carries the cells' own 320 ps slew limit. A port has no
+limit of its own, so without it neither the slice's repair nor its sign-off judges the slew at its
+pins, and the top then met the slice's worst output slew at its first cell (0.359 ns on one trial
+layout). The top's own outputs carry the same limit.
 
-===========  =========================================  ======  ======  =======  ==========
-Group        Outputs                                    Pins    Median  Largest  Constraint
-===========  =========================================  ======  ======  =======  ==========
-lookup       ``lk_ready``                               1       10.9 fF 15.9 fF  16 fF
-responses    ``rsp_*`` but ``rsp_ready``                267     11.4 fF 25.1 fF  26 fF
-messages     ``up_*`` but ``up_ready``                  337     11.8 fF 25.8 fF  26 fF
-BIST         ``bist_done``, ``bist_result``             91      1.2 fF  18.1 fF  19 fF
-scan         ``scan_out``                               4       9.9 fF  22.1 fF  23 fF
-===========  =========================================  ======  ======  =======  ==========
+===========  =========================================  ====  =======  =======  =======  ==========
+Group        Outputs                                    Pins  Top A    Top B    Top C    Constraint
+===========  =========================================  ====  =======  =======  =======  ==========
+lookup       ``lk_ready``                               1     15.9 fF  17.3 fF  15.4 fF  18 fF
+responses    ``rsp_*`` but ``rsp_ready``                267   25.1 fF  26.1 fF  25.7 fF  27 fF
+messages     ``up_*`` but ``up_ready``                  337   25.8 fF  25.6 fF  25.3 fF  26 fF
+BIST         ``bist_done``, ``bist_result``             91    18.1 fF  23.0 fF  25.1 fF  26 fF
+scan         ``scan_out``                               4     22.1 fF  22.9 fF  20.7 fF  23 fF
+===========  =========================================  ====  =======  =======  =======  ==========
 
-Pins are counted for one slice, and the median and the largest load are over all four.
+Pins are counted for one slice, and each load is the largest over all four. The medians lie
+between 1.2 fF (BIST) and 13.4 fF (scan) on every top.
 
 The slice's port registers are placed in a band 20 um wide along the east edge of the core, which
 holds every pin. They are the last register of each output and the first registers of each input,

@@ -39,31 +39,32 @@ output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Output loads by interface group: the largest that the top's extraction hangs on a slice pin of the group.
+# Output loads by interface group: the largest that the top's extraction hung on a slice pin of the group over
+# three top layouts (specification, Slice boundary).
 
 [[timing.port]]
 name = "lk_ready"
-load_ff = 16.0
+load_ff = 18.0
 
 [[timing.port]]
 name = "rsp_valid"
-load_ff = 26.0
+load_ff = 27.0
 
 [[timing.port]]
 name = "rsp_id*"
-load_ff = 26.0
+load_ff = 27.0
 
 [[timing.port]]
 name = "rsp_write"
-load_ff = 26.0
+load_ff = 27.0
 
 [[timing.port]]
 name = "rsp_last"
-load_ff = 26.0
+load_ff = 27.0
 
 [[timing.port]]
 name = "rsp_data*"
-load_ff = 26.0
+load_ff = 27.0
 
 [[timing.port]]
 name = "up_valid"
@@ -107,11 +108,11 @@ load_ff = 26.0
 
 [[timing.port]]
 name = "bist_done"
-load_ff = 19.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "bist_result*"
-load_ff = 19.0
+load_ff = 26.0
 
 [[timing.port]]
 name = "scan_out*"

@@ -18,8 +18,10 @@ set clock_buffers [buffer_far_clock_sinks 40 BUFx6f_ASAP7_75t_L]
 # repair as in the slice
 repair_design
 repair_timing -setup -setup_margin 15 -sequence size,vt_swap
-if {[worst_hold_ps] < 3} {
-    repair_hold 3 -hold_missed_only
+# Hold at FF stays above release 1.0's +5.6 ps: the ECO mends the ends under 6.5 ps, the flow having read
+# the top's hold within 0.3 ps of sign-off, and only those ends, so that no end that meets it is padded.
+if {[worst_hold_ps] < 6.5} {
+    repair_hold 6.5 -hold_missed_only
 }
 set changes [finish_eco [list -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]]
 check_plain_channels dlc_slice
