@@ -64,3 +64,10 @@ dlc_top-route: $(TOP_PNR)/7_route/slvt.rpt
 dlc_top-final: $(TOP_PNR)/9_eco/slvt.rpt
 dlc_top-gds: $(PNR_ROOT)/build/dlc_top/final.gds $(TOP_PNR)/9_eco/dlc_top.png
 pnr-final: dlc_slice-gds dlc_top-gds
+
+# The layout pictures of the run records, scaled down from the final stages' (ImageMagick's convert)
+runs-pictures: $(SLICE_PNR)/9_eco/dlc_slice.png $(TOP_PNR)/9_eco/dlc_top.png
+	convert $(SLICE_PNR)/9_eco/dlc_slice.png -resize 900x -colors 64 runs/dlc_slice.png
+	convert $(TOP_PNR)/9_eco/dlc_top.png -resize 1200x -colors 64 runs/dlc_top.png
+
+.PHONY: runs-pictures
