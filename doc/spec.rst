@@ -787,16 +787,16 @@ instances in the top, the slice has 19,853 and the top 32,083. The corrected siz
 cache is therefore 4 x 19,853 + 32,083 = 111,495 instances as synthesized, or 111,443 standard
 cells with the 48 macros and the four slice instances left out, in place of the 97,000 of the
 original estimate. Layout adds port buffers, scan
-enable buffers, repeaters, the clock trees and hold buffers. On the final layouts the counts are
-as follows (``make own-cell-growth CHECK_STAGE=final``, classes and causes in the cell growth
+enable buffers, repeaters, the clock trees, hold buffers and the spare cells. On the layouts of
+release 1.1 the counts are as follows (``make own-cell-growth CHECK_STAGE=final``, classes and causes in the cell growth
 record of the runs).
 
 =============  ===========  =======  =======  ===================================
 Level          Synthesized  Placed   Routed   Largest added class, routed
 =============  ===========  =======  =======  ===================================
-slice          19,843       23,372   26,870   repair buffers (3,330)
-top            32,071       43,594   53,069   repair and slew buffers (15,717)
-whole, x4      111,443      137,082  160,549
+slice          19,843       24,684   28,807   repair buffers (3,748)
+top            32,071       42,969   51,828   repair and slew buffers (13,352)
+whole, x4      111,443      141,705  167,056
 =============  ===========  =======  =======  ===================================
 
 Synthesized counts here leave out the memories and the slices. The top's repeaters stand on the

@@ -35,6 +35,21 @@ stitching clean-up, ECO hold      top        sign-off, FAIL  +38.5     0        
 slice outputs held to 320 ps      slice      sign-off, FAIL  +15.4     0         +8.1      0         0      27,851    scan_buffers.rst
 slice outputs held to 320 ps      top        sign-off, FAIL  +16.4     0         +7.0      1         0      51,823    scan_buffers.rst
 v1.0 rebuilt on a new machine     both       GDS             same      0         same      1         0      same      scan_buffers.rst
+spare groups, trial steps         slice      ECO             +16.3     0         +6.3      0         0      27,367    spares.rst
+spare groups, trial steps         top        clock tree      +69.0     0         +6.0      --        --     47,467    spares.rst
+port band held by a region        slice      ECO, 2 opens    +13.4     0         +8.1      0         2      27,788    boundary.rst
+registers at their pins' height   slice      global route    -88.2     -17,710   +2.1      --        --     27,082    boundary.rst
+band spread, buffer at each pin   slice      3 sign-off      +10.1     0         +10.0     0         0      29,252    boundary.rst
+release 1.1 pass, first layout    slice      sign-off, FAIL  +14.9     0         +10.2     0         0      30,966    boundary.rst
+1.1 first round, f602c44          slice      sign-off        +18.2     0         +9.5      0         0      29,640    boundary.rst
+1.1 first round, f602c44          top        sign-off        +43.2     0         +6.3      0         0      51,395    boundary.rst
+slice hold by delay cells         slice      GDS             +21.0     0         +9.3      0         0      29,090    boundary.rst
+slice at top A's loads            slice      GDS, 55.4%      +7.0      0         +7.9      0         0      30,730    boundary.rst
+slice hold first, missed ends     slice      3 sign-off      +7.0      0         +8.1      0         0      28,190    boundary.rst
+top with that slice, M5 at 5.4    top        sign-off, FAIL  +22.9     0         +6.8      0         0      51,014    boundary.rst
+top with M5 at 2.7 um             top        4 sign-off      +44.7     0         +5.8      0         0      50,996    boundary.rst
+slice loads over three tops       slice      sign-off        +17.5     0         +8.1      0         0      28,807    boundary.rst
+top, ECO hold under 6.5 ps        top        sign-off        +24.0     0         +7.5      0         0      51,828    boundary.rst
 ================================  =========  ==============  ========  ========  ========  ========  =====  ========  ===========================
 
 ``e`` marks an estimate by synthesis (wires by fan-out) or a crowded share at global route
@@ -44,3 +59,7 @@ Until the flow's overflow reader was made strict, it matched none of the router'
 0 at every global route, so the overflow column above is a measurement only where the log was read
 again. The logs of the last layout show one gcell edge over capacity at the top's global route and
 none at the slice's. Detailed routing leaves no marker at either level.
+
+The layout pictures ``dlc_slice.png`` and ``dlc_top.png`` are the final stages' pictures of the
+layouts of commit 02e9c0c, scaled down by ``make runs-pictures``. The sign-off excerpts
+``dlc_slice_signoff.txt`` and ``dlc_top_signoff.txt`` are lines of that run's log and reports.

@@ -18,8 +18,9 @@ How instances are classed
 -------------------------
 
 The script reads each stage's database in a session of its own. An instance is classed by its cell
-first (memories and slices, taps, decap, filler and tie cells), then by its name in the synthesized
-netlist, and last by the names that the flow and the repairs give what they add. A synthesized
+first if it is a memory or a slice, then as a spare cell by its name, then by its cell (taps, decap,
+filler and tie cells), then by its name in the synthesized netlist, and last by the names that the
+flow and the repairs give what they add. A spare group's tie cells therefore count as spare cells. A synthesized
 instance keeps its name through the layout, so it counts as mapped or resized, and a synthesized
 flop as plain or scan twin. An instance that fits no class fails the run, as does a missing
 database.
@@ -42,6 +43,7 @@ clock trunk and delay buffers  ``clk_trunk_*``, ``clk_delay*``,             top 
 restructured logic             ``remap*``, ``clone*``                       setup repair rebuilding logic
 clock gate clones              clock gates not in the netlist               none found
 tie cells                      ``TIEHI*`` and ``TIELO*`` cells              synthesis, split by placement
+spare cells                    ``spare_*``                                  spare groups, after scan stitching
 =============================  ===========================================  =====================================
 
 Top
@@ -253,7 +255,9 @@ so the slice keeps the plain serpentine, and its scan links still carry 1,234 ho
 
 The whole design is now 4 x 26,870 + 53,069 = 160,549 cells routed, and 4 x 23,372 + 43,594 =
 137,082 placed, against the specification's corrected size of 111,495 before layout (4 x 19,853
-+ 32,083). The largest class left is the top's 15,700 repeaters and slew buffers at the slice
++ 32,083), so layout adds 44%. Repair, slew and long-wire buffers make up 3,638 of the 7,027 cells
+that it adds to each slice and 15,892 of the 20,998 that it adds to the top, and hold buffers
+1,918 and 2,540. The largest class left is the top's 15,700 repeaters and slew buffers at the slice
 pins, which follow the floorplan: every bus between a slice and the spine crosses a channel.
 
 Not checked

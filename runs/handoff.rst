@@ -90,24 +90,25 @@ clock-to-output time, each for a rising and a falling port. The limit is 5 ps on
 positive difference means the model gives the larger figure. The run takes about four minutes, and
 each flat session needs 2.2 GB.
 
-Nine of the 10,300 arcs differ by more than 5 ps. The check passes only when each such arc stands
-in this section on a line of its own, with the difference that the run measured, and the model
-errs on the safe side for a neighbour (a larger setup or hold requirement, a later latest output
-or an earlier earliest output). An arc over the limit that is missing here, quoted with another
-difference or on the unsafe side, fails it, and so does a line here that no longer exceeds the
+On the layouts of release 1.1 (commit 02e9c0c), fourteen of the 10,300 arcs differ by more than
+5 ps; on release 1.0's there were nine. The check passes only when each such arc stands in this
+section on a line of its own, with the difference that the run measured, and the model errs on the
+safe side for a neighbour (a larger setup or hold requirement, a later latest output or an earlier
+earliest output). An arc over the limit that is missing here, quoted with another difference or on
+the unsafe side, fails it, and so does a line here that no longer exceeds the
 limit. The worst lines of each kind:
 
 ======  ===================  =====  ====  ========  =============  =======  ====  ========  =======
 corner  kind                 arcs   over  worst ps  port           clock    edge  Liberty   flat
 ======  ===================  =====  ====  ========  =============  =======  ====  ========  =======
-SS      setup                1283   1     +10.2     tap_tms        tck      fall  -138.6    -148.8
-SS      hold                 1283   5     +18.0     csr_wdata[2]   csr_clk  fall  311.5     293.5
-SS      clock to output max  1292   0     +1.6      scan_out[12]   clk      rise  819.7     818.2
-SS      clock to output min  1292   0     -1.3      rsp_data[235]  clk      fall  585.3     586.6
-FF      setup                1283   1     +5.5      tap_tms        tck      fall  -111.5    -117.0
-FF      hold                 1283   2     +9.1      csr_wdata[2]   csr_clk  fall  196.2     187.1
-FF      clock to output max  1292   0     +0.6      req_ready      clk      fall  451.3     450.7
-FF      clock to output min  1292   0     -1.1      scan_out[12]   clk      fall  485.7     486.8
+SS      setup                1283   3     +6.3      tap_tms        tck      rise  -116.9    -123.3
+SS      hold                 1283   7     +17.0     csr_wdata[2]   csr_clk  fall  303.4     286.5
+SS      clock to output max  1292   0     -1.1      rsp_data[209]  clk      fall  605.3     606.5
+SS      clock to output min  1292   0     -1.5      rsp_data[209]  clk      fall  581.2     582.7
+FF      setup                1283   0     +4.6      tap_tms        tck      fall  -88.0     -92.5
+FF      hold                 1283   4     +8.6      csr_wdata[2]   csr_clk  fall  192.6     184.0
+FF      clock to output max  1292   0     -0.8      scan_out[3]    clk      fall  462.6     463.4
+FF      clock to output min  1292   0     -1.3      scan_out[3]    clk      fall  445.9     447.2
 ======  ===================  =====  ====  ========  =============  =======  ====  ========  =======
 
 **Extraction.** The first run failed on two thirds of the arcs. The model was then written from the
@@ -146,21 +147,27 @@ and -312.74 ps of slack, exactly the model's table entry. Sign-off's timer gives
 41.2 ps and finds the worst hold at ``config_retry_wait[2]`` instead. Every arc of this group makes
 the model ask for more setup or hold than flat timing does, so it errs on the safe side, by up to
 18.0 ps at SS and 9.1 ps at FF. It would go only with the tied inputs, which synthesis of the frozen
-RTL put there. The nine arcs, as ``make handoff-compare`` measured them on the layouts of release
-1.0 (in ps):
+RTL put there. The fourteen arcs, as ``make handoff-compare`` measured them on the layouts of release
+1.1 (in ps). The ``rsp_ready``, ``tap_tms`` rise and ``wb_ready`` arcs are new to the list since 1.0, and
+their paths were not examined for such a gate:
 
 ======  =====  ============  =======  ====  =======  ======  =======
 corner  kind   port          clock    edge  Liberty  flat    diff ps
 ======  =====  ============  =======  ====  =======  ======  =======
-SS      hold   csr_wdata[2]  csr_clk  fall  311.5    293.5   +18.0
-SS      hold   csr_wdata[1]  csr_clk  fall  315.3    300.4   +15.0
-SS      setup  tap_tms       tck      fall  -138.6   -148.8  +10.2
-SS      hold   tap_tms       tck      fall  297.4    289.0   +8.4
-SS      hold   wb_done       clk      rise  313.2    305.3   +7.9
-SS      hold   tap_tms       tck      rise  288.5    281.7   +6.8
-FF      hold   csr_wdata[2]  csr_clk  fall  196.2    187.1   +9.1
-FF      hold   csr_wdata[1]  csr_clk  fall  198.1    191.1   +7.0
-FF      setup  tap_tms       tck      fall  -111.5   -117.0  +5.5
+SS      hold   csr_wdata[2]  csr_clk  fall  303.4    286.5   +17.0
+SS      hold   csr_wdata[1]  csr_clk  fall  312.0    300.0   +12.0
+SS      hold   tap_tms       tck      rise  264.4    253.3   +11.1
+SS      hold   wb_done       clk      rise  312.1    302.9   +9.1
+SS      hold   rsp_ready     clk      fall  259.7    252.3   +7.5
+SS      hold   rsp_ready     clk      rise  282.3    275.1   +7.2
+SS      hold   tap_tms       tck      fall  261.1    254.3   +6.8
+SS      setup  tap_tms       tck      rise  -116.9   -123.3  +6.3
+SS      setup  tap_tms       tck      fall  -107.4   -113.2  +5.8
+SS      setup  wb_ready      clk      rise  -45.1    -50.3   +5.2
+FF      hold   csr_wdata[2]  csr_clk  fall  192.6    184.0   +8.6
+FF      hold   tap_tms       tck      rise  168.2    161.5   +6.7
+FF      hold   csr_wdata[1]  csr_clk  fall  196.0    189.5   +6.5
+FF      hold   wb_done       clk      rise  193.8    187.8   +5.9
 ======  =====  ============  =======  ====  =======  ======  =======
 
 **The flat timer's own model.** To see whether the other model writer would do better, we had
@@ -181,9 +188,11 @@ FF      setup and hold     0     +1.4 / -1.4             ``fill_last``
 FF      clock to output    1328  -9.2 max, +104.8 min    ``scan_out[6]``, ``req_ready``
 ======  =================  ====  ======================  =====================================
 
-With the nine arcs listed the check passes::
+With the nine arcs of release 1.0 listed, the check passed on its layouts (10,291 of 10,300 arcs
+within 5 ps, at d6524d3). On the first round of release 1.1 (commit f602c44) ten arcs were over.
+With the fourteen arcs above listed, it passes on the layouts of release 1.1::
 
-   liberty against flat timing PASS: 10291 of 10300 arcs at SS, FF within 5 ps, the other 9 on the safe
+   liberty against flat timing PASS: 10286 of 10300 arcs at SS, FF within 5 ps, the other 14 on the safe
    side and each listed in runs/handoff.rst
 
 Before the listing rule the check ended FAIL on the same arcs, and ``make release`` of release 1.0

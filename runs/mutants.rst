@@ -69,34 +69,34 @@ Results
 =====  ===  ===================================  =======================================  ======================
 Level  No.  Change                               What it changes                          Proof, run time
 =====  ===  ===================================  =======================================  ======================
-slice  7    ``dlc_bist_ctrl.v:108``, active      After BIST is done and while             ``bist_7``, 0 s, and
+slice  7    ``dlc_bist_ctrl.v:104``, active      After BIST is done and while             ``bist_7``, 0 s, and
             set again after done                 ``bist_run`` is still high, the          ``bist_7_slice``,
                                                  controller turns active for a cycle      28 s
                                                  every seven, reads and writes nothing,
                                                  and moves only the macros' inputs
                                                  while their enables are low.
-slice  13   ``dlc_slice_up.v:87``,               The slice's ``up_entry`` during EVICT    ``up_13``, 1 s
+slice  13   ``dlc_slice_up.v:85``,               The slice's ``up_entry`` during EVICT    ``up_13``, 1 s
             ``up_entry[3]`` inverted at each     transfers. The top keeps the entry of
             EVICT transfer                       every transfer but reads it only from a
                                                  GRANT (``grant_entry`` under
                                                  ``grant_taken``).
-slice  29   ``dlc_slice_install_slot.v:81``,     Nothing. A ninth row would need bank 0   ``slot_29``, 22 s
+slice  29   ``dlc_slice_install_slot.v:79``,     Nothing. A ninth row would need bank 0   ``slot_29``, 22 s
             slot 2 reads out past eight rows     of the eviction buffer free, and bank 0
                                                  holds the slot's own first beat until
                                                  its EVICT sends it.
-slice  98   ``dlc_bist_analyzer.v:42``,          Nothing. ``addr_stage`` keeps its value  ``analyzer_98``, 1 s
+slice  98   ``dlc_bist_analyzer.v:39``,          Nothing. ``addr_stage`` keeps its value  ``analyzer_98``, 1 s
             ``addr_stage`` not cleared at a      at a start, and it is read only in the
             start                                cycle after a check, which loads it.
-slice  100  ``dlc_slice_install_slot.v:103``,    Nothing. The two decisions differ only   ``tag_rule_100``,
+slice  100  ``dlc_slice_install_slot.v:101``,    Nothing. The two decisions differ only   ``tag_rule_100``,
             slot 1 decides its read-out on the   for a victim that is dirty and not       134 s, and
             valid bit of way 2 or 3              valid, and no tag word is written so.    ``slot_100``, 26 s
-slice  106  ``dlc_slice_tag_port.v:83``, a       Nothing. That cycle is the first of a    ``tagport_106``, 29 s
+slice  106  ``dlc_slice_tag_port.v:81``, a       Nothing. That cycle is the first of a    ``tagport_106``, 29 s
             lookup's tag read granted in a       walk, after a core reset or a BIST run,
             walk cycle with no write             and no lookup waits then.
 top    20   ``dlc_tap_fsm.v:74``, capture_ir     Nothing. ``ir_shift`` is loaded with     ``tap_20``, 0 s
             also in Update-DR                    0101 there, and every path to Shift-IR
                                                  or Update-IR passes Capture-IR first.
-top    101  ``dlc_up_receiver.v:206``,           Nothing. A merged write's beats stand    ``receiver_101``, 6 s
+top    101  ``dlc_up_receiver.v:203``,           Nothing. A merged write's beats stand    ``receiver_101``, 6 s
             receiver 2's ``write_line`` loads    at the head from the cycle before the
             in every cycle but the acknowledge   acknowledge, and beat 1 follows beat 0,
                                                  so the line is the write's whenever it
@@ -211,6 +211,20 @@ equivalence checker's four::
    tag_rule_bad: PASS, refused as it must be
    choice_bad: PASS, refused as it must be
 
+After the RTL's comments were cut to labels (now commit 70b5e31, which changes no code), sign-off's
+mutant check ran on both levels with ``--only mutants`` on that RTL and, for comparison, at
+e80f888, whose RTL is that of release 1.0. Both drew the same mutants with the same
+numbers, changes and verdicts, the same nine survived, and the bars gave the figures above. Only
+source lines moved, and the table gives the new ones. Before the comment change mutant 7 was at
+line 108, 13 at 87, 29 at 81, 98 at 42, 100 at 103, 106 at 83 and 101 at 206, while 20 and 108 kept
+their lines. The proofs find their code by its text and not by its line, and on that RTL
+``make mutant-proofs`` and ``make mutant-proofs-bad`` passed again with the lines listed above,
+in 6 min 39 s and 6 min 14 s. For nine caught mutants the check named another run as the one that
+caught them (``reset_csr`` for ``reset_core`` in six slice mutants, ``reset_tap`` for
+``bist_refused`` in three top mutants). The runs without a mutant changed their order of run times
+between the two checks, and the RTL as read and the testbench are the same, so we take this to be
+the order in which the check tries its runs.
+
 Left open
 ---------
 
@@ -218,5 +232,4 @@ Mutant 100 rests on the argument above and on the assumption that a group is in 
 of its set, which only the pipeline model checks. The proofs are of the RTL, and all but mutant 98
 rest on the open model checker rather than the equivalence checker. The assumptions on the top's
 side were read from the interface and the top's RTL and were not proved. Sign-off's mutant check
-was not run again, because no test changed, so its survivors and percentages stand as above, and
-it takes no account of these proofs.
+takes no account of these proofs.

@@ -79,6 +79,19 @@ same layouts before the release.
 After the release
 -----------------
 
+The first commits after the release changed the own checks, the testbench, one proof and the
+comments of the make files. The own timer sessions now read the kit's Liberty files from one list,
+and the hand-off's reports and SDCs and the eight flat timing verdicts came out unchanged with it
+(commit 948b0b7). The cell-growth check also fails on an instance that fits no class, and its new
+bad case is a copy of the slice's floorplan with one buffer that no flow step names (commits
+8a598c9 and 38e7bad). The comments of the own checks, the testbench and the make files were cut to
+labels, with every code line unchanged (commits 76298ba and 3807e0c). The BIST proof's bad twin is
+now derived from the proof's own shadow with its one clearing line taken out. The twin is still
+refused and ``bist_7`` still proved (commit a4cc8eb). Later the testbench's check of a core reset
+with the BIST start request held became one task, called after a refused start and after a run,
+and the ``bist_refused`` and ``bist`` runs pass with it (commit 7873491). Slice mutant 100 is now
+proved as well (record "Surviving mutants").
+
 Commits 0edd361 to f85cfaa tidied inputs of synthesis and layout without changing what they do.
 The top's scan-port bounds moved from its func and capture constraints into its ports
 constraints, under the same shift switch that already held their budgets, and the comments of the
@@ -126,9 +139,15 @@ the measured difference and on the safe side, passed with the same 9 arcs listed
    side and each listed in runs/handoff.rst
 
 Of sign-off only the parasitics check ran on these layouts, which are byte for byte the ones
-signed off, to give the comparison its extraction.
-Two relayouts after the release did not sign off (record "Buffers left by scan stitching: two
-relayouts that did not sign off").
+signed off, to give the comparison its extraction. The listing rule is commit 7906833, and its bad
+cases (a listed record that must pass, and a missing, wrong, extra or unsafe line that must each
+fail) are commit 6cf7a3e.
+
+Two relayouts after the release, which removed the 32 buffers without a load, did not sign off
+(record "Buffers left by scan stitching: two relayouts that did not sign off"). The first failed
+the top's slew at one output of every slice, and the second, with a slew limit on the slice's
+outputs, failed the slice's port skew. The layouts of release 1.0 therefore stand, and commit
+5c2fd8e put back the layout steps that rebuild them.
 
 Not run
 -------
@@ -136,3 +155,6 @@ Not run
 ``make ci`` is not part of ``make release``. It passed on the same commit before the release. The
 release does not run the protocol models (``make model``) or the mutant proofs, and their records
 ("Surviving mutants") stand as they were.
+
+``make release`` has not been run since the release. Its exit status under the model comparison's
+listing rule is therefore not measured.

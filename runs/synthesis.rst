@@ -35,6 +35,8 @@ Depth 4 is nearest 17,000 but installs a group every 13.5 cycles, so the depth s
 could be removed without changing function or bandwidth beyond 89 redundant bits, which were
 removed. The corrected planned size is therefore about 31,700 cells at the top, within the
 specification's 34,000 (1.5 times that is the synthesis bar), and the specification says so.
+The netlists of release 1.0 hold 19,843 cells in the slice and 32,071 at the top, so the top
+stands at nearly twice its first estimate of 17,000.
 
 The 8.40 at depth 8 is the bench's measure, not the design: one slice takes its install beats
 in 128 consecutive cycles, but the bench timed reads of lines 0 to 3 of successive groups, and a

@@ -1,0 +1,47 @@
+Release notes
+=============
+
+Release 1.1 (in preparation)
+----------------------------
+
+Release 1.1 is a layout derivative of release 1.0. The RTL and the synthesis script are those of
+1.0 but for comments, and the locked limits and outline goals are unchanged. It is not yet
+tagged, because its release run from a clean checkout has not been made (README, State).
+
+What changed, and why:
+
+- Every slice output is timed against the load that the top really hangs on it, by interface
+  group (16 to 27 fF in place of 5 fF, each group's largest over three top layouts), and every
+  output of both levels carries the cells' 320 ps slew limit. Release 1.0's slice never judged the slew at its outputs, and the top met its worst
+  slew there, 0.292 ns at ``u_slice0/up_data[101]``.
+- The slice's port registers stand in a 20 um band at its pin edge, and every port has a buffer
+  at its pin. Half of release 1.0's outputs were driven from more than 20 um inside, one from
+  137 um, and every output of 1.1 is driven from within 5 um.
+- The slice's memories take their clock from a buffer beside the tree, which drives the wire to
+  the memory. Their wires had loaded the trunk buffers of the registers around them, and a
+  relayout after 1.0 missed port skew on the BIST analyzers for that reason.
+- Both levels hold spare cells for a metal-only ECO: 43 groups of eleven cells in the slice and
+  60 at the top, with every placeable point within 29.2 and 40.0 um of a group (specification,
+  Spare cells).
+- The slice's input registers at the pins need hold delay, so its hold repair may use the kit's
+  delay cells, and the repairs after routing and in the ECO mend only the ends that miss their
+  margin rather than padding every end that meets it narrowly. That took the slice from 55.2% to
+  under the layout check's 55% utilization.
+- The top's M5 straps stand every 2.7 um, as the slice's do. Between the spine's memories, rows a
+  few microns long carry the memories' clock buffers, and with straps every 5.4 um a relayout
+  read 1.98% and 2.31% static drop there against the 1.8% share.
+- Scan stitching leaves no buffer without a load (release 1.0 had 32), and the ECO stage judges
+  hold after its own clock buffers. At the top it mends every end under 6.5 ps of hold, so that
+  hold at FF stays above release 1.0's +5.6 ps.
+- The RTL's comments are cut to labels where they named a step, and the equivalence checker
+  proves each level's synthesized netlist equal to release 1.0's (``make equiv-release``).
+- The README is short again, and the history since 1.0 is in the run records.
+
+The figures of the pass, before and after, are in the run record "Slice boundary, port skew and
+the changes held back since 1.0" and in "Spare cells".
+
+Release 1.0
+-----------
+
+Release 1.0 is commit e194179, tagged ``v1.0``: the first design signed off at both levels, with
+its hand-off views (run record "Release 1.0").
