@@ -1,12 +1,12 @@
 Release notes
 =============
 
-Release 1.1 (in preparation)
-----------------------------
+Release 1.1
+-----------
 
-Release 1.1 is a layout derivative of release 1.0. The RTL and the synthesis script are those of
-1.0 but for comments, and the locked limits and outline goals are unchanged. It is not yet
-tagged, because its release run from a clean checkout has not been made (README, State).
+Release 1.1 is commit 92b44e4, tagged ``v1.1``, a layout derivative of release 1.0. The RTL and the
+synthesis script are those of 1.0 but for comments, and the locked limits and outline goals are
+unchanged. ``make release`` from a clean checkout passed every step (run record "Release 1.1").
 
 What changed, and why:
 

@@ -50,6 +50,7 @@ top with that slice, M5 at 5.4    top        sign-off, FAIL  +22.9     0        
 top with M5 at 2.7 um             top        4 sign-off      +44.7     0         +5.8      0         0      50,996    boundary.rst
 slice loads over three tops       slice      sign-off        +17.5     0         +8.1      0         0      28,807    boundary.rst
 top, ECO hold under 6.5 ps        top        sign-off        +24.0     0         +7.5      0         0      51,828    boundary.rst
+release 1.1, v1.1 (92b44e4)       both       release         same      0         same      0         0      same      release_1_1.rst
 ================================  =========  ==============  ========  ========  ========  ========  =====  ========  ===========================
 
 ``e`` marks an estimate by synthesis (wires by fan-out) or a crowded share at global route

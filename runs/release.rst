@@ -156,5 +156,5 @@ Not run
 release does not run the protocol models (``make model``) or the mutant proofs, and their records
 ("Surviving mutants") stand as they were.
 
-``make release`` has not been run since the release. Its exit status under the model comparison's
-listing rule is therefore not measured.
+``make release`` was not run again on release 1.0's layouts after the listing rule. Release 1.1's
+run, with the rule, is in record "Release 1.1".

@@ -8,13 +8,13 @@ at the slow corner (SS, 0.63 V, 100 C) with hold also at FF, with full scan, Mar
 on all 48 SRAMs and an IEEE 1149.1 TAP. The hardened slice `dlc_slice` is placed four times in
 `dlc_top`. The specification, the interface document and the integration notes are in `doc/`.
 
-![dlc_top as laid out by commit 02e9c0c: four slices beside the spine, pins on the south edge](runs/dlc_top.png)
+![dlc_top of release 1.1 as laid out by commit 02e9c0c: four slices beside the spine, pins on the south edge](runs/dlc_top.png)
 
 ## Targets and results
 
 The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the working build on the
-layouts of commit 02e9c0c, whose layout steps main holds, and from the own checks, reports and
-hand-off on those layouts (run record "Slice boundary, port skew and the changes held back since
+layouts of commit 02e9c0c, whose layout steps main holds and which release 1.1's run rebuilt byte
+for byte with the same figures, and from the own checks, reports and hand-off on those layouts (run record "Slice boundary, port skew and the changes held back since
 1.0"), unless a row names another run. Release 1.0's figures are in run record "Release 1.0".
 Layout figures rest on the kit's typical-only SRAM views, derated 10%, and are estimates there.
 
@@ -45,12 +45,13 @@ Layout figures rest on the kit's typical-only SRAM views, derated 10%, and are e
 
 ## State
 
-**Release 1.0 is signed off** at commit e194179, tag `v1.0` (run record "Release 1.0").
-**Release 1.1 is not tagged yet.** On main's layouts (commit 02e9c0c), the whole sign-off of
-`dlc_slice` and of `dlc_top` ends in SIGNOFF PASS with the figures recorded in
-`runs/signoff.csv`, every own check of `make signoff` passes, `signoff/pending` is empty, and the
-hand-off, its clock arrivals and its model comparison pass. `signoff run --release` and
-`make release` from a clean checkout have not been run on these layouts yet.
+**Release 1.1 is signed off** at commit 92b44e4, tag `v1.1` (run record "Release 1.1"): from a
+clean checkout with an empty build folder, `make release` passed every step. `make signoff` with
+the figures recorded gave SIGNOFF PASS on `dlc_slice` and `dlc_top` with every own check passing,
+`signoff run --release` passed on both levels, and the hand-off, its clock arrivals and its model
+comparison passed. `signoff/pending` is empty. Release 1.0 stays at commit e194179, tag `v1.0`
+(run record "Release 1.0"). The figures above are those of the release's layouts (commit
+02e9c0c), which the release run rebuilt byte for byte.
 
 Closed:
 - The whole RTL at full size, with the testbench passing in Verilator and the simulator.
@@ -64,9 +65,10 @@ Closed:
 - The top's static drop back under its share, with M5 straps every 2.7 um.
 - Scan stitching leaves no buffer without a load, and the ECO stage judges hold after its clock buffers.
 - RTL comments cut to labels, each level's netlist proved equal to release 1.0's (`make equiv-release`).
+- Release 1.1 by `make release` on a clean checkout, tagged `v1.1`.
 
 Open:
-- Release 1.1: `signoff run --release` on both levels and `make release` from a clean checkout, then tag `v1.1`.
+- Nothing of this release; the weaknesses below stand.
 
 Known weaknesses:
 - The slice fills 54.9% of its core against the check's 55% and the plan's 53%; the layout moves with every input, and six layouts of this release ended over 55%.
