@@ -212,7 +212,7 @@ The release's top reads 1.67% (sign-off's ir check, the worse of VDD and VSS).
 The top's hold at FF
 --------------------
 
-The issue of this release keeps hold at FF at no less than 1.0's (+5.9 ps slice, +5.6 ps top and
+Release 1.1 keeps hold at FF at no less than release 1.0's (+5.9 ps slice, +5.6 ps top and
 flat). With the loads over three tops the top's sign-off read +5.3 ps at FF. The flow had read the
 top's hold within 0.3 ps of sign-off, so the top's ECO now mends every end under 6.5 ps, and only
 those (4 buffers). The release's top reads +7.0 ps at FF.
