@@ -359,8 +359,8 @@ Memory BIST
 
 The block's TAP is self-contained. The chip may daisy-chain it with other TAPs or reach it
 through a chip-level TAP, as long as ``trst_n`` can reset it without ``tck``. BIST is started and
-read through it. BIST is refused unless the block has been reset and has taken no request since,
-so the chip's test program resets the core first.
+read through it. BIST is refused unless the block has been reset and has taken no request beat
+since, so the chip's test program resets the core first.
 
 The BIST procedure is handed over as a vector file (``dlc_top_bist.vec``), one TCK cycle a line,
 which the build generates from the TAP's RTL. It resets the TAP, reads IDCODE, starts BIST, waits

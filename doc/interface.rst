@@ -27,7 +27,7 @@ Port                      Dir   Width  Meaning
 ``req_valid``             in    1      request beat valid
 ``req_ready``             out   1      request beat taken when both are high at a ``clk`` edge
 ``req_write``             in    1      1 write (two beats), 0 read (one beat)
-``req_addr``              in    40     byte address, ``addr[5:0]`` zero, repeated on beat 1
+``req_addr``              in    40     byte address, ``addr[5:0]`` ignored, repeated on beat 1
 ``req_id``                in    8      request id, repeated on beat 1
 ``req_data``              in    256    write data of the beat
 ``req_mask``              in    32     byte enables of the beat, bit *i* for byte *i*
@@ -51,7 +51,7 @@ Port                      Dir   Width  Meaning
 ``wb_addr``               out   32     group address, on every beat
 ``wb_data``               out   256    beat *b* holds bytes 32b to 32b+31 of the group
 ``wb_last``               out   1      beat 7
-``wb_done``               in    1      one-cycle pulse, the oldest unreported group is stored
+``wb_done``               in    1      one group stored for each cycle high, oldest unreported first
 ``csr_clk``               in    1      register port clock, 10 ns
 ``csr_rst_n``             in    1      register port reset, active low
 ``csr_req``               in    1      four-phase request
@@ -91,8 +91,9 @@ A read is one transfer with ``req_write`` 0. ``req_data`` and ``req_mask`` are i
 is two transfers of the same request, beat 0 (bytes 0 to 31 of the line) and then beat 1 (bytes
 32 to 63), with ``req_write`` 1 and the same address and id on both. No other request may come
 between the two beats, and idle cycles between them are allowed. ``req_mask`` enables each byte
-of the beat. A write whose mask bits are all set is unmasked, any other write is masked, and a
-write with no bit set is acknowledged and changes no byte. ``addr[5:0]`` is ignored.
+of the beat. A write whose mask bits are all set is unmasked, and any other write is masked. A
+write with no bit set is acknowledged and changes no byte, but like any write it makes its group
+dirty, so the group is written back when it is evicted. ``addr[5:0]`` is ignored.
 
 The cache may drop ``req_ready`` in any cycle, also between the two beats of a write. It takes
 no request while the core is in reset, during the tag walk that follows a core reset, and from
@@ -122,10 +123,11 @@ allowed and no beat of another fill between them. Fills may come back in any ord
 to their requests.
 
 ``fill_ready`` is high in every cycle in which the core is out of reset, the tag walk is done
-and BIST is not running. A beat whose ``fill_id`` names an entry that is not waiting for its
-fill, or whose epoch is not the current one, is taken, dropped and counted in DROPPED. The
-epoch flips each time a core reset ends. At most ``MERGE_DEPTH`` decompressions are outstanding,
-and at most one for any one group.
+and BIST is not running. An entry waits for its fill from the transfer of its decompression
+request until the fill's beat 7 is taken. A beat whose ``fill_id`` names an entry that is not
+waiting for its fill, or whose epoch is not the current one, is taken, dropped and counted in
+DROPPED. The epoch flips each time a core reset ends. At most ``MERGE_DEPTH`` decompressions are
+outstanding, and at most one for any one group.
 
 Write-back and wb_done
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -134,14 +136,15 @@ A write-back sends one dirty group as eight beats, beats 0 to 7 in order, ``wb_l
 and ``wb_addr`` on every beat. The beats of one group are consecutive transfers with nothing of
 another group between them. Groups go out in the order in which they were evicted.
 
-A group counts as written back when its beat 7 is taken. The compression engine pulses
-``wb_done`` for one cycle once it has stored the oldest written-back group that it has not yet
-reported, at the earliest in the cycle after that group's beat 7, so pulses come in write-back
-order, one for each group. A pulse while no written-back group is unreported is ignored. At most
-eight groups are written back or waiting to be without their ``wb_done``. Once the cache has
-evicted a dirty group it sends no decompression request for that group until the ``wb_done`` of
-that write-back has come, so no miss for the group is raised between its first write-back beat
-and the pulse that reports it.
+A group counts as written back when its beat 7 is taken. The compression engine holds
+``wb_done`` high for one cycle once it has stored the oldest written-back group that it has not
+yet reported, at the earliest in the cycle after that group's beat 7. Each cycle in which
+``wb_done`` is high reports one group, in write-back order, so ``wb_done`` may stay high over
+consecutive cycles for consecutive groups. A cycle of ``wb_done`` while no written-back group is
+unreported is ignored. At most eight groups are written back or waiting to be without their
+``wb_done``. Once the cache has evicted a dirty group it sends no decompression request for that
+group until the ``wb_done`` of that write-back has come, so no miss for the group is raised
+between its first write-back beat and the cycle of ``wb_done`` that reports it.
 
 Register port
 ~~~~~~~~~~~~~
@@ -155,11 +158,14 @@ An access is a four-phase handshake on ``csr_clk``.
 4. The cache drops ``csr_ack``, and the next access may begin.
 
 When the core and the register port are out of reset, ``csr_ack`` rises within 8 ``csr_clk``
-cycles of ``csr_req`` rising and falls within 8 of ``csr_req`` falling. The first access after
-either reset ends waits for the register port to reload CONFIG into the core first, and its
-``csr_ack`` rises within 16 ``csr_clk`` cycles. Apart from the two cases given under Resets, no
-acknowledge is given while the core is in reset or ``csr_rst_n`` is low. Every access makes a
-round trip into the core clock domain, and a read returns a snapshot taken during the access.
+cycles of ``csr_req`` rising and falls within 8 of ``csr_req`` falling. When either reset ends,
+the register port reloads CONFIG into the core, and an access can wait for that reload. After a
+core reset the reload can come after the first access and delay the one after it. Each of the
+first two accesses after either reset has its ``csr_ack`` rise within 16 ``csr_clk`` cycles of
+``csr_req`` rising or of the reset ending, whichever is later, and so does an access held over a
+core reset. Apart from the two cases given under Resets, no acknowledge is given while the core
+is in reset or ``csr_rst_n`` is low. Every access makes a round trip into the core clock domain,
+and a read returns a snapshot taken during the access.
 
 
 Registers
@@ -252,7 +258,8 @@ BIST overwrites every macro. The core accepts a start when the start request ris
 the core clock domain, if all of these hold.
 
 1. The request has been seen low since the last core reset.
-2. No request has been accepted on the request channel since the last core reset.
+2. No request has been accepted on the request channel since the last core reset. Beat 0 of
+   a write counts as an accepted request.
 3. BIST is not running.
 
 Otherwise the start is refused. A start request that is still high when a core reset ends is
@@ -363,11 +370,11 @@ Reset            During                                             After it end
                  contents, dirty groups included, are lost. An      the cache is empty. The first decompression
                  access that the core finished just before the      request carries the new epoch. Counters,
                  reset can still be acknowledged, with correct      STATUS and BIST results are clear, CONFIG
-                 data, up to about three ``csr_clk`` cycles into    keeps its value.
-                 the reset. An access that it had not finished is
-                 held and completed after the reset ends. At no
-                 other time does ``csr_ack`` rise. The TAP and the
-                 BIST start request are untouched.
+                 data, at any of the first three ``csr_clk`` edges  keeps its value.
+                 after ``rst_n`` falls. An access that it had not
+                 finished is held and completed after the reset
+                 ends. At no other time does ``csr_ack`` rise. The
+                 TAP and the BIST start request are untouched.
 ``csr_rst_n``    ``csr_ack`` can still rise at either of the first  CONFIG is 0x00000020 and the core acts on
                  two ``csr_clk`` edges after ``csr_rst_n`` falls,   that value before the first access is
                  because the reset acts two edges after the pin,    acknowledged. An access begun in the first

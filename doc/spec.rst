@@ -19,12 +19,12 @@ specified in the interface document, and the chip-level view in the integration 
 Address map and storage
 -----------------------
 
-Requests carry a 40-bit byte address and are line aligned.
+Requests carry a 40-bit byte address, and each names a whole line.
 
 =============  ===============  ===========================================
 Field          Bits             Use
 =============  ===============  ===========================================
-byte in line   ``addr[5:0]``    zero in a request, ``addr[5]`` selects the beat
+byte in line   ``addr[5:0]``    ignored in a request
 line           ``addr[7:6]``    line within the group
 slice          ``addr[9:8]``    low bits of the group address
 set            ``addr[14:10]``  32 sets in each slice
@@ -100,9 +100,10 @@ A read hit and an unmasked write hit each hold the data macros for two cycles, s
 sustains one line every two cycles, which is also the rate of the response channel
 (two beats a read), of the request channel (two beats a write) and of the lookup cycles. A
 masked write (any mask bit clear) is a read-modify-write, because the data macros have no byte
-enables, and holds the data macros for four cycles. After a core reset and after a BIST run
-each slice walks its 32 tag rows and writes them invalid. The walk writes a row every cycle,
-because nothing else uses the tag macros then, and ``lk_ready`` stays low until it is done.
+enables. It holds the data macros for four cycles, so masked write hits to one slice sustain one
+line every four cycles. After a core reset and after a BIST run each slice walks its 32 tag rows
+and writes them invalid. The walk writes a row every cycle, because nothing else uses the tag
+macros then, and ``lk_ready`` stays low until it is done.
 
 A write hit to a clean way writes its tag row exactly three cycles after its tag read, on the
 next maintenance cycle after the compare, and that write goes ahead of an install's tag write.
@@ -190,12 +191,12 @@ messages times.
 
 The slice reads a dirty victim out through its eviction line buffer (one group) and sends it up
 behind the GRANT. The eviction's first transfer claims a write-back queue entry, before the top
-takes the slice's next message, so every later miss of that slice meets it. The queue
-entry sends its group on the write-back channel and retires on the compression engine's
-``wb_done`` pulse. A fill installs one group every eight cycles when its victim is clean, also
-when every fill goes to one slice. A dirty victim is read out while earlier installs stream, in
-the cycles that their beats leave free on its way's macros and as the eviction line buffer
-empties.
+takes the slice's next message, so every later miss of that slice meets it. The queue entry
+sends its group on the write-back channel and retires when the compression engine reports the
+group on ``wb_done``. A fill installs one group every eight cycles when its victim is clean,
+also when every fill goes to one slice. A dirty victim is read out while earlier installs
+stream, in the cycles that their beats leave free on its way's macros and as the eviction line
+buffer empties.
 
 
 Slice and top messages
@@ -343,7 +344,10 @@ The second review of the plan settled six cases, each now a rule.
     progress, and their misses go up at once. Hits that need the victim way's data macros wait
     for them. A lookup to a busy set waits in the slice input register, and the lookups behind
     it wait too, because the pipeline is in order. So one slice sustains a fill every eight
-    cycles while it keeps answering hits.
+    cycles while the other slices answer hits. A miss that follows a hit of its own slice
+    waits for that hit's response to leave the slice and then for its own answer, and the
+    lookups behind it wait with it (Hit pipeline, stall rules 1 and 4). With one hit between
+    misses a slice therefore takes about 15 cycles a miss.
 (d) Two core resets. The epoch is one bit, so after two core resets it has its old value and
     would accept a fill owed from before the first. The arbiter, the decompression engine and
     the compression engine therefore take ``rst_n`` as their channel reset and drop
@@ -455,8 +459,8 @@ reports pass or fail and its first failing address.
 The TAP has the IEEE 1149.1 state machine, a 4-bit instruction register, IDCODE, BYPASS and
 three private instructions that start BIST, read its status and shift out all 48 results
 (layouts in the interface document). BIST overwrites every macro, so the core accepts a start
-only while the cache is quiet after a core reset (no request accepted since) and only on a
-start request seen rising after it was seen low since that reset (rule e). Any other start is
+only while the cache is quiet after a core reset (no request beat accepted since) and only on
+a start request seen rising after it was seen low since that reset (rule e). Any other start is
 refused and reported in STATUS and in the TAP status (R8). From an accepted start until BIST is
 done and the slices have walked their tags again, ``req_ready`` and ``fill_ready`` stay low.
 
@@ -823,11 +827,16 @@ The testbench prints these figures, each on a line ``FIGURE name value``, and en
 ==========================  ========  ===============================================================
 Figure                      Limit     Measured
 ==========================  ========  ===============================================================
-``hit_cycles_per_line``     2.0       first to last response of at least 256 back-to-back read and
-                                      unmasked write hits, spread over all slices and repeated to
-                                      one slice
+``hit_cycles_per_line``     2.0       at least 256 back-to-back read and unmasked write hits, once
+                                      spread over all slices in any order and once all to one
+                                      slice. Each run gives the span from the first to the last
+                                      first response beat divided by the number of hits less one,
+                                      and the figure is the larger of the two.
 ``hit_latency_cycles``      9         largest count from request accepted to first response beat
-                                      accepted, unloaded hit (7 or 8 by design)
+                                      accepted, over unloaded read hits and unmasked write hits,
+                                      a write counted from its beat 1 to its acknowledge (7 or 8
+                                      by design). A masked write hit, a read-modify-write, is
+                                      acknowledged 11 cycles after its beat 1.
 ``fill_cycles_per_group``   8.0       16 back-to-back read misses, each to line 0 of a group that
                                       it allocates with a clean victim, once all to one slice and
                                       once spread over all slices. Each run gives the span from
