@@ -53,6 +53,7 @@ module dlc_fill_receiver #(
     reg  [255:0] beat_data;
     reg          beat_last;
     reg  [2:0]   next_index;
+    wire [2:0]   beat_position;
 
     wire         accept;
     wire [3:0]   beat_entry;
@@ -83,9 +84,7 @@ module dlc_fill_receiver #(
         end else begin
             ready_flop <= ~fill_hold;
             beat_valid <= accept;
-            if (accept) begin
-                next_index <= fill_last ? 3'd0 : next_index + 3'd1;
-            end
+            next_index <= beat_position;
         end
     end
 
@@ -98,7 +97,7 @@ module dlc_fill_receiver #(
 
     always @(posedge beat_clk) begin
         beat_id <= fill_id;
-        beat_index <= next_index;
+        beat_index <= beat_position;
         beat_data <= fill_data;
         beat_last <= fill_last;
     end
@@ -119,6 +118,11 @@ module dlc_fill_receiver #(
 
     assign fill_write = beat_valid & (beat_id[4] == epoch) & entry_waiting;
     assign fill_dropped = beat_valid & ~fill_write;
+
+    // Beat position
+    // Only written beats move the position, because a dropped beat can be the one beat left of a fill
+    // that a core reset cut off, and the next fill must still start at row 0.
+    assign beat_position = fill_write ? (beat_last ? 3'd0 : beat_index + 3'd1) : next_index;
 
     genvar e;
     generate
