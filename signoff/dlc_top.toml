@@ -106,13 +106,13 @@ reason = "register access words, held from before the request level rises until 
 
 [[crossing]]
 scheme = "qualified"
-from = ["*.bist_result", "*.u_analyzer.fail", "*.u_analyzer.first_fail_addr"]
-reason = "BIST results stand still from BIST done until the next run or core reset, and the TAP takes them only while the synchronized done is high"
+from = ["u_bist_seq.result_copy"]
+reason = "the core's copy of the BIST results is loaded only as done rises, while the TAP's synchronized done is low, and the TAP takes it only while that done is high; a core reset clears the TAP's synchronized status at once and leaves the copy alone"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "csr_rst_n"]
-reason = "the core and register port resets pass two-stage synchronizers into their own domain and into the domain across each handshake, and are used as synchronous resets"
+reason = "the core and register port resets pass two-stage synchronizers into their own domain and into the domain across each handshake, and are used as synchronous resets; rst_n also clears the TAP's synchronizers of the BIST status asynchronously, so that the TAP stops seeing done before the core clears it"
 
 [[crossing]]
 scheme = "reset"

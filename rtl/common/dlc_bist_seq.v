@@ -1,22 +1,22 @@
 // BIST sequencer in the core domain. It takes a rise of the TAP's start request only while the
 // cache has accepted no request since the core reset, and then holds bist_run to the four slices
-// and the top's controller until all of them report done, after which the results are static. Any
-// other start is refused and flagged until the next accepted start or core reset.
+// and the top's controller until all of them report done. Any other start is refused and flagged
+// until the next accepted start or core reset. The results are copied for the TAP as done rises,
+// and the copy changes at no other time.
 
 module dlc_bist_seq (
     input          clk,
     input          rst_n,
+    input          scan_en,
     input          start_request,
     input          quiet,
     input  [4:0]   unit_done,
-    // Only the fail bits are read.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  [431:0] bist_result,
-    /* verilator lint_on UNUSEDSIGNAL */
     output reg     bist_run,
     output reg     bist_done,
     output reg     bist_fail,
-    output reg     bist_refused
+    output reg     bist_refused,
+    output reg [431:0] result_copy
 );
 
     localparam MACROS = 48;
@@ -76,6 +76,7 @@ module dlc_bist_seq (
     // Run, done and refusal
     wire all_done = &done_q;
     wire none_done = ~|done_q;
+    wire finish = bist_run && done_armed && all_done;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -102,13 +103,29 @@ module dlc_bist_seq (
                 if (bist_run && none_done) begin
                     done_armed <= 1'b1;
                 end
-                if (bist_run && done_armed && all_done) begin
+                if (finish) begin
                     bist_run  <= 1'b0;
                     bist_done <= 1'b1;
                     bist_fail <= |fail_flags;
                 end
             end
         end
+    end
+
+    // Result copy for the TAP
+    // It changes only as done rises, while the TAP sees done low, so the TAP never reads it changing.
+    // An accepted start and a core reset leave it alone.
+    wire copy_clk;
+
+    dlc_clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (finish),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+    );
+
+    always @(posedge copy_clk) begin
+        result_copy <= bist_result;
     end
 
 endmodule

@@ -1,11 +1,12 @@
 // IEEE 1149.1 TAP with private BIST instructions. BIST_CTRL drives the start request level to the
 // core's BIST sequencer, BIST_STATUS captures its synchronized state, and BIST_RESULT captures the
-// 48 results once done has been seen. The state machine, the instruction and the start request sit
-// on flops cleared by trst_n and stay off the scan chains.
+// core's copy of the 48 results once done has been seen. The state machine, the instruction and the
+// start request sit on flops cleared by trst_n and stay off the scan chains.
 
 module dlc_tap (
     input          tck,
     input          trst_n,
+    input          core_rst_n,
     input          tap_tms,
     input          tap_tdi,
     output         tap_tdo,
@@ -72,17 +73,25 @@ module dlc_tap (
     wire done_seen;
     wire refused_seen;
 
-    // No reset, because these synchronizers only follow core levels.
-    dlc_sync #(
-        .WIDTH (3)
-    ) u_status_sync (
-        .clk   (tck),
-        .rst_n (1'b1),
-        .d     ({bist_refused, bist_done, bist_running}),
-        .q     ({refused_seen, done_seen, running_seen})
-    );
+    // The core reset pin clears these synchronizers at once, because the core clears its status a
+    // few clk cycles later and the TAP must not go on seeing done for two more tck edges.
+    reg [2:0] status_stage1;
+    reg [2:0] status_stage2;
 
-    // The results cross unsynchronized and are read only after done is seen, when they are static.
+    always @(posedge tck or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            status_stage1 <= 3'b000;
+            status_stage2 <= 3'b000;
+        end else begin
+            status_stage1 <= {bist_refused, bist_done, bist_running};
+            status_stage2 <= status_stage1;
+        end
+    end
+
+    assign {refused_seen, done_seen, running_seen} = status_stage2;
+
+    // The result copy crosses unsynchronized. It is loaded as done rises and changes at no other
+    // time, so it is static whenever the synchronized done is high.
     wire [MACROS-1:0] fail_flags;
 
     genvar k;

@@ -217,6 +217,7 @@ module dlc_top #(
     wire         bist_fail;
     wire         bist_refused;
     wire [431:0] bist_result;
+    wire [431:0] bist_result_copy;
     wire         top_bist_active;
     wire [6:0]   top_bist_addr;
     wire         top_bist_write;
@@ -846,6 +847,7 @@ module dlc_top #(
     dlc_bist_seq u_bist_seq (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .start_request (bist_start_request),
         .quiet         (quiet),
         .unit_done     ({top_bist_done, slice_bist_done}),
@@ -853,13 +855,15 @@ module dlc_top #(
         .bist_run      (bist_run),
         .bist_done     (bist_done),
         .bist_fail     (bist_fail),
-        .bist_refused  (bist_refused)
+        .bist_refused  (bist_refused),
+        .result_copy   (bist_result_copy)
     );
 
     // TAP
     dlc_tap u_tap (
         .tck          (tck),
         .trst_n       (trst_n),
+        .core_rst_n   (rst_n),
         .tap_tms      (tap_tms),
         .tap_tdi      (tap_tdi),
         .tap_tdo      (tap_tdo),
@@ -867,7 +871,7 @@ module dlc_top #(
         .bist_running (bist_run),
         .bist_done    (bist_done),
         .bist_refused (bist_refused),
-        .bist_result  (bist_result)
+        .bist_result  (bist_result_copy)
     );
 
     // Register file
