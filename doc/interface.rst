@@ -374,7 +374,9 @@ Reset            During                                             After it end
                  after ``rst_n`` falls. An access that it had not
                  finished is held and completed after the reset
                  ends. At no other time does ``csr_ack`` rise. The
-                 TAP and the BIST start request are untouched.
+                 TAP's state and the BIST start request are
+                 untouched, and from the fall of ``rst_n``
+                 BIST_STATUS and BIST_RESULT capture zero.
 ``csr_rst_n``    ``csr_ack`` can still rise at either of the first  CONFIG is 0x00000020 and the core acts on
                  two ``csr_clk`` edges after ``csr_rst_n`` falls,   that value before the first access is
                  because the reset acts two edges after the pin,    acknowledged. An access begun in the first

@@ -381,14 +381,17 @@ synchronizers and are then used as synchronous resets, because ASAP7's scan flip
 asynchronous reset. The synchronized reset falls within two clock edges of the pin and rises two
 edges after it. The TAP state machine, its instruction register and every ``tck`` flip-flop that
 can start BIST take ``trst_n`` asynchronously on the kit's asynchronous-reset flip-flop, as IEEE
-1149.1 expects, and stay off the scan chains (R14).
+1149.1 expects, and stay off the scan chains (R14). The TAP's synchronizers of the BIST status
+are cleared by ``rst_n`` itself, in the same way, so the TAP stops seeing done two clock edges
+before the core clears its status.
 
 Every crossing is a four-phase level handshake with its data held stable. Each reset is also
 synchronized into the other domain of every handshake it shares and resets both halves, so a
 reset of one domain alone never leaves a handshake out of step (R9). Register accesses make a
 round trip into the core, counters and status come back as a held snapshot, the BIST start
-crosses from ``tck`` and BIST done crosses back, and the BIST results are static once done is
-seen.
+crosses from ``tck`` and BIST done crosses back. The TAP reads a copy of the BIST results that
+the core loads as done rises and changes at no other time, so the copy is static whenever the
+TAP sees done.
 
 A reset of one domain alone does this.
 
@@ -406,7 +409,8 @@ Reset           Effect
                 Counters, STATUS bits and BIST results clear. When the reset ends each slice walks its 32 tag rows,
                 and then ``req_ready`` and ``fill_ready`` rise. The core also asks for a
                 reload of CONFIG and uses its reset value until the reload arrives, which
-                changes only how long a retried request waits. The TAP is untouched.
+                changes only how long a retried request waits. The TAP's state is
+                untouched, and its view of the BIST status clears as ``rst_n`` falls.
 ``csr_rst_n``   The register file clears (CONFIG to its reset value) and so do both halves of
                 its handshakes. An access in progress is abandoned, and ``csr_ack`` is low
                 from the third ``csr_clk`` edge after ``csr_rst_n`` falls. When the reset
