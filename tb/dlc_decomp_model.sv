@@ -26,6 +26,7 @@ module dlc_decomp_model
   bit hold = 0;
   int gap_percent = 0;
   int beat_gap_percent = 0;
+  int beat_limit = 8;
 
   typedef struct {
     bit [31:0] group;
@@ -56,15 +57,25 @@ module dlc_decomp_model
   bit epoch_flips = 0;
   logic epoch;
 
+  // A beat raised by hold_beat() stays on the wires until it is taken, across a core reset too.
+  bit held_request = 0;
+  bit held_taken = 0;
+  bit held_taken_in_reset = 0;
+  logic [4:0] held_id;
+  logic [255:0] held_data;
+  bit held_last;
+
   reg valid_q;
   reg ready_q;
+  reg held_q;
 
-  assign fill_valid = valid_q & rst_n;
+  assign fill_valid = (valid_q & rst_n) | held_q;
   assign miss_ready = ready_q & rst_n;
 
   initial begin
     valid_q = 0;
     ready_q = 1;
+    held_q = 0;
     fill_id = 0;
     fill_data = 0;
     fill_last = 0;
@@ -94,6 +105,15 @@ module dlc_decomp_model
     fill.ready_cycle = 0;
     fill.counted = 0;
     injected.push_back(fill);
+  endfunction
+
+  function automatic void hold_beat(logic [4:0] id, logic [255:0] data, bit last);
+    held_id = id;
+    held_data = data;
+    held_last = last;
+    held_taken = 0;
+    held_taken_in_reset = 0;
+    held_request = 1;
   endfunction
 
   function automatic void accept_request(bit [31:0] group, logic [4:0] id);
@@ -169,6 +189,24 @@ module dlc_decomp_model
   bit in_reset = 0;
 
   always @(posedge clk) begin
+    bit raised;
+    raised = 0;
+
+    // held beat, raised only between fills
+    if (held_q && fill_ready) begin
+      held_q <= 0;
+      held_taken = 1;
+      held_taken_in_reset = !rst_n;
+    end
+    else if (held_request && !held_q && !valid_q) begin
+      held_request = 0;
+      raised = 1;
+      held_q <= 1;
+      fill_id <= held_id;
+      fill_data <= held_data;
+      fill_last <= held_last;
+    end
+
     if (!rst_n) begin
       if (!in_reset) begin
         waiting.delete();
@@ -186,7 +224,7 @@ module dlc_decomp_model
       if (miss_valid && miss_ready)
         accept_request(miss_addr, miss_id);
 
-      if (fill_valid && fill_ready) begin
+      if (fill_valid && fill_ready && !held_q) begin
         sent_beats++;
         if (sent_beats == 8) begin
           sending = 0;
@@ -200,13 +238,13 @@ module dlc_decomp_model
         end
       end
 
-      if (!sending && ($urandom_range(99) >= gap_percent) && choose()) begin
+      if (!sending && !held_q && !raised && !held_request && ($urandom_range(99) >= gap_percent) && choose()) begin
         sending = 1;
         sent_beats = 0;
         present();
       end
-      // idle cycles between fill beats
-      valid_q <= sending && pause_cycles == 0;
+      // idle cycles between fill beats, and a stall after beat_limit beats
+      valid_q <= sending && pause_cycles == 0 && sent_beats < beat_limit;
       if (pause_cycles > 0)
         pause_cycles--;
 

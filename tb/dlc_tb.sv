@@ -485,6 +485,7 @@ module dlc_tb;
       u_decomp.in_order = 0;
       u_decomp.hold = 0;
       u_decomp.gap_percent = 0;
+      u_decomp.beat_limit = 8;
       u_comp.ready_percent = 100;
       u_comp.delay_min = 2;
       u_comp.delay_max = 20;
@@ -1107,6 +1108,71 @@ module dlc_tb;
       drain();
     endtask
 
+    // A fill of group G stalls with beat b on the wires when a core reset comes, after beats 0 to
+    // b - 1 have been taken. The beat goes up once fill_ready has fallen, as from an engine whose own
+    // reset acts a cycle after the cache's, and stays there until the cache takes it after the walk.
+    // The beat is of the old epoch, so it must be dropped and counted, and the first fill after the
+    // reset must answer the reads of G with G's data.
+    static task fill_beat_across_reset(int position, bit other_entry, int tag);
+      bit [31:0] group = group_of(1, 7, tag);
+      logic [4:0] id;
+      logic [31:0] dropped;
+      int earlier;
+      int waited;
+
+      settle();
+      if (other_entry)
+        note($sformatf("fill beat %0d held across a core reset, naming another entry", position));
+      else
+        note($sformatf("fill beat %0d held across a core reset, naming the waiting entry", position));
+      earlier = u_decomp.requests_seen;
+      u_decomp.beat_limit = position;
+      void'(read(line_address(1, 7, tag, 0)));
+      wait_requests(earlier + 1);
+      id = u_decomp.last_id;
+      if (other_entry)
+        id[3:0] = (id[3:0] + 5) % MERGE_DEPTH;
+      for (waited = 0; waited < 200 && !(u_decomp.sending && u_decomp.sent_beats == position); waited++)
+        @(posedge clk);
+      if (!(u_decomp.sending && u_decomp.sent_beats == position))
+        fail($sformatf("fill beat %0d: the fill of group %h did not reach its beat", position, group));
+
+      fork
+        core_reset(10);
+        begin
+          while (rst_n !== 1'b0)
+            @(posedge clk);
+          for (int edges = 0; edges < 6 && fill_ready !== 1'b0; edges++)
+            @(posedge clk);
+          u_decomp.hold_beat(id, backing_read(group, position[2:0]), position == 7);
+        end
+      join
+      u_decomp.beat_limit = 8;
+      wait_ready();
+      for (waited = 0; waited < 20 && !u_decomp.held_taken; waited++)
+        @(posedge clk);
+      if (!u_decomp.held_taken || u_decomp.held_taken_in_reset)
+        fail($sformatf("fill beat %0d held across a core reset: taken %b, in the reset %b", position,
+                       u_decomp.held_taken, u_decomp.held_taken_in_reset));
+      csr_read(REG_DROPPED, dropped);
+      if (dropped !== 1)
+        fail($sformatf("fill beat %0d held across a core reset: DROPPED %0d, expected 1", position, dropped));
+
+      // first fill after the reset, then hits
+      for (int line = 0; line < 4; line++)
+        void'(read(line_address(1, 7, tag, line)));
+      drain();
+      for (int line = 0; line < 4; line++)
+        void'(read(line_address(1, 7, tag, line)));
+      drain();
+      if (u_decomp.requests_seen - earlier != 2)
+        fail($sformatf("fill beat %0d held across a core reset: %0d decompression requests for group %h, expected 2",
+                       position, u_decomp.requests_seen - earlier, group));
+      csr_read(REG_DROPPED, dropped);
+      if (dropped !== 1)
+        fail($sformatf("fill beat %0d held across a core reset: DROPPED %0d after the reads, expected 1", position, dropped));
+    endtask
+
     static task test_reset_core();
       logic [31:0] value;
       logic [31:0] hits;
@@ -1169,6 +1235,11 @@ module dlc_tb;
       for (int i = 0; i < 100; i++)
         void'(random_request());
       drain();
+
+      // stale fill beat on the wires
+      for (int position = 0; position < 8; position++)
+        for (int other = 0; other < 2; other++)
+          fill_beat_across_reset(position, other, 120 + 2 * position + other);
     endtask
 
     static task test_reset_csr();
