@@ -668,6 +668,47 @@ module dlc_tb;
       note($sformatf("hit phase %s: %.3f cycles per line", name, rate));
     endtask
 
+    // Unloaded hits, one at a time, each judged on its own. The idle time between them runs from
+    // four to seven cycles, so that requests enter the slices on both lookup and maintenance
+    // cycles of the tag macros. A write counts from its last beat, when the request is complete,
+    // and its one-beat acknowledge is its first response beat.
+    static task unloaded_hits(output longint read_worst, output longint write_worst);
+      string kind_names[2] = '{"read", "write"};
+      int counts[2][16];
+      int outside[2] = '{0, 0};
+      read_worst = 0;
+      write_worst = 0;
+      foreach (counts[kind, latency])
+        counts[kind][latency] = 0;
+      for (int i = 0; i < 64; i++)
+        for (int kind = 0; kind < 2; kind++) begin
+          logic [39:0] addr = resident_line(i % 4, (i / 4) % 4);
+          int ticket = kind == 0 ? read(addr) : write(addr, 1);
+          longint latency;
+          wait_ticket(ticket);
+          cycles(4 + (i + kind) % 4);
+          latency = u_arbiter.first_cycle[ticket] - u_arbiter.accept_cycle[ticket];
+          counts[kind][latency < 0 ? 0 : latency > 15 ? 15 : latency]++;
+          if (latency < 7 || latency > 8)
+            outside[kind]++;
+          if (kind == 0 && latency > read_worst)
+            read_worst = latency;
+          if (kind == 1 && latency > write_worst)
+            write_worst = latency;
+        end
+      for (int kind = 0; kind < 2; kind++) begin
+        string spread = "";
+        foreach (counts[kind][latency])
+          if (counts[kind][latency] > 0)
+            spread = {spread, $sformatf(", %0d x %0d", counts[kind][latency], latency)};
+        spread = spread.substr(2, spread.len() - 1);
+        note($sformatf("unloaded %s hits, cycles: %s", kind_names[kind], spread));
+        if (outside[kind] > 0)
+          fail($sformatf("%0d of 64 unloaded %s hits took other than 7 or 8 cycles (%s)", outside[kind],
+                         kind_names[kind], spread));
+      end
+    endtask
+
     static task test_workload();
       real fill_one;
       real fill_spread;
@@ -699,22 +740,7 @@ module dlc_tb;
       hit_phase("all slices", 0, hit_spread);
       hit_phase("one slice", 1, hit_one);
 
-      // Unloaded hits, one at a time. A write counts from its last beat, when the request is
-      // complete, and its one-beat acknowledge is its first response beat.
-      for (int slice = 0; slice < 4; slice++)
-        for (int set = 0; set < 4; set++) begin
-          int ticket = read(resident_line(slice, set));
-          wait_ticket(ticket);
-          cycles(4);
-          if (u_arbiter.first_cycle[ticket] - u_arbiter.accept_cycle[ticket] > latency)
-            latency = u_arbiter.first_cycle[ticket] - u_arbiter.accept_cycle[ticket];
-          ticket = write(resident_line(slice, set), 1);
-          wait_ticket(ticket);
-          cycles(4);
-          if (u_arbiter.first_cycle[ticket] - u_arbiter.accept_cycle[ticket] > write_latency)
-            write_latency = u_arbiter.first_cycle[ticket] - u_arbiter.accept_cycle[ticket];
-        end
-      note($sformatf("unloaded hits: read %0d cycles, write %0d cycles", latency, write_latency));
+      unloaded_hits(latency, write_latency);
 
       $display("FIGURE hit_cycles_per_line %.3f", hit_spread > hit_one ? hit_spread : hit_one);
       $display("FIGURE hit_latency_cycles %0d", latency > write_latency ? latency : write_latency);
@@ -1989,6 +2015,65 @@ module dlc_tb;
       drain();
     endtask
 
+    // 256 back-to-back hits in one order, each to its own resident line. Order 0 sends every
+    // request to slice 0, order 1 sixteen to each slice in turn and order 2 one to each slice in
+    // turn. Writes are unmasked. The requests are queued first and released on an even or an odd
+    // cycle, so that the first one meets either phase of the tag macros' cycles.
+    static task hit_order(string name, int order, bit writes, int tag);
+      real worst = 0;
+      for (int parity = 0; parity < 2; parity++) begin
+        int first;
+        real rate;
+        int earlier = u_decomp.requests_seen;
+        int sent[4] = '{0, 0, 0, 0};
+        u_arbiter.gap_percent = 100;
+        for (int i = 0; i < 256; i++) begin
+          int slice = order == 0 ? 0 : order == 1 ? (i / 16) % 4 : i % 4;
+          int index = sent[slice];
+          logic [39:0] addr = line_address(slice, index % 16, tag + (index / 16) % 4, index / 64);
+          int ticket = writes ? write(addr, 1) : read(addr);
+          sent[slice]++;
+          if (i == 0)
+            first = ticket;
+        end
+        cycles(2);
+        while (cycle % 2 != parity)
+          @(posedge clk);
+        u_arbiter.gap_percent = 0;
+        drain();
+        if (u_decomp.requests_seen != earlier)
+          fail($sformatf("hit rate %s: %0d decompression requests where every request should hit", name,
+                         u_decomp.requests_seen - earlier));
+        rate = response_span(first, 256);
+        if (parity)
+          note($sformatf("hit rate %s from an odd cycle: %.3f cycles per line", name, rate));
+        else
+          note($sformatf("hit rate %s from an even cycle: %.3f cycles per line", name, rate));
+        if (rate > worst)
+          worst = rate;
+      end
+      $display("FIGURE hit_cycles_per_line_%s %.3f", name, worst);
+      if (worst > 2.0)
+        fail($sformatf("hit rate %s: %.3f cycles per line, limit 2.0", name, worst));
+    endtask
+
+    // Sets 0 to 15 of every slice hold four groups, so the orders below meet every way.
+    static task case_hit_rate_orders();
+      localparam int TAG = 140;
+      fresh_case("hit_rate_orders");
+      for (int tag = TAG; tag < TAG + 4; tag++)
+        for (int set = 0; set < 16; set++)
+          for (int slice = 0; slice < 4; slice++)
+            void'(read(line_address(slice, set, tag, 0)));
+      settle();
+
+      hit_order("reads_one_slice", 0, 0, TAG);
+      hit_order("reads_sixteen_each_slice", 1, 0, TAG);
+      hit_order("reads_round_robin", 2, 0, TAG);
+      hit_order("writes_one_slice", 0, 1, TAG);
+      hit_order("writes_round_robin", 2, 1, TAG);
+    endtask
+
     static task test_directed();
       case_r1_tag_forward();
       case_r2_entry_stops_matching();
@@ -2004,6 +2089,7 @@ module dlc_tb;
       case_plru_after_hits();
       case_dirty_victim_choice();
       case_retry_beside_install();
+      case_hit_rate_orders();
     endtask
 
     // protocol model counterexamples
