@@ -284,6 +284,10 @@ module dlc_tb;
   bit bist_watch = 0;
   realtime ready_seen[$];
 
+  realtime reset_fall_time = 0;
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
+
   // ready seen during BIST watch
   always @(posedge clk)
     if (bist_watch && (req_ready === 1'b1 || fill_ready === 1'b1))
@@ -1004,6 +1008,85 @@ module dlc_tb;
       read_bist_status(status, captured_at);
       if (status !== 4'b0000)
         fail($sformatf("BIST_STATUS after a core reset %b, expected 0000", status));
+
+      // core reset just ahead of a capture
+      reset_before_capture(IR_BIST_STATUS, 4, 4.0);
+      reset_before_capture(IR_BIST_RESULT, 90, 8.0);
+    endtask
+
+    // After a run with failing macros, rst_n falls from 46 ns before to 2 ns after the Capture-DR
+    // edge of BIST_STATUS or BIST_RESULT, in steps of step_ns, so that the synchronized reset acts
+    // in each of the two TCK periods ahead of the capture. The capture must show either the
+    // finished run or the state after the reset, never a mixture. BIST_RESULT is read over its
+    // first length bits only, which keeps the sweep short.
+    static task reset_before_capture(logic [3:0] instruction, int length, real step_ns);
+      logic [511:0] out;
+      logic [511:0] finished;
+      logic [3:0] status;
+      realtime running_at = 0;
+      realtime busy_until;
+      realtime start_time;
+      realtime offset;
+      int polls;
+      int seen_before = 0;
+      int seen_after = 0;
+      string name;
+
+      finished = 0;
+      if (instruction == IR_BIST_STATUS) begin
+        name = "BIST_STATUS";
+        finished[3:0] = 4'b0110;
+      end
+      else begin
+        name = "BIST_RESULT";
+        for (int k = 0; 9 * k < length; k++)
+          finished[9 * k +: 9] = expected_result(k);
+      end
+
+      for (real target = -46.0; target <= 2.0; target += step_ns) begin
+        bist_window = 1;
+        polls = 0;
+        bist_start(start_time);
+        bist_poll(0, 400, status, running_at, busy_until, polls);
+        if (status !== 4'b0110) begin
+          fail($sformatf("BIST_STATUS after a run with failing macros %b, expected fail_any and done", status));
+          return;
+        end
+        tap_load_ir(IR_BIST_CTRL);
+        tap_shift_dr(1, 0, out);
+        wait_ready();
+
+        // The scan's first TCK edge comes 20 ns after the one waited for here, and Capture-DR
+        // is its third.
+        tap_load_ir(instruction);
+        @(posedge tck);
+        fork
+          tap_shift_dr(length, 0, out);
+          begin
+            #(60.0 + target - 0.5);
+            core_reset(4);
+          end
+        join
+        offset = reset_fall_time - u_tap.capture_time;
+        wait_ready();
+        cycles(2);
+        bist_window = 0;
+
+        if (out === finished)
+          seen_before++;
+        else if (out === 0)
+          seen_after++;
+        else if (instruction == IR_BIST_STATUS)
+          fail($sformatf("BIST_STATUS captured %b with rst_n falling %.1f ns from Capture-DR, expected 0110 from the run or 0000 after the reset",
+                         out[3:0], offset));
+        else
+          for (int k = 0; 9 * k < length; k++)
+            if (out[9 * k +: 9] !== finished[9 * k +: 9] && out[9 * k +: 9] !== 9'd0)
+              fail($sformatf("BIST_RESULT captured with rst_n falling %.1f ns from Capture-DR: macro %0d reads fail %b, first failing address %h, expected fail %b at %h or zero",
+                             offset, k, out[9 * k + 8], out[9 * k +: 8], finished[9 * k + 8], finished[9 * k +: 8]));
+      end
+      note($sformatf("%s with a core reset near Capture-DR: %0d captures of the run, %0d after the reset", name,
+                     seen_before, seen_after));
     endtask
 
     // core reset with the start request held
