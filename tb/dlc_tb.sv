@@ -980,8 +980,8 @@ module dlc_tb;
       tap_shift_dr(1, 0, out);
 
       // The results must be clear from the end of a core reset. The reset is held for four
-      // cycles and starts just after a TCK edge, so that the first capture after it comes while
-      // the TAP still sees BIST done and takes the results as they stand.
+      // cycles and starts just after a TCK edge, so that the first capture after it comes within
+      // the two TCK edges that a synchronized done would still take to fall.
       tap_load_ir(IR_BIST_RESULT);
       @(posedge tck);
       fork
