@@ -81,20 +81,23 @@ module dlc_response_merge (
     reg  [3:0]      hint_stage2;
     reg  [3:0]      hint_stage3;
     reg  [3:0]      hint_stage4;
+    reg  [3:0]      hint_stage5;
     wire [5:0]      source_valid;
     wire [5:0]      source_push;
     wire            push;
     reg  [BEAT-1:0] push_beat;
     wire            push_last;
-    wire [1:0]      pushed_slice;
     wire            lock_next;
     wire [5:0]      lock_source_next;
     wire [3:0]      slice_waiting;
+    wire [3:0]      slice_due;
+    wire [3:0]      slice_repeat;
     wire [3:0]      slice_candidate;
     reg  [3:0]      rotated;
     reg  [3:0]      rotated_pick;
     reg  [3:0]      slice_pick;
     reg  [5:0]      grant_next;
+    wire [1:0]      granted_slice;
 
     // Output stage
     reg  [BEAT-1:0] skid_beat;
@@ -253,7 +256,6 @@ module dlc_response_merge (
 
     assign push_last = push_beat[256];
     assign push_top = |source_push[COPY:ACK];
-    assign pushed_slice = {source_push[3] | source_push[2], source_push[3] | source_push[1]};
     assign hit_counted = (|source_push[3:0]) & ~lock_valid;
 
     // Output stage
@@ -314,20 +316,22 @@ module dlc_response_merge (
         skid_top <= push_top;
     end
 
-    // A slice answers a hit four cycles after its lookup was sent, so this hint has the grant
-    // waiting for the first beat. A slice that has just sent a last beat stays a candidate, because
-    // its next response is often right behind, and a slice with a beat waiting goes first.
+    // A slice answers a hit four cycles after its lookup was sent, or five when the lookup entered
+    // the slice on a maintenance cycle, so its grant is offered in both cycles. The second offer is
+    // dropped once the beat is there, because the beat then waits with a grant request of its own.
     always @(posedge clk) begin
         if (!rst_n) begin
             hint_stage1 <= 4'b0;
             hint_stage2 <= 4'b0;
             hint_stage3 <= 4'b0;
             hint_stage4 <= 4'b0;
+            hint_stage5 <= 4'b0;
         end else begin
             hint_stage1 <= lookup_sent;
             hint_stage2 <= hint_stage1;
             hint_stage3 <= hint_stage2;
             hint_stage4 <= hint_stage3;
+            hint_stage5 <= hint_stage4;
         end
     end
 
@@ -335,7 +339,13 @@ module dlc_response_merge (
     assign lock_next = push ? ~push_last : lock_valid;
     assign lock_source_next = (push & ~lock_valid) ? grant : lock_source;
     assign slice_waiting = slice_rsp_valid & ~source_push[3:0];
-    assign slice_candidate = (|slice_waiting) ? slice_waiting : (hint_stage4 | (source_push[3:0] & {4{push_last}}));
+    assign slice_due = hint_stage4 | (hint_stage5 & ~slice_rsp_valid);
+    assign slice_repeat = source_push[3:0] & slice_rsp_last;
+
+    // A waiting beat goes first, then a predicted one. A slice that has just sent a last beat is
+    // kept only when no beat is predicted, because its next response being right behind is a guess.
+    assign slice_candidate = (|slice_waiting) ? slice_waiting : ((|slice_due) ? slice_due : slice_repeat);
+
     always @(*) begin
         case (round_robin)
             2'd1: rotated = {slice_candidate[0], slice_candidate[3:1]};
@@ -380,6 +390,11 @@ module dlc_response_merge (
         end
     end
 
+    // The pointer moves past a slice once the slice holds the grant, so a read's last beat leaves
+    // with its slice already last in line. It follows the grant register rather than the next
+    // grant to keep it off the path from the slice pins.
+    assign granted_slice = {grant[3] | grant[2], grant[3] | grant[1]};
+
     always @(posedge clk) begin
         if (!rst_n) begin
             grant <= 6'b0;
@@ -390,8 +405,8 @@ module dlc_response_merge (
             grant <= grant_next;
             lock_valid <= lock_next;
             lock_source <= lock_source_next;
-            if (push & push_last & (|source_push[3:0])) begin
-                round_robin <= pushed_slice + 2'd1;
+            if (|grant[3:0]) begin
+                round_robin <= granted_slice + 2'd1;
             end
         end
     end
