@@ -2157,6 +2157,79 @@ module dlc_tb;
       hit_order("writes_round_robin", 2, 1, TAG);
     endtask
 
+    // Twelve dirty victims of one slice follow each other while wb_ready is held low. The first
+    // eight fill the write-back queue and the ninth stalls on the up channel with most of its
+    // beats still in the slice's eviction line buffer, so the read-out of the tenth victim must
+    // wait for those beats to leave before it takes their banks. Every write-back beat is then
+    // checked, and every line of the evicted groups is read back.
+    static task case_evictions_behind_wb_ready(int slice);
+      localparam int SETS = 12;
+      localparam int TAG = 120;
+      bit [31:0] victims[SETS];
+      int received[SETS];
+      int written;
+      int earlier;
+      fresh_case($sformatf("evictions_behind_wb_ready, slice %0d", slice));
+      u_decomp.in_order = 1;
+      u_decomp.latency_min = 10;
+      u_decomp.latency_max = 10;
+      for (int set = 0; set < 32; set++) begin
+        plru[slice][set] = 0;
+        for (int way = 0; way < 4; way++)
+          way_valid[slice][set][way] = 0;
+      end
+
+      // four dirty groups a set
+      for (int tag = TAG; tag < TAG + 4; tag++)
+        for (int set = 0; set < SETS; set++) begin
+          void'(write(line_address(slice, set, tag, tag % 4), 1));
+          note_install(slice, set, tag);
+        end
+      settle();
+
+      // one new group a set with the write-back channel closed
+      for (int set = 0; set < SETS; set++) begin
+        victims[set] = way_group[slice][set][victim_way(slice, set)];
+        received[set] = u_comp.received_of.exists(victims[set]) ? u_comp.received_of[victims[set]] : 0;
+      end
+      written = u_comp.groups_received;
+      earlier = u_decomp.requests_seen;
+      u_comp.ready_percent = 0;
+      for (int set = 0; set < SETS; set++) begin
+        void'(read(line_address(slice, set, TAG + 4, 0)));
+        note_install(slice, set, TAG + 4);
+      end
+      cycles(600);
+      note($sformatf("evictions behind wb_ready: %0d of %0d misses sent while held", u_decomp.requests_seen - earlier, SETS));
+      if (u_decomp.requests_seen - earlier < 10)
+        fail($sformatf("evictions behind wb_ready: only %0d misses of slice %0d went out while wb_ready was low",
+                       u_decomp.requests_seen - earlier, slice));
+      u_comp.ready_percent = 100;
+      drain();
+      cycles(100);
+
+      // each victim once, with its own data
+      if (u_comp.groups_received - written != SETS)
+        fail($sformatf("evictions behind wb_ready: %0d groups written back from slice %0d, expected %0d",
+                       u_comp.groups_received - written, slice, SETS));
+      for (int set = 0; set < SETS; set++)
+        if (!u_comp.received_of.exists(victims[set]) || u_comp.received_of[victims[set]] != received[set] + 1)
+          fail($sformatf("evictions behind wb_ready: dirty victim %h of slice %0d set %0d was not written back once",
+                         victims[set], slice, set));
+        else
+          for (int b = 0; b < 8; b++)
+            if (u_comp.written_beat(victims[set], b[2:0]) !== expected_read(victims[set], b[2:0]))
+              fail($sformatf("evictions behind wb_ready: write-back of group %h beat %0d holds %h, expected %h",
+                             victims[set], b, u_comp.written_beat(victims[set], b[2:0]),
+                             expected_read(victims[set], b[2:0])));
+
+      // evicted groups read back
+      for (int set = 0; set < SETS; set++)
+        for (int line = 0; line < 4; line++)
+          void'(read({victims[set], line[1:0], 6'd0}));
+      drain();
+    endtask
+
     static task test_directed();
       case_r1_tag_forward();
       case_r2_entry_stops_matching();
@@ -2173,6 +2246,8 @@ module dlc_tb;
       case_dirty_victim_choice();
       case_retry_beside_install();
       case_hit_rate_orders();
+      for (int slice = 0; slice < 4; slice++)
+        case_evictions_behind_wb_ready(slice);
     endtask
 
     // protocol model counterexamples
