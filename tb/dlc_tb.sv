@@ -757,6 +757,236 @@ module dlc_tb;
         fail($sformatf("unloaded hit latency %0d cycles for a read, %0d for a write, limit 9", latency, write_latency));
       if (fill_spread > 8.0 || fill_one > 8.0)
         fail($sformatf("fill rate %.3f cycles per group over all slices, %.3f to one slice, limit 8.0", fill_spread, fill_one));
+
+      mixed_phase();
+    endtask
+
+    // Hits, fills and dirty write-backs together, first spread over all slices and then in slice 0
+    // alone. Every miss is a read of a new group in one of the slice's miss sets (from set 4 on),
+    // taken in turn. With no other access to a miss set, the pseudo-LRU bits then evict its four
+    // ways in turn, and each group that a miss installs clean gets an unmasked write before its
+    // set's next miss, so once every way has been installed or written here each victim is dirty.
+    // Hits go to sets 0 to 3, three reads to five writes, which keeps the request and response
+    // channels equally loaded.
+    //
+    // Over all slices the misses come every 8 cycles, which fills the fill and write-back channels,
+    // and the hits every 4 cycles. That is the most that the cache holds beside full-rate fills:
+    // a miss holds its slice's lookup stage for about 12 cycles until the top answers, and a request
+    // for that slice then stalls the router's input register for every slice, so hits keep away
+    // from a slice for 16 cycles after its miss and for 6 before it. With hits every 3 cycles the
+    // install streams wait for room in the response merge, the merge table runs out of entries
+    // and misses are retried.
+    //
+    // In slice 0 alone a dirty fill takes about 25 cycles (read-out, GRANT and EVICT, then the
+    // stream), and misses every 28 cycles already run the merge table full, so the slice gets a
+    // miss every 32 cycles and hits as fast as it takes them, at least one line every 3.5 cycles.
+    static task mixed_phase();
+      bit [31:0] last_group[4][32];
+      int last_way[4][32];
+      bit clean[4][32];
+      bit [31:0] recent_group[4][3];
+      int recent_way[4][3];
+      int visits[4];
+      int tag = 64;
+
+      foreach (clean[slice, set]) begin
+        last_group[slice][set] = 0;
+        last_way[slice][set] = 0;
+        clean[slice][set] = 0;
+      end
+      foreach (recent_group[slice, i]) begin
+        recent_group[slice][i] = 0;
+        recent_way[slice][i] = 0;
+      end
+      foreach (visits[slice])
+        visits[slice] = 0;
+
+      for (int part = 0; part < 2; part++) begin
+        bit one_slice = part == 1;
+        string name = one_slice ? "one" : "all";
+        int miss_period = one_slice ? 32 : 8;
+        int hit_period = one_slice ? 2 : 4;
+        real hit_limit = one_slice ? 3.5 : 4.0;
+        int after_miss = one_slice ? 0 : 16;
+        int before_miss = one_slice ? 0 : 6;
+        int set_count = one_slice ? 12 : 4;
+        int ramp_cycles = one_slice ? 200 : 640;
+        int window_cycles = 1200;
+        int tail_cycles = 100;
+        int hit_tickets[$];
+        longint fill_ends[$];
+        longint wb_ends[$];
+        bit watching = 1;
+        bit counting = 0;
+        longint start_cycle;
+        longint now;
+        longint window_start;
+        longint window_end;
+        realtime window_start_ns;
+        realtime window_end_ns;
+        int decompressions = u_decomp.requests_seen;
+        int misses = 0;
+        int hits = 0;
+        int reads = 0;
+        int writes = 0;
+        int previous_slice = -1;
+        longint last_hit[4] = '{0, 0, 0, 0};
+        longint miss_cycle[4] = '{-1000, -1000, -1000, -1000};
+        int hits_in_window = 0;
+        real hit_rate;
+        real fill_rate;
+        real wb_rate;
+
+        // slice 0's further miss sets written once, so that their first victims are dirty too
+        if (one_slice)
+          for (int set = 8; set < 16; set++)
+            for (int way = 0; way < 4; way++) begin
+              void'(write({way_group[0][set][way], 2'($urandom_range(3)), 6'd0}, 1));
+              plru_touch(0, set, way);
+            end
+
+        // group ends on the fill and write-back channels
+        fork
+          while (watching) begin
+            @(posedge clk);
+            if (counting && fill_valid && fill_ready && fill_last)
+              fill_ends.push_back(cycle);
+            if (counting && wb_valid && wb_ready && wb_last)
+              wb_ends.push_back(cycle);
+          end
+        join_none
+
+        start_cycle = cycle;
+        while (cycle < start_cycle + ramp_cycles + window_cycles + tail_cycles) begin
+          @(posedge clk);
+          now = cycle - start_cycle;
+          if (now == ramp_cycles) begin
+            window_start = cycle;
+            window_start_ns = $realtime;
+            counting = 1;
+          end
+          if (now == ramp_cycles + window_cycles) begin
+            window_end = cycle;
+            window_end_ns = $realtime;
+            counting = 0;
+          end
+
+          // Requests are chosen one at a time as the arbiter takes them, so that each choice
+          // sees when the last miss of every slice went out.
+          if (u_arbiter.queue.size() > 0)
+            continue;
+
+          if (now >= misses * miss_period) begin
+            int slice = one_slice ? 0 : misses % 4;
+            int set = 4 + visits[slice] % set_count;
+            if (clean[slice][set]) begin
+              plru_touch(slice, set, last_way[slice][set]);
+              hit_tickets.push_back(write({last_group[slice][set], 2'($urandom_range(3)), 6'd0}, 1));
+              clean[slice][set] = 0;
+              writes++;
+              hits++;
+            end
+            last_way[slice][set] = victim_way(slice, set);
+            last_group[slice][set] = group_of(slice, set, tag);
+            clean[slice][set] = 1;
+            recent_group[slice][visits[slice] % 3] = last_group[slice][set];
+            recent_way[slice][visits[slice] % 3] = last_way[slice][set];
+            note_install(slice, set, tag);
+            void'(read(line_address(slice, set, tag, $urandom_range(3))));
+            miss_cycle[slice] = cycle;
+            previous_slice = slice;
+            tag++;
+            visits[slice]++;
+            misses++;
+          end
+          else if (hits * hit_period <= now) begin
+            int best = -1;
+            int next_slice = one_slice ? 0 : misses % 4;
+            bit is_write = writes * 3 <= reads * 5;
+
+            // the slice hit longest ago, away from misses, and not the last one if another will do
+            for (int pass = 0; pass < 2 && best < 0; pass++)
+              for (int slice = 0; slice < (one_slice ? 1 : 4); slice++) begin
+                if (cycle - miss_cycle[slice] < after_miss)
+                  continue;
+                if (slice == next_slice && misses * miss_period - now < before_miss)
+                  continue;
+                if (!one_slice && pass == 0 && slice == previous_slice)
+                  continue;
+                if (best < 0 || last_hit[slice] < last_hit[best])
+                  best = slice;
+              end
+
+            if (best >= 0) begin
+              int set = 4 + visits[best] % set_count;
+              int hit_set = $urandom_range(3);
+              int way;
+              bit reserved[4] = '{0, 0, 0, 0};
+              int ticket;
+
+              // An install holds its victim way's data macros in every set, and a hit that
+              // needs them stalls the slice, so the ways of the last three installs are avoided
+              // until their fill is well in.
+              for (int i = 0; i < 3 && i < visits[best]; i++)
+                if (!u_decomp.fill_done_cycle.exists(recent_group[best][i]) ||
+                    cycle < u_decomp.fill_done_cycle[recent_group[best][i]] + 24)
+                  reserved[recent_way[best][i]] = 1;
+
+              if (is_write && clean[best][set] && !reserved[last_way[best][set]]) begin
+                plru_touch(best, set, last_way[best][set]);
+                ticket = write({last_group[best][set], 2'($urandom_range(3)), 6'd0}, 1);
+                clean[best][set] = 0;
+              end
+              else begin
+                do
+                  way = $urandom_range(3);
+                while (reserved[way] && !(reserved[0] && reserved[1] && reserved[2] && reserved[3]));
+                plru_touch(best, hit_set, way);
+                if (is_write)
+                  ticket = write({way_group[best][hit_set][way], 2'($urandom_range(3)), 6'd0}, 1);
+                else
+                  ticket = read({way_group[best][hit_set][way], 2'($urandom_range(3)), 6'd0});
+              end
+              hit_tickets.push_back(ticket);
+              if (is_write)
+                writes++;
+              else
+                reads++;
+              hits++;
+              last_hit[best] = cycle;
+              previous_slice = best;
+            end
+          end
+        end
+        settle();
+        watching = 0;
+
+        // rates in the window
+        if (u_decomp.requests_seen - decompressions != misses)
+          fail($sformatf("mixed phase %s: %0d decompression requests for %0d misses", name,
+                         u_decomp.requests_seen - decompressions, misses));
+        foreach (hit_tickets[i])
+          if (u_arbiter.first_cycle[hit_tickets[i]] >= window_start && u_arbiter.first_cycle[hit_tickets[i]] < window_end)
+            hits_in_window++;
+        hit_rate = real'(window_cycles) / real'(hits_in_window);
+        fill_rate = real'(window_cycles) / real'(fill_ends.size());
+        wb_rate = real'(window_cycles) / real'(wb_ends.size());
+        note($sformatf("mixed phase %s: %0d hits, %0d fills and %0d write-backs in %0d cycles", name, hits_in_window,
+                       fill_ends.size(), wb_ends.size(), window_cycles));
+        $display("FIGURE mixed_%s_start_ns %.1f", name, window_start_ns);
+        $display("FIGURE mixed_%s_end_ns %.1f", name, window_end_ns);
+        $display("FIGURE mixed_%s_hit_cycles_per_line %.3f", name, hit_rate);
+        $display("FIGURE mixed_%s_fill_cycles_per_group %.3f", name, fill_rate);
+        $display("FIGURE mixed_%s_writeback_cycles_per_group %.3f", name, wb_rate);
+
+        // Counts may miss the pace by an event at each end of the window.
+        if (hits_in_window < window_cycles / hit_limit - 2)
+          fail($sformatf("mixed phase %s: hits at %.3f cycles a line, held to %.1f", name, hit_rate, hit_limit));
+        if (fill_ends.size() < window_cycles / miss_period - 2)
+          fail($sformatf("mixed phase %s: fills at %.3f cycles a group, held to %0d", name, fill_rate, miss_period));
+        if (wb_ends.size() < window_cycles / miss_period - 2)
+          fail($sformatf("mixed phase %s: write-backs at %.3f cycles a group, held to %0d", name, wb_rate, miss_period));
+      end
     endtask
 
     // BIST through the TAP
