@@ -1148,6 +1148,8 @@ module dlc_tb;
       // results, held once done
       bist_results(results);
       $display("FIGURE bist_tck_cycles %0d", $rtoi((u_tap.last_bit_time - start_time) / 20.0 + 1.5));
+      $display("FIGURE bist_running_start_ns %.1f", running_at);
+      $display("FIGURE bist_running_end_ns %.1f", busy_until);
       note($sformatf("BIST: %0d polls", polls));
       bist_watch = 0;
       check_quiet_between(running_at, busy_until);
