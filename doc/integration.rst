@@ -279,27 +279,35 @@ alternate in both directions (39 VDD and 38 VSS bumps). Each bump lands on the M
 the slices' M7 pins.
 
 The supply currents below are at the typical corner (0.7 V), from sign-off's power check on the
-final layouts with activity from the testbench run on the final netlist
-(``signoff run --only power`` on the same layouts before the release, and with
-``-D power_run=test=bist``). The release's whole sign-off gave the same 196.5 mW and 35.24 mW.
+layouts of release 1.1 with activity from the testbench run on the final netlist
+(``signoff run --only power,ir`` of each level, run record "Power and IR drop at the
+full-bandwidth workload"). The workload rows are the full-bandwidth windows of the specification's
+Power section, 1,200 cycles each: at the top the window in which hits, fills and dirty write-backs
+run over all four slices, in the slice the window in which slice 0 carries them alone. The BIST row
+is read over the 2,320 ns in which March C- runs on all 48 memories. A partial run of the top counts the slices at zero, so the top's rows
+are its own logic and memories, and the whole block adds four slices at the slice's figure.
 
-==========================  ========  ========  ==========
-Run                         Power     Current   Of it, memories
-==========================  ========  ========  ==========
-workload, whole block       196.5 mW  281 mA    163.8 mW
-BIST, whole block           180.5 mW  258 mA    163.3 mW
-workload, one slice         35.2 mW   50 mA     29.9 mW
-BIST, one slice             33.1 mW   47 mA     29.8 mW
-==========================  ========  ========  ==========
+===================================  ========  ========  ===============
+Run                                  Power     Current   Of it, memories
+===================================  ========  ========  ===============
+workload, top alone                  70.3 mW   100 mA    45.1 mW
+workload, one slice                  40.6 mW   58 mA     30.1 mW
+workload, whole block                232.6 mW  332 mA    165.3 mW
+BIST, top alone                      49.1 mW   70 mA     44.1 mW
+===================================  ========  ========  ===============
 
-The whole block's BIST figure is the top's own 48.2 mW with four slices at their BIST figure.
-The memories draw nearly the same in both runs, because the kit's Liberty charges their energy on
-every clock edge. Figures that rest on the kit's typical-only memory models are estimates.
+The memories draw nearly the same in every run, because the kit's Liberty charges their energy on
+every clock edge, so the difference lies in the logic. Figures that rest on the kit's typical-only
+memory models are estimates.
 
 The block's share of the static drop is 1.8% of the supply at the full-bandwidth workload, and
 each slice's 0.6% more, so the chip must leave the rest of its own budget for the bumps and the
-package. Sign-off reads 1.52% on VDD and 1.68% on VSS at the top, and 0.227% in the slice,
-with the bumps above as the only sources (whole sign-off of each level).
+package. With the bumps above as the only sources, sign-off reads 1.440% on VDD and 1.767% on VSS
+at the top, and 0.236% on VDD and 0.229% on VSS in the slice, in the runs of the table. The top's
+figures leave out the slices' own current, which enters its grid at their M7 pins. The worst VSS
+point of the top is the write-back buffer memory ``u_writeback_queue.g_macro[1]`` at the foot of
+the spine, which stands under a VDD bump, so its VSS current reaches the nearest VSS bumps 40 to
+50 um away over the M8 and M9 mesh.
 
 
 Staging memory abstract

@@ -534,10 +534,43 @@ stand on a 50 um grid over the whole top, VDD and VSS alternating as a checkerbo
 sign-off as the power sources.
 
 The specification limits static drop to 3% of the supply on each rail at 1.25 times the heavier
-of the functional workload and all-macro BIST. Static drop scales with current, so at the
-workload itself the limit is 3% / 1.25 = 2.4%. The drops of the two levels add, and the limit is
-shared as 1.8% for the top (grid from bumps to the slice pins) and 0.6% inside the slice. At
-0.7 V these are 12.6 mV and 4.2 mV.
+of the full-bandwidth functional workload and all-macro BIST. Static drop scales with current, so
+at the heavier load itself the limit is 3% / 1.25 = 2.4%. The drops of the two levels add, and the
+limit is shared as 1.8% for the top (grid from bumps to the slice pins) and 0.6% inside the slice.
+At 0.7 V these are 12.6 mV and 4.2 mV.
+
+The full-bandwidth workload is the mixed phase at the end of the testbench's ``workload`` run, in
+which read hits, unmasked write hits, fills and the write-backs of dirty victims run at once. Each
+miss reads a new group, and each group that a miss installs clean is written before its set's
+next miss, so every victim in the windows below is dirty and is written back. Sign-off's power
+check reads the run over a window of 1,200 cycles whose ends the run prints as figures. The
+testbench measured these rates on the RTL, in cycles a line for hits and cycles a group for fills
+and write-backs.
+
+=====  ===================================================  =====  =====  ===========
+Level  Window                                               Hits   Fills  Write-backs
+=====  ===================================================  =====  =====  ===========
+top    ``mixed_all_start_ns`` to ``mixed_all_end_ns``       4.0    8.0    8.0
+slice  ``mixed_one_start_ns`` to ``mixed_one_end_ns``       3.1    32.4   30.8
+=====  ===================================================  =====  =====  ===========
+
+At the top the misses go to all four slices in turn, one every 8 cycles, and fill the fill and
+write-back channels. Hits then run every 4 cycles and not every 2, because a miss holds its
+slice's lookup stage for about 12 cycles until the top answers it, and a request for that slice
+meanwhile stalls the router's input register for every slice. With hits every 3 cycles the install
+streams wait for room in the response merge, the merge table runs out of entries and misses are
+retried. In the slice's window slice 0 carries the whole load. A dirty fill takes it about 25
+cycles (read-out, GRANT and EVICT, then the stream), and misses every 28 cycles already run the
+merge table full, so the window gives it a miss every 32 cycles and hits as fast as it takes them.
+The run fails if a window falls more than two events short of its pace, which is hits every 4
+cycles and misses every 8 at the top, and misses every 32 and hits every 3.5 cycles in the slice.
+At the top each slice counts with the power of its own run, which puts all four at slice 0's
+heaviest load.
+
+BIST is read over the window in which March C- runs on all 48 memories, from
+``bist_running_start_ns`` to ``bist_running_end_ns`` of the ``bist`` run. There the top alone
+draws 49.1 mW against 70.3 mW in its workload window, so the workload is the heavier load and the
+one that sign-off judges (run record "Power and IR drop at the full-bandwidth workload").
 
 Every macro carries at least its power from the specification in the analysis, which is the
 all-macro BIST case. Sign-off adds ``macro_mw`` to the power that the kit's Liberty gives each

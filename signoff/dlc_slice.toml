@@ -160,11 +160,18 @@ reason = "test_mode is set by the tester before a test and held for all of it"
 
 [vars]
 power_run = "test=workload"
+power_from = "mixed_one_start_ns"
+power_to = "mixed_one_end_ns"
 
 [power]
-# The functional workload draws more than BIST at both levels (record "Power of the workload and BIST
-# runs"), so IR drop is judged on it. Pass -D power_run=test=bist to measure BIST.
+# IR drop is judged at the full-bandwidth workload: the workload run's window in which slice 0 alone takes a
+# dirty fill every 32 cycles and hits as fast as it can, its heaviest load. To compare with BIST, pass
+# -D power_run=test=bist -D power_from=bist_running_start_ns -D power_to=bist_running_end_ns, which reads the
+# BIST run while March C- runs, and compare its power_mw with this one's (record "Power and IR drop at the
+# full-bandwidth workload").
 workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 # The kit's Liberty gives each macro 1.345 pJ on every clock edge and 128.9 uW of leakage. With its clock running
 # at 1 GHz a single-port macro draws 2 x 1.345 pJ x 1 GHz + 0.129 mW = 2.82 mW before any pin toggles. Each
 # macro must carry at least the specification's figure for IR analysis, so we add that figure less 2.82 mW:

@@ -128,11 +128,19 @@ reason = "TRST clears the TAP state machine, instruction register and BIST start
 
 [vars]
 power_run = "test=workload"
+power_from = "mixed_all_start_ns"
+power_to = "mixed_all_end_ns"
 
 [power]
-# The functional workload draws more than BIST at both levels (record "Power of the workload and BIST
-# runs"), so IR drop is judged on it. Pass -D power_run=test=bist to measure BIST.
+# IR drop is judged at the full-bandwidth workload: the workload run's window over all slices, in which misses
+# with dirty victims fill the fill and write-back channels beside hits every 4 cycles. Each slice counts with
+# its own run, over the window in which slice 0 carries that load alone. To compare with all-macro BIST, pass
+# -D power_run=test=bist -D power_from=bist_running_start_ns -D power_to=bist_running_end_ns, which reads the
+# BIST run while March C- runs on all 48 memories, and compare its power_mw with this one's. The workload is the
+# heavier, 70.3 mW against 49.1 mW for the top alone (record "Power and IR drop at the full-bandwidth workload").
 workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 # The kit's Liberty gives each macro 1.345 pJ on every clock edge and 128.9 uW of leakage. With both clocks
 # running at 1 GHz a two-port macro draws 2 x 2 x 1.345 pJ x 1 GHz + 0.129 mW = 5.51 mW before any pin toggles,
 # above the specification's figures for IR analysis (1.5 mW for the 128x64 and 1.0 mW for the 64x64), so

@@ -37,8 +37,8 @@ Layout figures rest on the kit's typical-only SRAM views, derated 10%, and are e
 | top aspect | about 1.5 | 539.136 x 358.830 um, 1.50 | the same |
 | spare cells | 1 to 2% a level, within 29.2 and 40.0 um | 473 cells (1.67%) in 43 groups, farthest point 24.8 um; 660 cells (1.29%) in 60 groups at the top, farthest point 35.7 um | the same (record "Spare cells") |
 | scan chains | within 2% | 16 chains of 2,252 to 2,254 cells, each cell checked at its place on the final netlist; slice chains of 1,550 to 1,551 | `make own-scan-shift CHECK_STAGE=final` |
-| static IR drop | 1.8% top, 0.6% slice | slice 0.231%, top 1.667% | sign-off ir check |
-| power, heavier workload | recorded | slice 35.7 mW, top with its slices 198.8 mW (workload) | sign-off power check |
+| static IR drop at the full-bandwidth workload | 1.8% top, 0.6% slice | slice 0.236%; top 1.767% without the slices' current, about 1.78% with it (estimate) | sign-off `--only power,ir` on these layouts (record "Power and IR drop at the full-bandwidth workload") |
+| power, heavier workload | recorded | slice 40.6 mW, top 70.3 mW alone and 232.6 mW with four slices at the slice's figure (full-bandwidth workload); BIST at the top 49.1 mW alone | the same |
 | size, synthesized | 111,495 instances (corrected; 97,000 first estimate) | slice 19,851 and top 32,071 cells in sign-off's count | sign-off size check |
 | DRC and LVS | none | both levels clean | sign-off drc and lvs checks |
 | hand-off views | read back | 26 of 26 views read back; top model within 5 ps of flat timing on 10,286 of 10,300 port arcs, the other 14 on the safe side and listed | `make handoff`, `make handoff-compare` (record "Hand-off views against the final layouts") |
@@ -68,9 +68,10 @@ Closed:
 - Release 1.1 by `make release` on a clean checkout, tagged `v1.1`.
 
 Open:
-- Nothing of this release; the weaknesses below stand.
+- A whole sign-off of both levels with IR drop judged at the full-bandwidth workload. The partial runs leave the slices' current out of the top's drop, which reads 1.767% against its 1.8% share.
 
 Known weaknesses:
+- Beside fills and write-backs at full rate the cache holds hits only every 4 cycles, not every 2: a miss holds its slice for about 12 cycles, and a request for that slice stalls the router for all of them (specification, Power).
 - The slice fills 54.9% of its core against the check's 55% and the plan's 53%; the layout moves with every input, and six layouts of this release ended over 55%.
 - The top's setup margin fell from +76.9 to +38.8 ps, and flat setup from +43.5 to +21.7 ps, on the request router's paths to the far slices' `lk_data` pins.
 - The slice's setup limit is still the `up_ready` fan-out into the `up_data` clock gate, which missed by 32 ps at the clock stage of some trials.
