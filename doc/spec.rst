@@ -527,8 +527,9 @@ nearest M5 strap.
 The top has its own rails and straps for the spine's cells, as in the slice, and each spine
 memory has a grid of its own inside its outline (M5 every 1.08 um, M6 every 1.35 um, M7 every
 1.8 um) from its M4 bars up to M8. A memory draws about 8 mA, which a single M5 strap of each net
-could not carry. Over the whole top, M8 and M9 give each net a 1.6 um strap every 5.56 um, a ninth
-of the bump pitch, with VDD and VSS alternating. No signal is routed above M7, so the mesh costs no tracks. Bumps
+could not carry. Over the whole top, M8 and M9 give each net a 1.75 um strap every 5.56 um, a
+ninth of the bump pitch, with VDD and VSS alternating and 1.03 um apart, just over the 1.0 um that
+wide metal needs. No signal is routed above M7, so the mesh costs no tracks. Bumps
 stand on a 50 um grid over the whole top, VDD and VSS alternating as a checkerboard, and each
 16 um bump covers three M9 straps of its own net. The feed points on those straps are given to
 sign-off as the power sources.

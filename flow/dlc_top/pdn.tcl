@@ -43,10 +43,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
 
 # M8 and M9 mesh
-set mesh_width 1.6
 # At a ninth of the bump pitch every 16 um bump covers three whole M9 straps of each net wherever it
 # lands, and is fed at all three of its own. Sign-off takes both layers at the kit's 0.4 ohm a square, so
-# the mesh is as dense as the 1.0 um spacing of wide metal lets it be.
+# the straps are as wide as the 1.0 um spacing of wide metal lets them be. The drop at the foot of the
+# spine, where the write-back memories stand under a VDD bump and draw their VSS current from bumps
+# 40 to 50 um away, lies mostly in this mesh, and 1.75 um straps took it from 12.4 to 11.1 mV.
+set mesh_width 1.75
 set mesh_pitch [expr {$bump_pitch / 9}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
