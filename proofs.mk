@@ -13,11 +13,11 @@ endef
 
 # model-checker proofs, where the equivalence checker ended INCONCLUSIVE
 MUTANT_MODEL_PROOFS := tap_20 up_13 response_108 merge_grant receiver_101 tagport_106 slot_29 bist_7 bist_7_slice \
-    tag_rule_100 slot_100
+    tag_rule_100 slot_100 result_11
 
 # bad twins, which must fail
 MUTANT_MODEL_PROOFS_BAD := tap_bad up_bad response_bad merge_bad receiver_bad tagport_bad slot_bad bist_bad \
-    bist_slice_bad tag_rule_bad choice_bad
+    bist_slice_bad tag_rule_bad choice_bad result_bad
 
 mutant-proofs-model:
 	@mkdir -p $(MUTANT_PROOF_DIR)

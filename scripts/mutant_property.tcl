@@ -576,6 +576,83 @@ dict set proofs bist_slice_bad [dict replace [dict get $proofs bist_7_slice] exp
     end
 "]]
 
+# Mutant 11 (dlc_slice): the analyzer of data macro 3 clears its fail bit and first failing address at a start
+# but no longer at a core reset. They then differ from the design's only from a core reset to the next start.
+# The top reads a slice's results only while its done is high and in the cycle after (the sequencer's fail
+# flags and result copy at the end of a run), and done rises only after a start. Every analyzer of the slice
+# carries the mutant's result beside its own, and the claim is made for all ten. It needs none of the top's
+# side. How done follows the start is asserted beside the claim, because without it PDR counts through the
+# march one frame at a time and had not closed after 35 minutes.
+set result_shadow {
+    // mutant 11: the result as the mutant keeps it, cleared by a start alone
+    reg                  mutant_fail;
+    reg [ADDR_WIDTH-1:0] mutant_fail_addr;
+
+    always @(posedge clk) begin
+        if (start) begin
+            mutant_fail <= 1'b0;
+            mutant_fail_addr <= {ADDR_WIDTH{1'b0}};
+        end else if (check_stage && (|mismatch_stage) && !mutant_fail) begin
+            mutant_fail <= 1'b1;
+            mutant_fail_addr <= addr_stage;
+        end
+    end
+
+    assign proof_apart = ({mutant_fail, mutant_fail_addr} != {fail, first_fail_addr});
+}
+
+set result_read {
+    // a start since the last core reset, and the top's reads of bist_result
+    reg started;
+    reg run_before;
+    reg done_before;
+
+    always @(posedge clk) begin
+        if (bist_start) begin
+            started <= 1'b1;
+        end else if (!rst_n) begin
+            started <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        run_before <= rst_n & bist_run_q;
+        done_before <= rst_n & bist_done;
+    end
+
+    always @(*) begin
+        if (proof_started && started) assert (proof_apart == 10'd0);
+        if (proof_started && bist_run_q && !run_before) assert (bist_start);
+        if (proof_started && bist_done) assert (run_before);
+        if (proof_started && (run_before || done_before)) assert (started);
+        if (proof_started && (bist_done || done_before)) assert (proof_apart == 10'd0);
+    end
+}
+
+dict set proofs result_11 [list hold {scan_en 0 test_mode 0} expect pass top dlc_slice \
+    clock clk reset rst_n files $slice_files insert [list rtl/slice/dlc_slice.v $result_read \
+    rtl/common/dlc_bist_analyzer.v $result_shadow] edits {
+    {rtl/common/dlc_bist_analyzer.v "    output reg \[ADDR_WIDTH-1:0\] first_fail_addr\n);" "    output reg \[ADDR_WIDTH-1:0\] first_fail_addr,\n    output wire                 proof_apart\n);"}
+    {rtl/slice/dlc_data_ram.v "    output wire \[7:0\]   bist_fail_addr\n);" "    output wire \[7:0\]   bist_fail_addr,\n    output wire         proof_apart\n);"}
+    {rtl/slice/dlc_data_ram.v "        .first_fail_addr (bist_fail_addr)\n    );" "        .first_fail_addr (bist_fail_addr),\n        .proof_apart     (proof_apart)\n    );"}
+    {rtl/slice/dlc_tag_ram.v "    output wire \[7:0\]  bist_fail_addr\n);" "    output wire \[7:0\]  bist_fail_addr,\n    output wire        proof_apart\n);"}
+    {rtl/slice/dlc_tag_ram.v "        .first_fail_addr (bist_fail_addr)\n    );" "        .first_fail_addr (bist_fail_addr),\n        .proof_apart     (proof_apart)\n    );"}
+    {rtl/slice/dlc_slice.v "    wire \[9:0\] bist_fail;\n" "    wire \[9:0\] bist_fail;\n    wire \[9:0\] proof_apart;\n"}
+    {rtl/slice/dlc_slice.v "                .bist_fail_addr   (bist_fail_addr\[macro\])\n            );" "                .bist_fail_addr   (bist_fail_addr\[macro\]),\n                .proof_apart      (proof_apart\[macro\])\n            );"}
+    {rtl/slice/dlc_slice.v "        .bist_fail_addr   (bist_fail_addr\[8\])\n    );" "        .bist_fail_addr   (bist_fail_addr\[8\]),\n        .proof_apart      (proof_apart\[8\])\n    );"}
+    {rtl/slice/dlc_slice.v "        .bist_fail_addr   (bist_fail_addr\[9\])\n    );" "        .bist_fail_addr   (bist_fail_addr\[9\]),\n        .proof_apart      (proof_apart\[9\])\n    );"}
+}]
+
+# With the clear at a start lost as well, a failure from an earlier run or from power-up stays in the result
+# that the next run's end reads.
+set cleared_at_start "        if (start) begin\n            mutant_fail <= 1'b0;\n            mutant_fail_addr <= {ADDR_WIDTH{1'b0}};\n        end else if"
+if {[string first $cleared_at_start $result_shadow] < 0} {
+    error "result_bad: the clearing of the mutant's result at a start is not in result_11's shadow"
+}
+dict set proofs result_bad [dict replace [dict get $proofs result_11] expect fail insert \
+    [list rtl/slice/dlc_slice.v $result_read rtl/common/dlc_bist_analyzer.v \
+    [string map [list $cleared_at_start "        if"] $result_shadow]]]
+
 # Mutant 100 (dlc_slice): slot 1 decides between read-out and grant on the valid bit of way 2 or 3 where
 # the design takes that of its victim. Both read the row in the same cycle, and they differ only for a victim
 # that is dirty and not valid. tag_rule_100 shows that no tag word is written dirty and not valid, and
