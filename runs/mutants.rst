@@ -1,32 +1,54 @@
 Surviving mutants
 =================
 
-Sign-off's mutant check passed its bars at both levels in the whole sign-off runs of the second
-layout pass (the record "Second layout pass"), but nine mutants survived, six in the slice and three in the top.
+Sign-off's mutant check passes its bars at both levels on the current RTL, in which the fill
+receiver, the response merge and the BIST status path to the TAP have changed since the second
+layout pass (the record "Second layout pass"). The changed RTL gave the check a new draw, and it
+ran on each level with ``--only mutants``. Eleven mutants survived, seven in the slice and four in
+the top::
 
-::
-
-   dlc_slice  all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   dlc_slice  all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
    dlc_slice  control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
    dlc_top    all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
-   dlc_top    control  90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+   dlc_top    control  85 % (at least 70), 17 of 20 caught (3 others proved equivalent)
 
-We traced each survivor to what it changes at the ports and registers. None changes a value that
-the interface defines, so no test written from the specification can catch one, and no test or
-testbench file was changed. Three change a module's output, but only where it carries no
-meaning: the slice's ``up_entry`` during an EVICT, slice 1's response beat while its valid is
-low, and the macros' inputs while their enables are low. All nine are proved to change nothing
-that is read, mutant 100 together with a short argument and one assumption that only the pipeline
-model checks.
+The numbers are those of the new draw. Nine survivors are the nine of the earlier draws, and eight
+of them kept their numbers. Mutant 21 is mutant 20 of the earlier draws, the same change on the
+same line (``dlc_tap_fsm.v:74``)::
+
+   survivor 21 (all): rtl/common/dlc_tap_fsm.v:74: u_tap.u_fsm.state[1] stuck at 1 in
+   'state == CAPTURE_IR', in the logic of u_tap.u_fsm.capture_ir (Yosys's $eq, pin A, bit 1 of 4)
+
+Capture-IR is code 10 and Update-DR code 8, so with bit 1 stuck at 1 the compare also matches in
+Update-DR, which is the change that ``tap_20`` follows. Two survivors are new::
+
+   survivor 11 (all): rtl/common/dlc_bist_analyzer.v:54: g_data_ram[0].u_data_ram.u_analyzer.rst_n
+   stuck at 1 in '!rst_n', in the logic of g_data_ram[3].u_data_ram.u_analyzer.fail
+
+   survivor 90 (control): rtl/slice/dlc_slice_install.v:280:
+   'bank_full[slot_readout_row[readout_slot][2:0]]' stuck at 0 in
+   '~bank_full[slot_readout_row[readout_slot][2:0]]', in the logic of u_slice2.u_install.readout_bank_free
+
+Mutant 90 makes slice 2's read-out take an eviction buffer bank as free even while it holds a beat
+that has not been sent. That matters only once the banks fill, so the directed run now holds the
+write-back channel closed behind twelve dirty evictions of each slice. LEAD: confirm 90 with the next mutant run of the top,
+which should give 18 of 20 caught (90 %) in the control draw.
+
+We traced each of the ten other survivors to what it changes at the ports and registers. None
+changes a value that the interface defines, so no test written from the specification can catch
+one. Three change a module's output, but only where it carries no meaning: the slice's
+``up_entry`` during an EVICT, slice 1's response beat while its valid is low, and the macros'
+inputs while their enables are low. All ten are proved to change nothing that is read, mutant 100
+together with a short argument and one assumption that only the pipeline model checks.
 
 How the proofs are made
 -----------------------
 
 ``make mutant-proofs`` runs the proofs. ``make mutant-proofs-bad`` runs a bad twin of each of the
-twelve proofs, and every twin must be refused (the tools page). Eleven twins are mutants of the
-same logic that do change what is read or written, and the twelfth is the tag port proof without
-the top's side. We tried the equivalence checker first, with the mutated RTL synthesized and proved
-against the RTL from a reset. It proved mutant 98, but it ends INCONCLUSIVE wherever the mutant's
+thirteen proofs, and every twin must be refused (the tools page). Twelve twins are mutants of the
+same logic that do change what is read or written, and the thirteenth is the tag port proof without
+the top's side. We tried the equivalence checker first, on the RTL before the present changes,
+with the mutated RTL synthesized and proved against the RTL from a reset. It proved mutant 98, but it ends INCONCLUSIVE wherever the mutant's
 registers part from the design's and agree again only under a condition ("no relation between the
 registers was found"):
 
@@ -34,7 +56,7 @@ registers was found"):
 Unit                                Mutant  Equivalence checker
 ==================================  ======  ============================
 ``dlc_bist_analyzer``               98      EQUIVALENT, 1 s
-``dlc_tap``                         20      INCONCLUSIVE after 451 s
+``dlc_tap``                         21      INCONCLUSIVE after 451 s
 ``dlc_slice``                       29      INCONCLUSIVE after 884 s
 slice response and response merge   108     INCONCLUSIVE after 557 s
 ==================================  ======  ============================
@@ -47,8 +69,8 @@ a proof that holds from a reset shows that the mutant changes nothing that is re
 gates become flip-flop enables for the model checker, and the memories read any data, which only
 widens what is checked.
 
-The proofs on the whole slice state as assumptions what the top drives into it. BIST
-starts only on a cache that has accepted no request since the core reset (interface, BIST start),
+The proofs on the whole slice but ``result_11`` state as assumptions what the top drives into it.
+BIST starts only on a cache that has accepted no request since the core reset (interface, BIST start),
 so ``bist_run`` stays low once a lookup has reached the slice, and offers, install beats,
 commits and answers only follow lookups that the slice has taken. The receiver proof replaces the
 matcher, the staging port, the install streamer and the write-back queue by their handshake
@@ -71,16 +93,20 @@ Level  No.  Change                               What it changes                
 =====  ===  ===================================  =======================================  ======================
 slice  7    ``dlc_bist_ctrl.v:104``, active      After BIST is done and while             ``bist_7``, 0 s, and
             set again after done                 ``bist_run`` is still high, the          ``bist_7_slice``,
-                                                 controller turns active for a cycle      28 s
+                                                 controller turns active for a cycle      16 s
                                                  every seven, reads and writes nothing,
                                                  and moves only the macros' inputs
                                                  while their enables are low.
-slice  13   ``dlc_slice_up.v:85``,               The slice's ``up_entry`` during EVICT    ``up_13``, 1 s
+slice  11   ``dlc_bist_analyzer.v:54``, data     Its fail bit and first failing address   ``result_11``, 11 s
+            macro 3's result not cleared at a    from a core reset until the next start.
+            core reset                           The top reads them only at the end of a
+                                                 run, and every run begins with a start.
+slice  13   ``dlc_slice_up.v:85``,               The slice's ``up_entry`` during EVICT    ``up_13``, 0 s
             ``up_entry[3]`` inverted at each     transfers. The top keeps the entry of
             EVICT transfer                       every transfer but reads it only from a
                                                  GRANT (``grant_entry`` under
                                                  ``grant_taken``).
-slice  29   ``dlc_slice_install_slot.v:79``,     Nothing. A ninth row would need bank 0   ``slot_29``, 22 s
+slice  29   ``dlc_slice_install_slot.v:79``,     Nothing. A ninth row would need bank 0   ``slot_29``, 13 s
             slot 2 reads out past eight rows     of the eviction buffer free, and bank 0
                                                  holds the slot's own first beat until
                                                  its EVICT sends it.
@@ -88,33 +114,59 @@ slice  98   ``dlc_bist_analyzer.v:39``,          Nothing. ``addr_stage`` keeps i
             ``addr_stage`` not cleared at a      at a start, and it is read only in the
             start                                cycle after a check, which loads it.
 slice  100  ``dlc_slice_install_slot.v:101``,    Nothing. The two decisions differ only   ``tag_rule_100``,
-            slot 1 decides its read-out on the   for a victim that is dirty and not       134 s, and
-            valid bit of way 2 or 3              valid, and no tag word is written so.    ``slot_100``, 26 s
-slice  106  ``dlc_slice_tag_port.v:81``, a       Nothing. That cycle is the first of a    ``tagport_106``, 29 s
+            slot 1 decides its read-out on the   for a victim that is dirty and not       91 s, and
+            valid bit of way 2 or 3              valid, and no tag word is written so.    ``slot_100``, 15 s
+slice  106  ``dlc_slice_tag_port.v:81``, a       Nothing. That cycle is the first of a    ``tagport_106``, 13 s
             lookup's tag read granted in a       walk, after a core reset or a BIST run,
             walk cycle with no write             and no lookup waits then.
-top    20   ``dlc_tap_fsm.v:74``, capture_ir     Nothing. ``ir_shift`` is loaded with     ``tap_20``, 0 s
+top    21   ``dlc_tap_fsm.v:74``, capture_ir     Nothing. ``ir_shift`` is loaded with     ``tap_20``, 0 s
             also in Update-DR                    0101 there, and every path to Shift-IR
                                                  or Update-IR passes Capture-IR first.
-top    101  ``dlc_up_receiver.v:203``,           Nothing. A merged write's beats stand    ``receiver_101``, 6 s
+top    101  ``dlc_up_receiver.v:203``,           Nothing. A merged write's beats stand    ``receiver_101``, 3 s
             receiver 2's ``write_line`` loads    at the head from the cycle before the
             in every cycle but the acknowledge   acknowledge, and beat 1 follows beat 0,
                                                  so the line is the write's whenever it
                                                  is used.
-top    108  ``dlc_slice_response.v:68``, slice   Slice 1's response beat while its        ``response_108``, 5 s,
-            1's output register loads whenever   ``rsp_valid`` is low. The merge grants   ``merge_grant``, 9 s
+top    108  ``dlc_slice_response.v:68``, slice   Slice 1's response beat while its        ``response_108``, 2 s,
+            1's output register loads whenever   ``rsp_valid`` is low. The merge grants   ``merge_grant``, 4 s
             it is free                           one source at a time and takes a beat
                                                  only with its valid.
 =====  ===  ===================================  =======================================  ======================
 
-Run times are the model checker's as SymbiYosys reports them in whole seconds, or the equivalence
-checker's for mutant 98. Each proof's bad twin was refused, with a counterexample or
-NOT-EQUIVALENT, in 0 s to 77 s.
+Run times are from the runs on the current RTL, the model checker's as SymbiYosys reports them in
+whole seconds, or the whole run of the equivalence proof for mutant 98. Each proof's bad twin was
+refused, with a counterexample or NOT-EQUIVALENT, in 0 s to 63 s.
+
+Mutant 11 changes one analyzer of the slice. Its fail bit and first failing address are cleared at
+a BIST start but no longer at a core reset, so after a core reset they keep the last run's result
+(or the power-up value) until the next start, while the design's are zero. The slice's
+``bist_result`` has two readers in the top, both in the BIST sequencer: the fail flags, which
+give ``bist_fail`` as the run finishes, and the result copy that the TAP reads, which is loaded as
+done rises. The sequencer finishes only in a cycle after every unit has shown done, and the slices
+share its core reset, so a slice's results are read only while its ``bist_done`` is high and in
+the cycle after. Each rise of ``bist_run`` gives the analyzers a start, and done rises a whole March
+run later. ``result_11`` carries the mutant's result beside the design's in all ten analyzers of the
+slice and asserts that the two agree once a start has been seen since the core reset, and wherever
+done is high or was high in the cycle before. It makes no assumption on the slice's inputs but
+``scan_en`` and ``test_mode`` held low. Asserted beside the claim, the run capture's state follows the
+start (a run level seen in the last cycle means a start since the reset, and done means a run level
+in the last cycle). Without those PDR counted through the march one frame at a time and had not
+closed after 35 minutes (frame 1,415). With them it closes in 11 s. Its twin ``result_bad`` loses
+the clear at a start as well, so a failure from an earlier run or from power-up would reach the next
+run's end. It is refused at step 1 (the claim after a start). No counterexample reaches a read at
+done, which would take a whole March run of about 2,570 cycles.
+
+Mutant 21 is proved by ``tap_20`` as it stands. The proof is of the state machine alone, which has
+not changed, and it shows that neither Shift-IR nor Update-IR comes between an Update-DR and the
+next Capture-IR. ``capture_ir`` and ``ir_shift`` are read only in the instruction register, which
+has not changed either. The new BIST status path in the TAP uses ``capture_dr`` and ``shift_dr``,
+not ``capture_ir`` or ``ir_shift``.
 
 Mutant 108 reaches the pins in one case. The merge's output register also loads during a core
 reset, so after a reset in mid-traffic ``rsp_data`` can hold slice 1's idle beat while
 ``rsp_valid`` is low, where the interface leaves it undefined. We found this by reading the RTL
-and did not trace it in a run.
+and did not trace it in a run. The response merge has changed since, in its grant prediction and
+round-robin, and ``merge_grant`` still proves one grant at a time on it.
 
 Mutant 7 is of the kind that sign-off sets aside (a memory's pins while idle), but that analysis
 did not finish on the slice. ``bist_7`` shows on the controller alone that the mutant's controller
@@ -181,10 +233,8 @@ Runs
    make mutant-proofs
    make mutant-proofs-bad
 
-The run times in the table are from the first run, but for mutant 100, whose proofs were added last.
-The whole list was then run again, with the same verdicts as before for the others, and the twelve
-proofs took 4 min 39 s and their twelve bad twins 5 min 12 s, on one thread each but for the
-equivalence checker's four::
+On the current RTL the thirteen proofs took 3 min 13 s and their thirteen bad twins 3 min 57 s,
+on one thread each but for the equivalence checker's four::
 
    analyzer_98: PASS, proved
    tap_20: PASS, proved
@@ -198,6 +248,7 @@ equivalence checker's four::
    bist_7_slice: PASS, proved
    tag_rule_100: PASS, proved
    slot_100: PASS, proved
+   result_11: PASS, proved
    analyzer_bad: PASS, refused as it must be
    tap_bad: PASS, refused as it must be
    up_bad: PASS, refused as it must be
@@ -210,15 +261,18 @@ equivalence checker's four::
    bist_slice_bad: PASS, refused as it must be
    tag_rule_bad: PASS, refused as it must be
    choice_bad: PASS, refused as it must be
+   result_bad: PASS, refused as it must be
+
+The twins' counterexamples were found at steps 1 to 54 (``tag_rule_bad`` by BMC at step 54, 44 s).
 
 After the RTL's comments were cut to labels (now commit 70b5e31, which changes no code), sign-off's
 mutant check ran on both levels with ``--only mutants`` on that RTL and, for comparison, at
 e80f888, whose RTL is that of release 1.0. Both drew the same mutants with the same
-numbers, changes and verdicts, the same nine survived, and the bars gave the figures above. Only
-source lines moved, and the table gives the new ones. Before the comment change mutant 7 was at
+numbers, changes and verdicts, the same nine survived, and the bars gave 90 % and 85 % in the
+slice and 96.667 % and 90 % in the top. Only source lines moved, and the table gives the new ones. Before the comment change mutant 7 was at
 line 108, 13 at 87, 29 at 81, 98 at 42, 100 at 103, 106 at 83 and 101 at 206, while 20 and 108 kept
 their lines. The proofs find their code by its text and not by its line, and on that RTL
-``make mutant-proofs`` and ``make mutant-proofs-bad`` passed again with the lines listed above,
+the twelve proofs of that time passed and their twins were refused again with the lines listed above,
 in 6 min 39 s and 6 min 14 s. For nine caught mutants the check named another run as the one that
 caught them (``reset_csr`` for ``reset_core`` in six slice mutants, ``reset_tap`` for
 ``bist_refused`` in three top mutants). The runs without a mutant changed their order of run times
@@ -227,6 +281,10 @@ the order in which the check tries its runs.
 
 Left open
 ---------
+
+Mutant 90 is counted above as a survivor until a mutant run of the top with the new directed case
+has caught it. ``result_bad`` is refused on the claim after a start and not at a read, so that a
+whole run reaches done in the model is not shown by a counterexample.
 
 Mutant 100 rests on the argument above and on the assumption that a group is in at most one way
 of its set, which only the pipeline model checks. The proofs are of the RTL, and all but mutant 98
