@@ -102,6 +102,7 @@ foreach item $slice_clocks x $pin_x {
     set side_x [expr {$x < $centre_x ? $west + $inset : $east - $inset}]
     set slice_net [place_clock_buffer clk_trunk_slice$index $trunk_cell $centre_net $side_x $centre_y]
     [[lindex $item 0] findITerm clk] connect $slice_net
+    dict set branch_at [[lindex $item 0] getName] [list $side_x [expr {$centre_y + 1.0}]]
 }
 
 # register tree on the trunk
@@ -147,6 +148,21 @@ for {set round 0} {$round < 16 && $register_at < $slice_at - 10.0} {incr round} 
     set register_at [mean_pin_arrival $register_pins func_ss]
 }
 puts [format "%d delay buffers ahead of the register tree; top registers at %.1f ps" $added $register_at]
+
+# A top tree that comes out later than the slices is balanced the other way, by a delay buffer on each
+# slice's branch, because in flat timing the top's port registers would otherwise stand that much later
+# than the mean of all registers (51 ps for one layout whose top tree ended 23 ps after the slices).
+set slice_delays 0
+for {set round 0} {$round < 4 && $register_at > $slice_at + 10.0} {incr round} {
+    dict for {slice location} $branch_at {
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $slice/clk] -location $location \
+            -buffer_name clk_trunk_slice_delay -net_name clk_trunk_slice_delay_net
+    }
+    incr slice_delays
+    estimate_parasitics -placement
+    set slice_at [expr {[mean_pin_arrival $slice_pins func_ss] + $insertion}]
+}
+puts [format "%d delay buffers ahead of each slice; slices' registers at %.1f ps" $slice_delays $slice_at]
 
 # register port and TAP trees
 foreach clock {csr_clk tck} {
