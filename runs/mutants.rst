@@ -3,14 +3,16 @@ Surviving mutants
 
 Sign-off's mutant check passes its bars at both levels on the current RTL, in which the fill
 receiver, the response merge and the BIST status path to the TAP have changed since the second
-layout pass (the record "Second layout pass"). The changed RTL gave the check a new draw, and it
-ran on each level with ``--only mutants``. Eleven mutants survived, seven in the slice and four in
-the top::
+layout pass (the record "Second layout pass"). The changed RTL gave the check a new draw. Run on
+each level with ``--only mutants`` before the last testbench case went in, it left eleven
+survivors, seven in the slice and four in the top. The whole sign-off that followed (record "Fill
+position, response grant and BIST capture") left ten, because the new directed case catches
+mutant 90::
 
    dlc_slice  all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
    dlc_slice  control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
    dlc_top    all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
-   dlc_top    control  85 % (at least 70), 17 of 20 caught (3 others proved equivalent)
+   dlc_top    control  90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
 
 The numbers are those of the new draw. Nine survivors are the nine of the earlier draws, and eight
 of them kept their numbers. Mutant 21 is mutant 20 of the earlier draws, the same change on the
@@ -31,14 +33,14 @@ Update-DR, which is the change that ``tap_20`` follows. Two survivors are new::
 
 Mutant 90 makes slice 2's read-out take an eviction buffer bank as free even while it holds a beat
 that has not been sent. That matters only once the banks fill, so the directed run now holds the
-write-back channel closed behind twelve dirty evictions of each slice. LEAD: confirm 90 with the next mutant run of the top,
-which should give 18 of 20 caught (90 %) in the control draw.
+write-back channel closed behind twelve dirty evictions of each slice, and the whole sign-off's
+mutant check caught it there.
 
-We traced each of the ten other survivors to what it changes at the ports and registers. None
+We traced each of the ten survivors to what it changes at the ports and registers. None
 changes a value that the interface defines, so no test written from the specification can catch
-one. Three change a module's output, but only where it carries no meaning: the slice's
-``up_entry`` during an EVICT, slice 1's response beat while its valid is low, and the macros'
-inputs while their enables are low. All ten are proved to change nothing that is read, mutant 100
+one. Four change a module's output, but only where it carries no meaning: the slice's
+``up_entry`` during an EVICT, slice 1's response beat while its valid is low, the macros' inputs
+while their enables are low, and one slice BIST result between a core reset and the next start. All ten are proved to change nothing that is read, mutant 100
 together with a short argument and one assumption that only the pipeline model checks.
 
 How the proofs are made
