@@ -194,17 +194,18 @@ Clock insertion
 
 The block has no clock output and no PLL, so the chip's clock tree must meet the block's own
 trees at its clock pins. The tables give the arrival at the registers from each clock pin, in the
-functional mode with sign-off's parasitics (``make handoff-clocks`` on the final layout). The
-port budgets count from the mean, and the top's registers are balanced to the slices' mean.
+functional mode with sign-off's parasitics (``make handoff-clocks`` on the layouts of commit
+4814040). The port budgets count from the mean, and the top's registers and the slices' are
+balanced to each other.
 
 =============  =========  ======  =======================  =======================
 Clock pin      Sinks      Count   SS, ps (earliest /       FF, ps (earliest /
                                   mean / latest)           mean / latest)
 =============  =========  ======  =======================  =======================
-``clk``        registers  35,507  397.1 / 420.4 / 464.8    249.9 / 270.8 / 303.8
-``clk``        memories   48      374.7 / 419.8 / 450.6    242.1 / 272.0 / 296.2
-``csr_clk``    registers  69      427.2 / 428.0 / 428.7    247.0 / 247.6 / 248.2
-``tck``        registers  490     385.3 / 389.4 / 413.5    238.1 / 243.3 / 252.3
+``clk``        registers  36,175  410.1 / 428.0 / 534.1    249.3 / 269.9 / 338.4
+``clk``        memories   48      381.0 / 422.8 / 470.6    242.3 / 274.8 / 312.2
+``csr_clk``    registers  69      435.1 / 435.5 / 436.2    252.7 / 252.9 / 253.3
+``tck``        registers  490     394.5 / 403.2 / 425.1    241.2 / 246.8 / 259.8
 =============  =========  ======  =======================  =======================
 
 A neighbour's flip-flops that talk to one interface should be clocked at the mean arrival of the
@@ -213,18 +214,18 @@ block's registers on that interface:
 ==========  =========  =========  =========
 Interface   Clock      SS, ps     FF, ps
 ==========  =========  =========  =========
-request     clk        424.1      265.9
-response    clk        429.4      265.4
-fill        clk        427.3      259.3
-write-back  clk        425.7      265.2
-miss        clk        446.7      271.6
-registers   csr_clk    428.0      247.6
-TAP         tck        395.5      243.9
+request     clk        422.9      265.5
+response    clk        422.2      264.6
+fill        clk        423.8      256.3
+write-back  clk        425.0      262.9
+miss        clk        421.5      255.0
+registers   csr_clk    435.5      253.0
+TAP         tck        408.4      250.3
 ==========  =========  =========  =========
 
-The miss registers stand 26 ps after the clock's mean at SS, so the decompression engine may
-balance its miss channel to them rather than to the mean. Inside a slice, ``clk`` reaches its
-registers at 170.8 / 186.3 / 217.6 ps (SS) and 97.2 / 108.3 / 133.2 ps (FF) from the slice's pin.
+Every ``clk`` interface stands within 7 ps of the clock's mean at SS and within 15 ps at FF.
+Inside a slice, ``clk`` reaches its registers at 169.3 / 180.0 / 281.1 ps (SS) and 91.7 / 104.6
+/ 166.5 ps (FF) from the slice's pin.
 
 
 Power-up and reset order
@@ -278,23 +279,24 @@ alternate in both directions (39 VDD and 38 VSS bumps). Each bump lands on the M
 16 um pad, and the M8 and M9 mesh of the block spreads its current down to the spine's rails and
 the slices' M7 pins.
 
-The supply currents below are at the typical corner (0.7 V), from sign-off's power check on the
-layouts of release 1.1 with activity from the testbench run on the final netlist
-(``signoff run --only power,ir`` of each level, run record "Power and IR drop at the
-full-bandwidth workload"). The workload rows are the full-bandwidth windows of the specification's
-Power section, 1,200 cycles each: at the top the window in which hits, fills and dirty write-backs
-run over all four slices, in the slice the window in which slice 0 carries them alone. The BIST row
-is read over the 2,320 ns in which March C- runs on all 48 memories. A partial run of the top counts the slices at zero, so the top's rows
-are its own logic and memories, and the whole block adds four slices at the slice's figure.
+The supply currents below are at the typical corner (0.7 V), from sign-off's power check with
+activity from the testbench run on the final netlist. The workload rows come from the whole
+sign-off of both levels on the layouts of commit 4814040 (run record "Fill position, response
+grant and BIST capture"), over the full-bandwidth windows of the specification's Power section,
+1,200 cycles each: at the top the window in which hits, fills and dirty write-backs run over all
+four slices, in the slice the window in which slice 0 carries them alone. The whole block counts
+each slice at its own run's figure. The BIST row is a partial run of the top alone on release
+1.1's layout, read over the 2,320 ns in which March C- runs on all 48 memories (run record "Power
+and IR drop at the full-bandwidth workload").
 
-===================================  ========  ========  ===============
-Run                                  Power     Current   Of it, memories
-===================================  ========  ========  ===============
-workload, top alone                  70.3 mW   100 mA    45.1 mW
-workload, one slice                  40.6 mW   58 mA     30.1 mW
-workload, whole block                232.6 mW  332 mA    165.3 mW
-BIST, top alone                      49.1 mW   70 mA     44.1 mW
-===================================  ========  ========  ===============
+===================================  ========  ========
+Run                                  Power     Current
+===================================  ========  ========
+workload, whole block                232.3 mW  332 mA
+workload, one slice                  40.4 mW   58 mA
+workload, top without its slices     70.7 mW   101 mA
+BIST, top without its slices         49.1 mW   70 mA
+===================================  ========  ========
 
 The memories draw nearly the same in every run, because the kit's Liberty charges their energy on
 every clock edge, so the difference lies in the logic. Figures that rest on the kit's typical-only
@@ -302,12 +304,11 @@ memory models are estimates.
 
 The block's share of the static drop is 1.8% of the supply at the full-bandwidth workload, and
 each slice's 0.6% more, so the chip must leave the rest of its own budget for the bumps and the
-package. With the bumps above as the only sources, sign-off reads 1.440% on VDD and 1.767% on VSS
-at the top, and 0.236% on VDD and 0.229% on VSS in the slice, in the runs of the table. The top's
-figures leave out the slices' own current, which enters its grid at their M7 pins. The worst VSS
-point of the top is the write-back buffer memory ``u_writeback_queue.g_macro[1]`` at the foot of
-the spine, which stands under a VDD bump, so its VSS current reaches the nearest VSS bumps 40 to
-50 um away over the M8 and M9 mesh.
+package. With the bumps above as the only sources, sign-off reads 1.315% on VDD and 1.590% on VSS
+at the top, and 0.236% on VDD and 0.229% on VSS in the slice. The worst VSS point of the top is
+the write-back buffer memory ``u_writeback_queue.g_macro[1]`` at the foot of the spine, which
+stands under a VDD bump, so its VSS current reaches the nearest VSS bumps 40 to 50 um away over
+the M8 and M9 mesh.
 
 
 Staging memory abstract

@@ -51,6 +51,9 @@ top with M5 at 2.7 um             top        4 sign-off      +44.7     0        
 slice loads over three tops       slice      sign-off        +17.5     0         +8.1      0         0      28,807    boundary.rst
 top, ECO hold under 6.5 ps        top        sign-off        +24.0     0         +7.5      0         0      51,828    boundary.rst
 release 1.1, v1.1 (92b44e4)       both       release         same      0         same      0         0      same      release_1_1.rst
+three mends, 1.6 um mesh          top        3 sign-off      +37.1     0         +8.3      1         0      53,515    mends_1_1.rst
+three mends, 1.75 um mesh         top        flat FAIL       +22.8     0         +7.9      1         0      53,745    mends_1_1.rst
+slices' branches delayed          top        sign-off        +32.3     0         +6.6      1         0      53,586    mends_1_1.rst
 ================================  =========  ==============  ========  ========  ========  ========  =====  ========  ===========================
 
 ``e`` marks an estimate by synthesis (wires by fan-out) or a crowded share at global route
@@ -62,5 +65,6 @@ again. The logs of the last layout show one gcell edge over capacity at the top'
 none at the slice's. Detailed routing leaves no marker at either level.
 
 The layout pictures ``dlc_slice.png`` and ``dlc_top.png`` are the final stages' pictures of the
-layouts of commit 02e9c0c, scaled down by ``make runs-pictures``. The sign-off excerpts
-``dlc_slice_signoff.txt`` and ``dlc_top_signoff.txt`` are lines of that run's log and reports.
+layouts of commit 4814040, scaled down by ``make runs-pictures``. The sign-off excerpts
+``dlc_slice_signoff.txt`` and ``dlc_top_signoff.txt`` are lines of that layout's whole sign-off log
+and reports.

@@ -147,27 +147,17 @@ and -312.74 ps of slack, exactly the model's table entry. Sign-off's timer gives
 41.2 ps and finds the worst hold at ``config_retry_wait[2]`` instead. Every arc of this group makes
 the model ask for more setup or hold than flat timing does, so it errs on the safe side, by up to
 18.0 ps at SS and 9.1 ps at FF. It would go only with the tied inputs, which synthesis of the frozen
-RTL put there. The fourteen arcs, as ``make handoff-compare`` measured them on the layouts of release
-1.1 (in ps). The ``rsp_ready``, ``tap_tms`` rise and ``wb_ready`` arcs are new to the list since 1.0, and
-their paths were not examined for such a gate:
+RTL put there. On the layouts of release 1.1 fourteen arcs were over 5 ps, the largest
+``csr_wdata[2]`` hold at +17.0 ps at SS. The top of main after 1.1 was laid out again (record
+"Fill position, response grant and BIST capture"), and on its layouts (commit 4814040) three arcs
+are over, all on the safe side. Their paths were not examined for such a gate:
 
 ======  =====  ============  =======  ====  =======  ======  =======
 corner  kind   port          clock    edge  Liberty  flat    diff ps
 ======  =====  ============  =======  ====  =======  ======  =======
-SS      hold   csr_wdata[2]  csr_clk  fall  303.4    286.5   +17.0
-SS      hold   csr_wdata[1]  csr_clk  fall  312.0    300.0   +12.0
-SS      hold   tap_tms       tck      rise  264.4    253.3   +11.1
-SS      hold   wb_done       clk      rise  312.1    302.9   +9.1
-SS      hold   rsp_ready     clk      fall  259.7    252.3   +7.5
-SS      hold   rsp_ready     clk      rise  282.3    275.1   +7.2
-SS      hold   tap_tms       tck      fall  261.1    254.3   +6.8
-SS      setup  tap_tms       tck      rise  -116.9   -123.3  +6.3
-SS      setup  tap_tms       tck      fall  -107.4   -113.2  +5.8
-SS      setup  wb_ready      clk      rise  -45.1    -50.3   +5.2
-FF      hold   csr_wdata[2]  csr_clk  fall  192.6    184.0   +8.6
-FF      hold   tap_tms       tck      rise  168.2    161.5   +6.7
-FF      hold   csr_wdata[1]  csr_clk  fall  196.0    189.5   +6.5
-FF      hold   wb_done       clk      rise  193.8    187.8   +5.9
+SS      setup  rsp_ready     clk      rise  -54.20   -61.28  +7.1
+SS      setup  tap_tms       tck      rise  -18.49   -25.42  +6.9
+SS      hold   wb_done       clk      rise  312.19   305.93  +6.3
 ======  =====  ============  =======  ====  =======  ======  =======
 
 **The flat timer's own model.** To see whether the other model writer would do better, we had
@@ -190,9 +180,10 @@ FF      clock to output    1328  -9.2 max, +104.8 min    ``scan_out[6]``, ``req_
 
 With the nine arcs of release 1.0 listed, the check passed on its layouts (10,291 of 10,300 arcs
 within 5 ps, at d6524d3). On the first round of release 1.1 (commit f602c44) ten arcs were over.
-With the fourteen arcs above listed, it passes on the layouts of release 1.1::
+With release 1.1's fourteen arcs listed it passed on the layouts of release 1.1 (10,286 of 10,300
+arcs within 5 ps). With the three arcs above listed, it passes on the layouts of commit 4814040::
 
-   liberty against flat timing PASS: 10286 of 10300 arcs at SS, FF within 5 ps, the other 14 on the safe
+   liberty against flat timing PASS: 10301 of 10304 arcs at SS, FF within 5 ps, the other 3 on the safe
    side and each listed in runs/handoff.rst
 
 Before the listing rule the check ended FAIL on the same arcs, and ``make release`` of release 1.0

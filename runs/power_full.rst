@@ -51,7 +51,8 @@ slice  mixed_one, 5,157.5 to 6,357.5 ns    3.109   32.432  30.769
 =====  ==================================  ======  ======  ===========
 
 The mixed rates held over seeds 1 to 16. Seeds 10 and 14 fail the run on its earlier one-slice hit
-phase (2.012 and 2.004 cycles a line against 2.0), as they did before this change. The final netlist
+phase (2.012 and 2.004 cycles a line against 2.0), as they did before this change. With the mended
+response merge (record "Fill position, response grant and BIST capture") all sixteen pass. The final netlist
 in sign-off's power check ran the same windows to the nanosecond. The ``workload`` run now lasts
 6,595.5 ns, and its RTL run went from about 0.12 s to about 0.33 s (``make bench`` gave 7.2 s for
 all twelve runs before, 7.9 and 8.4 s after). The ``bist`` run now also prints the window in which
