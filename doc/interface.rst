@@ -123,8 +123,9 @@ allowed and no beat of another fill between them. Fills may come back in any ord
 to their requests.
 
 ``fill_ready`` is high in every cycle in which the core is out of reset, the tag walk is done
-and BIST is not running. An entry waits for its fill from the transfer of its decompression
-request until the fill's beat 7 is taken. A beat whose ``fill_id`` names an entry that is not
+and BIST is not running. An entry waits for its fill from the cycle in which its decompression
+request is first offered until the fill's beat 7 is taken. The engine sends no beat for a request
+that it has not taken. A beat whose ``fill_id`` names an entry that is not
 waiting for its fill, or whose epoch is not the current one, is taken, dropped and counted in
 DROPPED. The epoch flips each time a core reset ends. At most ``MERGE_DEPTH`` decompressions are
 outstanding, and at most one for any one group.

@@ -869,12 +869,15 @@ Figure                      Limit     Measured
                                       spread over all slices in any order and once all to one
                                       slice. Each run gives the span from the first to the last
                                       first response beat divided by the number of hits less one,
-                                      and the figure is the larger of the two.
+                                      and the figure is the larger of the two. A run starts and
+                                      ends with hits of one kind, because a write's acknowledge
+                                      leaves one cycle later in its two-cycle slot than a read's
+                                      first beat.
 ``hit_latency_cycles``      9         largest count from request accepted to first response beat
                                       accepted, over unloaded read hits and unmasked write hits,
                                       a write counted from its beat 1 to its acknowledge (7 or 8
                                       by design). A masked write hit, a read-modify-write, is
-                                      acknowledged 11 cycles after its beat 1.
+                                      acknowledged 10 or 11 cycles after its beat 1.
 ``fill_cycles_per_group``   8.0       16 back-to-back read misses, each to line 0 of a group that
                                       it allocates with a clean victim, once all to one slice and
                                       once spread over all slices. Each run gives the span from
