@@ -75,20 +75,14 @@ module dlc_tap (
 
     // The core reset pin clears these synchronizers at once, because the core clears its status a
     // few clk cycles later and the TAP must not go on seeing done for two more tck edges.
-    reg [2:0] status_stage1;
-    reg [2:0] status_stage2;
-
-    always @(posedge tck or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            status_stage1 <= 3'b000;
-            status_stage2 <= 3'b000;
-        end else begin
-            status_stage1 <= {bist_refused, bist_done, bist_running};
-            status_stage2 <= status_stage1;
-        end
-    end
-
-    assign {refused_seen, done_seen, running_seen} = status_stage2;
+    dlc_clear_sync #(
+        .WIDTH (3)
+    ) u_status_sync (
+        .clk   (tck),
+        .rst_n (core_rst_n),
+        .d     ({bist_refused, bist_done, bist_running}),
+        .q     ({refused_seen, done_seen, running_seen})
+    );
 
     // The result copy crosses unsynchronized. It is loaded as done rises and changes at no other
     // time, so it is static whenever the synchronized done is high.
