@@ -49,11 +49,14 @@ define bench_loop
 	done <<< "$$runs"; exit $$status
 endef
 
-# two-state runs
-$(BENCH_DIR)/verilator/Vdlc_tb: $(BENCH_SOURCES) $(BENCH_RTL)
+# two-state runs, with the own model of the asynchronous-reset flop ahead of the kit's
+BENCH_TWO_STATE_CELLS := tb/cells/async_reset_flop.v
+
+$(BENCH_DIR)/verilator/Vdlc_tb: $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_TWO_STATE_CELLS)
 	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module dlc_tb -Mdir $(@D) \
-	    $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_CELLS) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -j 4 --top-module dlc_tb -Mdir $(@D) \
+	    $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_TWO_STATE_CELLS) -v $(BENCH_CELLS) > $(@D)/build.log 2>&1 \
+	    || { tail -30 $(@D)/build.log; exit 1; }
 
 bench: $(BENCH_DIR)/verilator/Vdlc_tb
 	$(call bench_loop,verilator,$(BENCH_DIR)/verilator/Vdlc_tb)
