@@ -59,8 +59,21 @@ set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 build_clock_tree BUFx16f_ASAP7_75t_L $tree_buffers 20 70 40
 
+set feeds {}
 foreach item [attach_clock_pins $memory_clocks BUFx6f_ASAP7_75t_L 1] {
     puts "memory clock [lindex $item 0] from [lindex $item 1]"
+    dict incr feeds [lindex $item 1]
+}
+
+# The tree builder sized each net for its own branches, and the memories' buffers come on top. Their feed
+# nets are driven by the largest tree buffer, because twelve of them on one BUFx4 once clocked the port
+# registers below it 50 ps after the mean.
+dict for {feed count} $feeds {
+    set driver [tree_driver [[ord::get_db_block] findNet $feed]]
+    if {$driver ne "" && [is_buffer_master [$driver getMaster]]} {
+        puts "$feed carries $count memory buffers: [[$driver getMaster] getName] [$driver getName] made BUFx16f"
+        $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    }
 }
 
 # slice trunk
