@@ -195,17 +195,17 @@ Clock insertion
 The block has no clock output and no PLL, so the chip's clock tree must meet the block's own
 trees at its clock pins. The tables give the arrival at the registers from each clock pin, in the
 functional mode with sign-off's parasitics (``make handoff-clocks`` on the layouts of commit
-4814040). The port budgets count from the mean, and the top's registers and the slices' are
+959dd3f). The port budgets count from the mean, and the top's registers and the slices' are
 balanced to each other.
 
 =============  =========  ======  =======================  =======================
 Clock pin      Sinks      Count   SS, ps (earliest /       FF, ps (earliest /
                                   mean / latest)           mean / latest)
 =============  =========  ======  =======================  =======================
-``clk``        registers  36,175  410.1 / 428.0 / 534.1    249.3 / 269.9 / 338.4
-``clk``        memories   48      381.0 / 422.8 / 470.6    242.3 / 274.8 / 312.2
-``csr_clk``    registers  69      435.1 / 435.5 / 436.2    252.7 / 252.9 / 253.3
-``tck``        registers  490     394.5 / 403.2 / 425.1    241.2 / 246.8 / 259.8
+``clk``        registers  36,175  387.3 / 404.3 / 517.4    245.4 / 259.6 / 323.1
+``clk``        memories   48      353.6 / 393.1 / 439.6    229.7 / 260.8 / 297.0
+``csr_clk``    registers  69      418.4 / 418.7 / 419.5    242.8 / 243.0 / 243.3
+``tck``        registers  490     380.9 / 385.6 / 398.0    227.5 / 233.8 / 242.5
 =============  =========  ======  =======================  =======================
 
 A neighbour's flip-flops that talk to one interface should be clocked at the mean arrival of the
@@ -214,16 +214,16 @@ block's registers on that interface:
 ==========  =========  =========  =========
 Interface   Clock      SS, ps     FF, ps
 ==========  =========  =========  =========
-request     clk        422.9      265.5
-response    clk        422.2      264.6
-fill        clk        423.8      256.3
-write-back  clk        425.0      262.9
-miss        clk        421.5      255.0
-registers   csr_clk    435.5      253.0
-TAP         tck        408.4      250.3
+request     clk        409.9      259.0
+response    clk        410.0      257.1
+fill        clk        414.8      260.1
+write-back  clk        414.1      257.5
+miss        clk        413.1      257.5
+registers   csr_clk    418.7      243.0
+TAP         tck        385.0      231.5
 ==========  =========  =========  =========
 
-Every ``clk`` interface stands within 7 ps of the clock's mean at SS and within 15 ps at FF.
+Every ``clk`` interface stands within 11 ps of the clock's mean at SS and within 3 ps at FF.
 Inside a slice, ``clk`` reaches its registers at 169.3 / 180.0 / 281.1 ps (SS) and 91.7 / 104.6
 / 166.5 ps (FF) from the slice's pin.
 
@@ -281,8 +281,8 @@ the slices' M7 pins.
 
 The supply currents below are at the typical corner (0.7 V), from sign-off's power check with
 activity from the testbench run on the final netlist. The workload rows come from the whole
-sign-off of both levels on the layouts of commit 4814040 (run record "Fill position, response
-grant and BIST capture"), over the full-bandwidth windows of the specification's Power section,
+sign-off of both levels on the layouts of commit 959dd3f (run record "TAP status synchronizer
+behind a wrapper"), over the full-bandwidth windows of the specification's Power section,
 1,200 cycles each: at the top the window in which hits, fills and dirty write-backs run over all
 four slices, in the slice the window in which slice 0 carries them alone. The whole block counts
 each slice at its own run's figure. The BIST row is a partial run of the top alone on release
@@ -292,9 +292,9 @@ and IR drop at the full-bandwidth workload").
 ===================================  ========  ========
 Run                                  Power     Current
 ===================================  ========  ========
-workload, whole block                232.3 mW  332 mA
+workload, whole block                231.5 mW  331 mA
 workload, one slice                  40.4 mW   58 mA
-workload, top without its slices     70.7 mW   101 mA
+workload, top without its slices     69.9 mW   100 mA
 BIST, top without its slices         49.1 mW   70 mA
 ===================================  ========  ========
 
@@ -304,7 +304,7 @@ memory models are estimates.
 
 The block's share of the static drop is 1.8% of the supply at the full-bandwidth workload, and
 each slice's 0.6% more, so the chip must leave the rest of its own budget for the bumps and the
-package. With the bumps above as the only sources, sign-off reads 1.315% on VDD and 1.590% on VSS
+package. With the bumps above as the only sources, sign-off reads 1.297% on VDD and 1.596% on VSS
 at the top, and 0.236% on VDD and 0.229% on VSS in the slice. The worst VSS point of the top is
 the write-back buffer memory ``u_writeback_queue.g_macro[1]`` at the foot of the spine, which
 stands under a VDD bump, so its VSS current reaches the nearest VSS bumps 40 to 50 um away over
@@ -338,11 +338,11 @@ Scan
 The sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]`` through top flip-flops and
 chain ``i mod 4`` of slice ``i / 4``, with lockup latches at every change of clock domain and at
 each slice boundary, so the chip's scan controller may clock them from one 10 ns source. They
-hold 2,252 to 2,254 cells each, 36,056 in all, with 34 lockup latches. The chain definitions
+hold 2,279 to 2,281 cells each, 36,486 in all, with 34 lockup latches. The chain definitions
 (``dlc_top_scan.stil``) are traced from the final layouts by ``make handoff``. For each chain
 they give its ports, its length, its cells in shift order with their flat instance names and
-inversions, the positions of its lockup latches and its clocks. Chains 3, 7 and 12 to 15 unload
-inverted.
+inversions, the positions of its lockup latches and its clocks. Every chain but 2, 5, 11 and 13
+unloads inverted.
 
 The test setup is held through shift and capture:
 

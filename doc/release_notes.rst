@@ -6,8 +6,8 @@ After release 1.1
 
 Main after release 1.1 mends three faults of the RTL and judges the static drop at the
 full-bandwidth workload. Only the top's RTL changed, so the slice's netlist and layout are those
-of 1.1, and the top was laid out again (run record "Fill position, response grant and BIST
-capture"). No release has been cut from it.
+of 1.1, and the top was laid out again (run records "Fill position, response grant and BIST
+capture" and "TAP status synchronizer behind a wrapper"). No release has been cut from it.
 
 - A fill beat left on the wires across a core reset no longer shifts the next fill by a beat. The
   fill receiver's beat position now follows only the beats that it writes.
@@ -16,13 +16,18 @@ capture"). No release has been cut from it.
   2.000 cycles a line in every order, where one slice alone had given 2.667.
 - A TAP capture near a core reset reads either the finished run or the state after the reset.
   ``rst_n`` clears the TAP's status synchronizers as it falls, and the TAP reads a copy of the
-  results that changes only as done rises.
+  results that changes only as done rises. The synchronizer is an instance of ``dlc_clear_sync``,
+  a synchronizer wrapper built from the wrapper of the kit's asynchronous-reset flip-flop.
 - Static drop is judged over the window of the ``workload`` run in which hits, fills and dirty
   write-backs run at once (specification, Power). The top's M8 and M9 straps are 1.75 um wide
   (were 1.6 um) to keep the write-back memories at the foot of the spine within the top's share.
 - The top's clock stage also delays the slices' branches when the top's own tree comes out later
-  than the slices, which keeps the top's port registers near the mean of all registers in flat
-  timing.
+  than the slices, and drives each net that feeds the memories' clock buffers with the largest
+  tree buffer. Both keep the top's port registers near the mean of all registers in flat timing.
+- The interface document says that an entry waits for its fill from the cycle in which its
+  decompression request is first offered, and the specification says how ``hit_cycles_per_line``
+  is measured over mixed hits and that a masked write hit is acknowledged 10 or 11 cycles after
+  its beat 1. The design did not change for these.
 
 
 Release 1.1 is commit 92b44e4, tagged ``v1.1``, a layout derivative of release 1.0. The RTL and the

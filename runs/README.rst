@@ -54,6 +54,8 @@ release 1.1, v1.1 (92b44e4)       both       release         same      0        
 three mends, 1.6 um mesh          top        3 sign-off      +37.1     0         +8.3      1         0      53,515    mends_1_1.rst
 three mends, 1.75 um mesh         top        flat FAIL       +22.8     0         +7.9      1         0      53,745    mends_1_1.rst
 slices' branches delayed          top        sign-off        +32.3     0         +6.6      1         0      53,586    mends_1_1.rst
+status synchronizer wrapper       top        flat FAIL       +39.2     0         +6.7      1         0      52,672    status_sync.rst
+memory feeds on BUFx16f           top        sign-off        +24.4     0         +7.2      0         0      52,831    status_sync.rst
 ================================  =========  ==============  ========  ========  ========  ========  =====  ========  ===========================
 
 ``e`` marks an estimate by synthesis (wires by fan-out) or a crowded share at global route
@@ -61,10 +63,10 @@ rather than overflow. ``DRC`` is the router's marker count on the routed databas
 
 Until the flow's overflow reader was made strict, it matched none of the router's messages and read
 0 at every global route, so the overflow column above is a measurement only where the log was read
-again. The logs of the last layout show one gcell edge over capacity at the top's global route and
-none at the slice's. Detailed routing leaves no marker at either level.
+again. The logs of the last layout show no gcell edge over capacity at either level's global route.
+Detailed routing leaves no marker at either level.
 
 The layout pictures ``dlc_slice.png`` and ``dlc_top.png`` are the final stages' pictures of the
-layouts of commit 4814040, scaled down by ``make runs-pictures``. The sign-off excerpts
+layouts of commit 959dd3f, scaled down by ``make runs-pictures``. The sign-off excerpts
 ``dlc_slice_signoff.txt`` and ``dlc_top_signoff.txt`` are lines of that layout's whole sign-off log
 and reports.

@@ -148,16 +148,27 @@ and -312.74 ps of slack, exactly the model's table entry. Sign-off's timer gives
 the model ask for more setup or hold than flat timing does, so it errs on the safe side, by up to
 18.0 ps at SS and 9.1 ps at FF. It would go only with the tied inputs, which synthesis of the frozen
 RTL put there. On the layouts of release 1.1 fourteen arcs were over 5 ps, the largest
-``csr_wdata[2]`` hold at +17.0 ps at SS. The top of main after 1.1 was laid out again (record
-"Fill position, response grant and BIST capture"), and on its layouts (commit 4814040) three arcs
-are over, all on the safe side. Their paths were not examined for such a gate:
+``csr_wdata[2]`` hold at +17.0 ps at SS, and on those of commit 4814040 three. The top was laid out
+again (record "TAP status synchronizer behind a wrapper"), and on its layouts (commit 959dd3f) nine
+arcs are over, all hold and all on the safe side. The fan-out of each of their ports holds a gate
+with one signal on two inputs: for ``csr_wdata[0]``, ``[3]`` and ``[7]`` an ``AO332x1`` with
+``A2``, ``A3``, ``B2`` and ``B3`` on the port's buffered net, three gates from the port, and for
+``rsp_ready`` and ``tap_tms`` ``AO32x1``, ``AO32x2``, ``OA33x2`` and ``AO332x1`` gates one or two
+gates from the port (a search of the final netlist's fan-out cones). The arcs' own paths were not
+traced through them:
 
 ======  =====  ============  =======  ====  =======  ======  =======
 corner  kind   port          clock    edge  Liberty  flat    diff ps
 ======  =====  ============  =======  ====  =======  ======  =======
-SS      setup  rsp_ready     clk      rise  -54.20   -61.28  +7.1
-SS      setup  tap_tms       tck      rise  -18.49   -25.42  +6.9
-SS      hold   wb_done       clk      rise  312.19   305.93  +6.3
+SS      hold   csr_wdata[0]  csr_clk  fall  312.71   295.65  +17.1
+SS      hold   csr_wdata[7]  csr_clk  fall  312.73   298.46  +14.3
+SS      hold   csr_wdata[3]  csr_clk  fall  312.78   298.96  +13.8
+SS      hold   rsp_ready     clk      fall  330.31   319.54  +10.8
+SS      hold   tap_tms       tck      rise  291.05   282.51  +8.5
+FF      hold   csr_wdata[0]  csr_clk  fall  194.19   185.90  +8.3
+FF      hold   csr_wdata[7]  csr_clk  fall  194.25   187.13  +7.1
+FF      hold   csr_wdata[3]  csr_clk  fall  194.24   187.22  +7.0
+FF      hold   rsp_ready     clk      fall  202.50   195.58  +6.9
 ======  =====  ============  =======  ====  =======  ======  =======
 
 **The flat timer's own model.** To see whether the other model writer would do better, we had
@@ -181,9 +192,10 @@ FF      clock to output    1328  -9.2 max, +104.8 min    ``scan_out[6]``, ``req_
 With the nine arcs of release 1.0 listed, the check passed on its layouts (10,291 of 10,300 arcs
 within 5 ps, at d6524d3). On the first round of release 1.1 (commit f602c44) ten arcs were over.
 With release 1.1's fourteen arcs listed it passed on the layouts of release 1.1 (10,286 of 10,300
-arcs within 5 ps). With the three arcs above listed, it passes on the layouts of commit 4814040::
+arcs within 5 ps), and with three arcs listed on the layouts of commit 4814040 (10,301 of 10,304).
+With the nine arcs above listed, it passes on the layouts of commit 959dd3f::
 
-   liberty against flat timing PASS: 10301 of 10304 arcs at SS, FF within 5 ps, the other 3 on the safe
+   liberty against flat timing PASS: 10295 of 10304 arcs at SS, FF within 5 ps, the other 9 on the safe
    side and each listed in runs/handoff.rst
 
 Before the listing rule the check ended FAIL on the same arcs, and ``make release`` of release 1.0
@@ -198,26 +210,26 @@ Clock insertion
 ``make handoff-clocks`` reads the slice alone and the flat top in the functional mode at SS and FF,
 with sign-off's extraction and the clocks propagated. Each register counts midway between its early
 and late arrival at its active edge, as for the port budgets, and arrivals count from the clock
-port: the constraints' driving cell on the port (25.3 ps at the slice's ``clk``, 3 to 5 ps at the
+port: the constraints' driving cell on the port (16.4 ps at the slice's ``clk``, 3 to 5 ps at the
 top's at SS) is taken off. Clock gates and dividers are not counted, and memories are listed
-apart.
+apart. The figures below are from the layouts of commit 959dd3f.
 
 =========  =======  ==========  =====  ===============================  ===============================
 level      clock    sinks       count  SS earliest / mean / latest, ps  FF earliest / mean / latest, ps
 =========  =======  ==========  =====  ===============================  ===============================
-dlc_slice  clk      registers   6203   170.8 / 186.3 / 217.6            97.2 / 108.3 / 133.2
-dlc_slice  clk      memories    10     148.5 / 191.5 / 214.7            81.4 / 110.5 / 125.4
-dlc_top    clk      registers   35507  397.1 / 420.4 / 464.8            249.9 / 270.8 / 303.8
-dlc_top    clk      of the top  10695  416.0 / 427.6 / 464.8            249.9 / 262.5 / 283.7
-dlc_top    clk      of slices   24812  397.1 / 417.3 / 453.3            258.9 / 274.3 / 303.8
-dlc_top    clk      memories    48     374.7 / 419.8 / 450.6            242.1 / 272.0 / 296.2
-dlc_top    csr_clk  registers   69     427.2 / 428.0 / 428.7            247.0 / 247.6 / 248.2
-dlc_top    tck      registers   490    385.3 / 389.4 / 413.5            238.1 / 243.3 / 252.3
+dlc_slice  clk      registers   6246   169.3 / 180.0 / 281.1            91.7 / 104.6 / 166.5
+dlc_slice  clk      memories    10     135.5 / 175.6 / 217.6            76.0 / 109.6 / 140.4
+dlc_top    clk      registers   36175  387.3 / 404.3 / 517.4            245.4 / 259.6 / 323.1
+dlc_top    clk      of the top  11191  402.6 / 412.8 / 517.4            247.8 / 258.3 / 318.2
+dlc_top    clk      of slices   24984  387.3 / 400.4 / 503.2            245.4 / 260.2 / 323.1
+dlc_top    clk      memories    48     353.6 / 393.1 / 439.6            229.7 / 260.8 / 297.0
+dlc_top    csr_clk  registers   69     418.4 / 418.7 / 419.5            242.8 / 243.0 / 243.3
+dlc_top    tck      registers   490    380.9 / 385.6 / 398.0            227.5 / 233.8 / 242.5
 =========  =======  ==========  =====  ===============================  ===============================
 
-The slice's views stage states its mean insertion beside its timing views, 180.5 ps at SS and
-110.1 ps at FF on the hand-off's extraction. That stage times the pin with an ideal clock edge and
-without derates, and our figures differ from it by +5.8 ps and -1.8 ps. We did not separate the
+The slice's views stage states its mean insertion beside its timing views, 173.9 ps at SS and
+104.5 ps at FF on the hand-off's extraction. That stage times the pin with an ideal clock edge and
+without derates, and our figures differ from it by +6.1 ps and +0.1 ps. We did not separate the
 two causes.
 
 A neighbour's clock is balanced to the mean arrival at the registers that its interface touches,
@@ -226,17 +238,16 @@ those that the group's inputs reach or that reach its outputs through logic alon
 ==========  =======  =========  =================  =================
 group       clock    registers  SS mean (offset)   FF mean (offset)
 ==========  =======  =========  =================  =================
-request     clk      680        424.1 (+3.6)       265.9 (-4.9)
-response    clk      296        429.4 (+9.0)       265.4 (-5.4)
-fill        clk      268        427.3 (+6.9)       259.3 (-11.5)
-write-back  clk      396        425.7 (+5.3)       265.2 (-5.5)
-miss        clk      45         446.7 (+26.3)      271.6 (+0.8)
-registers   csr_clk  60         428.0 (+0.1)       247.6 (+0.0)
-TAP         tck      11         395.5 (+6.1)       243.9 (+0.6)
+request     clk      680        409.9 (+5.7)       259.0 (-0.6)
+response    clk      296        410.0 (+5.7)       257.1 (-2.5)
+fill        clk      265        414.8 (+10.6)      260.1 (+0.5)
+write-back  clk      396        414.1 (+9.8)       257.5 (-2.1)
+miss        clk      45         413.1 (+8.9)       257.5 (-2.1)
+registers   csr_clk  60         418.7 (-0.0)       243.0 (+0.0)
+TAP         tck      11         385.0 (-0.6)       231.5 (-2.3)
 ==========  =======  =========  =================  =================
 
 The offset is from the mean of all the clock's registers, which the port budgets count from. The
-write-back data also leaves four write-back buffer memories directly, clocked at 409.2 ps (SS) and
-249.6 ps (FF). The miss registers stand 26.3 ps after the mean at SS and 0.8 ps at FF, so the
-neighbour on that channel may balance to their own mean instead. All four runs pass. The slice takes
-about a minute and the flat top about six, four sessions at a time.
+write-back data also leaves four write-back buffer memories directly, clocked at 377.1 ps (SS) and
+238.2 ps (FF). All four runs pass. The slice takes about a minute and the flat top about six, four
+sessions at a time.

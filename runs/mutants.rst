@@ -7,7 +7,8 @@ layout pass (the record "Second layout pass"). The changed RTL gave the check a 
 each level with ``--only mutants`` before the last testbench case went in, it left eleven
 survivors, seven in the slice and four in the top. The whole sign-off that followed (record "Fill
 position, response grant and BIST capture") left ten, because the new directed case catches
-mutant 90::
+mutant 90. With the TAP's status synchronizer behind a wrapper (record "TAP status synchronizer
+behind a wrapper") the whole sign-off gave the same counts and the same ten survivors::
 
    dlc_slice  all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
    dlc_slice  control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)

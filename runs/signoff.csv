@@ -53,16 +53,16 @@ dlc_top,bench_mixed_one_fill_cycles_per_group,32.432
 dlc_top,bench_mixed_one_hit_cycles_per_line,3.209
 dlc_top,bench_mixed_one_start_ns,6757.5
 dlc_top,bench_mixed_one_writeback_cycles_per_group,30.769
-dlc_top,cell_area_um2,8362.8
+dlc_top,cell_area_um2,8208.76
 dlc_top,core_area_um2,193167
 dlc_top,die_area_um2,193458
 dlc_top,excepted_endpoints,3251
 dlc_top,exceptions,19
-dlc_top,hold_slack_ns,0.006533
+dlc_top,hold_slack_ns,0.007128
 dlc_top,max_delays_ns,1
 dlc_top,period_ns,1
-dlc_top,power_mw,232.292
-dlc_top,setup_slack_ns,0.03826
-dlc_top,synth_cells,32854
+dlc_top,power_mw,231.531
+dlc_top,setup_slack_ns,0.039409
+dlc_top,synth_cells,32944
 dlc_top,timed_endpoints,122278
-dlc_top,wire_length_um,1.28817e+06
+dlc_top,wire_length_um,1.27271e+06

@@ -8,13 +8,13 @@ at the slow corner (SS, 0.63 V, 100 C) with hold also at FF, with full scan, Mar
 on all 48 SRAMs and an IEEE 1149.1 TAP. The hardened slice `dlc_slice` is placed four times in
 `dlc_top`. The specification, the interface document and the integration notes are in `doc/`.
 
-![dlc_top as laid out by commit 4814040: four slices beside the spine, pins on the south edge](runs/dlc_top.png)
+![dlc_top as laid out by commit 959dd3f: four slices beside the spine, pins on the south edge](runs/dlc_top.png)
 
 ## Targets and results
 
 The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the working build on the
-layouts of commit 4814040, and from the own reports and the hand-off on those layouts (run record
-"Fill position, response grant and BIST capture"), unless a row names another run. The slice's
+layouts of commit 959dd3f, and from the own reports and the hand-off on those layouts (run record
+"TAP status synchronizer behind a wrapper"), unless a row names another run. The slice's
 layout is byte for byte release 1.1's. Release 1.1's figures are in run record "Release 1.1".
 Layout figures rest on the kit's typical-only SRAM views, derated 10%, and are estimates there.
 
@@ -24,28 +24,28 @@ Layout figures rest on the kit's typical-only SRAM views, derated 10%, and are e
 | hit latency | 9 cycles at most | 7 or 8 for every unloaded read and unmasked write hit, so 8 | bench `+test=workload` |
 | fill throughput | 8.0 cycles a group | 8.000 | the same |
 | BIST through the TAP | 2,500 TCK cycles | 605 on the RTL; the tester's vector file of 796 cycles passes on the final netlist, 48 memories | bench `+test=bist`, and `make own-bist CHECK_STAGE=final` |
-| sign-off slack, all modes at SS and FF | 0 ps | slice +25.2 ps setup, +7.6 ps hold; top +38.3 ps, +6.5 ps | whole sign-off of each level |
-| flat timing, top with four slices, all modes | 0 ps | setup +31.1 ps (SS), hold +13.5 ps (SS) and +6.5 ps (FF), every loaded net annotated | `make own-flat-timing CHECK_STAGE=final` |
-| port registers from the mean clock arrival | 50 ps | slice 26.1 ps, top 34.5 ps (SS); flat netlist 30.6 ps | sign-off clocks check, flat timing |
-| clock pin slew at TT | 60 ps | slice 52.8 ps, top 44.0 ps | sign-off clocks check |
-| slew at the slice's outputs | 320 ps | 114.2 ps in the slice's own timing, 117.0 ps as the top sees it (SS) | `make own-port-slews` |
-| output loads the slice is timed against | the top's, by group | 18, 27, 26, 26 and 23 fF; this top hangs at most 16.1, 25.1, 24.6, 15.6 and 21.1 fF | `make own-slice-pin-loads` |
+| sign-off slack, all modes at SS and FF | 0 ps | slice +25.2 ps setup, +7.6 ps hold; top +39.4 ps, +7.1 ps | whole sign-off of each level |
+| flat timing, top with four slices, all modes | 0 ps | setup +23.7 ps (SS), hold +17.6 ps (SS) and +7.1 ps (FF), every loaded net annotated | `make own-flat-timing CHECK_STAGE=final` |
+| port registers from the mean clock arrival | 50 ps | slice 26.1 ps, top 9.5 ps (SS); flat netlist 18.1 ps | sign-off clocks check, flat timing |
+| clock pin slew at TT | 60 ps | slice 52.8 ps, top 51.8 ps | sign-off clocks check |
+| slew at the slice's outputs | 320 ps | 114.2 ps in the slice's own timing, 125.2 ps as the top sees it (SS) | `make own-port-slews` |
+| output loads the slice is timed against | the top's, by group | 18, 27, 26, 26 and 23 fF; this top hangs at most 17.8, 26.7, 23.6, 17.3 and 22.6 fF | `make own-slice-pin-loads` |
 | output driver to its pin | 5 um (plan) | 3.6 um at most, over all 700 outputs | `make own-port-distance` |
-| SLVT share | 25% a level | slice 15.6%, top 3.6% | `make own-slvt CHECK_STAGE=final` |
+| SLVT share | 25% a level | slice 15.6%, top 3.3% | `make own-slvt CHECK_STAGE=final` |
 | die area | 30,505 um2 slice, 193,459 um2 top | 30,505 and 193,458 | sign-off goals |
 | slice utilization | about 53% (own check 51 to 55%) | 54.9% | `make own-layout CHECK_STAGE=final` |
 | top aspect | about 1.5 | 539.136 x 358.830 um, 1.50 | the same |
-| spare cells | 1 to 2% a level, within 29.2 and 40.0 um | 473 cells (1.67%) in 43 groups, farthest point 24.8 um; 660 cells (1.24%) in 60 groups at the top, farthest point 36.0 um | the same (record "Spare cells") |
+| spare cells | 1 to 2% a level, within 29.2 and 40.0 um | 473 cells (1.67%) in 43 groups, farthest point 24.8 um; 660 cells (1.27%) in 60 groups at the top, farthest point 36.0 um | the same (record "Spare cells") |
 | scan chains | within 2% | 16 chains of 2,279 to 2,281 cells, each cell checked at its place on the final netlist; slice chains of 1,550 to 1,551 | `make own-scan-shift CHECK_STAGE=final` |
-| static IR drop at the full-bandwidth workload | 1.8% top, 0.6% slice | slice 0.236%; top 1.590% (VSS, at the write-back memory at the foot of the spine) | sign-off ir check, over the windows of the specification's Power section |
-| power, heavier workload | recorded | slice 40.4 mW, top with its slices 232.3 mW (full-bandwidth windows); BIST drew 49.1 mW against the workload's 70.3 mW for the top alone on release 1.1's layout | sign-off power check; record "Power and IR drop at the full-bandwidth workload" for BIST |
-| size, synthesized | 111,495 instances (corrected; 97,000 first estimate) | slice 19,851 and top 32,854 cells in sign-off's count | sign-off size check |
+| static IR drop at the full-bandwidth workload | 1.8% top, 0.6% slice | slice 0.236%; top 1.596% (VSS, at the write-back memory at the foot of the spine) | sign-off ir check, over the windows of the specification's Power section |
+| power, heavier workload | recorded | slice 40.4 mW, top with its slices 231.5 mW (full-bandwidth windows); BIST drew 49.1 mW against the workload's 70.3 mW for the top alone on release 1.1's layout | sign-off power check; record "Power and IR drop at the full-bandwidth workload" for BIST |
+| size, synthesized | 111,495 instances (corrected; 97,000 first estimate) | slice 19,851 and top 32,944 cells in sign-off's count | sign-off size check |
 | DRC and LVS | none | both levels clean | sign-off drc and lvs checks |
-| hand-off views | read back | 26 of 26 views read back; top model within 5 ps of flat timing on 10,301 of 10,304 port arcs, the other 3 on the safe side and listed | `make handoff`, `make handoff-compare` (record "Hand-off views against the final layouts") |
+| hand-off views | read back | 26 of 26 views read back; top model within 5 ps of flat timing on 10,295 of 10,304 port arcs, the other 9 on the safe side and listed | `make handoff`, `make handoff-compare` (record "Hand-off views against the final layouts") |
 
 ## State
 
-**Main is signed off at commit 4814040**, which this README's figures come from: `make signoff`
+**Main is signed off at commit 959dd3f**, which this README's figures come from: `make signoff`
 with the figures recorded gave SIGNOFF PASS on `dlc_slice` and `dlc_top`, every own check passed,
 and the hand-off, its clock arrivals and its model comparison passed. `signoff/pending` is empty.
 No release has been cut from main since 1.1, so `make release` and `signoff run --release` were not
@@ -60,8 +60,9 @@ Closed:
 - A fill beat left on the wires across a core reset no longer shifts the next fill (test in `+test=reset_core`).
 - The response merge no longer loses a grant to a beat one cycle late: unloaded hits take 7 or 8 cycles and every order of hits runs at 2.000 cycles a line (tests in `+test=workload` and `+test=directed`).
 - A TAP capture near a core reset reads the finished run or the state after the reset, never done with every macro passing (test in `+test=bist_fault`).
+- Every synchronizer of the RTL is an instance of a synchronizer wrapper, the TAP's synchronizer of the BIST status included, and every asynchronously cleared flip-flop is the wrapper of the kit's asynchronous-reset cell.
 - Static drop judged at the full-bandwidth workload at both levels, within the shares with the top's M8 and M9 straps at 1.75 um.
-- The top's clock tree balanced to the slices in both directions, so flat timing holds the top's port registers within 50 ps.
+- The top's clock tree balanced to the slices in both directions, and the nets that feed the memories' clock buffers driven by the largest tree buffer, so flat timing holds the top's port registers within 50 ps.
 
 Open:
 - Nothing of this pass; the weaknesses below stand.
@@ -69,12 +70,12 @@ Open:
 Known weaknesses:
 - Beside fills and write-backs at full rate the cache holds hits only every 4 cycles, not every 2: a miss holds its slice for about 12 cycles, and a request for that slice stalls the router for all of them (specification, Power).
 - The slice fills 54.9% of its core against the check's 55% and the plan's 53%; it was not laid out again in this pass, and six layouts of release 1.1 ended over 55%.
-- The top's hold margin at FF is +6.5 ps (release 1.1: +7.0 ps), on the scan path of the new BIST result copy.
-- The top's setup limit is now the `wb_ready` input into the write-back queue (+38.3 ps); the slice's is still the `up_ready` fan-out into the `up_data` clock gate (+25.2 ps).
-- The slice's output loads are each group's largest over three tops of release 1.1; this top stays within them, by 1.4 fF on the message group and 1.9 fF on the response group.
+- The top's hold margin at FF is +7.1 ps, on a scan path of the install streamer.
+- The top's setup limit is the router's input beats into slice 3's lookup data (+39.4 ps); the slice's is still the `up_ready` fan-out into the `up_data` clock gate (+25.2 ps).
+- The slice's output loads are each group's largest over three tops of release 1.1; this top stays within them by 0.2 fF on the lookup group, 0.3 fF on the response group and 0.4 fF on the scan group, so a top that loads them more must time the slice again.
 - Port registers stand within 20 um of the edge but up to 155 um from their pins along it.
 - Spare flops are clocked one or two buffers after their leaf, so an ECO that uses one must time it on that arrival.
-- Three arcs of the top's model are over 5 ps (all on the safe side), and their paths were not examined for a tied-input gate.
+- Nine hold arcs of the top's model are over 5 ps, all on the safe side. The fan-out of each of their ports holds a gate with one signal on two inputs, which the layout tool times apart from sign-off's timer, but the arcs' own paths were not traced through them.
 - Ten mutants survive sign-off's mutant check; their proofs take the top's side of the interface as assumptions, and mutant 100's also rests on an argued step.
 - BIST power was not measured on this layout; on release 1.1's it drew 21 mW less than the workload at the top.
 - Layout and sign-off of the top read a corrected copy of the kit's `fakeregfile_128x64` abstract, which the memory's supplier must confirm (integration notes, Staging memory abstract).
@@ -92,7 +93,7 @@ that each runs are described on the tools page, `tools/README.rst`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks on both levels, synthesis and its SLVT share, the slice through global placement with its layout check and equivalence proof, early sign-off on both levels, the four-state reset check, the bad inputs of the own checks, the flow and the equivalence job, and the mutant proofs with their bad twins |
-| `make bench`, `make model`, `make mutant-proofs` | every bench run in Verilator, the protocol models, and the proofs of the surviving mutants |
+| `make bench`, `make model`, `make mutant-proofs` | every bench run in Verilator (with an own two-state model of the kit's asynchronous-reset flip-flop), the protocol models, and the proofs of the surviving mutants |
 | `make pnr-final` | both levels to GDS, with the slice's views |
 | `make signoff` | every level from synthesis to GDS, the whole sign-off of the slice and the top, and the own checks on the final layouts |
 | `make handoff` | the hand-off views of both levels from the final layouts (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, one SDC a mode, chain definitions, BIST vectors), each read back |
