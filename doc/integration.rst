@@ -285,9 +285,9 @@ sign-off of both levels on the layouts of commit 959dd3f (run record "TAP status
 behind a wrapper"), over the full-bandwidth windows of the specification's Power section,
 1,200 cycles each: at the top the window in which hits, fills and dirty write-backs run over all
 four slices, in the slice the window in which slice 0 carries them alone. The whole block counts
-each slice at its own run's figure. The BIST row is a partial run of the top alone on release
-1.1's layout, read over the 2,320 ns in which March C- runs on all 48 memories (run record "Power
-and IR drop at the full-bandwidth workload").
+each slice at its own run's figure. The BIST row is a power and IR run of the top on the same
+layouts, read over the 2,320 ns in which March C- runs on all 48 memories, with the slices' own
+figures taken off (run record "TAP status synchronizer behind a wrapper").
 
 ===================================  ========  ========
 Run                                  Power     Current
@@ -295,7 +295,7 @@ Run                                  Power     Current
 workload, whole block                231.5 mW  331 mA
 workload, one slice                  40.4 mW   58 mA
 workload, top without its slices     69.9 mW   100 mA
-BIST, top without its slices         49.1 mW   70 mA
+BIST, top without its slices         49.0 mW   70 mA
 ===================================  ========  ========
 
 The memories draw nearly the same in every run, because the kit's Liberty charges their energy on

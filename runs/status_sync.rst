@@ -93,5 +93,16 @@ buffers. Each slice output load stays within the load that the slice is timed ag
 26, 26 and 23 fF), by 0.2 fF on the lookup group, 0.3 fF on the response group and 0.4 fF on the
 scan group.
 
-Not run: ``make release`` and ``signoff run --release``, since no release was asked for, and BIST
-power on this layout.
+BIST power was read on the same layouts over the window in which March C- runs on all 48 memories::
+
+   signoff run signoff/dlc_top.toml --only power,ir -j 3 -D power_run=test=bist \
+       -D power_from=bist_running_start_ns -D power_to=bist_running_end_ns --out build/so_power_top_bist
+
+   power total 210.6 mW on the run test=bist, mode func, corner TT
+   ir drop/VDD 1.139 % (at most 1.8), 7.97 mV at u_stage_buffer.g_macro[2].u_ram.u_macro (274.21, 32.064)
+   ir drop/VSS 1.486 % (at most 1.8), 10.4 mV at u_writeback_queue.g_macro[1].u_ram.u_macro (325.264, 29.04)
+
+With each slice at the 40.4 mW of its own run, the top alone draws 49.0 mW in BIST against 69.9 mW
+in the workload's window, so the workload stays the load to judge.
+
+Not run: ``make release`` and ``signoff run --release``, since no release was asked for.

@@ -38,7 +38,7 @@ Layout figures rest on the kit's typical-only SRAM views, derated 10%, and are e
 | spare cells | 1 to 2% a level, within 29.2 and 40.0 um | 473 cells (1.67%) in 43 groups, farthest point 24.8 um; 660 cells (1.27%) in 60 groups at the top, farthest point 36.0 um | the same (record "Spare cells") |
 | scan chains | within 2% | 16 chains of 2,279 to 2,281 cells, each cell checked at its place on the final netlist; slice chains of 1,550 to 1,551 | `make own-scan-shift CHECK_STAGE=final` |
 | static IR drop at the full-bandwidth workload | 1.8% top, 0.6% slice | slice 0.236%; top 1.596% (VSS, at the write-back memory at the foot of the spine) | sign-off ir check, over the windows of the specification's Power section |
-| power, heavier workload | recorded | slice 40.4 mW, top with its slices 231.5 mW (full-bandwidth windows); BIST drew 49.1 mW against the workload's 70.3 mW for the top alone on release 1.1's layout | sign-off power check; record "Power and IR drop at the full-bandwidth workload" for BIST |
+| power, heavier workload | recorded | slice 40.4 mW, top with its slices 231.5 mW (full-bandwidth windows); BIST drew 49.0 mW against the workload's 69.9 mW for the top alone | sign-off power check; a power and IR run over the BIST window (record "TAP status synchronizer behind a wrapper") |
 | size, synthesized | 111,495 instances (corrected; 97,000 first estimate) | slice 19,851 and top 32,944 cells in sign-off's count | sign-off size check |
 | DRC and LVS | none | both levels clean | sign-off drc and lvs checks |
 | hand-off views | read back | 26 of 26 views read back; top model within 5 ps of flat timing on 10,295 of 10,304 port arcs, the other 9 on the safe side and listed | `make handoff`, `make handoff-compare` (record "Hand-off views against the final layouts") |
@@ -77,7 +77,6 @@ Known weaknesses:
 - Spare flops are clocked one or two buffers after their leaf, so an ECO that uses one must time it on that arrival.
 - Nine hold arcs of the top's model are over 5 ps, all on the safe side. The fan-out of each of their ports holds a gate with one signal on two inputs, which the layout tool times apart from sign-off's timer, but the arcs' own paths were not traced through them.
 - Ten mutants survive sign-off's mutant check; their proofs take the top's side of the interface as assumptions, and mutant 100's also rests on an argued step.
-- BIST power was not measured on this layout; on release 1.1's it drew 21 mW less than the workload at the top.
 - Layout and sign-off of the top read a corrected copy of the kit's `fakeregfile_128x64` abstract, which the memory's supplier must confirm (integration notes, Staging memory abstract).
 
 The release notes (`doc/release_notes.rst`) say what changed from 1.0, in 1.1 and since.
